@@ -482,10 +482,13 @@ overtakes the answer of a packet that it covers.
 The slice takes verdicts in arrival order. A verdict whose tag or epoch differs from the flow's is
 discarded and counted as stale. Otherwise it covers every packet in the chain when it is taken, and
 each packet of that context in reception whose answer has arrived. Those packets are released when they
-join (the flow is armed). A later verdict for an armed flow covers only the chain, is counted as empty
-if that is empty, and never waits for a packet in reception. A verdict for a flow that the other walker
+join (the flow is armed). A packet in reception belongs to the first verdict that arms it. A later
+verdict covers the chain and arms only packets that no verdict has armed, is counted as empty if it
+covers and arms nothing, and never waits for a packet in reception. A verdict for a flow that the other walker
 holds waits until that walker is done. Forward and truncate verdicts use the stream walker, drop uses
-the drop walker, and the cells of a truncated packet past its length go to the drop walker.
+the drop walker, and the cells of a truncated packet past its length go to the drop walker. A truncate
+length of 0 frees the packet as a drop would, and a length at or beyond the packet's size releases it
+whole; each is counted by what was done (``packet_drop`` or ``packet_forward``).
 
 Port collisions
 ===============
@@ -496,10 +499,12 @@ Port collisions
    * - requests that meet
      - outcome
    * - a verdict and a lookup of one tag
-     - the packet is covered when its lookup reached the directory bank first. A packet whose first beat
-       is accepted in or after the cycle the verdict is accepted is never covered. While the bank has
-       no backlog, one whose first beat is accepted at least 6 cycles before the verdict is covered.
-       Otherwise the order is free
+     - coverage is decided when the slice takes the verdict from its FIFO, so it follows the directory's
+       order only while the FIFO is empty and the walkers are idle. Then a packet whose first beat is
+       accepted in or after the cycle the verdict is accepted is not covered, and, while the directory
+       bank has no backlog, one whose first beat is accepted at least 6 cycles before it is covered.
+       Otherwise the order is free, and a verdict that waits in the FIFO also covers packets of its
+       context that joined while it waited
    * - a verdict and a join on one flow
      - a packet joining in the cycle a verdict is taken is covered when its answer arrived before the
        verdict was taken; otherwise it waits for the next verdict
@@ -508,8 +513,8 @@ Port collisions
        another slice that reaches the directory in the same cycle may be answered mismatch or new;
        the order is free
    * - two verdicts for one flow
-     - taken in arrival order; the second covers what the first left, and never the packet in reception
-       that the first armed
+     - taken in arrival order; the second covers what the first left, and arms only packets in
+       reception that no verdict has armed
    * - a timeout and a verdict for one context
      - a verdict that reaches the directory stage before the scanner's candidate cancels it. Otherwise
        the timeout's action is dispatched first and the verdict after it
@@ -565,7 +570,8 @@ and changes nothing. Reserved bits read as zero and ignore writes.
      - ``PRESCALE``
      - RW
      - 0x0000_00FF
-     - [15:0] cycles a tick, minus one
+     - [15:0] cycles a tick, minus one; at least 63, so that a full scan of 1,024 tags takes less than
+       one stamp period (smaller values are taken as 63)
    * - 0x006
      - ``DEFAULT_ACTION``
      - RW

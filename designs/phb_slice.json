@@ -1,0 +1,23 @@
+{
+  "top": "phb_slice",
+  "files": ["rtl/phb_pkg.sv", "rtl/wrappers/*.sv", "rtl/phb_collar_sp.sv", "rtl/phb_collar_rf.sv", "rtl/phb_slice_*.sv", "rtl/phb_slice.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "lilypad_phb_tb",
+    "files": ["rtl/phb_top_*.sv", "rtl/lilypad_phb.sv", "tb/phb_ref_model.sv", "tb/lilypad_phb_tb.sv"],
+    "inc": ["tb"],
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=virus", "+test=actions", "+test=timeout", "+test=errors", "+test=reset_core",
+                 "+test=reset_reg", "+test=bist", "+test=backpressure", "+test=contexts", "+test=random +seed=1"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/phb_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/phb_slice/config.mk", "sdc": ["constraints/phb_slice/func.sdc"]},
+  "goal": {"figure": "bench_ingress_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

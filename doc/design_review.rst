@@ -1,0 +1,189 @@
+=========================
+lilypad-phb design review
+=========================
+
+The architecture was reviewed before design work, from the requirements and the architecture alone.
+Each fault below was shown with a concrete case worked through the design, and its fix is now part of
+the design specification.
+R19 and R20 were found later, when the ingress pipeline and the verdict FIFO were worked through in
+detail. A cover names the testbench run (``+test=NAME``), the Murphi model run by ``make model``, the flow
+run recorded in runs/ or the sign-off check that shows the fault fixed. The design is being built, so no
+cover has run yet and every row is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 25 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - R1
+     - 64-byte packets on four slices start a packet a cycle. One in-order lookup channel with closes
+       needs 1.25 to 2 messages a cycle, and hits, verdict reads and restamp writes collide on
+       ``tag[1:0]`` in 62% of cycles.
+     - serious
+     - A request queue per bank, a ruled map in flops in place of the restamp write, and lookup
+       identifiers with answers out of order. A single-packet context costs 0.5 accesses a bank a cycle.
+       A stream that loads one bank is limited by it, as the specification states.
+     - ``+test=virus`` at one context a packet (ingress and egress rates), ``+test=contexts`` with every
+       tag in one bank (rate measured)
+     - planned
+   * - R2
+     - Packets A and B with new tags arrive on one slice four cycles apart. Both lookups offer flow 5,
+       both answers are new on flow 5, and a forward for A releases B.
+     - serious
+     - The candidate is marked in use when the lookup leaves and returned on any answer but new.
+     - ``+test=contexts`` (back-to-back new contexts of 64-byte packets on one slice), directory model
+     - planned
+   * - R3
+     - A forward reads flow F (count 1) in cycle 5, packet P2 joins in cycle 13, and the walker writes
+       count 0 from its old copy in cycle 21, closing the context and losing P2.
+     - serious
+     - Every flow-table write goes through one read-modify-write stage with a same-flow bypass. The
+       walker's final head comes from its last cell's link word, read after earlier joins.
+     - slice pipeline model, ``+test=actions`` (a packet of the same flow joins during a walk)
+     - planned
+   * - R4
+     - F is empty and P is in reception. Forward V1 arms F and drop V2 follows. Overwriting drops P
+       against its first ruling, and waiting at the FIFO head can deadlock with ingress stalled for cells.
+     - serious
+     - A packet in reception belongs to the first verdict that arms it. A later verdict covers the
+       chain, is counted if it covers nothing, and never waits.
+     - ``+test=actions`` (forward then drop while P is in reception), slice pipeline model
+     - planned
+   * - R5
+     - A 96-cell drop while another flow forwards 64-byte packets at line rate needs 1.75 link accesses
+       a cycle. A grant inside the drop-walk loop would break its single cycle.
+     - serious
+     - Link port priority is ingress, stream walker, drop walker, granted a cycle ahead from registered
+       requests.
+     - ``+test=virus``, placed timing of the drop-walk loop at SS (slice flow run in runs/, then sign-off
+       slack)
+     - planned
+   * - R6
+     - With ``NUM_BANKS`` = 6, beat 6 of a cell that starts in bank 0 maps to a bank that does not exist,
+       or onto beat 0's row.
+     - serious
+     - The bank and row formula of the specification, with 4 and 8 banks supported.
+     - the bench built once at ``NUM_BANKS`` = 4 with all its runs, outside sign-off, recorded in runs/
+     - planned
+   * - R7
+     - F empties at cycle 100 and its close is held because P of the same tag starts at 101. P's lookup
+       hits the freed F, the close then clears the tag, and P's cells leak.
+     - serious
+     - The close is never held. It is applied ahead of any later lookup of the tag.
+     - directory model, ``+test=contexts`` (a close racing a new packet of the same tag)
+     - planned
+   * - R8
+     - Forward V1 and a timeout drop V2 for one tag are both dispatched. V1 empties F, the tag closes, a
+       new tag takes F, and V2 drops a packet that no engine ruled on.
+     - serious
+     - Dispatch carries tag and open epoch, and the slice discards and counts a mismatch. A scanner
+       candidate is cancelled by a verdict for its tag that passes the directory stage first.
+     - directory model, ``+test=timeout`` (a timeout meeting a verdict), ``+test=errors`` (a verdict
+       after its context closed and its flow was reused)
+     - planned
+   * - R9
+     - ``vd_ready`` must come from a register (1.25 - 0.68 - 0.035 ns leaves no room for logic), and the
+       target slice is known only after the bank read, so up to six verdicts reach a full FIFO.
+     - serious
+     - A credit count per slice at the top, covering verdicts in flight and the scanner's.
+     - ``+test=backpressure`` (back-to-back verdicts to a slice whose egress is held, none lost)
+     - planned
+   * - R10
+     - ``rst_core_n`` falls 0.3 ns after an edge. The asynchronously asserted synchronizer output meets
+       synchronous-reset flops untimed, ``in_tready`` accepts a beat that is then cleared, and gated
+       registers miss the reset.
+     - serious
+     - Both edges synchronized, the three port signals gated by the synchronized reset, clock gates open
+       during reset, the slice reset registered and budgeted, and the top released no later than the
+       slices.
+     - ``+test=reset_core`` (mid-traffic, port checks, an access in the first cycle after), sign-off
+       checks crossings and constrained
+     - planned
+   * - R11
+     - The core raises the acknowledge and a core-only reset clears it 3.75 ns later. ``clk_reg`` may
+       catch the pulse, and the access repeated after reset is acknowledged as the next request.
+     - serious
+     - A toggle request that the core echoes, the core's reset state synchronized into ``clk_reg``, and
+       the access completed once after reset.
+     - ``+test=reset_core`` and ``+test=reset_reg`` (each reset alone during an access, and an access in
+       the first cycle after it)
+     - planned
+   * - R12
+     - BIST started by a register while the ports stay ready writes patterns over live state. Every
+       directory entry then reads slice 0, flow 0, and cells leak.
+     - serious
+     - The functional logic is held in reset from BIST start to done, and the results are kept in flops
+       outside that reset.
+     - ``+test=bist`` (BIST started from a register in mid-traffic, then reset and traffic again)
+     - planned
+   * - R13
+     - With a register in each collar, the link macro samples the walker's next address a cycle late.
+       That is one link every two cycles, and three more cycles of verdict latency.
+     - serious
+     - The functional side is a plain 2:1 mux on the static ``bist_mode``, and only the BIST side is
+       registered.
+     - placed timing of the drop-walk loop, the latency goal from ``+test=workload``, ``+test=actions``
+       (an idle drop walk frees one cell a cycle)
+     - planned
+   * - R14
+     - ``out_tready`` reaches the slice at 850 ps and must be registered. When it falls, the beats in the
+       crossbar register, on a bank output and just issued need three places, and a two-entry skid loses
+       one.
+     - serious
+     - An output FIFO of four entries, with bank reads issued against a registered count of free entries.
+     - ``+test=backpressure`` (random ``out_tready``, checked beat by beat)
+     - planned
+   * - R15
+     - The flow fields as first listed need 59 bits, and an armed truncate needs its length as well
+       (74 bits) in a 64-bit word.
+     - serious
+     - The armed state is kept outside the flow word (per reception slot since R19), and the word is
+       laid out in 58 bits.
+     - ``+test=actions`` (a truncate armed on a packet in reception)
+     - planned
+   * - R16
+     - The first latency table put ``out_tvalid`` at the pin one cycle later than its count.
+     - minor
+     - Latency is counted in edges from the accepting edge, 8 of the 12 cycles.
+     - goal on ``bench_verdict_latency_cycles`` (at most 12) from ``+test=workload``
+     - planned
+   * - R17
+     - The clock pin is about 480 um from each slice clock pin. At the platform's clock wire estimate of
+       51 ohm/um that is about 330 ps, over the 265 ps share.
+     - minor
+     - Trunk and branches on M6 and M7 with large buffers, and the clock wire estimate set to match.
+     - insertion and skew script on the routed top
+     - planned
+   * - R18
+     - Not shown failing. A block's own drop on this kit is near 0.2% and a top's near 1.3% with denser
+       bumps, so a first split of 1.6% top and 0.8% slice leaned the wrong way for a slice with eight
+       6 mW banks.
+     - minor
+     - 1.4% for the top and 1.0% for the slice, in the locked limits.
+     - sign-off check ir at both levels, with the bump sources
+     - planned
+   * - R19
+     - With one packet in reception at a time, a lookup's round trip (about 5 cycles) is longer than a
+       64-byte packet of 4 beats, so ingress stalls after every such packet and misses line rate.
+     - serious
+     - Up to four lookups in flight, with identifiers. A packet is in reception from its first beat until
+       it joins, and a verdict arms each packet of its context in reception whose answer has arrived.
+       The armed state is kept per reception slot.
+     - ``+test=virus``, ``+test=actions``
+     - planned
+   * - R20
+     - A verdict for tag T, flow F, epoch e waits in the slice's FIFO while egress is held. An earlier drop
+       empties F and closes T, and 256 single-cell contexts open on the slice before T reopens on F with
+       epoch e + 256 = e mod 256. The waiting verdict then passes its stale check and acts on the new
+       context.
+     - minor
+     - None yet. The condition needs the FIFO held for hundreds of cycles, 256 opens and the same tag
+       reopened on the same flow. A per-flow generation count in place of the per-slice counter would
+       close it, and is open for the next architecture change.
+     - none yet; listed as a known weakness
+     - open
