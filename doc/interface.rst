@@ -52,10 +52,11 @@ byte count of the last beat is the index of its highest set ``in_tkeep`` bit plu
 ``in_tkeep`` is zero. The longest packet stored is 9,216 bytes (72 cells). Beats after that are
 accepted and discarded, the stored packet ends at byte 9,216 and the slice counts an oversize event.
 
-``in_tready`` is low while the core is in reset or BIST runs, while ``CONTROL.ingress_enable`` is low at
-a packet boundary, and at the first beat of a packet while the slice has no free cell, no free flow or
-no free lookup identifier. Inside a packet it is low only while no free cell is left. A slice never
-drops a packet for lack of space.
+``in_tready`` is low while the core is in reset or BIST runs. Beats enter a four-entry skid buffer, and
+``in_tready`` falls when it fills. It fills when ``CONTROL.ingress_enable`` is low at a packet boundary,
+when the first beat of a packet waits for a free cell, a free flow or a free lookup identifier, and inside
+a packet while no free cell is left. Up to five beats can be accepted after such a wait begins. A slice
+never drops a packet for lack of space.
 
 Egress (east edge)
 ------------------
@@ -643,7 +644,7 @@ Error cases
    * - verdict that covers nothing
      - ``verdict_empty`` counted
    * - packet whose tag is open on another slice
-     - all beats accepted and discarded, ``packet_mismatch`` counted
+     - all beats accepted and stored, then freed unread, ``packet_mismatch`` counted
    * - packet over 9,216 bytes
      - cut at 9,216 bytes, ``packet_oversize`` counted
    * - last beat with ``in_tkeep`` zero, or not contiguous

@@ -216,8 +216,7 @@ four identifiers, line rate holds while the round trip stays under 4 x 4 = 16 cy
 
 A reception slot holds the packet's tag, head and tail cells, the tail's byte count and start bank, the
 answer (kind, flow, epoch) and the armed state (armed flag, action, length). A packet answered mismatch is
-discarded. Its remaining beats are accepted and not written, and the cells already written go to the drop
-walker as a chain of their own. A packet longer than 9,216 bytes is stored up to that byte and joins as
+stored like any other and joins as a chain of its own, which the drop walker frees unread. A packet longer than 9,216 bytes is stored up to that byte and joins as
 a packet of 72 cells. Its later beats are accepted and not written.
 
 Cell allocator

@@ -106,6 +106,8 @@ module phb_slice_control
   logic [1:0]  head_action;
   logic [13:0] head_length;
   logic        take;
+  logic        attempt;
+  logic        attempt_walker;
 
   phb_slice_verdict_fifo u_verdicts (
     .clk         (clk),
@@ -131,7 +133,6 @@ module phb_slice_control
   logic       stream_active;
   logic       stream_finishing;
   logic       stream_finish_soon;
-  logic       stream_hold;
   logic [7:0] stream_flow;
   logic       drop_active;
   logic       drop_finishing;
@@ -206,7 +207,7 @@ module phb_slice_control
     .room_next  (drop_run_room)
   );
 
-  // OPERATION REGISTER (READ STAGE TO WORD STAGE)
+  // OPERATION REGISTER
   logic        op_valid;
   logic        op_join;
   logic [7:0]  op_flow;
@@ -224,6 +225,9 @@ module phb_slice_control
 
   // WALKER CLAIMS
   // A walker is claimed in the cycle its job starts, so the next job waits a cycle.
+  logic decide;
+  logic commit;
+  logic op_walker;
   logic stream_claim;
   logic drop_claim;
   logic stream_free;
@@ -234,32 +238,39 @@ module phb_slice_control
   logic join_accept;
 
   assign join_accept  = join_valid & join_ready;
-  assign stream_claim = op_valid & ~op_join & op_action != ACTION_DROP | stream_run_start;
-  assign drop_claim   = op_valid & ~op_join & op_action == ACTION_DROP | drop_run_start;
+  assign decide       = op_valid & ~op_join;
+  assign stream_claim = decide & op_walker & op_action != ACTION_DROP | stream_run_start;
+  assign drop_claim   = decide & op_walker & op_action == ACTION_DROP | drop_run_start;
   assign stream_free  = ~stream_claim & (~stream_active | stream_finishing);
   assign drop_free    = ~drop_claim & (~drop_active | drop_finishing);
 
-  assign stream_holds_head = stream_active & stream_hold & stream_flow == head_flow
-                           | stream_claim & ~stream_run_start & op_flow == head_flow
+  assign stream_holds_head = stream_active & stream_flow == head_flow
                            | stream_run_start & run_flow == head_flow;
   assign drop_holds_head   = drop_active & drop_hold & drop_flow == head_flow
-                           | drop_claim & ~drop_run_start & op_flow == head_flow
                            | drop_run_start & drop_run_hold & drop_run_flow == head_flow;
 
-  // TAKE FROM THE FIFO
-  // Runs of armed packets go first, so a later verdict never overtakes them.
-  assign head_to_drop = head_action == ACTION_DROP;
-  assign take         = head_valid & ~join_accept
-                      & (head_to_drop ? drop_free & ~drop_run_valid & ~stream_holds_head
-                                      : stream_free & ~stream_run_valid & ~drop_holds_head);
+  // ATTEMPT AT THE FIFO HEAD
+  // The head is read every other cycle and leaves the FIFO only when its decision commits.
+  // Without its walker it commits only if it needs none (stale, empty or arming only), so
+  // those verdicts drain while the walker is busy. Runs of armed packets take the walker
+  // first, so a later verdict never overtakes them. A head found to need its walker waits
+  // for it.
+  logic head_needs_walker;
+
+  assign head_to_drop   = head_action == ACTION_DROP;
+  assign attempt        = head_valid & ~join_accept & ~decide & (attempt_walker | ~head_needs_walker)
+                        & ~(head_to_drop ? stream_holds_head : drop_holds_head);
+  assign attempt_walker = head_to_drop ? drop_free & ~drop_run_valid : stream_free & ~stream_run_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stream_run_start <= 1'b0;
-      drop_run_start   <= 1'b0;
+      stream_run_start  <= 1'b0;
+      drop_run_start    <= 1'b0;
+      head_needs_walker <= 1'b0;
     end else begin
-      stream_run_start <= stream_run_valid & stream_free;
-      drop_run_start   <= drop_run_valid & drop_free;
+      stream_run_start  <= stream_run_valid & stream_free;
+      drop_run_start    <= drop_run_valid & drop_free;
+      head_needs_walker <= head_needs_walker & ~take | decide & ~commit;
     end
   end
 
@@ -270,7 +281,7 @@ module phb_slice_control
   logic        table_write;
   logic [63:0] table_write_word;
 
-  assign table_read      = join_accept & join_kind != ANSWER_MISMATCH | take;
+  assign table_read      = join_accept & join_kind != ANSWER_MISMATCH | attempt;
   assign table_read_flow = join_accept ? join_flow : head_flow;
 
   phb_slice_flow_table u_table (
@@ -297,14 +308,15 @@ module phb_slice_control
   logic [2:0] word_head_bank;
   logic [6:0] word_tail_bytes;
   logic [2:0] word_tail_bank;
-  logic [8:0] word_count;
+  logic       word_filled;      // the chain holds a packet
+  logic [7:0] word_head_next;   // cell after the head, kept while the head is a whole packet
   logic [9:0] word_tag;
   logic [7:0] word_epoch;
   logic [6:0] word_head_bytes;
   logic       word_head_last;
 
-  assign {word_head_last, word_head_bytes, word_epoch, word_tag, word_count, word_tail_bank,
-          word_tail_bytes, word_head_bank, word_tail, word_head} = word;
+  assign {word_head_last, word_head_bytes, word_epoch, word_tag, word_head_next, word_filled,
+          word_tail_bank, word_tail_bytes, word_head_bank, word_tail, word_head} = word;
 
   // FLOW MAPS
   logic       flow_open;
@@ -343,7 +355,6 @@ module phb_slice_control
   // VERDICT DECISION
   // The chain is detached from the flow as the verdict is decided, so a later join starts
   // a new chain and never rewrites a link word that a walker is following.
-  logic       decide;
   logic       word_match;
   logic       verdict_valid;
   logic       has_chain;
@@ -354,23 +365,24 @@ module phb_slice_control
   logic       decide_stream;
   logic       decide_drop;
 
-  assign decide         = op_valid & ~op_join;
   assign word_match     = flow_open & word_tag == op_tag & word_epoch == op_epoch;
   assign verdict_valid  = word_match | |slot_match;
-  assign has_chain      = word_match & word_count != 9'd0;
+  assign has_chain      = word_match & word_filled;
+  assign commit         = decide & (op_walker | ~has_chain);
+  assign take           = commit;
   assign arm_candidates = slot_match & ~slot_armed;
   assign join_now_mask  = {3'd0, join_accept} << join_slot;
 
   // A slot whose join is taken in this cycle is armed on its way into the table instead.
-  assign arm_valid    = decide & verdict_valid & |(arm_candidates & ~join_now_mask);
+  assign arm_valid    = commit & verdict_valid & |(arm_candidates & ~join_now_mask);
   assign arm_mask     = arm_candidates & ~join_now_mask;
   assign arm_action   = op_action;
   assign arm_length   = op_length;
-  assign arm_join_now = decide & verdict_valid & |(arm_candidates & join_now_mask);
+  assign arm_join_now = commit & verdict_valid & |(arm_candidates & join_now_mask);
 
-  assign decide_close  = decide & verdict_valid & ~|slot_same_tag;
-  assign decide_stream = decide & verdict_valid & has_chain & op_action != ACTION_DROP;
-  assign decide_drop   = decide & verdict_valid & has_chain & op_action == ACTION_DROP;
+  assign decide_close  = commit & verdict_valid & ~|slot_same_tag;
+  assign decide_stream = commit & has_chain & op_action != ACTION_DROP;
+  assign decide_drop   = commit & has_chain & op_action == ACTION_DROP;
 
   // JOIN
   logic       join_op;
@@ -389,7 +401,7 @@ module phb_slice_control
   assign join_mismatch = op_kind == ANSWER_MISMATCH;
   assign join_chain    = join_op & ~join_mismatch & ~op_armed;
   assign join_run      = join_op & ~join_mismatch & op_armed;
-  assign chain_empty   = join_new | word_count == 9'd0;
+  assign chain_empty   = join_new | ~word_filled;
   assign first_is_last = op_first == op_last;
   assign first_bytes   = first_is_last ? op_last_bytes : 7'd127;
   assign join_close    = join_run & chain_empty & ~|slot_same_tag;
@@ -401,19 +413,20 @@ module phb_slice_control
     table_write_word = word;
     if (join_chain && chain_empty) begin
       table_write      = 1'b1;
-      table_write_word = {first_is_last, first_bytes, op_epoch, op_tag, 9'd1, op_last_bank,
+      table_write_word = {first_is_last, first_bytes, op_epoch, op_tag, 8'd0, 1'b1, op_last_bank,
                           op_last_bytes, op_first_bank, op_last, op_first};
     end else if (join_chain) begin
       table_write      = 1'b1;
-      table_write_word = {word_head_last, word_head_bytes, word_epoch, word_tag, word_count + 9'd1,
+      table_write_word = {word_head_last, word_head_bytes, word_epoch, word_tag,
+                          word_head == word_tail ? op_first : word_head_next, 1'b1,
                           op_last_bank, op_last_bytes, word_head_bank, op_last, word_head};
     end else if (join_run && join_new) begin
       table_write      = 1'b1;
-      table_write_word = {8'd0, op_epoch, op_tag, 9'd0, 29'd0};
+      table_write_word = {8'd0, op_epoch, op_tag, 38'd0};
     end else if (decide_stream || decide_drop) begin
       table_write      = 1'b1;
-      table_write_word = {word_head_last, word_head_bytes, word_epoch, word_tag, 9'd0, word_tail_bank,
-                          word_tail_bytes, word_head_bank, word_tail, word_head};
+      table_write_word = {word_head_last, word_head_bytes, word_epoch, word_tag, word_head_next, 1'b0,
+                          word_tail_bank, word_tail_bytes, word_head_bank, word_tail, word_head};
     end
   end
 
@@ -453,9 +466,10 @@ module phb_slice_control
     if (!rst_n) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= join_accept | take;
+      op_valid <= join_accept | attempt;
     end
-    op_join <= join_accept;
+    op_join   <= join_accept;
+    op_walker <= attempt_walker;
     if (join_accept) begin
       op_flow       <= join_flow;
       op_tag        <= join_tag;
@@ -471,7 +485,7 @@ module phb_slice_control
         op_action <= join_action;
         op_length <= join_length;
       end
-    end else if (take) begin
+    end else if (attempt) begin
       op_flow   <= head_flow;
       op_tag    <= head_tag;
       op_epoch  <= head_epoch;
@@ -543,7 +557,7 @@ module phb_slice_control
   logic stream_select;
   logic stream_start;
 
-  assign stream_select = decide & op_action != ACTION_DROP | stream_run_start;
+  assign stream_select = decide & op_walker & op_action != ACTION_DROP | stream_run_start;
   assign stream_start  = decide_stream | stream_run_start;
 
   phb_slice_stream_walker u_stream (
@@ -555,18 +569,17 @@ module phb_slice_control
     .start_head_bank     (stream_run_start ? run_first_bank : word_head_bank),
     .start_head_bytes    (stream_run_start ? run_first_bytes : word_head_bytes),
     .start_head_last     (stream_run_start ? run_first_last : word_head_last),
+    .start_head_next     (word_head_next),
     .start_cut           (stream_run_start ? run_last : word_tail),
     .start_cut_bank      (stream_run_start ? run_last_bank : word_tail_bank),
     .start_cut_bytes     (stream_run_start ? run_last_bytes : word_tail_bytes),
     .start_tag           (stream_run_start ? run_tag : op_tag),
     .start_truncate      (stream_run_start ? run_truncate : op_action == ACTION_TRUNCATE),
     .start_length        (stream_run_start ? run_length : op_length),
-    .start_hold          (1'b1),
     .start_flow          (stream_run_start ? run_flow : op_flow),
     .active              (stream_active),
     .finishing           (stream_finishing),
     .finish_soon         (stream_finish_soon),
-    .hold                (stream_hold),
     .flow                (stream_flow),
     .read_ready          (read_ready),
     .read_valid          (read_valid),
@@ -629,8 +642,8 @@ module phb_slice_control
     end else begin
       ctx_close_valid   <= close_valid;
       evt_packet_in     <= join_op & ~join_mismatch;
-      evt_verdict_stale <= decide & ~verdict_valid;
-      evt_verdict_empty <= decide & verdict_valid & ~has_chain & ~|arm_candidates;
+      evt_verdict_stale <= commit & ~verdict_valid;
+      evt_verdict_empty <= commit & verdict_valid & ~has_chain & ~|arm_candidates;
     end
     ctx_close_tag <= op_tag;
   end

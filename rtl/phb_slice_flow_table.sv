@@ -23,31 +23,29 @@ module phb_slice_flow_table (
   output logic [1:0]  bist_fail
 );
 
-  logic [7:0]       word_flow;
-  logic             bypass_valid;
-  logic [7:0]       bypass_flow;
+  logic             word_half;
+  logic             bypass_hit;
   logic [63:0]      bypass_word;
   logic [1:0][63:0] half_rdata;
 
   // SAME-FLOW BYPASS
   // A read in the edge that writes its row returns the old word, so the word written at
-  // that edge is forwarded instead.
+  // that edge is forwarded instead. The match is registered with the read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bypass_valid <= 1'b0;
+      bypass_hit <= 1'b0;
     end else begin
-      bypass_valid <= write;
+      bypass_hit <= read & write & read_flow == write_flow;
     end
     if (read) begin
-      word_flow <= read_flow;
+      word_half <= read_flow[7];
     end
     if (write) begin
-      bypass_flow <= write_flow;
       bypass_word <= write_word;
     end
   end
 
-  assign word = bypass_valid && bypass_flow == word_flow ? bypass_word : half_rdata[word_flow[7]];
+  assign word = bypass_hit ? bypass_word : half_rdata[word_half];
 
   // HALVES, SELECTED BY FLOW BIT 7
   for (genvar half = 0; half < 2; half++) begin : g_half

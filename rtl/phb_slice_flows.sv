@@ -49,15 +49,20 @@ module phb_slice_flows (
   assign query_open = opened[query_flow];
 
   // FIND FIRST FREE FLOW
-  // The flow offered this cycle is masked when taken, so the next offer always differs.
+  // The search takes two stages, first the group of 16 flows and then the flow in it. No
+  // flow is offered for two cycles after a take, while the map and the search catch up, so
+  // the next offer always differs. Flows freed meanwhile only add to a chosen group.
   logic [255:0]     free;
   logic [15:0]      group_free;
   logic [3:0]       group;
+  logic             found_group;
+  logic [3:0]       chosen_group;
+  logic             chosen_found;
+  logic             taken;
   logic [15:0]      group_bits;
   logic [3:0]       member;
-  logic             found_group;
 
-  assign free = ~allocated & ~take_mask;
+  assign free = ~allocated;
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin
@@ -76,7 +81,19 @@ module phb_slice_flows (
     end
   end
 
-  assign group_bits = free[16*group +: 16];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_found <= 1'b0;
+      chosen_group <= 4'd0;
+      taken        <= 1'b0;
+    end else begin
+      chosen_found <= found_group;
+      chosen_group <= group;
+      taken        <= cand_take;
+    end
+  end
+
+  assign group_bits = free[16*chosen_group +: 16];
 
   always_comb begin
     member = 4'd0;
@@ -92,8 +109,8 @@ module phb_slice_flows (
       cand_valid <= 1'b0;
       cand_flow  <= 8'd0;
     end else begin
-      cand_valid <= found_group;
-      cand_flow  <= {group, member};
+      cand_valid <= chosen_found & ~cand_take & ~taken;
+      cand_flow  <= {chosen_group, member};
     end
   end
 

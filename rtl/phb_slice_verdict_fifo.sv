@@ -1,4 +1,4 @@
-// Verdict FIFO of 16 entries, bypassed when empty, with a credit pulse for each verdict taken.
+// Verdict FIFO of 16 entries with a registered head, which is the input when the FIFO is empty.
 module phb_slice_verdict_fifo
   import phb_pkg::*;
 (
@@ -25,7 +25,7 @@ module phb_slice_verdict_fifo
   input  logic        take
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH   = 15;         // behind the head register, 16 entries in all
   localparam int ENTRY_W = 42;
 
   // A truncate of length 0 frees the packet as a drop does, so it is queued as one.
@@ -38,26 +38,43 @@ module phb_slice_verdict_fifo
   // POINTERS
   logic [3:0] write_pointer;
   logic [3:0] read_pointer;
-  logic [4:0] count;
-  logic       empty;
-  logic       push;
-  logic       pop;
+  logic [3:0] count;
 
-  assign empty = count == 5'd0;
-  assign push  = vd_valid & ~(empty & take);
-  assign pop   = take & ~empty;
+  // HEAD REGISTER
+  // A verdict arriving behind a full head always goes to the store, so the late take
+  // steers only the head register. The head is refilled from the store a cycle after it
+  // leaves if the store held nothing then.
+  logic               head_full;
+  logic [ENTRY_W-1:0] head_entry;
+  logic               stored;          // entries wait behind the head
+  logic               load_head;
+  logic               head_from_store;
+  logic               push;
+  logic               pop;
+
+  assign stored          = count != 4'd0;
+  assign load_head       = ~head_full | take;
+  assign head_from_store = load_head & stored;
+  assign push            = vd_valid & (head_full | stored);
+  assign pop             = head_from_store;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer  <= 4'd0;
-      count         <= 5'd0;
+      count         <= 4'd0;
+      head_full     <= 1'b0;
       vd_credit     <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {3'd0, push};
-      read_pointer  <= read_pointer + {3'd0, pop};
-      count         <= count + {4'd0, push} - {4'd0, pop};
-      vd_credit     <= take;
+      if (push) begin
+        write_pointer <= write_pointer == 4'(DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == 4'(DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
+      end
+      count     <= count + {3'd0, push} - {3'd0, pop};
+      head_full <= head_full & ~take | head_from_store | vd_valid & ~head_full & ~stored;
+      vd_credit <= take;
     end
   end
 
@@ -85,11 +102,19 @@ module phb_slice_verdict_fifo
     assign entries[index] = entry;
   end
 
+  always_ff @(posedge clk) begin
+    if (head_from_store) begin
+      head_entry <= entries[read_pointer];
+    end else if (!head_full) begin
+      head_entry <= entry_in;
+    end
+  end
+
   // HEAD, THE INPUT WHEN EMPTY
   logic [ENTRY_W-1:0] head;
 
-  assign head       = empty ? entry_in : entries[read_pointer];
-  assign head_valid = ~empty | vd_valid;
+  assign head       = head_full ? head_entry : entry_in;
+  assign head_valid = head_full | vd_valid & ~stored;
   assign {head_tag, head_flow, head_epoch, head_action, head_length} = head;
 
 endmodule

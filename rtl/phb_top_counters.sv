@@ -28,13 +28,16 @@ module phb_top_counters (
 
   // EVENT REGISTERS
   logic [COUNTERS-1:0][2:0] step;
+  logic [31:0]              slice_pulse;
+
+  assign slice_pulse = slice_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
       for (int e = 0; e < 32; e++) begin
-        step[e] <= {2'd0, slice_event[e / 8][e % 8]};
+        step[e] <= {2'd0, slice_pulse[e]};
       end
       step[32] <= {2'd0, verdict_accepted};
       step[33] <= verdict_idle;

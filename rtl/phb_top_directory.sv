@@ -102,10 +102,10 @@ module phb_top_directory (
   logic [3:0]      lookup_served;
   logic [3:0]      lookup_next;
   logic [3:0][1:0] lookup_held_id;
-  logic [3:0][9:0] lookup_held_tag;
+  logic [9:0]      lookup_held_tag [4];
   logic [3:0][7:0] lookup_held_flow;
-  logic [3:0][3:0] lookup_before;     // [s][t]: lookup s reached its bank before lookup t
-  logic [3:0][3:0] lookup_bank;       // [s][b], one-hot
+  logic [3:0]      lookup_before [4];  // [s][t]: lookup s reached its bank before lookup t
+  logic [3:0]      lookup_bank [4];    // [s][b], one-hot
 
   assign lookup_take = lookup_valid & lookup_ready;
   assign lookup_next = lookup_take | (lookup_held & ~lookup_served);
@@ -118,7 +118,13 @@ module phb_top_directory (
       lookup_held  <= lookup_next;
       lookup_ready <= ~lookup_next;
     end
-    for (int s = 0; s < 4; s++) begin
+  end
+
+  // LOOKUP ARRIVAL ORDER
+  // Lookups taken in one cycle go in slice order. A bit is a don't-care while either
+  // register is empty, and the diagonal is never read.
+  for (genvar s = 0; s < 4; s++) begin : gen_lookup
+    always_ff @(posedge clk) begin
       if (lookup_take[s]) begin
         lookup_held_id[s]   <= lookup_id[s];
         lookup_held_tag[s]  <= lookup_tag[s];
@@ -126,15 +132,12 @@ module phb_top_directory (
         lookup_bank[s]      <= 4'b0001 << lookup_tag[s][1:0];
       end
     end
-  end
 
-  // LOOKUP ARRIVAL ORDER
-  // Lookups taken in one cycle go in slice order. The bit is a don't-care while either
-  // register is empty.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
+    always_ff @(posedge clk) begin
       for (int t = 0; t < 4; t++) begin
-        if ((s != t) && (lookup_take[s] || lookup_take[t])) begin
+        if (t == s) begin
+          lookup_before[s][t] <= 1'b0;
+        end else if (lookup_take[s] || lookup_take[t]) begin
           lookup_before[s][t] <= ~lookup_take[s] | (lookup_take[t] & (s < t));
         end
       end
@@ -143,7 +146,7 @@ module phb_top_directory (
 
   // CLOSE REGISTERS
   logic [3:0]      close_held;
-  logic [3:0][9:0] close_held_tag;
+  logic [9:0]      close_held_tag [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,7 +154,9 @@ module phb_top_directory (
     end else begin
       close_held <= close_valid;
     end
-    close_held_tag <= close_tag;
+    for (int s = 0; s < 4; s++) begin
+      close_held_tag[s] <= close_tag[s];
+    end
   end
 
   always_comb begin
@@ -201,11 +206,11 @@ module phb_top_directory (
   logic [3:0]      issue_turn;
   logic [3:0]      issue_urgent;
   logic [3:0]      issue_free;
-  logic [3:0][3:0] token_ahead;      // [b]: banks ahead of bank b this cycle
+  logic [3:0]      token_ahead [4];  // [b]: banks ahead of bank b this cycle
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      for (int a = 0; a < 4; a++) begin
+  for (genvar b = 0; b < 4; b++) begin : gen_token
+    for (genvar a = 0; a < 4; a++) begin : gen_ahead
+      always_ff @(posedge clk) begin
         if (!rst_n) begin
           token_ahead[b][a] <= a < b;
         end else begin
@@ -224,7 +229,7 @@ module phb_top_directory (
   // BANK STAGES
   logic [3:0][255:0] valid_map;
   logic [3:0][255:0] ruled_map;
-  logic [3:0][31:0]  bank_rdata;
+  logic [31:0]       bank_rdata [4];
   logic [3:0]        bank_enable;
   logic [3:0]        bank_write;
   logic [3:0][7:0]   bank_addr;
@@ -298,19 +303,11 @@ module phb_top_directory (
       assign lookup_here[s] = lookup_held[s] & lookup_bank[s][b];
     end
 
-    always_comb begin
-      verdict_first = queue_valid[b];
-      for (int s = 0; s < 4; s++) begin
-        verdict_first = verdict_first & (~lookup_here[s] | queue_before[b][s]);
-      end
-      for (int s = 0; s < 4; s++) begin
-        lookup_first[s] = lookup_here[s] & (~queue_valid[b] | ~queue_before[b][s]);
-        for (int t = 0; t < 4; t++) begin
-          if (t != s) begin
-            lookup_first[s] = lookup_first[s] & (~lookup_here[t] | lookup_before[s][t]);
-          end
-        end
-      end
+    assign verdict_first = queue_valid[b] & (&(~lookup_here | queue_before[b]));
+
+    for (genvar s = 0; s < 4; s++) begin : gen_first
+      assign lookup_first[s] = lookup_here[s] & (~queue_valid[b] | ~queue_before[b][s]) &
+                               (&(~lookup_here | lookup_before[s] | (4'b0001 << s)));
     end
 
     assign verdict_want[b] = verdict_first;
@@ -320,7 +317,7 @@ module phb_top_directory (
     // SLOT GRANT
     // The register port and the scanner take idle cycles, or any cycle once they have
     // waited 48 cycles. A timeout issue also needs credits and the bank's issue turn.
-    assign entry_here[b]   = entry_pending & (entry_held_tag[1:0] == b[1:0]);
+    assign entry_here[b]   = entry_pending & (entry_held_tag[1:0] == 2'(b));
     assign issue_turn[b]   = scan_valid[b] & scan_write[b] & scan_issue[b] & issue_room &
                              issue_bank[b];
     assign issue_urgent[b] = issue_turn[b] & scan_urgent[b];
@@ -365,7 +362,7 @@ module phb_top_directory (
     always_comb begin
       close_hit = 1'b0;
       for (int s = 0; s < 4; s++) begin
-        close_hit = close_hit | (close_held[s] & (close_held_tag[s] == {service_row[b], b[1:0]}));
+        close_hit = close_hit | (close_held[s] & (close_held_tag[s] == {service_row[b], 2'(b)}));
       end
     end
 
@@ -430,7 +427,7 @@ module phb_top_directory (
       ruled_set[pending_row]   = pending_set;
       ruled_clear[pending_row] = pending_clear;
       for (int s = 0; s < 4; s++) begin
-        if (close_held[s] && (close_held_tag[s][1:0] == b[1:0])) begin
+        if (close_held[s] && (close_held_tag[s][1:0] == 2'(b))) begin
           close_select[close_held_tag[s][9:2]] = 1'b1;
         end
       end
@@ -447,7 +444,7 @@ module phb_top_directory (
     end
 
     for (genvar s = 0; s < 4; s++) begin : gen_epoch_step
-      assign epoch_step[b][s] = open_bank[b] & (lookup_slice == s[1:0]);
+      assign epoch_step[b][s] = open_bank[b] & (lookup_slice == 2'(s));
     end
 
     // FIRST STAGE
@@ -559,7 +556,7 @@ module phb_top_directory (
   // A slice has at most one lookup in the first stage, so its answer never meets another.
   // The answer is held one more cycle to reach the slice three cycles after its slot,
   // as a verdict does.
-  logic [3:0][3:0] answer_here;     // [s][b]
+  logic [3:0]      answer_here [4];  // [s][b]
   logic [3:0][1:0] answer_kind;     // [b]
   logic [3:0][7:0] answer_flow;
   logic [3:0][7:0] answer_epoch;
@@ -577,7 +574,7 @@ module phb_top_directory (
       end
     end
     for (genvar s = 0; s < 4; s++) begin : gen_here
-      assign answer_here[s][b] = (stage_kind[b] == STAGE_LOOKUP) & (stage_slice[b] == s[1:0]);
+      assign answer_here[s][b] = (stage_kind[b] == STAGE_LOOKUP) & (stage_slice[b] == 2'(s));
     end
   end
 

@@ -116,7 +116,7 @@ module phb_top_verdict (
   assign skid_entry = {skid_tag[9:2], skid_action, skid_length};
 
   for (genvar b = 0; b < 4; b++) begin : gen_queue
-    assign skid_here[b]  = skid_valid & (skid_tag[1:0] == b[1:0]);
+    assign skid_here[b]  = skid_valid & (skid_tag[1:0] == 2'(b));
     assign queue_head[b] = (queue_count[b] != 3'd0) ? queue_store[b][queue_read[b]] : skid_entry;
 
     assign queue_valid[b]  = (queue_count[b] != 3'd0) | skid_here[b];
@@ -181,7 +181,7 @@ module phb_top_verdict (
   logic [3:0] dispatch_select;
 
   for (genvar s = 0; s < 4; s++) begin : gen_dispatch
-    assign dispatch_select[s] = read_valid & (read_slice == s[1:0]);
+    assign dispatch_select[s] = read_valid & (read_slice == 2'(s));
   end
 
   always_ff @(posedge clk) begin
