@@ -98,7 +98,7 @@ software repeats it after that reset.
 After reset, ingress and egress are enabled and the timeout scanner is off. A typical start is:
 
 1. Read ``ID`` and check it.
-2. Write ``PRESCALE``. It must be at least 63 for the timeout to hold with every tag open and every
+2. Write ``PRESCALE``. It must be at least 12 for the timeout to hold with every tag open and every
    directory bank busy. The reset value, 255, gives 320 ns a tick.
 3. Write ``DEFAULT_ACTION`` and ``DEFAULT_LENGTH``. A context takes its default action when it opens, so
    a change applies to contexts opened afterwards.

@@ -244,7 +244,7 @@ Each reset pin is synchronized in its own domain on both edges, so every flop se
 on a clock edge. The clocks must run during reset. A reset lasts at least 4 cycles of its clock.
 
 The core is in reset from the cycle the synchronized ``rst_core_n`` falls to the cycle it rises
-(3 cycles after each pin edge at the top, one more inside each slice). Throughout that time
+(3 cycles after each pin edge at the top, two more inside each slice). Throughout that time
 ``in_tready``, ``vd_ready`` and ``out_tvalid`` are low. A core reset clears every slice, the directory
 valid and ruled maps, the counters, the register file and the BIST state and result. SRAM contents are not
 cleared and are never read before they are written. The first beat or verdict can be accepted in the first
@@ -571,8 +571,8 @@ and changes nothing. Reserved bits read as zero and ignore writes.
      - ``PRESCALE``
      - RW
      - 0x0000_00FF
-     - [15:0] cycles a tick, minus one; at least 63, so that a full scan of 1,024 tags takes less than
-       one stamp period (smaller values are taken as 63)
+     - [15:0] cycles a tick, minus one; must be at least 12, or a timeout can alias while every tag is
+       open and every directory bank is busy
    * - 0x006
      - ``DEFAULT_ACTION``
      - RW
@@ -609,7 +609,8 @@ and changes nothing. Reserved bits read as zero and ignore writes.
      - ``TOP_EVENT``
      - RW
      - 0
-     - 32-bit wrapping count of top event ``e``: 0 verdict_accepted, 1 verdict_idle, 2 verdict_reserved,
+     - 32-bit wrapping count of top event ``e``: 0 verdict_accepted (every transfer on the port),
+       1 verdict_idle, 2 verdict_reserved,
        3 timeout, 4 lookup_new, 5 lookup_hit, 6 lookup_mismatch, 7 close
    * - 0x040 + s
      - ``OCCUPANCY``
@@ -655,3 +656,5 @@ Error cases
      - ignored
    * - ``mbist_mode`` falling while BIST runs
      - BIST runs to its end
+   * - read of ``DIR_ENTRY`` or ``DIR_STATE`` while BIST runs
+     - reads 0, no error

@@ -170,17 +170,17 @@ counter's value, and the age of a context is the difference of the two modulo 4,
 scanner is at most 2,047 ticks old then. The difference stays exact while the true age stays below 4,096
 ticks, so the scanner must come back to every open context within 4,096 - 1 - 2,047 = 2,048 ticks.
 
-In the worst case all 1,024 tags are open and every bank is busy. The scanner is then served once in 64
-cycles, and each visit needs a read and possibly a restamp write, so one sweep takes at most
-1,024 x 2 x 64 = 131,072 cycles. A tick must therefore be at least 131,072 / 2,048 = 64 cycles, which is
-``PRESCALE`` of 63 or more. The reset value of 255 (256 cycles a tick, 320 ns) leaves a factor of four.
-With it, the longest timeout is 2,047 x 320 ns = 655 us. A sweep that is shorter than this bound, with
-few open contexts or idle banks, allows a smaller prescaler.
+In the worst case all 1,024 tags are open and every bank is busy. Each bank has its own scanner, which
+steps through its 256 rows. A visit costs a read slot and, when the context is ruled or expired, a write
+slot, and the scanner is served within about 50 cycles for each, so one sweep takes at most
+256 x (49 + 52), about 26,000 cycles. A tick must therefore be at least 26,000 / 2,048, about 13 cycles,
+which is ``PRESCALE`` of 12 or more. The reset value of 255 (256 cycles a tick, 320 ns) leaves a factor of
+twenty. With it, the longest timeout is 2,047 x 320 ns = 655 us.
 
-The bound covers visits, not dispatches. An expired context whose slice has no spare credit is left for
-the next sweep (see the timeout scanner), so while a slice's egress is held it can wait sweep after sweep.
-Once it has waited more than 2,048 ticks past its timeout, its age reads 4,096 ticks short and its
-timeout comes up to one stamp period later. Nothing is lost or released twice.
+The bound covers visits, not dispatches. A timeout issue needs a credit of its slice, and the bank's
+scanner waits at that context until it has one. While a slice's egress is held, that scanner stops, and
+the other contexts of its bank are visited late, by as long as the hold lasts. Their ages can then alias,
+so a timeout can come up to one stamp period late. Nothing is lost or released twice.
 
 The open epoch is 8 bits, counted per slice at each open. A verdict is checked against its flow when the
 slice takes it from its FIFO, so the epoch must tell apart the contexts that a flow held while the verdict
@@ -407,9 +407,9 @@ Timeout scanner
 The scanner steps through the open contexts, skipping idle tags in the valid map, and reads each in an
 idle slot of its bank. A ruled context is restamped and its ruled bit cleared. An unruled context older
 than ``TIMEOUT`` gets its default action as a verdict (with ``DEFAULT_LENGTH`` for a truncate) and is
-restamped. The scanner dispatches only when it holds a spare credit for the entry's slice in the cycle of
-the read, so a timeout verdict takes the same fixed path as a port verdict. Otherwise it leaves the
-context for the next sweep. A verdict for the same tag that passes the directory stage before the
+restamped. The timeout verdict takes its slice's credit at the write slot and then the same fixed path
+as a port verdict. It is dropped there if the context has closed, or a verdict ruled it, since the scanner
+read it. A verdict for the same tag that passes the directory stage before the
 scanner's candidate cancels the candidate. ``TIMEOUT`` of 0 stops the scanner. The timeout measures time
 since the last ruling to within one sweep.
 
@@ -419,8 +419,12 @@ Register bridge and register file
 The pins run a four-phase request and acknowledge handshake on ``clk_reg``. The bridge registers the
 request and passes it to ``clk_core`` as a toggle through a two-flop synchronizer, with address, data
 and direction held stable until the access completes. The core performs the access and echoes the toggle
-back through a two-flop synchronizer into ``clk_reg``, where it raises ``reg_ack``. The core's reset state
-is synchronized into ``clk_reg`` as well, so the bridge never takes a stale echo for a new acknowledge.
+back through a two-flop synchronizer into ``clk_reg``, where it raises ``reg_ack``. The core half of the
+bridge (request synchronizer, request seen, echo toggle) is reset by ``rst_reg_n`` synchronized into
+``clk_core``, not by the core reset. A core reset therefore never moves the echo toggle, so the bridge never
+takes a stale echo for a new acknowledge, and an access pending during a core reset is performed once after
+it. This replaces the plan's synchronized core reset state in ``clk_reg``, which can miss a four-cycle core
+reset (5 ns, under one ``clk_reg`` period).
 An access takes four to five ``clk_reg`` cycles (the request register, a few core cycles, two cycles to
 synchronize the echo and the ``reg_ack`` register), and a ``DIR_ENTRY`` read up to 64 core cycles more
 for its bank slot.
@@ -807,7 +811,7 @@ No port accepts a transfer while the logic behind it is in reset:
 - clock gates are held open during reset, so gated registers are cleared too
 - the register port neither acknowledges nor completes an access while the core is in reset
 
-The top leaves reset one cycle before the slices. After a reset every tag is idle, so the top dispatches nothing
+The top leaves reset two cycles before the slices. After a reset every tag is idle, so the top dispatches nothing
 until a lookup from a slice that is out of reset has opened a context, and a verdict accepted in the
 cycle between the two releases is discarded as idle.
 
@@ -816,8 +820,8 @@ register file and the BIST state. A register access pending at that time is held
 the core leaves reset, against the reset register values.
 
 A reset of ``clk_reg`` alone clears the bridge. An access that it interrupts completes whole in the core
-or not at all, and is never acknowledged. The toggle handshake and the synchronized core reset state keep
-a stale acknowledge from being taken for a new one.
+or not at all, and is never acknowledged. The toggle handshake, with the core half of the bridge on the
+register reset, keeps a stale acknowledge from being taken for a new one.
 
 BIST entry holds the functional logic of both levels in reset from the start of the run to
 ``mbist_done``, with its ports idle. At the end it leaves that reset in its reset state, since SRAM contents
