@@ -1,7 +1,5 @@
 // Top of the packet hold buffer: four slices, the context directory and the control units.
-module lilypad_phb #(
-  parameter int NUM_BANKS = 8
-) (
+module lilypad_phb (
   input  logic         clk_core,
   input  logic         clk_reg,
   input  logic         rst_core_n,
@@ -106,9 +104,7 @@ module lilypad_phb #(
   logic              bist_pattern;
 
   // SLICES
-  phb_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice0 (
+  phb_slice u_slice0 (
     .clk_core            (clk_core),
     .rst_core_n          (slice_rst_n[0]),
     .in_tvalid           (in_tvalid[0]),
@@ -167,9 +163,7 @@ module lilypad_phb #(
     .scan_out            (scan_out[4+8*0 +: 8])
   );
 
-  phb_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice1 (
+  phb_slice u_slice1 (
     .clk_core            (clk_core),
     .rst_core_n          (slice_rst_n[1]),
     .in_tvalid           (in_tvalid[1]),
@@ -228,9 +222,7 @@ module lilypad_phb #(
     .scan_out            (scan_out[4+8*1 +: 8])
   );
 
-  phb_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice2 (
+  phb_slice u_slice2 (
     .clk_core            (clk_core),
     .rst_core_n          (slice_rst_n[2]),
     .in_tvalid           (in_tvalid[2]),
@@ -289,9 +281,7 @@ module lilypad_phb #(
     .scan_out            (scan_out[4+8*2 +: 8])
   );
 
-  phb_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice3 (
+  phb_slice u_slice3 (
     .clk_core            (clk_core),
     .rst_core_n          (slice_rst_n[3]),
     .in_tvalid           (in_tvalid[3]),
