@@ -28,6 +28,12 @@ top-%:
 	$(MAKE) -f flow/lilypad_phb.mk $*
 
 # SIGN-OFF
+TOP_FLOORPLAN = build/flow/lilypad_phb/results/asap7/lilypad_phb/base/2_floorplan.odb
+
+.PHONY: bumps
+bumps: $(TOP_FLOORPLAN)
+	BUMP_ODB=$(TOP_FLOORPLAN) BUMP_TOML=signoff/lilypad_phb.bumps.toml openroad -no_splash -exit scripts/bump_sources.tcl
+
 check-function:
 	signoff run signoff/phb_slice.toml --only lock,design,bench,mutants --out build/signoff/phb_slice.function
 	signoff run signoff/lilypad_phb.toml --only lock,design,bench,mutants --out build/signoff/lilypad_phb.function

@@ -1,4 +1,4 @@
-include = "signoff/lilypad_phb.limits.toml"
+include = ["signoff/lilypad_phb.limits.toml", "signoff/lilypad_phb.bumps.toml"]
 design = "designs/lilypad_phb.json"
 patience = 3
 
