@@ -7,12 +7,13 @@ Each fault below was shown with a concrete case worked through the design, and i
 the design specification.
 R19 and R20 were found later, when the ingress pipeline and the verdict FIFO were worked through in
 detail. A cover names the testbench run (``+test=NAME``), the Murphi model run by ``make model``, the flow
-run recorded in runs/ or the sign-off check that shows the fault fixed. The design is being built, so no
-cover has run yet and every row is planned.
+run recorded in runs/ or the sign-off check that shows the fault fixed. The status gives run for a cover
+that has run, a testbench run once it has passed and a flow run once its record is in runs/, and planned
+for the others. No testbench or model result has been recorded yet, so those covers are all planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 25 7
+   :widths: 5 27 8 27 22 11
 
    * - id
      - failing case
@@ -27,7 +28,9 @@ cover has run yet and every row is planned.
      - serious
      - A request queue per bank, a ruled map in flops in place of the restamp write, and lookup
        identifiers with answers out of order. A single-packet context costs 0.5 accesses a bank a cycle.
-       A stream that loads one bank is limited by it, as the specification states.
+       A stream that loads one bank is limited by it, as the specification states. One verdict slot a
+       cycle over the four banks (a rotating token) keeps dispatch three cycles after the slot, and
+       sustains about 0.975 verdicts a cycle.
      - ``+test=virus`` at one context a packet (ingress and egress rates), ``+test=contexts`` with every
        tag in one bank (rate measured)
      - planned
@@ -42,8 +45,9 @@ cover has run yet and every row is planned.
      - A forward reads flow F (count 1) in cycle 5, packet P2 joins in cycle 13, and the walker writes
        count 0 from its old copy in cycle 21, closing the context and losing P2.
      - serious
-     - Every flow-table write goes through one read-modify-write stage with a same-flow bypass. The
-       walker's final head comes from its last cell's link word, read after earlier joins.
+     - Every flow-table write goes through one read-modify-write stage with a same-flow bypass. A
+       decided verdict takes the whole chain off the flow, so a later join starts a new chain and the
+       walker writes nothing back.
      - slice pipeline model, ``+test=actions`` (a packet of the same flow joins during a walk)
      - planned
    * - R4
@@ -51,18 +55,19 @@ cover has run yet and every row is planned.
        against its first ruling, and waiting at the FIFO head can deadlock with ingress stalled for cells.
      - serious
      - A packet in reception belongs to the first verdict that arms it. A later verdict covers the
-       chain, is counted if it covers nothing, and never waits.
+       chain, is counted if it covers nothing, and never waits. An armed packet never enters the chain
+       and is queued for its walker at its join.
      - ``+test=actions`` (forward then drop while P is in reception), slice pipeline model
      - planned
    * - R5
      - A 96-cell drop while another flow forwards 64-byte packets at line rate needs 1.75 link accesses
        a cycle. A grant inside the drop-walk loop would break its single cycle.
      - serious
-     - Link port priority is ingress, stream walker, drop walker, granted a cycle ahead from registered
-       requests.
+     - Link port priority is ingress, the join's rewrite of the old tail, stream walker, drop walker,
+       granted a cycle ahead from registered requests.
      - ``+test=virus``, placed timing of the drop-walk loop at SS (slice flow run in runs/, then sign-off
        slack)
-     - planned
+     - placed timing run (slice placement, every path met at SS), the rest planned
    * - R6
      - With ``NUM_BANKS`` = 6, beat 6 of a cell that starts in bank 0 maps to a bank that does not exist,
        or onto beat 0's row.
@@ -90,7 +95,8 @@ cover has run yet and every row is planned.
      - ``vd_ready`` must come from a register (1.25 - 0.68 - 0.035 ns leaves no room for logic), and the
        target slice is known only after the bank read, so up to six verdicts reach a full FIFO.
      - serious
-     - A credit count per slice at the top, covering verdicts in flight and the scanner's.
+     - A credit count per slice at the top. Every verdict in flight, the scanner's included, is held
+       against every slice's credits with one to spare (two for a timeout issue).
      - ``+test=backpressure`` (back-to-back verdicts to a slice whose egress is held, none lost)
      - planned
    * - R10
@@ -98,18 +104,20 @@ cover has run yet and every row is planned.
        synchronous-reset flops untimed, ``in_tready`` accepts a beat that is then cleared, and gated
        registers miss the reset.
      - serious
-     - Both edges synchronized, the three port signals gated by the synchronized reset, clock gates open
-       during reset, the slice reset registered and budgeted, and the top released no later than the
-       slices.
+     - Both edges synchronized, the three port signals gated by the synchronized reset of their level,
+       clock gates open during reset, the slice reset through a register at the top and one in the
+       slice, budgeted, and the top released two cycles before the slices.
      - ``+test=reset_core`` (mid-traffic, port checks, an access in the first cycle after), sign-off
        checks crossings and constrained
-     - planned
+     - constrained run at the slice (early sign-off on the CI placement), the rest planned
    * - R11
      - The core raises the acknowledge and a core-only reset clears it 3.75 ns later. ``clk_reg`` may
        catch the pulse, and the access repeated after reset is acknowledged as the next request.
      - serious
-     - A toggle request that the core echoes, the core's reset state synchronized into ``clk_reg``, and
-       the access completed once after reset.
+     - A toggle request that the core echoes. The core half of the bridge is reset by ``rst_reg_n``
+       synchronized into ``clk_core``, not by the core reset, so a core reset never moves the echo. The
+       pending access is issued again and completed once after the core reset. Synchronizing the core's
+       reset state into ``clk_reg`` was dropped, because it can miss a four-cycle core reset.
      - ``+test=reset_core`` and ``+test=reset_reg`` (each reset alone during an access, and an access in
        the first cycle after it)
      - planned
@@ -129,27 +137,30 @@ cover has run yet and every row is planned.
        registered.
      - placed timing of the drop-walk loop, the latency goal from ``+test=workload``, ``+test=actions``
        (an idle drop walk frees one cell a cycle)
-     - planned
+     - placed timing run (slice placement, every path met at SS), the rest planned
    * - R14
      - ``out_tready`` reaches the slice at 850 ps and must be registered. When it falls, the beats in the
        crossbar register, on a bank output and just issued need three places, and a two-entry skid loses
        one.
      - serious
-     - An output FIFO of four entries, with bank reads issued against a registered count of free entries.
+     - An output FIFO of four entries behind the pin register. Reads leave from a registered request
+       against a registered count of the five places, in which a taken beat is counted out a cycle
+       late.
      - ``+test=backpressure`` (random ``out_tready``, checked beat by beat)
      - planned
    * - R15
      - The flow fields as first listed need 59 bits, and an armed truncate needs its length as well
        (74 bits) in a 64-bit word.
      - serious
-     - The armed state is kept outside the flow word (per reception slot since R19), and the word is
-       laid out in 58 bits.
+     - The armed state is kept outside the flow word (per reception slot since R19). The word has no
+       packet count or state field and is laid out in 64 bits.
      - ``+test=actions`` (a truncate armed on a packet in reception)
      - planned
    * - R16
      - The first latency table put ``out_tvalid`` at the pin one cycle later than its count.
      - minor
-     - Latency is counted in edges from the accepting edge, 8 of the 12 cycles.
+     - Latency is counted in edges from the accepting edge. It is 9 of the 12 cycles, one more than
+       first counted, since the read request leaves the walker from a register.
      - goal on ``bench_verdict_latency_cycles`` (at most 12) from ``+test=workload``
      - planned
    * - R17

@@ -81,6 +81,22 @@ Each budget is timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a load
 The reset pins are asynchronous and have no budget. The verdict engines sit across the die, which is why
 their budget is the largest.
 
+Rates and back-pressure
+=======================
+
+- Each slice takes in and gives out one beat a cycle for packets of 64 bytes and more. Shorter packets are
+  accepted at a lower rate, 32-byte packets at 68 Gb/s and 16-byte packets at 34 Gb/s a slice.
+- Without contention, the first beat of a forwarded packet is accepted at the egress port 9 cycles after
+  its verdict is accepted.
+- The verdict port takes nearly one verdict a cycle. Contexts of one packet on all four slices need one
+  a cycle, so that load runs a few percent below line rate.
+- The directory bank of a tag is ``tag[1:0]``, and each bank serves one lookup or verdict a cycle. If every
+  tag in use falls in one bank, single-packet contexts run at half line rate.
+- ``vd_ready`` falls while any slice's verdict FIFO is short of credits, and a FIFO fills when its slice's
+  egress is held. Holding ``out_tready`` low on one slice for long therefore stops the verdict port, and
+  the timeout scanner, for all four slices. The egress scheduler must not make one slice's egress wait for
+  a verdict that goes to another slice.
+
 Register access
 ===============
 

@@ -259,8 +259,11 @@ either reset ends.
 Slice ports (``phb_slice``)
 ===========================
 
-All slice ports lie on its south (I/O) edge in R0. Every slice output comes from a flop and every
-input is registered inside the slice, except ``clk_core``. Top-side timing budgets are in the
+All slice ports lie on its south (I/O) edge in R0. Every slice output comes from a flop, except
+``in_tready`` and ``out_tvalid``, which are also gated by the slice's registered reset. Every input is
+registered inside the slice, except ``clk_core``, the static ``scan_en``, ``test_mode`` and ``bist_mode``,
+and the handshake inputs ``in_tvalid``, ``out_tready`` and ``ctx_lookup_ready``, which pass through a few
+gates into registers. Top-side timing budgets are in the
 specification.
 
 .. list-table::
@@ -469,8 +472,9 @@ answers each once, in any order:
 A close carries only the tag. The top applies it to the valid map in the cycle after it arrives, ahead
 of any lookup that arrives in that cycle or later. A slice sends a close when a verdict leaves its flow's
 chain empty and no packet of that tag is in reception (first beat accepted, not yet joined), and frees
-the flow in the same cycle. A close and a lookup of the same tag that leave one slice in one cycle are
-applied close first.
+the flow in the same cycle. A packet that a verdict armed closes the context in the same way when it
+joins, if the chain is empty and no other packet of the tag is in reception. A close and a lookup of the
+same tag that leave one slice in one cycle are applied close first.
 
 Dispatched verdicts
 -------------------
@@ -485,9 +489,10 @@ discarded and counted as stale. Otherwise it covers every packet in the chain wh
 each packet of that context in reception whose answer has arrived. Those packets are released when they
 join (the flow is armed). A packet in reception belongs to the first verdict that arms it. A later
 verdict covers the chain and arms only packets that no verdict has armed, is counted as empty if it
-covers and arms nothing, and never waits for a packet in reception. A verdict for a flow that the other walker
-holds waits until that walker is done. Forward and truncate verdicts use the stream walker, drop uses
-the drop walker, and the cells of a truncated packet past its length go to the drop walker. A truncate
+covers and arms nothing, and never waits for a packet in reception. A verdict waits while the other walker still releases
+packets of the same context. A walk that closes its context holds no flow, so a new context on that flow
+never waits for it. Forward and truncate verdicts use the stream walker, drop uses
+the drop walker, and the stream walker frees the cells of a truncated packet past its length. A truncate
 length of 0 frees the packet as a drop would, and a length at or beyond the packet's size releases it
 whole; each is counted by what was done (``packet_drop`` or ``packet_forward``).
 
@@ -524,7 +529,8 @@ Port collisions
    * - lookup, verdict, scanner and register access to one directory bank
      - one access a cycle. Lookups and verdicts are served in the order they reach the bank, and those
        that arrive in one cycle go verdict first, then slices in index order. The scanner and the
-       register port take idle cycles, and each is served within 64 cycles however busy the bank is
+       register port take idle cycles, and each is served within 64 cycles however busy the bank is. A
+       timeout issue also waits until every slice has credits for it
    * - a register read of ``DIR_ENTRY`` and a write to that entry
      - the read returns the entry before or after the write; the order is free
 

@@ -50,10 +50,12 @@ A verdict does one of three things to every packet it covers:
 - truncate streams the first L bytes and frees the rest unread
 - drop frees all its cells unread
 
-A verdict covers the packets whose lookups the directory served before it, which is the order in which
-lookups and verdicts of one tag pass their directory bank. When a verdict leaves a flow's chain empty and no
-packet of the tag is in reception, the slice closes the context and frees the flow. The next packet with
-that tag opens a new context, which may be on another slice.
+A verdict covers what the slice holds of its context when it takes the verdict from its verdict FIFO: the
+whole chain, and each packet still in reception whose lookup answer has arrived. While the FIFO is empty
+and the walkers are idle, that is the order in which lookups and verdicts of one tag pass their directory
+bank. When a verdict takes the chain and no packet of the tag is in reception, the slice closes the context
+and frees the flow at once, while the walk goes on. The next packet with that tag opens a new context,
+which may be on another slice.
 
 A packet whose tag is open on another slice is accepted and discarded. A slice with no free cell or no free
 flow holds ``in_tready`` low and never drops a packet for lack of space, so the timeout bounds how long
@@ -82,66 +84,83 @@ The link memory (256x32, single port) holds one word a cell.
 .. list-table::
    :header-rows: 1
 
-   * - field
-     - bits
+   * - bits
+     - field
      - note
-   * - next cell
-     - 8
-     - pointer to the next cell of the chain
-   * - byte count
-     - 7
+   * - 7:0
+     - next cell
+     - first cell of the next packet after an end of packet, else the packet's next cell
+   * - 14:8
+     - byte count
      - bytes in the cell minus one (1 to 128)
-   * - end of packet
-     - 1
+   * - 15
+     - end of packet
      - the cell is the last of its packet
-   * - start bank
-     - 3
+   * - 18:16
+     - start bank
      - bank of the cell's first beat
 
-That is 19 of the 32 bits. The remaining 13 bits are written as zero and never read.
+That is 19 of the 32 bits. The remaining 13 bits are written as zero and never read. The next cell of a
+packet's last cell is written as zero and is meaningful only once a later packet of the chain has
+rewritten it at its join.
 
 Flow word
 ---------
 
-The flow table is two 128x64 two-port macros, 128 flows each, one 64-bit word a flow.
+The flow table is two 128x64 two-port macros, 128 flows each, one 64-bit word a flow. Flow bit 7
+selects the macro.
 
 .. list-table::
    :header-rows: 1
 
-   * - field
-     - bits
+   * - bits
+     - field
      - note
-   * - head
-     - 8
+   * - 7:0
+     - head
      - first cell of the chain
-   * - tail
-     - 8
+   * - 15:8
+     - tail
      - last cell of the chain
-   * - head start bank
-     - 3
+   * - 18:16
+     - head start bank
      - so the first data read needs no link read
-   * - tail byte count
-     - 7
-     - so a join rewrites the old tail's link word without reading it
-   * - tail start bank
-     - 3
+   * - 25:19
+     - tail byte count
+     - minus one, so a join rewrites the old tail's link word without reading it
+   * - 28:26
+     - tail start bank
      - for the same rewrite
-   * - packet count
-     - 9
-     - 0 to 256, since every packet takes at least one cell
-   * - context tag
-     - 10
+   * - 29
+     - filled
+     - the chain holds at least one packet
+   * - 37:30
+     - head next
+     - first cell of the second packet, kept while the head cell is a whole packet
+   * - 47:38
+     - context tag
      - tag of the context open on the flow
-   * - open epoch
-     - 8
+   * - 55:48
+     - open epoch
      - epoch the directory gave at the open
-   * - state
-     - 2
-     - idle, open, or open with a walk in progress
+   * - 62:56
+     - head byte count
+     - minus one, for the first beat's TKEEP and TLAST
+   * - 63
+     - head ends packet
+     - the head cell is the last of its packet
 
-The fields add up to 8 + 8 + 3 + 7 + 3 + 9 + 10 + 8 + 2 = 58 bits, and 6 bits of the word are unused.
-An armed truncate needs its 14-bit length as well, which does not fit, so the armed state is kept in the
-reception slots instead (see ingress). Which flows are allocated is a 256-bit map in flops.
+The fields add up to 8 + 8 + 3 + 7 + 3 + 1 + 8 + 10 + 8 + 7 + 1 = 64 bits, the whole word. There is no
+packet count or state field. Whether a flow is allocated or open is kept in two 256-bit maps in
+flops, and whether a walk is in progress is known to the walkers. A verdict takes the whole chain when it
+is decided (see the release engine), so the slice only needs to know whether the chain holds a packet,
+which is the filled bit. When it is clear, head and tail are stale, and the next join writes the whole
+word.
+
+The head fields let the walker start in the cycle of the decision. Head byte count and head ends packet
+give the first beat's TKEEP and TLAST. Head next gives the second packet's first cell when the head packet
+is a single cell, so the walker does not wait for the head cell's link word. The armed state of a packet
+in reception (action and a 14-bit length) does not fit, so it is kept in the reception slots (see ingress).
 
 Directory word
 --------------
@@ -157,7 +176,7 @@ State that must be right after any reset is kept in flops, so SRAM contents neve
 never read before they are written:
 
 - the free map of each slice, 256 bits
-- the flow allocation map of each slice, 256 bits
+- the flow allocation map and the open map of each slice, 256 bits each
 - the directory's valid map, 1,024 bits, which answers open or idle without a bank read
 - the directory's ruled map, 1,024 bits, set by each verdict so that a verdict costs no bank write
 
@@ -172,13 +191,15 @@ ticks, so the scanner must come back to every open context within 4,096 - 1 - 2,
 
 In the worst case all 1,024 tags are open and every bank is busy. Each bank has its own scanner, which
 steps through its 256 rows. A visit costs a read slot and, when the context is ruled or expired, a write
-slot, and the scanner is served within about 50 cycles for each, so one sweep takes at most
+slot. The scanner takes any slot once it has waited 48 cycles, and a write that issues a timeout may wait
+up to three more cycles for its bank's turn, so a visit costs at most 49 + 52 cycles and one sweep at most
 256 x (49 + 52), about 26,000 cycles. A tick must therefore be at least 26,000 / 2,048, about 13 cycles,
 which is ``PRESCALE`` of 12 or more. The reset value of 255 (256 cycles a tick, 320 ns) leaves a factor of
 twenty. With it, the longest timeout is 2,047 x 320 ns = 655 us.
 
-The bound covers visits, not dispatches. A timeout issue needs a credit of its slice, and the bank's
-scanner waits at that context until it has one. While a slice's egress is held, that scanner stops, and
+The bound covers visits, not dispatches. A timeout issue needs two credits beyond the verdicts in flight
+at every slice (see the verdict port), and a scanner with a timeout to issue waits at that context until
+they are there. While any slice's verdict FIFO is held full by its egress, every such scanner stops, and
 the other contexts of its bank are visited late, by as long as the hold lasts. Their ages can then alias,
 so a timeout can come up to one stamp period late. Nothing is lost or released twice.
 
@@ -201,54 +222,83 @@ tail cells, in the flow word.
 Ingress
 -------
 
-Beats enter through a skid buffer, so ``in_tready`` can come from a register. At the first beat of a packet
-the slice needs a free cell, a free flow and a free lookup identifier. It takes a reception slot, whose
-number is the lookup identifier, marks a free flow in use as the candidate for a new context, and sends
-the lookup. It
-goes on writing beats while it waits for the answer. The candidate goes back to the free pool on any answer
-but new, so two outstanding lookups never offer the same flow.
+A beat accepted at the pins goes into a pin register, then into a four-entry skid buffer in the next
+cycle, and is taken from the skid head into the write register in the cycle after that. It reaches its
+bank one cycle later, so the last beat of a packet is in a bank three cycles after it was accepted.
+``in_tready`` comes from a register and is gated by the slice's registered reset. ``in_tvalid`` arrives
+too late to reach that register through the skid count, so a beat is counted as soon as ready is high.
+Ready stays high while the skid count after the edge, plus one for a beat that may be accepted, leaves an
+entry free. When the intake stops, up to five more beats are accepted (the pin register and four skid
+entries) before ``in_tready`` falls.
 
-Up to four lookups of a slice are outstanding, one for each reception slot. A packet is in reception
-from its first beat until it joins its flow's chain. It joins when its last beat has been written and its
-answer has arrived, and packets join in the order of their first beats, so each chain is in arrival
-order. A lookup takes about five cycles there and back, longer than a 64-byte packet of four beats. With
-four identifiers, line rate holds while the round trip stays under 4 x 4 = 16 cycles.
+All intake conditions come from registers. A beat is taken in when its bank is not the bank of a beat
+in the holding register and the link-word queue (four entries) has room. The first beat of a packet also
+needs a free reception slot, a candidate flow, an offered cell and an empty lookup register. The eighth beat
+of a cell that does not end the packet needs an offered cell, which becomes the next cell. Inside a packet
+the intake stops for want of a cell, and for a cycle or two for a full link queue or a held beat's bank.
 
-A reception slot holds the packet's tag, head and tail cells, the tail's byte count and start bank, the
-answer (kind, flow, epoch) and the armed state (armed flag, action, length). A packet answered mismatch is
-stored like any other and joins as a chain of its own, which the drop walker frees unread. A packet longer than 9,216 bytes is stored up to that byte and joins as
-a packet of 72 cells. Its later beats are accepted and not written.
+At the first beat the slice takes a reception slot, whose number is the lookup identifier, marks the
+candidate flow in use and loads the lookup into a register at the pins, where it waits for
+``ctx_lookup_ready``. The next first beat waits until that register is empty. A second register would let it
+in earlier, but its lookup would then reach the directory later than the interface's six-cycle cover margin
+allows after the first beat, so the slice keeps one. The candidate goes back to the free pool on any answer
+but new, so two outstanding lookups never offer the same flow. The flow search takes two stages, so no
+candidate is offered for two cycles after a take. ``evt_flows_used`` counts allocated flows, candidates of
+unanswered lookups included.
+
+Up to four lookups of a slice are outstanding, one for each reception slot. A packet is in reception from
+its first beat until it joins. It joins once its answer has arrived, its last beat is in a bank, its last
+link word has been accepted by the link port and no beat of it is in the write or holding register. Slots
+open and join in one rotation, so packets join in the order of their first beats. A join is offered from a
+register and taken at most every other cycle, and not while an old tail's rewrite waits for the link port or
+a run queue lacks room. Without contention at the top, an answer is in its slot six cycles after the first
+beat is taken in, and a 64-byte packet leaves its slot about eight cycles after it took it. Four slots cover
+a slot time of up to 4 x 4 = 16 cycles, so line rate holds with margin.
+
+A reception slot holds the packet's tag, candidate, first and last cells, the last cell's byte count and
+the start banks, the answer (kind, flow, epoch) and the armed state (armed flag, action, length). A
+packet answered mismatch is stored whole like any other and joins as a run for the drop walker, which
+frees it unread. An unused answer code is taken as mismatch. A packet longer than 9,216 bytes is stored up
+to that byte and joins as a packet of 72 cells after its real last beat has passed. Its later beats are
+accepted and not written.
 
 Cell allocator
 --------------
 
-The free map is 256 bits in flops, one bit a cell. A find-first search picks the next free cell one cycle
-ahead and keeps it in a register, so the write path never waits for the search. Cells are freed by the
-walkers, at most two a cycle, and the map gives ``evt_cells_used``.
+The free map is 256 bits in flops, one bit a cell. A two-level find-first search (16 groups of 16) loads
+the next free cell into an offer register and clears its map bit in the same edge, so the write path never
+waits for the search. Cells are freed by the two walkers, at most two a cycle, through registers, so a
+freed cell is back in the map one cycle after the walker's pulse. ``evt_cells_used`` counts cells handed
+to packets less cells freed. The cell in the offer register is not counted, so an idle slice shows 0.
 
 Bank write scheduler
 --------------------
 
-The eight banks are single port. Reads have priority. A write that meets a read at its bank waits in a
-one-entry holding register, and is issued in the next cycle in which its bank is free of a read. Because
-the rotation sends consecutive beats to consecutive banks, a read blocks at most one of the two pending
-writes (the held one and the new one), so the other is issued and ingress keeps one beat a cycle.
+The banks are single port. Reads have priority. A write that meets a read at its bank waits in a
+one-entry holding register and is written at the first edge at which its bank is not read. The intake
+never admits a beat to the bank of the held beat, so the held and the new beat are always for different
+banks. A read, which takes one bank, therefore blocks at most one of them, the other is written, and
+ingress keeps one beat a cycle. The intake pauses only when the rotation comes round to the bank of a
+beat that is still held, which needs reads of that one bank for several cycles in a row.
 
-A read never needs a bypass from the holding register. A packet joins only once the holding register
-holds no beat of it, and walkers read only packets that have joined. This is the one stall that the bank
-scheduler adds.
+A read never needs a bypass from the holding register. A packet joins only once neither the write
+register nor the holding register holds a beat of it, and the walkers read only packets that have joined.
 
 Link memory and its port priority
 ---------------------------------
 
-Ingress writes each finished cell's link word, and at a join rewrites the old tail's word with the new
-packet's head as its next cell. The old tail's byte count and start bank come from the flow word, so
-the rewrite needs no read. Both walkers read link words.
+Ingress writes each finished cell's link word through the link-word queue. When a packet joins a chain
+that holds packets, the control rewrites the old tail's word with the new packet's first cell as its next
+cell. The old tail's byte count and start bank come from the flow word, so the rewrite needs no read. A
+packet that starts a chain, or that a verdict armed, needs no rewrite. Both walkers read link words.
 
-The port has one access a cycle. The priority is ingress, then the stream walker, then the drop walker.
-Grants are decided one cycle ahead from registered requests, so no arbitration sits in the drop walker's
-loop. The budget at line rate with 64-byte packets is below. The drop walker gets a quarter of the cycles,
-which is exactly the rate at which ingress makes cells, so drops keep up with arrivals.
+The port has one access a cycle. The priority is ingress, then the join rewrite, then the stream walker,
+then the drop walker (a following access ahead of a new one). Grants are decided one cycle ahead from
+registered requests, so no arbitration sits in the drop walker's loop. A rewrite is granted before any
+walker read of that cell, because it waits at a higher priority and is queued first. The budget at line
+rate with 64-byte packets that join existing chains is below. The drop walker gets a quarter of the
+cycles, which is exactly the rate at which ingress makes cells, so drops keep up with arrivals. With one
+context a packet there is no rewrite, and the drop walker gets half.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +309,7 @@ which is exactly the rate at which ingress makes cells, so drops keep up with ar
    * - ingress, the cell's own word
      - 1
      - 0.25
-   * - ingress, the old tail's word at a join
+   * - control, the old tail's word at a join
      - 1
      - 0.25
    * - stream walker, one read a cell
@@ -272,83 +322,142 @@ which is exactly the rate at which ingress makes cells, so drops keep up with ar
 Flow table and the read-modify-write stage
 -------------------------------------------
 
-Every flow-table write goes through one read-modify-write stage. Ingress joins (new tail, count up),
-walker updates (new head, count down) and opens and closes are
-applied to the current value of the word. A same-flow bypass forwards a word still on its way into the
-macro to the next update of the same flow, so no update works on a stale copy.
+Every flow-table access goes through one read-modify-write pipeline of two stages. In the read stage the
+flow's address goes to the macro and the operation register takes the join or the verdict. In the word
+stage the word is read, modified and written back in the same cycle. Joins and verdicts share the stage.
+A join taken in a cycle keeps the verdict out of it, and the verdict FIFO head is tried only when the word
+stage holds no verdict, so the stage takes at most one verdict every other cycle. A read at the edge that
+writes its row would return the old word, so the same-flow bypass forwards the word written at that edge
+instead, with the match registered at the read. No operation works on a stale copy.
 
-A walker does not carry the head it started with to its final write. It takes the final head from the
-link word of its last cell, read after every join that came before the final write, so a packet that
-joins during a walk is never cut off.
+A join changes the word as follows:
+
+- a join that opens the flow (answer new) or finds the chain empty writes the whole word, with the packet
+  as head and tail and the filled bit set
+- a join to a chain that holds packets writes the new tail and its byte count and start bank, sets head
+  next when the chain was a single cell, and queues the rewrite of the old tail's link word
+- a join of an armed packet leaves the chain as it is and queues the packet as a run for its walker, and
+  when it opens the flow, only the tag and epoch are written, with the filled bit clear
+- a join answered mismatch queues the packet as a run for the drop walker and leaves the word alone
+
+A verdict that is decided with a chain takes the whole chain. The word stage clears the filled bit and
+keeps the rest, so the walker gets the chain as it stands and the flow no longer holds it. A later join
+finds the chain empty and starts a new one, so no join ever rewrites a link word that a walker is
+following, and a walker writes nothing back at its end.
 
 Release engine and verdict FIFO
 -------------------------------
 
-Dispatched verdicts enter a 16-entry FIFO in arrival order, which matches the top's 16 credits. The slice
-returns a credit (``vd_credit``) each time an entry leaves it. When the FIFO is empty and the walkers are
-idle, a verdict bypasses it.
+Dispatched verdicts enter a 16-entry FIFO in arrival order, which matches the top's 16 credits. It is a
+registered head and 15 clock-gated entries, and when it is empty the head is the verdict input register
+itself. A truncate of length 0 is stored as a drop. An entry leaves the FIFO when its decision commits,
+and ``vd_credit`` pulses in the next cycle.
 
-Each verdict is decided when the slice takes it from the FIFO. The slice reads the flow word through the
-read-modify-write stage, and then:
+Each verdict is decided when the slice takes it from the FIFO. The head is read through the
+read-modify-write stage, and the word stage then decides:
 
-- a verdict whose flow is not open, or whose tag or epoch differs from the flow's, is discarded and
-  counted as stale
-- every packet of the chain is covered, up to the chain's tail at that moment (the verdict's cut)
+- a verdict is valid when its flow is open with its tag and epoch, or when a packet in reception has an
+  answer that names its tag, flow and epoch (a context opened for a packet that has not joined yet), and
+  is otherwise discarded and counted as stale
+- every packet of the chain is covered, up to the chain's tail at that moment (the verdict's cut), and
+  the chain is taken off the flow
 - every packet of the same context in reception whose answer has arrived, and which no earlier verdict
-  armed, is armed with the verdict's action and length; it is released when it joins
+  armed, is armed with the verdict's action and length, and is released when it joins
+- a valid verdict with no packet of its tag in reception closes the context
 - a verdict that covers nothing and arms nothing is counted as empty
 
-Answers reach the slice no later than a verdict that the directory served after them, so a verdict never
-overtakes the answer of a packet that it covers. Because coverage is decided when the verdict is taken, a
-verdict that waits in the FIFO also covers packets of its context that joined while it waited. Packets
-that join after it is taken belong to a later verdict or to the timeout.
+A packet whose join is taken in the cycle of a decision that would arm it is armed on its way into the
+word stage instead, so a slot is never armed in the cycle of its join.
 
-Entries leave the FIFO in order. Forward and truncate entries go to the stream walker and drop entries to
-the drop walker, and the two walkers run at once on different flows. An entry whose flow the other walker
-holds waits until that walker is done. This can stall the FIFO behind it while egress is held, and the
-top's credits then stop the verdict port.
+A verdict with a chain needs its walker. A forward or truncate needs room at the stream walker (the walk
+in progress and one next job) and no run of armed packets waiting for it, so a later verdict never
+overtakes those runs. A drop goes into the drop run queue, which has four entries and keeps one of them
+for a join, so a drop that waits for the drop walker never holds up the verdicts behind it. A head that
+is found to need its walker without room waits for it. A stale, empty or arm-only verdict needs no walker
+and commits at once, so those drain while the walkers are busy.
 
-When a walk leaves the chain empty and no packet of the tag is in reception, the slice sends the close
-(tag only) and frees the flow in the same cycle.
+A walker holds its flow only while the context stays open. A verdict whose flow the other walker holds,
+in its walk in progress, its next job or its queue, waits at the FIFO head until that job is done. A job
+that closes its context holds nothing, so a new context on that flow never waits for the old one's cells.
+A verdict that waits this way can stall the FIFO behind it while egress is held, and the top's credits
+then stop the verdict port.
+
+Answers and verdicts of one tag reach the slice in the order in which the directory bank served them, so
+a verdict never overtakes the answer of a packet that it covers. Because coverage is decided when the
+verdict is taken, a verdict that waits in the FIFO also covers packets of its context that joined while
+it waited. Packets that join after it is taken belong to a later verdict or to the timeout.
+
+Closes
+------
+
+The close is decided with the verdict, in the word stage, when the verdict is valid and no reception slot
+holds a packet of its tag. The close (tag only) leaves from a register loaded at the end of the word stage,
+and the flow leaves the allocated and open maps at the same edge. The walk of the detached chain goes on
+after the close. An armed packet that joins while the chain is empty and no other slot holds its tag closes
+the context at its join in the same way, and its run goes on after the close. No close is decided while a
+packet of the tag is in reception, so a close never clears a context that a lookup of this slice has just
+found open.
 
 Stream walker
 -------------
 
-The stream walker walks its entry's packets from the flow's present head to the cut. For each cell it
-reads the data beats from their banks, one a cycle, and the cell's link word, one read a cell, to find
-the next cell. It frees each cell after its last beat is read. For truncate it stops reading data after L
-bytes of each packet and hands the rest of that packet's cells to the drop walker. A truncate length of
-0 releases nothing of the packet, which is freed as a drop and counted as one. A length at or beyond the
-packet's size releases it whole and counts it as forwarded. The bank read of the head cell uses the head
-start bank from the flow word, so the first beat needs no link read.
+The stream walker takes jobs from the decision (the chain from its head to the cut) and from the stream
+run queue (two entries, one armed packet each). A job given while a walk runs waits in a next-job
+register and starts in the cycle after that walk's last beat, so packets and verdicts follow each other
+with no idle read cycle. In its first cycle the walker uses the head fields of the flow word, so the first
+beat needs no link read, and it fetches the next link word at once. Link words are fetched ahead into a
+queue of two cells, and a word that arrives while the cell before it is still being read is used
+directly.
+
+The walker ends in a request register (cell, beat, start bank, byte count, last, tag), from which the read
+leaves for the banks. The register loads when it is empty or when egress takes its read, so the decision
+and the walk stay off the bank address path, and the walker runs one cycle ahead of the banks. A cell is
+freed only when the entry that ends it leaves the request register, so a cell is never reused before its
+last read has been issued.
+
+For truncate the walker counts the remaining bytes of each packet and stops reading after L bytes. It then
+follows the link words of that packet's remaining cells, which it frees through free-only entries of the
+request register, at most one a cycle, on its way to the next packet. A length at or beyond the packet's
+size releases it whole and counts it as forwarded. A truncate of length 0 never reaches this walker, since
+the FIFO stores it as a drop. The walk ends at the cut and never goes past it.
 
 Drop walker and its one-cycle loop
 ----------------------------------
 
-The drop walker frees every cell from the head to the cut, or a handed-over run of cells, without reading
-data. It follows one link a cycle whenever it has the link port. Its loop is:
+The drop walker takes its jobs only from the drop run queue: decided drops (head to cut), armed packets
+with a drop action, and packets answered mismatch, which it frees without counting them as drops. It
+frees each cell as its link word returns, without reading data, and follows one link a cycle whenever it
+has the link port. Its loop is:
 
 - the link memory read
-- the compare of the present cell with the last cell it may free, the cut as the verdict saw it, while a
-  join may be rewriting that cell's link word
-- the next-address mux, whose hold select is registered
+- the next-address mux in the link port, whose select (follow) is registered
 - the collar's 2:1 mux in front of the link memory
 
-This path must close in one cycle at the slow corner, so nothing else is placed in it. The compare looks
-at the next pointer as it leaves the link memory and sets the registered hold select when that pointer
-is the cut. The walker therefore frees the cut cell and stops there without using its link word, which a join
-may be rewriting in the same cycle.
+This path must close in one cycle at the slow corner, so nothing else is placed in it. The compare of the
+next pointer with the cut runs beside the loop and ends in two registers (the follow select and a flag
+that marks the cut's word). The walker stops following at the cut and frees it without using its
+word. When the port goes to a higher-priority user, the next cell waits in a register and the walker
+asks again with a registered request.
 
 Egress
 ------
 
-The read side is an 8:1 crossbar of 128 bits from the bank outputs into a crossbar register, then an
-output FIFO of four entries. ``out_tready`` reaches the slice 850 ps after the clock and only feeds the
-FIFO's output register. When it falls, up to three beats are already on their way (just issued, on a bank
-output and in the crossbar register). Bank reads are therefore issued only against a registered count of
-free FIFO entries, and the four entries hold every beat already read. TKEEP is all ones but on a last
-beat, where it follows the byte count or the truncate length, and TLAST marks the end of the packet or of
-its cut part. ``out_tuser`` carries the tag on every beat.
+A read leaves the stream walker's request register when ``read_ready`` is high, and its bank takes the
+address at the next edge. At that edge a flight register takes the bank index, byte count, last flag and
+tag. In the next cycle the 8:1 crossbar of 128 bits moves the beat into the pin register, or into the
+four-entry output FIFO behind it when the FIFO holds beats or the pin register is still full. TKEEP is all
+ones but on a last beat, where it follows the byte count or the truncate length, and TLAST marks the end
+of the packet or of its cut part. ``out_tuser`` carries the tag on every beat.
+
+``out_tready`` reaches the slice 850 ps after the clock and feeds only the pin register, its clock gate
+and the FIFO pointers. Reads are issued against a registered count of every beat from its issue to the
+cycle after it is taken, which must fit the five places (pin register and four FIFO entries). The count
+takes a beat taken at the pins a cycle late, so ``out_tready`` stays off the count. ``read_ready`` is a
+register, set while the count after this cycle's read is at most four, so the read it allows next cycle
+always finds a place. A stream with ``out_tready`` high has three beats counted (flight register, pin
+register and the beat just taken), so it reads a beat every cycle. When ``out_tready`` falls, every beat
+already counted lands in the pin register or the FIFO. ``cfg_egress_enable`` low holds ``read_ready``
+low, and beats already read drain.
 
 BIST collars
 ------------
@@ -366,18 +475,42 @@ Top units
 Context directory
 -----------------
 
-The directory has four 256x32 banks, and ``tag[1:0]`` selects the bank. A lookup of an idle tag opens it with one bank write (new). A lookup
-of an open tag reads the entry (hit on the same slice, mismatch on another). A close carries only the
-tag, because a slice closes only a context open on itself. It clears the valid bit, a flop write, in the
-cycle after it arrives, ahead of any lookup that arrives in that cycle or later. A verdict reads the entry and sets the ruled bit. The open
+The directory has four 256x32 banks, and ``tag[1:0]`` selects the bank. A lookup of an idle tag opens it
+with one bank write (new). A lookup of an open tag reads the entry (hit on the same slice, mismatch on
+another). A verdict reads the entry and sets the ruled bit. A close carries only the tag, because a slice
+closes only a context open on itself. It is held in a close register for one cycle and clears the valid
+bit, a flop write, at the next edge. Bank slots in those two cycles compare their row with the close
+register, so the close is ahead of any lookup that arrives in the cycle of the close or later. The open
 epoch comes from a per-slice counter of opens.
 
-Each bank has its own request queue for lookups and verdicts, served one a cycle in arrival order, and
-requests that arrive in one cycle go verdict first, then slices in index order. Lookups, closes and
-verdicts for one tag use the same bank, so their order holds. A verdict takes its valid-map check in its
-bank slot, so it sees every close and open that the bank served before it. A lookup is taken
-(``ctx_lookup_ready``) only while its bank's queue has room. The scanner and the register port use idle
-slots, and each is given a slot after 63 cycles of waiting however busy the bank is.
+Each bank gives one slot a cycle. Each slice has one lookup register at the top, and each bank a verdict
+queue of four entries (see the verdict port). A bank serves the oldest of the requests waiting for it.
+Arrival order is kept in flags rather than counters: each queued verdict has a bit for each slice that
+says whether it arrived before the lookup now waiting in that slice's register, and the waiting lookups
+keep a 4x4 order matrix. Requests that arrive in one cycle go verdict first, then slices in index order.
+Lookups, closes and verdicts for one tag use the same bank, so their order holds. A verdict takes its
+valid-map check in its bank slot, so it sees every close and open that the bank served before it.
+
+Writes to the valid and ruled maps (an open sets valid, a verdict sets ruled, an open or a scanner write
+clears ruled) are made one cycle after the slot from a pending register, and the next slot of the bank
+compares its row with that register. The slot path therefore ends at the SRAM pins.
+
+``ctx_lookup_ready`` is a register. It is low while the slice's lookup waits for its bank and for the
+cycle after each lookup is taken, so a slice can pass at most one lookup every two cycles. A 64-byte
+packet needs one every four cycles. While a lookup waits behind other requests at its bank, the next
+first beat of that slice waits in the skid buffer.
+
+The register port and the scanner take slots that no lookup or verdict uses, or any slot once they have
+waited 48 cycles. The register port goes first. Both are then served within the 64 cycles of the
+interface, apart from a timeout issue that waits for credits (see the scanner).
+
+Without contention a verdict accepted at the port at edge 0 has its bank slot in the next cycle. The bank
+takes the address at edge 1, together with the first stage (kind, open, ruled), the read register takes the
+entry at edge 2, and the slice's dispatch register at edge 3. A lookup taken at edge a has its slot in the
+next cycle at the earliest, its first stage at a + 1, and its answer leaves the top's ``ctx_resp_*``
+register at a + 3. The answer is held one cycle longer than the bank read needs, so that every answer and
+every verdict reaches its slice exactly three edges after its bank slot. A slice therefore sees the answers
+and verdicts of one tag in the order in which the bank served them.
 
 A context of one packet costs one open write and one verdict read, and each further packet costs a hit
 read. With one context a packet at line rate on four slices (64-byte packets, one packet a cycle at the
@@ -386,58 +519,108 @@ whose lookups and verdicts load one bank beyond one access a cycle is limited by
 falls in one bank, the block runs at one single-packet context every two cycles, half of line rate for
 64-byte packets.
 
+Verdict token
+-------------
+
+Only one verdict a cycle may leave the banks, so that every verdict reaches its slice a fixed three
+cycles after its slot and no dispatch queue is needed. A bank whose oldest request is a verdict asks for
+the token, and among those the bank numbered by a two-bit cycle count has first priority, so the order
+moves round every cycle. A timeout issue takes the token when no verdict wants it, or at once when its
+scanner has waited 48 cycles. With one verdict and one lookup arriving every cycle on random banks, a
+queue model sustains 0.975 verdicts a cycle with the token, against 1.0 without it. That is far above what
+contexts of several packets need, but just short of the one a cycle that single-packet contexts on all
+four slices need (see throughput). The bank limit above still applies.
+
 Verdict port and credits
 ------------------------
 
-The verdict port has a skid register, then the bank queue, the valid map and the bank read, then
-dispatch of tag, flow, epoch, action and length to the slice that the entry names. A verdict with the
-reserved action, or for a tag that is idle in its bank slot, is discarded and counted at the top.
+The verdict port has a skid register, which drops and counts a verdict with the reserved action. The
+verdict then goes to its bank's queue, or straight to an idle bank slot from the skid register, so an
+uncontended verdict has its slot in the cycle after it is accepted. A verdict for a tag that is idle in
+its bank slot is dropped and counted in the first stage. Otherwise the read register takes slice, flow
+and epoch from the entry, and the dispatch register of that slice sends tag, flow, epoch, action and
+length.
 
 The top keeps a credit count for each slice's 16-entry verdict FIFO. A credit is taken at dispatch and
-comes back with each ``vd_credit`` pulse. ``vd_ready`` comes from a register, because its 680 ps budget
-leaves 535 ps for the flop and the wire to the north edge, and no room for logic. The target slice is known only after
-the bank read, so ``vd_ready`` is set for the next cycle only while every slice holds more credits than the
-verdicts that might still be dispatched to it (those accepted and not yet dispatched, and one that may be
-accepted in this cycle). It also falls while any bank queue lacks room for those verdicts. Dispatch then
-never waits, and the verdict path from bank slot to slice has a fixed length.
+comes back with each ``vd_credit`` pulse, through a register. ``vd_ready`` comes from a register, because
+its 680 ps budget leaves 535 ps for the flop and the wire to the north edge, and no room for logic. The
+target slice is known only after the bank read, so every verdict in flight (accepted, or issued by a
+scanner, and not yet dispatched or dropped) is held against the credits of every slice. ``vd_ready`` is
+set for the next cycle only while every slice holds at least one credit beyond the verdicts in flight,
+counting those accepted or issued in this cycle. A timeout issue needs two, so that it and a port verdict
+can go in one cycle. All 16 credits of a slice can be used, and dispatch never waits.
+
+``vd_ready`` also falls while any bank queue holds three or more entries after this cycle. Two entries
+then remain for the verdict in the skid register and one more accepted before ``vd_ready`` is seen low,
+so a queue of four never overflows. Note that a slice whose egress is held stops the
+whole port once its FIFO is full, since every verdict in flight is held against its credits.
 
 Timeout scanner
 ---------------
 
-The scanner steps through the open contexts, skipping idle tags in the valid map, and reads each in an
-idle slot of its bank. A ruled context is restamped and its ruled bit cleared. An unruled context older
-than ``TIMEOUT`` gets its default action as a verdict (with ``DEFAULT_LENGTH`` for a truncate) and is
-restamped. The timeout verdict takes its slice's credit at the write slot and then the same fixed path
-as a port verdict. It is dropped there if the context has closed, or a verdict ruled it, since the scanner
-read it. A verdict for the same tag that passes the directory stage before the
-scanner's candidate cancels the candidate. ``TIMEOUT`` of 0 stops the scanner. The timeout measures time
-since the last ruling to within one sweep.
+Each bank has its own scanner, which steps through its 256 rows. A row that is idle in the valid map
+costs a slot but no bank access. An open row is read, and its word and ruled bit come back two cycles
+later. A ruled context then gets a write slot that restamps it and clears its ruled bit. An unruled
+context older than ``TIMEOUT`` gets a write slot that restamps it and issues its default action as a
+verdict (with ``DEFAULT_LENGTH`` for a truncate). Any other context is left as it is.
+
+A write slot that issues a timeout also needs two credits beyond the verdicts in flight at every slice,
+the verdict token and its bank's turn, which comes round every four cycles, so at most one timeout is
+issued a cycle. The scanner waits at that context until it has all three, however long its credits are
+short. The issue takes the credits at the write slot and then follows the fixed path of a port verdict,
+with slice, flow and epoch from the scanner's read. It is dropped in the first stage if the context has
+closed, or a verdict ruled it, since the scanner read it, so a verdict for the same tag that passes its
+bank before the timeout cancels it. An open of the row between the read and the write (a close and a
+reopen) cancels the write, so an old word is never written over a new context. ``TIMEOUT`` of 0 stops the
+scanner. The timeout measures time since the last ruling to within one sweep.
 
 Register bridge and register file
 ---------------------------------
 
 The pins run a four-phase request and acknowledge handshake on ``clk_reg``. The bridge registers the
 request and passes it to ``clk_core`` as a toggle through a two-flop synchronizer, with address, data
-and direction held stable until the access completes. The core performs the access and echoes the toggle
-back through a two-flop synchronizer into ``clk_reg``, where it raises ``reg_ack``. The core half of the
-bridge (request synchronizer, request seen, echo toggle) is reset by ``rst_reg_n`` synchronized into
-``clk_core``, not by the core reset. A core reset therefore never moves the echo toggle, so the bridge never
-takes a stale echo for a new acknowledge, and an access pending during a core reset is performed once after
-it. This replaces the plan's synchronized core reset state in ``clk_reg``, which can miss a four-cycle core
-reset (5 ns, under one ``clk_reg`` period).
-An access takes four to five ``clk_reg`` cycles (the request register, a few core cycles, two cycles to
-synchronize the echo and the ``reg_ack`` register), and a ``DIR_ENTRY`` read up to 64 core cycles more
-for its bank slot.
+and direction held stable until the access completes. The register file takes the access into local
+registers, decodes it in the next cycle and answers in the cycle after, or once the directory has
+returned a ``DIR_ENTRY`` or ``DIR_STATE`` read. The core then echoes the toggle back through a two-flop
+synchronizer into ``clk_reg``, where it raises ``reg_ack``. An access takes four to five ``clk_reg``
+cycles (the request register, a few core cycles, two cycles to synchronize the echo and the ``reg_ack``
+register), and a directory read up to about 50 core cycles more for its bank slot.
 
-The register file is on ``clk_core``. It holds control, default actions, timeout and prescaler, the event
-counters, occupancy, directory debug access and BIST control and status.
+The bridge has three resets:
+
+- the ``clk_reg`` half follows ``rst_reg_n`` synchronized in ``clk_reg``
+- the core half (request synchronizer, request seen, echo toggle) follows ``rst_reg_n`` synchronized in
+  ``clk_core``, which enters reset within three core cycles of the pin, before the ``clk_reg`` half can
+  change its toggle
+- the flag that an access has been issued, and the register file's access sequence with its directory
+  request, follow both resets, so a late directory answer never completes the next access
+
+A core reset therefore never moves the echo toggle, and the bridge never takes a stale echo for a new
+acknowledge. An access pending during a core reset is not issued while the core is in reset, and is issued
+again and answered once afterwards, against the reset register values. The first fix of design review
+finding R11 synchronized the core's reset state into ``clk_reg`` instead, which can miss a four-cycle core
+reset (5 ns, under one ``clk_reg`` period).
+
+The register file is on ``clk_core`` and is cleared by the core reset only, so it stays live while BIST
+runs. It holds control, default actions, timeout and prescaler, the event counters, occupancy, directory
+debug access and BIST control and status. ``DIR_ENTRY`` and ``DIR_STATE`` read 0 without an error while
+BIST holds the directory in reset.
 
 Counters
 --------
 
 Each slice sends a pulse for each of its eight events, and its occupancy. The top counts 8 x 4 = 32 slice
-events and 8 of its own, in 40 wrapping counters of 32 bits. A register write and an increment
-in the same cycle leave the written value plus that increment.
+events and 8 of its own, in 40 wrapping counters of 32 bits. Every event is registered once at the top.
+A top event can count up to four in a cycle (one for each bank or slice).
+
+A full 32-bit incrementer for each of 40 counters would be large, so each counter keeps its low byte and
+a carry flag in plain flops, and its upper 24 bits in clock-gated flops. A pointer visits one counter a
+cycle and folds a pending carry into the upper bits through one shared incrementer. A low byte wraps at
+most once every 64 cycles (four a cycle), and the pointer comes round in 40 cycles, plus one cycle for
+each register access to a counter. Register accesses are at least 32 core cycles apart, so no carry is
+lost. A read returns the upper bits plus a pending
+carry, and the low byte. A register write and an increment in the same cycle leave the written value plus
+that increment, and the write clears the pending carry.
 
 MBIST controller
 ----------------
@@ -490,13 +673,24 @@ Line rate holds for packets of 64 bytes and more because:
 
 - the write scheduler keeps one write a cycle
 - the link port needs three of its four cycles for a 64-byte packet and leaves a quarter for drops
-- four lookup identifiers cover a round trip of up to 16 cycles
+- four reception slots cover a slot time of up to 16 cycles, and a packet needs about eight
+- the top passes a lookup of each slice every two cycles, and joins are taken every two cycles, against
+  one packet in four cycles
 - the directory needs 0.5 accesses a bank a cycle while tags spread over the banks
+- the stream walker starts each job in the cycle after the last beat of the one before, and the egress
+  count lets a stream read a beat every cycle
+
+One context a packet on all four slices needs a verdict for every packet, one a cycle for the block,
+which is the whole verdict port. The verdict token sustains about 0.975 verdicts a cycle in the queue
+model, so that load can run a few percent below line rate, and lookups that wait behind verdicts at the
+banks slow the ingress in the same way. Contexts of two packets or more need half the verdicts or
+fewer and are not limited by the port.
 
 Shorter packets are accepted at a lower rate. A packet of one cell costs up to three link accesses (its
 own word, the old tail's rewrite and one walker read) however short it is, so the link port takes at most
-one such packet every three cycles. Packets of 48 bytes then still run at one beat a cycle, 32-byte packets
-at two beats in three cycles (68 Gb/s) and 16-byte packets at 34 Gb/s.
+one such packet every three cycles. That is tighter than the joins and the lookups, one every two cycles
+each. Packets of 48 bytes then still run at one beat a cycle, 32-byte packets at two beats in three cycles
+(68 Gb/s) and 16-byte packets at 34 Gb/s.
 
 The workload run measures the ingress and egress rates, which must be at least 102 Gb/s each.
 
@@ -777,24 +971,28 @@ egress beat.
    * - cycle
      - step
    * - 1
-     - verdict register, valid map, directory bank address
+     - bank slot from the skid register (valid map, token), directory bank address and first stage
    * - 2
-     - directory read
+     - directory read into the read register (slice, flow, epoch)
    * - 3
      - dispatch register at the top
    * - 4
-     - slice verdict register, FIFO bypassed
+     - slice verdict register, which is the FIFO head while the FIFO is empty, and flow-table read address
    * - 5
-     - flow-table read, verdict decided
+     - flow-table read into the word stage
    * - 6
-     - head cell's data read (start bank from the flow word) and its link read
+     - verdict decided and chain taken in the word stage, stream walker's read request register
    * - 7
-     - crossbar register, into the output FIFO (bypassed when empty)
+     - head cell's first beat read from its bank (start bank from the flow word), flight register
    * - 8
-     - ``out_tvalid`` at the pin, first beat accepted at the end of the cycle
+     - crossbar into the pin register (output FIFO bypassed when empty), ``out_tvalid`` at the pin
+   * - 9
+     - first beat accepted
 
-That leaves four of the 12 cycles for timing fixes. The collars add no stage. The workload run prints the
-measured latency, which must be at most 12.
+That leaves three of the 12 cycles for timing fixes. The read request register of cycle 6 takes the
+verdict decision and the walk off the bank address path. Without it, that path failed placed timing at
+the slow corner by 119 ps. The collars add no stage. The workload run prints the measured latency, which
+must be at most 12.
 
 Resets
 ======
@@ -802,22 +1000,24 @@ Resets
 The resets are ``rst_core_n`` and ``rst_reg_n``, active low, and the clocks run during reset. Each pin is
 synchronized in its own domain on both edges, so reset reaches every flop synchronously. Every flop but
 the synchronizers has a synchronous reset, because ASAP7's scan flops have none. The slices take the top's
-synchronized ``rst_core_n`` through a register, timed as a normal input, so a slice enters and leaves
-reset one cycle after the top.
+synchronized ``rst_core_n`` through a register at the top (one flop a slice, placed at its pin) and a
+register at the slice input, timed as a normal input, so a slice enters and leaves reset two cycles after
+the top.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- ``in_tready``, ``vd_ready`` and ``out_tvalid`` are gated directly by the synchronized reset
+- ``in_tready``, ``vd_ready`` and ``out_tvalid`` are gated directly by the synchronized reset of their
+  level (``vd_ready`` by the top's, ``in_tready`` and ``out_tvalid`` by the slice's)
 - clock gates are held open during reset, so gated registers are cleared too
 - the register port neither acknowledges nor completes an access while the core is in reset
 
-The top leaves reset two cycles before the slices. After a reset every tag is idle, so the top dispatches nothing
-until a lookup from a slice that is out of reset has opened a context, and a verdict accepted in the
-cycle between the two releases is discarded as idle.
+The top leaves reset two cycles before the slices. After a reset every tag is idle, so the top dispatches
+nothing until a lookup from a slice that is out of reset has opened a context, and a verdict accepted in the
+cycles between the two releases is discarded as idle.
 
 A reset of ``clk_core`` alone clears the slices, the directory's valid and ruled maps, the counters, the
 register file and the BIST state. A register access pending at that time is held, and completes once after
-the core leaves reset, against the reset register values.
+the core leaves reset, against the reset register values (see the register bridge).
 
 A reset of ``clk_reg`` alone clears the bridge. An access that it interrupts completes whole in the core
 or not at all, and is never acknowledged. The toggle handshake, with the core half of the bridge on the
@@ -877,6 +1077,7 @@ Their notes follow.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. The sizes and budgets above are the planned ones, and ``NUM_BANKS`` is still to
-be set from the first synthesis. At RTL freeze the outline joins the specification's limits and coverage
-joins the checks run on every landing.
+The RTL is not frozen yet. The sizes and budgets above are the planned ones. The RTL is at eight banks,
+and the first synthesis at that value gave 26,735 slice cells with the 11 SRAMs, 11% above the estimate.
+Four banks have not been synthesized, so the choice of ``NUM_BANKS`` is still open. At RTL freeze the
+outline joins the specification's limits and coverage joins the checks run on every landing.
