@@ -1,0 +1,72 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = phb_slice
+export DESIGN_NICKNAME = phb_slice
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_FLOW  := $(PROJECT_DIR)/flow/phb_slice
+SHARED_FLOW := $(PROJECT_DIR)/flow/scripts
+
+# SOURCES
+# The slice makefile gives the RTL list (SLICE_RTL), since it hashes it too.
+export VERILOG_FILES = $(SLICE_RTL)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/phb_slice/func.sdc
+
+SLICE_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both, with the
+# macros' single views in each list.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT comes first, so flops and clock buffers are LVT. DONT_USE_CELLS must
+# also name DFFHQx4, which has no scan twin; the platform overwrites it, so
+# the slice makefile passes it on the command line.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+NUM_BANKS ?= 8
+export VERILOG_TOP_PARAMS = NUM_BANKS $(NUM_BANKS)
+
+# FLOORPLAN
+# The floorplan hook sizes the core again from the scanned netlist, at the
+# same utilization and margin, with the width set by the bank row. The
+# margin of 2.16 um is a whole number of sites, rows and M4 tracks.
+export CORE_UTILIZATION   = 54
+export CORE_ASPECT_RATIO  = 1
+export CORE_MARGIN        = 2.16
+export SLICE_BANK_CHANNEL = 10
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
+export SCAN_SWAP_TCL      = $(SHARED_FLOW)/scan_swap.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+
+# TAPS AND POWER GRID
+# Rows stop 1 um beside a macro and 2 um above and below it, so no cell sits
+# on the start of an SRAM pin escape and the rails end clear of the macro.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL           = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL      = $(SHARED_FLOW)/check_grid.tcl
+
+# PLACEMENT
+# After stitching, each mode's SDC is checked on the scanned netlist.
+export SCAN_CHAINS                   = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_FLOW)/scan_stitch.tcl
+export CHECK_SDC_TCL                 = $(SHARED_FLOW)/check_sdc.tcl
+export SLICE_SDC_FILES               = $(foreach m,func shift mbist,$(PROJECT_DIR)/constraints/phb_slice/$(m).sdc)
+export PLACE_DENSITY                 = 0.62
+
+# CLOCK TREE
+# Timing repair waits for the SDC to be read again on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SHARED_FLOW)/post_cts.tcl
+export SLICE_FLOW_SDC         = $(PROJECT_DIR)/constraints/phb_slice/func.sdc
+export HOLD_SLACK_MARGIN      = 20

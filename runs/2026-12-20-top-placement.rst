@@ -1,0 +1,132 @@
+==============================
+Top placement with four slices
+==============================
+
+We took ``lilypad_phb`` through detailed placement at full size, with the four slices as hard
+macros, the four directory SRAMs in the spine and the top's own four scan chains stitched. Every run
+used four threads, and all but the first were ``make -f flow/lilypad_phb.mk place`` (with
+``SLICE_ABSTRACT`` naming the placeholder's folder where it was used). Timing is the slow corner in the
+functional mode, read from ``constraints/lilypad_phb/func.sdc`` with OCV, uncertainty and ideal
+clocks on placement parasitics.
+
+Three slice views were used in turn, none of them from a routed slice:
+
+- a placeholder LEF and Liberty written by a script under ``build/`` (never committed). Its
+  outline was 178 x 172 um with the slice's pin order, and its arcs were the partition budgets
+  themselves (clock to output 1250 ps less the slice's output budget, setup 1250 ps less its
+  input budget);
+- the views that ``make -f flow/lilypad_phb.mk abstract`` wrote from the slice's placed database
+  of 17:26 (178.092 x 172.8 um), first as written;
+- the same views once the clock tree path of the unbuffered clock net was left out.
+
+Slack on the slice pins in the last two runs rests on a pre-tree slice model, so those figures
+are estimates.
+
+Routability-driven placement
+----------------------------
+
+The first run, on a stand-in top RTL under ``build/`` before the top RTL synthesized, spent 18
+minutes in global placement. The routability loop never brought the overflow down:
+
+.. code-block:: text
+
+   [INFO GPL-0042] Number of overflowed tiles: 160336 (25.11%)      (round 1)
+   [INFO GPL-0042] Number of overflowed tiles: 160390 (25.11%)      (round 10)
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   Took 1056 seconds: global_placement -density 0.55 ... -routability_driven -timing_driven ...
+
+The overflow sits where the slices' buses cross the spine, and the spine's cells are a few
+percent of its area, so moving them cannot relieve it. ``GPL_ROUTABILITY_DRIVEN`` is now 0.
+Global placement of the full top then took 401 s. Congestion will be judged at global routing.
+
+Constraints that check_setup refused
+------------------------------------
+
+The constraint check in the floorplan hook stopped twice:
+
+.. code-block:: text
+
+   func: Warning: There are 2 unconstrained endpoints.
+     u_core_reset.stage1$_DFF_P_/D
+   func: Warning: There are 32 unconstrained endpoints.
+     u_slice0/scan_in[0]
+
+The reset pins had only a ``set_max_delay``, which bounds the path but leaves the synchronizer's
+first stage without a clocked arrival. They now also have the 625 ps input delay. The scan data
+ports had a false path in the functional and BIST modes, because a pass-through from a top pin
+to a slice pin cannot fit both budgets (625 + 625 + 35 ps in a 1250 ps cycle). A false path left
+the slices' ``scan_in`` pins unconstrained, so these paths now get a second cycle instead. The
+check then passed in all three modes.
+
+Slice views from the placed database
+------------------------------------
+
+With the slice's first views the top failed by 1.6 ns on every slice input:
+
+.. code-block:: text
+
+   1215.0 ^ u_slice0/clk_core (phb_slice)
+   -1723.6 -508.6   macro clock tree delay
+   -330.9 -839.5   library setup time
+   -1577.5   slack (VIOLATED)
+
+``write_timing_model`` had put the delay of the slice's unbuffered clock net, driven through
+the SDC's ``BUFx4`` driving cell into 1,334 fF, into the view as a clock tree path (1,724 ps
+minimum, 2,961 ps maximum). ``flow/lilypad_phb/slice_abstract.tcl`` now reads the slice's SDC
+without its driving cells and, for a database from before the tree, drops the clock tree path,
+so the slice's clock is ideal like the top's.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice views
+     - WNS (ps)
+     - TNS (ps)
+     - hold, fast (ps)
+     - failing endpoints
+     - cells
+     - utilization
+   * - placeholder from the budgets
+     - -45.3
+     - -4,416
+     - 2.1
+     - 233
+     - 35,543
+     - 63.0%
+   * - placed slice, as written
+     - -1,577.5
+     - -977,091
+     - -1,669.5
+     - 
+     - 35,677
+     - 63.1%
+   * - placed slice, ideal clock
+     - -0.6
+     - -0.6
+     - 10.7
+     - 1
+     - 34,897
+     - 63.0%
+
+The outline came out at 372.50 x 560.14 um with the slice's real size, the channel at 11.988 um
+and the spine at 213.84 um. SLVT was 6.0% of the cells. In the last run, stage times were:
+synthesis 3.6 min, floorplan 9.4 min (6.0 of them in the supply check), placement 20.1 min
+(3.4 in the scan stitch with its own global placement, 6.7 in global placement).
+
+With the budgets as the slice's arcs, 232 of the 233 failures were pass-through ports: the
+egress of the two west slices to the east edge (``u_slice0`` and ``u_slice2`` to ``out_*``,
+worst -45.3 ps) and ``in_tready`` of the two east slices to the west edge (-27.7 ps). Both cross
+the spine, about 200 um, in the 255 ps that the partition budgets leave to the top
+(1250 - 400 - 560 - 35 ps). A trial ``repair_timing`` on that database reached -26.3 ps and no
+further. The only failure with the placed slice is inside the top: ``vd_valid`` to
+``u_verdict.in_flight[0]``, 7 logic levels, -0.6 ps.
+
+Not yet checked
+---------------
+
+Clock tree, routing, hold after the tree, the shift and BIST modes at placement, and
+``signoff run --early`` on this database were not run. Congestion was not measured, since no
+global route was run.

@@ -1,0 +1,10 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
+2026-12-20-slice-first-synthesis,phb_slice,synth,,,,,,15242.7,26735,98dfcaf,NUM_BANKS=8; 11 SRAMs; 4609 flops; 35 clock gates; SLVT 11.5%; RTL of 17:04
+2026-12-20-slice-placement,phb_slice,place,-119.2,-2909.9,-2.1,,,16150.0,27498,98dfcaf,SS func ideal clocks; util 55.2%; SLVT 6.1%; RTL of 17:04; op_flow to bank address in 22 levels
+2026-12-20-slice-placement,phb_slice,place,42.2,0.0,-1.9,,,16184.4,27986,2629a1a,SS func ideal clocks; util 55.3%; SLVT 9.3%; RTL of 18:10 (working tree)
+2026-12-20-slice-placement,phb_slice,place,98.3,0.0,-2.1,,,16251.9,28152,83211b6,SS func ideal clocks; util 54.8%; SLVT 8.5%; RTL of 18:45 (working tree); die 178.1 x 175.0 um
+2026-12-20-slice-ci-placement,phb_slice,global_place,,,,,,,,2629a1a,CI variant without timing- and routability-driven passes; 8 min 43 s from a clean build
+2026-12-20-top-placement,lilypad_phb,global_place,,,,,,,,81b7f74,stand-in top RTL; routability-driven global placement 1056 s with 25% of tiles overflowed through 10 rounds; turned off
+2026-12-20-top-placement,lilypad_phb,place,-45.3,-4416.0,2.1,,,129282.9,35543,98dfcaf,placeholder slice views from the partition budgets; SS func ideal clocks; util 63.0%; SLVT 5.9%; top RTL of 17:48 (working tree); 232 of 233 failures are pass-through ports
+2026-12-20-top-placement,lilypad_phb,place,-1577.5,-977090.9,-1669.5,,,129984.9,35677,2629a1a,slice views from its placed database as written: unbuffered clock net as a 1.7 ns clock tree path; discarded
+2026-12-20-top-placement,lilypad_phb,place,-0.6,-0.6,10.7,,,129863.4,34897,83211b6,slice views from its placed database of 17:26 with an ideal clock (estimate); SS func ideal clocks; util 63.0%; SLVT 6.0%; vd_valid to u_verdict.in_flight in 7 levels
