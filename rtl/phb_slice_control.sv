@@ -130,31 +130,43 @@ module phb_slice_control
   );
 
   // WALKER STATE
-  logic       stream_active;
-  logic       stream_finishing;
-  logic       stream_finish_soon;
+  logic       stream_room;
+  logic       stream_holds;
+  logic       stream_next_holds;
   logic [7:0] stream_flow;
+  logic [7:0] stream_next_flow;
   logic       drop_active;
   logic       drop_finishing;
   logic       drop_hold;
   logic [7:0] drop_flow;
 
   // RUN QUEUES
-  localparam int STREAM_RUN_W = 70;
-  localparam int DROP_RUN_W   = 26;
+  // Decided drops queue with the drop runs, so a drop that waits for the drop walker never
+  // holds up the verdicts behind it. One drop entry is kept for a join.
+  localparam int STREAM_RUN_W     = 71;
+  localparam int STREAM_RUN_DEPTH = 2;
+  localparam int DROP_RUN_W       = 26;
+  localparam int DROP_RUN_DEPTH   = 4;
 
-  logic                    stream_run_push;
-  logic [STREAM_RUN_W-1:0] stream_run_in;
-  logic                    stream_run_valid;
-  logic [STREAM_RUN_W-1:0] stream_run;
-  logic                    stream_run_room;
-  logic                    stream_run_start;
-  logic                    drop_run_push;
-  logic [DROP_RUN_W-1:0]   drop_run_in;
-  logic                    drop_run_valid;
-  logic [DROP_RUN_W-1:0]   drop_run;
-  logic                    drop_run_room;
-  logic                    drop_run_start;
+  logic                                          stream_run_push;
+  logic [STREAM_RUN_W-1:0]                       stream_run_in;
+  logic                                          stream_run_valid;
+  logic [STREAM_RUN_W-1:0]                       stream_run;
+  logic [1:0]                                    stream_run_level;
+  logic [STREAM_RUN_DEPTH-1:0]                   stream_run_queued;
+  logic [STREAM_RUN_DEPTH-1:0][STREAM_RUN_W-1:0] stream_runs;
+  logic                                          stream_run_room;
+  logic                                          stream_run_start;
+  logic                                          drop_run_push;
+  logic [DROP_RUN_W-1:0]                         drop_run_in;
+  logic                                          drop_run_valid;
+  logic [DROP_RUN_W-1:0]                         drop_run;
+  logic [2:0]                                    drop_run_level;
+  logic [DROP_RUN_DEPTH-1:0]                     drop_run_queued;
+  logic [DROP_RUN_DEPTH-1:0][DROP_RUN_W-1:0]     drop_runs;
+  logic                                          drop_run_room;
+  logic                                          drop_queue_room;
+  logic                                          drop_run_start;
 
   logic [7:0]  run_first;
   logic [2:0]  run_first_bank;
@@ -166,6 +178,7 @@ module phb_slice_control
   logic [9:0]  run_tag;
   logic        run_truncate;
   logic [13:0] run_length;
+  logic        run_hold;
   logic [7:0]  run_flow;
   logic [7:0]  drop_run_first;
   logic [7:0]  drop_run_last;
@@ -174,38 +187,61 @@ module phb_slice_control
   logic [7:0]  drop_run_flow;
 
   assign {run_first, run_first_bank, run_first_bytes, run_first_last, run_last, run_last_bank,
-          run_last_bytes, run_tag, run_truncate, run_length, run_flow} = stream_run;
+          run_last_bytes, run_tag, run_truncate, run_length, run_hold, run_flow} = stream_run;
   assign {drop_run_first, drop_run_last, drop_run_count, drop_run_hold, drop_run_flow} = drop_run;
 
   phb_slice_ctl_run_queue #(
     .WIDTH (STREAM_RUN_W),
-    .DEPTH (2)
+    .DEPTH (STREAM_RUN_DEPTH)
   ) u_stream_runs (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (stream_run_push),
-    .push_data  (stream_run_in),
-    .pop        (stream_run_start),
-    .head_valid (stream_run_valid),
-    .head_data  (stream_run),
-    .room_next  (stream_run_room)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (stream_run_push),
+    .push_data   (stream_run_in),
+    .pop         (stream_run_start),
+    .head_valid  (stream_run_valid),
+    .head_data   (stream_run),
+    .level_next  (stream_run_level),
+    .entry_valid (stream_run_queued),
+    .entries     (stream_runs)
   );
 
   phb_slice_ctl_run_queue #(
     .WIDTH (DROP_RUN_W),
-    .DEPTH (2)
+    .DEPTH (DROP_RUN_DEPTH)
   ) u_drop_runs (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (drop_run_push),
-    .push_data  (drop_run_in),
-    .pop        (drop_run_start),
-    .head_valid (drop_run_valid),
-    .head_data  (drop_run),
-    .room_next  (drop_run_room)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (drop_run_push),
+    .push_data   (drop_run_in),
+    .pop         (drop_run_start),
+    .head_valid  (drop_run_valid),
+    .head_data   (drop_run),
+    .level_next  (drop_run_level),
+    .entry_valid (drop_run_queued),
+    .entries     (drop_runs)
   );
+
+  assign stream_run_room = stream_run_level < 2'(STREAM_RUN_DEPTH);
+  assign drop_run_room   = drop_run_level < 3'(DROP_RUN_DEPTH);
+  assign drop_queue_room = drop_run_level < 3'(DROP_RUN_DEPTH - 1);
+
+  // FLOWS HELD BY QUEUED JOBS
+  // Both queues keep the hold flag and the flow in their low nine bits.
+  logic [STREAM_RUN_DEPTH-1:0] stream_queue_holds;
+  logic [DROP_RUN_DEPTH-1:0]   drop_queue_holds;
+
+  for (genvar index = 0; index < STREAM_RUN_DEPTH; index++) begin : g_stream_queue_holds
+    assign stream_queue_holds[index] = stream_run_queued[index] & stream_runs[index][8]
+                                     & stream_runs[index][7:0] == head_flow;
+  end
+
+  for (genvar index = 0; index < DROP_RUN_DEPTH; index++) begin : g_drop_queue_holds
+    assign drop_queue_holds[index] = drop_run_queued[index] & drop_runs[index][8]
+                                   & drop_runs[index][7:0] == head_flow;
+  end
 
   // OPERATION REGISTER
   logic        op_valid;
@@ -224,13 +260,13 @@ module phb_slice_control
   logic        op_armed;
 
   // WALKER CLAIMS
-  // A walker is claimed in the cycle its job starts, so the next job waits a cycle.
+  // The stream walker keeps one job beyond the walk in progress, and the drop walker takes
+  // its jobs from the drop queue. A walker holds its flow only while the context stays open.
+  // A job that closes its context frees the flow at once, and a new context on that flow
+  // never waits for the old one's cells.
   logic decide;
   logic commit;
   logic op_walker;
-  logic stream_claim;
-  logic drop_claim;
-  logic stream_free;
   logic drop_free;
   logic stream_holds_head;
   logic drop_holds_head;
@@ -239,36 +275,36 @@ module phb_slice_control
 
   assign join_accept  = join_valid & join_ready;
   assign decide       = op_valid & ~op_join;
-  assign stream_claim = decide & op_walker & op_action != ACTION_DROP | stream_run_start;
-  assign drop_claim   = decide & op_walker & op_action == ACTION_DROP | drop_run_start;
-  assign stream_free  = ~stream_claim & (~stream_active | stream_finishing);
-  assign drop_free    = ~drop_claim & (~drop_active | drop_finishing);
+  assign drop_free    = ~drop_run_start & (~drop_active | drop_finishing);
 
-  assign stream_holds_head = stream_active & stream_flow == head_flow
-                           | stream_run_start & run_flow == head_flow;
+  assign stream_holds_head = stream_holds & stream_flow == head_flow
+                           | stream_next_holds & stream_next_flow == head_flow
+                           | |stream_queue_holds;
   assign drop_holds_head   = drop_active & drop_hold & drop_flow == head_flow
-                           | drop_run_start & drop_run_hold & drop_run_flow == head_flow;
+                           | |drop_queue_holds;
 
   // ATTEMPT AT THE FIFO HEAD
   // The head is read every other cycle and leaves the FIFO only when its decision commits.
-  // Without its walker it commits only if it needs none (stale, empty or arming only), so
-  // those verdicts drain while the walker is busy. Runs of armed packets take the walker
-  // first, so a later verdict never overtakes them. A head found to need its walker waits
-  // for it.
+  // Without room at its walker it commits only if it needs none (stale, empty or arming
+  // only), so those verdicts drain while the walker is busy. Runs of armed packets take the
+  // stream walker first, so a later verdict never overtakes them. A head found to need its
+  // walker waits for it.
   logic head_needs_walker;
 
   assign head_to_drop   = head_action == ACTION_DROP;
   assign attempt        = head_valid & ~join_accept & ~decide & (attempt_walker | ~head_needs_walker)
                         & ~(head_to_drop ? stream_holds_head : drop_holds_head);
-  assign attempt_walker = head_to_drop ? drop_free & ~drop_run_valid : stream_free & ~stream_run_valid;
+  assign attempt_walker = head_to_drop ? drop_queue_room : stream_room & ~stream_run_valid;
 
+  // A run never starts in the cycle after a run start, because the queue head still shows the
+  // popped run then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_run_start  <= 1'b0;
       drop_run_start    <= 1'b0;
       head_needs_walker <= 1'b0;
     end else begin
-      stream_run_start  <= stream_run_valid & stream_free;
+      stream_run_start  <= stream_run_valid & stream_room & ~stream_run_start;
       drop_run_start    <= drop_run_valid & drop_free;
       head_needs_walker <= head_needs_walker & ~take | decide & ~commit;
     end
@@ -436,9 +472,10 @@ module phb_slice_control
   // RUNS OF ARMED AND MISMATCHED PACKETS
   assign stream_run_push = join_run & op_action != ACTION_DROP;
   assign stream_run_in   = {op_first, op_first_bank, first_bytes, first_is_last, op_last, op_last_bank,
-                            op_last_bytes, op_tag, op_action == ACTION_TRUNCATE, op_length, op_flow};
-  assign drop_run_push   = join_run & op_action == ACTION_DROP | join_op & join_mismatch;
-  assign drop_run_in     = {op_first, op_last, ~join_mismatch, ~join_mismatch, op_flow};
+                            op_last_bytes, op_tag, op_action == ACTION_TRUNCATE, op_length, ~join_close, op_flow};
+  assign drop_run_push   = join_run & op_action == ACTION_DROP | join_op & join_mismatch | decide_drop;
+  assign drop_run_in     = op_join ? {op_first, op_last, ~join_mismatch, ~join_mismatch & ~join_close, op_flow}
+                                   : {word_head, word_tail, 1'b1, ~decide_close, op_flow};
 
   // LINK REWRITE OF THE OLD TAIL
   logic        rewrite_pending;
@@ -496,14 +533,11 @@ module phb_slice_control
 
   // JOIN READY
   // Joins are taken at most every other cycle, so one rewrite and one run are ever in flight.
-  // The stream walker's last beat also holds joins off for a cycle, so the next verdict
-  // is taken without a gap in egress.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       join_ready <= 1'b0;
     end else begin
-      join_ready <= ~join_accept & ~rewrite_pending_next & stream_run_room & drop_run_room
-                  & ~(stream_finish_soon & head_valid & ~head_to_drop);
+      join_ready <= ~join_accept & ~rewrite_pending_next & stream_run_room & drop_run_room;
     end
   end
 
@@ -563,6 +597,7 @@ module phb_slice_control
   phb_slice_stream_walker u_stream (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .start_select        (stream_select),
     .start               (stream_start),
     .start_head          (stream_run_start ? run_first : word_head),
@@ -576,11 +611,13 @@ module phb_slice_control
     .start_tag           (stream_run_start ? run_tag : op_tag),
     .start_truncate      (stream_run_start ? run_truncate : op_action == ACTION_TRUNCATE),
     .start_length        (stream_run_start ? run_length : op_length),
+    .start_hold          (stream_run_start ? run_hold : ~decide_close),
     .start_flow          (stream_run_start ? run_flow : op_flow),
-    .active              (stream_active),
-    .finishing           (stream_finishing),
-    .finish_soon         (stream_finish_soon),
+    .room                (stream_room),
+    .holds               (stream_holds),
     .flow                (stream_flow),
+    .next_holds          (stream_next_holds),
+    .next_flow           (stream_next_flow),
     .read_ready          (read_ready),
     .read_valid          (read_valid),
     .read_cell           (read_cell),
@@ -601,19 +638,15 @@ module phb_slice_control
   );
 
   // DROP WALKER
-  logic drop_start;
-
-  assign drop_start = decide_drop | drop_run_start;
-
   phb_slice_drop_walker u_drop (
     .clk             (clk),
     .rst_n           (rst_n),
-    .start           (drop_start),
-    .start_first     (drop_run_start ? drop_run_first : word_head),
-    .start_cut       (drop_run_start ? drop_run_last : word_tail),
-    .start_count     (drop_run_start ? drop_run_count : 1'b1),
-    .start_hold      (drop_run_start ? drop_run_hold : 1'b1),
-    .start_flow      (drop_run_start ? drop_run_flow : op_flow),
+    .start           (drop_run_start),
+    .start_first     (drop_run_first),
+    .start_cut       (drop_run_last),
+    .start_count     (drop_run_count),
+    .start_hold      (drop_run_hold),
+    .start_flow      (drop_run_flow),
     .active          (drop_active),
     .finishing       (drop_finishing),
     .hold            (drop_hold),

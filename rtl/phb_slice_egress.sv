@@ -131,15 +131,16 @@ module phb_slice_egress
   assign out_tvalid = out_valid_q & rst_n;
 
   // READ CREDIT
-  // Reads are issued against every place a beat can be, pin register included. The count ignores
-  // this cycle's out_tready because it arrives too late, which only delays a read by a cycle.
-  assign taken = out_tvalid & out_tready;
-
+  // Reads are issued against every place a beat can be, pin register included. A beat taken at
+  // the pins leaves the count a cycle late, because out_tready arrives late in the cycle. A
+  // stream still reads a beat every cycle, with three beats counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      taken      <= 1'b0;
       reserved   <= '0;
       read_ready <= 1'b0;
     end else begin
+      taken      <= out_tvalid & out_tready;
       reserved   <= reserved + 3'(read_issue) - 3'(taken);
       read_ready <= egress_enable & (read_issue ? (reserved < 3'(CAPACITY - 1)) : (reserved < 3'(CAPACITY)));
     end

@@ -1,0 +1,2315 @@
+`timescale 1ns / 1ps
+
+module lilypad_phb_tb;
+  import phb_ref_model::*;
+
+  // REGISTER MAP
+  localparam int REG_ID             = 'h000;
+  localparam int REG_CONTROL        = 'h001;
+  localparam int REG_BIST_CONTROL   = 'h002;
+  localparam int REG_BIST_STATUS    = 'h003;
+  localparam int REG_TIMEOUT        = 'h004;
+  localparam int REG_PRESCALE       = 'h005;
+  localparam int REG_DEFAULT_ACTION = 'h006;
+  localparam int REG_DEFAULT_LENGTH = 'h007;
+  localparam int REG_DIR_INDEX      = 'h008;
+  localparam int REG_DIR_ENTRY      = 'h009;
+  localparam int REG_DIR_STATE      = 'h00A;
+  localparam int REG_SLICE_EVENT    = 'h010;
+  localparam int REG_TOP_EVENT      = 'h030;
+  localparam int REG_OCCUPANCY      = 'h040;
+  localparam int REG_BIST_FAIL      = 'h050;
+  localparam int REG_BIST_FAIL_TOP  = 'h054;
+
+  localparam logic [31:0] ID_VALUE = 32'h5048_0001;
+
+  // EGRESS READY MODES
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_HOLD   = 2;
+
+  // CLOCKS AND RESETS
+  real  core_period_ns;
+  logic clk_core;
+  logic clk_reg;
+  logic rst_core_n;
+  logic rst_reg_n;
+
+  // PORTS
+  logic [3:0]   in_tvalid;
+  logic [3:0]   in_tready;
+  logic [511:0] in_tdata;
+  logic [63:0]  in_tkeep;
+  logic [3:0]   in_tlast;
+  logic [39:0]  in_tuser;
+  logic [3:0]   out_tvalid;
+  logic [3:0]   out_tready;
+  logic [511:0] out_tdata;
+  logic [63:0]  out_tkeep;
+  logic [3:0]   out_tlast;
+  logic [39:0]  out_tuser;
+  logic         vd_valid;
+  logic         vd_ready;
+  logic [31:0]  vd_data;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         reg_err;
+  logic         scan_en;
+  logic         test_mode;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+  logic         mbist_mode;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  lilypad_phb dut (
+    .clk_core   (clk_core),
+    .clk_reg    (clk_reg),
+    .rst_core_n (rst_core_n),
+    .rst_reg_n  (rst_reg_n),
+    .in_tvalid  (in_tvalid),
+    .in_tready  (in_tready),
+    .in_tdata   (in_tdata),
+    .in_tkeep   (in_tkeep),
+    .in_tlast   (in_tlast),
+    .in_tuser   (in_tuser),
+    .out_tvalid (out_tvalid),
+    .out_tready (out_tready),
+    .out_tdata  (out_tdata),
+    .out_tkeep  (out_tkeep),
+    .out_tlast  (out_tlast),
+    .out_tuser  (out_tuser),
+    .vd_valid   (vd_valid),
+    .vd_ready   (vd_ready),
+    .vd_data    (vd_data),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .reg_err    (reg_err),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .mbist_mode (mbist_mode),
+    .mbist_done (mbist_done),
+    .mbist_fail (mbist_fail)
+  );
+
+  // BENCH STATE
+  phb_model model;
+  string    test_name;
+  longint   cycle;
+  longint   reg_cycle;
+  logic [63:0] random_state;
+
+  // Clock edges of clk_reg fall between those of clk_core: 10 ns against 1.25 ns, offset by 0.37 ns.
+  initial begin
+    core_period_ns = 1.25;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.25;
+    clk_core = 1'b0;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #0.37;
+    forever #5.0 clk_reg = ~clk_reg;
+  end
+
+  // RANDOM NUMBERS
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic void fail(string text);
+    model.error(text);
+  endfunction
+
+  // INGRESS DRIVERS
+  packet_record tx_queue[4][$];
+  packet_record tx_packet[4];
+  int           tx_beat[4];
+  int           tx_gap[4];
+  int           tx_valid_percent[4];
+  bit           tx_hold[4];
+  longint       in_beats_total;
+  longint       in_stalled[4];                 // cycles in a row with a beat offered and refused
+
+  function automatic logic [15:0] last_keep(packet_record packet);
+    int count;
+    logic [15:0] keep;
+    count = packet.length - BEAT_BYTES * (packet.beats() - 1);
+    keep = (count >= 16) ? 16'hFFFF : ((16'h1 << count) - 16'h1);
+    if (packet.keep_style == KEEP_ZERO && count == 16)
+      keep = 16'h0000;
+    if (packet.keep_style == KEEP_SPARSE && count > 1)
+      keep = keep & ~(16'h1 << (packet.id % (count - 1))) & (mix(packet.id, 32'd77) [15:0] | (16'h1 << (count - 1)));
+    return keep;
+  endfunction
+
+  function automatic int keep_bytes(logic [15:0] keep, bit last);
+    if (!last)
+      return BEAT_BYTES;
+    if (keep == 16'h0000)
+      return BEAT_BYTES;
+    for (int b = 15; b >= 0; b--)
+      if (keep[b])
+        return b + 1;
+    return BEAT_BYTES;
+  endfunction
+
+  // EGRESS MONITORS
+  packet_record rx_packet[4];
+  int           rx_beat[4];
+  int           rx_bytes[4];
+  bit           rx_skip[4];
+  int           rx_ready_mode[4];
+  int           rx_ready_percent[4];
+  bit           rx_pending[4];
+  logic [127:0] rx_pending_data[4];
+  logic [15:0]  rx_pending_keep[4];
+  logic         rx_pending_last[4];
+  logic [9:0]   rx_pending_user[4];
+  longint       out_last_cycle;
+  int           released_count;
+
+  // VERDICT DRIVER
+  typedef struct {
+    int     tag;
+    int     action;
+    int     length;
+    int     upper;
+    longint not_before;
+    bit     probe;
+  } verdict_request_t;
+
+  typedef struct {
+    packet_record trigger;
+    int           delay;
+    int           tag;
+    int           action;
+    int           length;
+  } verdict_plan_t;
+
+  verdict_request_t vd_queue[$];
+  verdict_plan_t    vd_plans[$];
+  bit               vd_hold;
+  int               vd_valid_percent;
+  longint           verdicts_accepted;
+  longint           vd_ready_low_cycles;
+
+  // LATENCY PROBE
+  packet_record probe_packet;
+  longint       probe_accept_cycle;
+  longint       probe_release_cycle;
+
+  // MEASUREMENT WINDOW
+  bit     window_open;
+  longint window_start;
+  longint window_end;
+  longint window_starved[4];
+  longint window_unready[4];
+  longint window_in_bytes[4];
+  longint window_out_bytes[4];
+
+  // PORT CHECK WINDOWS
+  longint quiet_from;                    // vd_ready low in [quiet_from, quiet_to]
+  longint quiet_to;                      // and slice ports two cycles later
+  bit     exempt;                        // egress may drop a pending beat (reset, BIST)
+  bit     checks_on;                     // no output is judged before the first reset has acted
+  bit     bist_quiet;
+
+  // MAIN CYCLE
+  always @(posedge clk_core) begin
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic         last;
+    logic [9:0]   user;
+    packet_record packet;
+    bit           present;
+    int           bytes;
+
+    cycle = cycle + 1;
+    model.now = cycle;
+
+    // PORT IDLE CHECKS
+    if ((cycle >= quiet_from && cycle <= quiet_to) || (bist_quiet && mbist_done !== 1'b1)) begin
+      if (vd_ready !== 1'b0)
+        fail("vd_ready high while the core is held in reset");
+    end
+    if ((cycle >= quiet_from + 2 && cycle <= quiet_to + 2) || (bist_quiet && mbist_done !== 1'b1)) begin
+      if (in_tready !== 4'b0000)
+        fail($sformatf("in_tready %b while the slices are held in reset", in_tready));
+      if (out_tvalid !== 4'b0000)
+        fail($sformatf("out_tvalid %b while the slices are held in reset", out_tvalid));
+    end
+    if (checks_on && mbist_fail === 1'b1 && mbist_done !== 1'b1)
+      fail("mbist_fail high while mbist_done is low");
+    if (checks_on && mbist_fail === 1'b1)
+      fail("mbist_fail high on the fault-free model");
+
+    // INGRESS
+    for (int s = 0; s < 4; s++) begin
+      in_stalled[s] = (in_tvalid[s] && !in_tready[s]) ? in_stalled[s] + 1 : 0;
+      if (in_tvalid[s] && in_tready[s]) begin
+        packet = tx_packet[s];
+        if (packet == null) begin
+          fail($sformatf("slice %0d: beat accepted with no packet driven", s));
+        end else begin
+          if (tx_beat[s] == 0)
+            model.packet_start(packet, cycle);
+          bytes = (tx_beat[s] == packet.beats() - 1) ? keep_bytes(last_keep(packet), 1'b1) : BEAT_BYTES;
+          in_beats_total++;
+          if (window_open)
+            window_in_bytes[s] += bytes;
+          if (tx_beat[s] == packet.beats() - 1) begin
+            model.packet_end(packet, cycle);
+            tx_packet[s] = null;
+          end else begin
+            tx_beat[s]++;
+          end
+        end
+      end
+
+      if (tx_packet[s] == null && tx_queue[s].size() != 0 && !tx_hold[s]) begin
+        tx_packet[s] = tx_queue[s].pop_front();
+        tx_beat[s] = 0;
+        tx_gap[s] = tx_packet[s].gap;
+      end
+      present = 1'b0;
+      if (tx_packet[s] != null && !tx_hold[s]) begin
+        if (in_tvalid[s] && !in_tready[s])
+          present = 1'b1;
+        else if (tx_gap[s] > 0)
+          tx_gap[s]--;
+        else if (tx_valid_percent[s] >= 100 || chance(tx_valid_percent[s]))
+          present = 1'b1;
+      end
+      if (window_open && !present)
+        window_starved[s]++;
+      in_tvalid[s] <= present;
+      if (present) begin
+        packet = tx_packet[s];
+        in_tdata[128 * s +: 128] <= beat_data(packet.id, tx_beat[s], packet.toggle);
+        in_tlast[s] <= (tx_beat[s] == packet.beats() - 1);
+        if (tx_beat[s] == packet.beats() - 1)
+          in_tkeep[16 * s +: 16] <= last_keep(packet);
+        else if (packet.keep_style == KEEP_SPARSE)
+          in_tkeep[16 * s +: 16] <= mix(packet.id, tx_beat[s]) [15:0];
+        else
+          in_tkeep[16 * s +: 16] <= 16'hFFFF;
+        if (tx_beat[s] == 0 || packet.keep_style != KEEP_SPARSE)
+          in_tuser[10 * s +: 10] <= packet.tag[9:0];
+        else
+          in_tuser[10 * s +: 10] <= mix(packet.id, tx_beat[s] + 9) [9:0];
+      end
+    end
+
+    // EGRESS
+    for (int s = 0; s < 4; s++) begin
+      data = out_tdata[128 * s +: 128];
+      keep = out_tkeep[16 * s +: 16];
+      last = out_tlast[s];
+      user = out_tuser[10 * s +: 10];
+      if (rx_pending[s] && !exempt) begin
+        if (out_tvalid[s] !== 1'b1)
+          fail($sformatf("slice %0d: out_tvalid fell before its beat was taken", s));
+        else if (data !== rx_pending_data[s] || keep !== rx_pending_keep[s] || last !== rx_pending_last[s] ||
+                 user !== rx_pending_user[s])
+          fail($sformatf("slice %0d: egress beat changed while out_tready was low", s));
+      end
+      rx_pending[s] = (out_tvalid[s] === 1'b1) && (out_tready[s] !== 1'b1);
+      rx_pending_data[s] = data;
+      rx_pending_keep[s] = keep;
+      rx_pending_last[s] = last;
+      rx_pending_user[s] = user;
+
+      if (out_tvalid[s] === 1'b1 && out_tready[s] === 1'b1) begin
+        out_last_cycle = cycle;
+        if (window_open)
+          window_out_bytes[s] += $countones(keep);
+        if (rx_packet[s] == null && !rx_skip[s]) begin
+          packet = model.identify(s, int'(user), data, keep);
+          if (packet == null) begin
+            fail($sformatf("slice %0d: egress packet with tag %0d and first word %h matches no released packet",
+                           s, user, data[31:0]));
+            rx_skip[s] = !last;
+          end else begin
+            rx_packet[s] = packet;
+            rx_beat[s] = 0;
+            rx_bytes[s] = 0;
+            if (packet == probe_packet && probe_release_cycle < 0)
+              probe_release_cycle = cycle;
+          end
+        end else if (rx_skip[s]) begin
+          rx_skip[s] = !last;
+        end
+        if (rx_packet[s] != null) begin
+          packet = rx_packet[s];
+          if (int'(user) != packet.tag)
+            fail($sformatf("slice %0d: out_tuser %0d on a beat of packet %0d with tag %0d", s, user, packet.id, packet.tag));
+          if (!last && keep !== 16'hFFFF)
+            fail($sformatf("slice %0d: out_tkeep %h on a beat other than the last", s, keep));
+          if (last && (keep === 16'h0000 || ((keep + 16'h1) & keep) !== 16'h0000))
+            fail($sformatf("slice %0d: out_tkeep %h on a last beat is not contiguous from bit 0", s, keep));
+          if (!model.beat_matches(packet, rx_beat[s], data, keep))
+            fail($sformatf("slice %0d: beat %0d of packet %0d (tag %0d) carries wrong data", s, rx_beat[s], packet.id, packet.tag));
+          rx_bytes[s] += $countones(keep);
+          if (last) begin
+            model.packet_output(packet, rx_bytes[s], cycle);
+            released_count++;
+            rx_packet[s] = null;
+          end else if (rx_bytes[s] >= packet.stored) begin
+            fail($sformatf("slice %0d: packet %0d runs past its %0d stored bytes", s, packet.id, packet.stored));
+            rx_packet[s] = null;
+            rx_skip[s] = 1'b1;
+          end else begin
+            rx_beat[s]++;
+          end
+        end
+      end
+
+      case (rx_ready_mode[s])
+        READY_ALWAYS: out_tready[s] <= 1'b1;
+        READY_RANDOM: out_tready[s] <= chance(rx_ready_percent[s]);
+        default:      out_tready[s] <= 1'b0;
+      endcase
+      if (window_open && rx_ready_mode[s] != READY_ALWAYS)
+        window_unready[s]++;
+    end
+
+    // VERDICTS
+    if (vd_valid && vd_ready) begin
+      if (vd_queue.size() == 0) begin
+        fail("verdict accepted with none driven");
+      end else begin
+        if (model.trace)
+          $display("TRACE %0d verdict accepted: tag %0d action %0d length %0d", cycle, vd_queue[0].tag,
+                   vd_queue[0].action, vd_queue[0].length);
+        void'(model.verdict(vd_queue[0].tag, vd_queue[0].action, vd_queue[0].length, cycle));
+        if (vd_queue[0].probe)
+          probe_accept_cycle = cycle;
+        verdicts_accepted++;
+        vd_queue.pop_front();
+      end
+    end
+    if (!vd_ready)
+      vd_ready_low_cycles++;
+    for (int i = 0; i < tag_releases.size(); i++) begin
+      if (tag_releases[i].trigger.started || tag_releases[i].trigger.fate == FATE_LOST) begin
+        tag_taken[tag_releases[i].tag] = 1'b0;
+        tag_releases.delete(i);
+        i--;
+      end
+    end
+    for (int i = 0; i < vd_plans.size(); i++) begin
+      if (vd_plans[i].trigger.fate == FATE_LOST) begin
+        vd_plans.delete(i);
+        i--;
+      end else if (vd_plans[i].trigger.started && cycle >= vd_plans[i].trigger.first_cycle + vd_plans[i].delay) begin
+        vd_queue.push_back('{vd_plans[i].tag, vd_plans[i].action, vd_plans[i].length, 0, 0, 1'b0});
+        vd_plans.delete(i);
+        i--;
+      end
+    end
+    present = 1'b0;
+    if (vd_queue.size() != 0 && !vd_hold && vd_queue[0].not_before <= cycle) begin
+      if (vd_valid && !vd_ready)
+        present = 1'b1;
+      else if (vd_valid_percent >= 100 || chance(vd_valid_percent))
+        present = 1'b1;
+    end
+    vd_valid <= present;
+    if (present)
+      vd_data <= {vd_queue[0].upper[5:0], vd_queue[0].length[13:0], vd_queue[0].action[1:0], vd_queue[0].tag[9:0]};
+  end
+
+  // REGISTER PORT
+  bit     reg_busy;
+  longint reg_req_cycle;
+  longint reg_ack_cycle;
+  logic   reg_ack_before;
+  logic   reg_req_before;
+  longint reg_quiet_from;
+  longint reg_quiet_to;
+
+  always @(posedge clk_reg) begin
+    reg_cycle = reg_cycle + 1;
+    if (checks_on && reg_ack === 1'b1 && reg_ack_before !== 1'b1 && reg_req_before !== 1'b1 && rst_reg_n === 1'b1 &&
+        !(reg_cycle < reg_quiet_from && reg_cycle + 4 >= reg_quiet_from))
+      fail("reg_ack rose with no request");
+    if (reg_cycle >= reg_quiet_from && reg_cycle <= reg_quiet_to && reg_ack !== 1'b0)
+      fail("reg_ack high while the register port is in reset");
+    reg_ack_before = reg_ack;
+    reg_req_before = reg_req;
+  end
+
+  // One four-phase access. A register reset ends it unanswered, since the requester shares that reset.
+  task automatic reg_access(input bit write, input int address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit done);
+    int waited;
+    while (reg_busy)
+      @(posedge clk_reg);
+    reg_busy = 1'b1;
+    @(posedge clk_reg);
+    #1.0;
+    reg_write = write;
+    reg_addr = address[11:0];
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    reg_req_cycle = cycle;
+    waited = 0;
+    done = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    forever begin
+      @(posedge clk_reg);
+      if (rst_reg_n !== 1'b1)
+        break;
+      if (reg_ack === 1'b1) begin
+        done = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("register access to %h never acknowledged", address));
+        break;
+      end
+    end
+    if (done) begin
+      rdata = reg_rdata;
+      error = reg_err;
+      reg_ack_cycle = cycle;
+      if ((write || error) && rdata !== 32'h0)
+        fail($sformatf("reg_rdata %h on a write or an error (address %h)", rdata, address));
+    end
+    if (rst_reg_n === 1'b1) begin
+      #1.0;
+      reg_req = 1'b0;
+    end
+    if (done) begin
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (reg_ack === 1'b1 && waited < 100 && rst_reg_n === 1'b1);
+      if (reg_ack === 1'b1 && rst_reg_n === 1'b1)
+        fail("reg_ack stayed high after reg_req fell");
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] value);
+    bit error;
+    bit done;
+    reg_access(1'b0, address, 32'h0, value, error, done);
+    if (error)
+      fail($sformatf("read of register %h answered reg_err", address));
+  endtask
+
+  task automatic reg_write_ok(input int address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    reg_access(1'b1, address, value, rdata, error, done);
+    if (error)
+      fail($sformatf("write of %h to register %h answered reg_err", value, address));
+  endtask
+
+  task automatic reg_expect(input int address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic reg_expect_error(input bit write, input int address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    reg_access(write, address, wdata, rdata, error, done);
+    if (!error)
+      fail($sformatf("%s of register %h did not answer reg_err", write ? "write" : "read", address));
+  endtask
+
+  // WAITING
+  task automatic step(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_started(input packet_record packet);
+    while (!packet.started)
+      step(1);
+  endtask
+
+  task automatic wait_finished(input packet_record packet);
+    while (!packet.finished)
+      step(1);
+  endtask
+
+  task automatic wait_ingress_idle();
+    bit busy;
+    do begin
+      step(1);
+      busy = 0;
+      for (int s = 0; s < 4; s++)
+        if (tx_queue[s].size() != 0 || tx_packet[s] != null)
+          busy = 1;
+    end while (busy);
+  endtask
+
+  task automatic wait_verdicts_sent();
+    while (vd_queue.size() != 0 || vd_plans.size() != 0)
+      step(1);
+  endtask
+
+  // Egress is quiet once no beat has left for a while and nothing waits for release
+  task automatic wait_egress_quiet(input int quiet_cycles, input int limit);
+    longint start;
+    start = cycle;
+    do
+      step(16);
+    while ((cycle - out_last_cycle < quiet_cycles || rx_packet[0] != null || rx_packet[1] != null ||
+            rx_packet[2] != null || rx_packet[3] != null) && cycle - start < limit);
+  endtask
+
+  // TRAFFIC
+  function automatic packet_record queue_packet(int slice, int tag, int length, bit toggle = 1'b0,
+                                                int keep_style = KEEP_CONTIGUOUS, int gap = 0);
+    packet_record packet;
+    packet = model.new_packet(slice, tag, length, toggle);
+    packet.keep_style = keep_style;
+    packet.gap = gap;
+    tx_queue[slice].push_back(packet);
+    return packet;
+  endfunction
+
+  function automatic void queue_verdict(int tag, int action, int length = 0, bit probe = 1'b0, int upper = 0);
+    vd_queue.push_back('{tag, action, length, upper, 0, probe});
+  endfunction
+
+  function automatic void plan_verdict(packet_record trigger, int delay, int tag, int action, int length = 0);
+    vd_plans.push_back('{trigger, delay, tag, action, length});
+  endfunction
+
+  function automatic void set_ready(int slice, int mode, int percent = 100);
+    rx_ready_mode[slice] = mode;
+    rx_ready_percent[slice] = percent;
+  endfunction
+
+  function automatic void set_ready_all(int mode, int percent = 100);
+    for (int s = 0; s < 4; s++)
+      set_ready(s, mode, percent);
+  endfunction
+
+  // Mostly whole beats, so the rate in bytes follows the rate in beats
+  function automatic int workload_size();
+    if (chance(90))
+      return BEAT_BYTES * random_range(4, 93);
+    return random_range(64, 1500);
+  endfunction
+
+  // FORKED THREADS
+  int running[4];                        // threads still running, by group
+  bit traffic_stop;                      // generators leave their loops
+
+  task automatic wait_group(input int group);
+    while (running[group] != 0)
+      step(1);
+  endtask
+
+  // TAG POOL
+  bit     tag_taken[NUM_TAGS];
+  int     tag_cursor;
+  int     linger_tags[$];                // contexts left unruled for a while, random run
+  longint linger_until[int];
+
+  // A tag is handed out once the model holds its last context surely closed
+  function automatic int take_tag(int first, int last, int stride = 1);
+    int count;
+    int tag;
+    count = (last - first) / stride + 1;
+    for (int i = 0; i < count; i++) begin
+      tag = first + stride * ((tag_cursor + i) % count);
+      if (!tag_taken[tag] && model.tag_retired(tag, cycle)) begin
+        tag_taken[tag] = 1'b1;
+        tag_cursor = (tag_cursor + i + 1) % count;
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic take_tag_wait(input int first, input int last, input int stride, output int tag);
+    tag = take_tag(first, last, stride);
+    while (tag < 0 && !traffic_stop) begin
+      step(4);
+      tag = take_tag(first, last, stride);
+    end
+  endtask
+
+  function automatic void give_tag(int tag);
+    tag_taken[tag] = 1'b0;
+  endfunction
+
+  // The tag goes back once the context's last packet has started, so the model knows of it
+  typedef struct {
+    packet_record trigger;
+    int           tag;
+  } tag_release_t;
+
+  tag_release_t tag_releases[$];
+
+  function automatic void give_tag_after(packet_record trigger, int tag);
+    tag_releases.push_back('{trigger, tag});
+  endfunction
+
+  // RESETS
+  bit ingress_abort_pending;
+
+  // The top is in reset from 3 cycles after each pin edge and the slices 2 cycles later, so vd_ready
+  // is checked low from the 4th edge after the pin falls to the 3rd after it rises. With present set,
+  // whatever is queued is offered through the reset, to be taken at the first ready cycle after it.
+  task automatic core_reset(input int length_cycles, input bit present);
+    longint assert_cycle;
+    exempt = 1'b1;
+    @(posedge clk_core);
+    #(core_period_ns * 0.37);
+    rst_core_n = 1'b0;
+    assert_cycle = cycle;
+    quiet_from = assert_cycle + 4;
+    quiet_to = 64'h3FFF_FFFF_FFFF_FFFF;
+    for (int s = 0; s < 4; s++)
+      tx_hold[s] = 1'b1;
+    vd_hold = 1'b1;
+
+    // Partial packets and pending verdicts are dropped once the ports are surely closed
+    step(6);
+    for (int s = 0; s < 4; s++) begin
+      if (tx_packet[s] != null)
+        tx_packet[s].fate = FATE_LOST;
+      tx_packet[s] = null;
+      foreach (tx_queue[s][i])
+        tx_queue[s][i].fate = FATE_LOST;
+      tx_queue[s].delete();
+    end
+    vd_queue.delete();
+    vd_plans.delete();
+    for (int s = 0; s < 4; s++)
+      tx_hold[s] = !present;
+    vd_hold = !present;
+    step(length_cycles > 7 ? length_cycles - 7 : 1);
+
+    @(posedge clk_core);
+    #(core_period_ns * 0.61);
+    rst_core_n = 1'b1;
+    quiet_to = cycle + 3;
+    model.reset();
+    tag_releases.delete();
+    for (int t = 0; t < NUM_TAGS; t++)
+      tag_taken[t] = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      rx_packet[s] = null;
+      rx_skip[s] = 1'b0;
+    end
+    step(8);
+    for (int s = 0; s < 4; s++)
+      tx_hold[s] = 1'b0;
+    vd_hold = 1'b0;
+    exempt = 1'b0;
+  endtask
+
+  // The requester shares the reset, so a pending reg_req falls with the pin
+  task automatic reg_reset(input int length_cycles);
+    @(posedge clk_reg);
+    #3.1;
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reg_quiet_from = reg_cycle + 4;
+    reg_quiet_to = 64'h7FFF_FFFF_FFFF_FFFF;
+    repeat (length_cycles) @(posedge clk_reg);
+    #2.3;
+    rst_reg_n = 1'b1;
+    reg_quiet_to = reg_cycle;
+  endtask
+
+  // CHECKS AT THE END OF A PHASE
+
+  // Every context still holding packets gets a forward verdict once its packets are old enough
+  task automatic flush_contexts();
+    bit needs[NUM_TAGS];
+    wait_ingress_idle();
+    step(64);
+    for (int t = 0; t < NUM_TAGS; t++)
+      needs[t] = 1'b0;
+    foreach (model.packets[i])
+      if (model.packets[i].fate == FATE_WAITING && !model.packets[i].mismatch && model.packets[i].sure_cover < 0)
+        needs[model.packets[i].tag] = 1'b1;
+    for (int t = 0; t < NUM_TAGS; t++)
+      if (needs[t])
+        queue_verdict(t, ACTION_FORWARD);
+    wait_verdicts_sent();
+  endtask
+
+  task automatic drain(input int limit = 40000);
+    set_ready_all(READY_ALWAYS);
+    wait_verdicts_sent();
+    wait_egress_quiet(400, limit);
+    model.final_check();
+  endtask
+
+  task automatic check_occupancy_zero(input string what);
+    logic [31:0] value;
+    for (int s = 0; s < 4; s++) begin
+      reg_read(REG_OCCUPANCY + s, value);
+      if (value !== 32'h0) begin
+        step(2000);
+        reg_read(REG_OCCUPANCY + s, value);
+        if (value !== 32'h0)
+          fail($sformatf("%s: slice %0d OCCUPANCY %h (cells %0d, flows %0d), expected empty",
+                         what, s, value, value[8:0], value[24:16]));
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] counter_expected(int address, longint count);
+    logic [31:0] value;
+    value = count[31:0];
+    if (model.counter_offset.exists(address))
+      value = value + model.counter_offset[address];
+    return value;
+  endfunction
+
+  task automatic check_counter(input int address, input longint low, input longint high, input string name);
+    logic [31:0] value;
+    logic [31:0] low_value;
+    logic [31:0] difference;
+    reg_read(address, value);
+    low_value = counter_expected(address, low);
+    difference = value - low_value;
+    if (difference > high - low)
+      fail($sformatf("counter %s (%h) reads %0d, expected %0d to %0d", name, address, value, low_value,
+                     counter_expected(address, high)));
+  endtask
+
+  task automatic read_counter(input int address, output longint count);
+    logic [31:0] value;
+    reg_read(address, value);
+    count = value;
+  endtask
+
+  task automatic check_counters();
+    longint low;
+    longint high;
+    longint value;
+    longint empty_sum;
+    longint lookups[3];
+    longint closes;
+    longint accepted;
+    longint idle;
+    longint reserved;
+    longint mismatches;
+    longint timeouts;
+    for (int s = 0; s < 4; s++) begin
+      for (int e = 0; e < 6; e++) begin
+        model.slice_event_range(s, e, low, high);
+        if (e == EVENT_PACKET_DROP) begin
+          // The contract leaves open whether a discarded mismatch packet also counts as a drop
+          model.slice_event_range(s, EVENT_PACKET_MISMATCH, value, value);
+          high = high + value;
+        end
+        check_counter(REG_SLICE_EVENT + 8 * s + e, low, high, $sformatf("slice %0d event %0d", s, e));
+      end
+    end
+    empty_sum = 0;
+    for (int s = 0; s < 4; s++) begin
+      read_counter(REG_SLICE_EVENT + 8 * s + EVENT_VERDICT_STALE, value);
+      empty_sum += value;
+      read_counter(REG_SLICE_EVENT + 8 * s + EVENT_VERDICT_EMPTY, value);
+      empty_sum += value;
+      if (model.trace)
+        $display("TRACE counters: slice %0d stale and empty %0d", s, empty_sum);
+    end
+    read_counter(REG_TOP_EVENT + EVENT_VERDICT_IDLE, idle);
+    empty_sum += idle;
+    if (model.trace)
+      $display("TRACE counters: idle %0d, stale and empty of all slices %0d", idle, empty_sum - idle);
+    model.empty_verdict_range(low, high);
+    if (empty_sum < low || empty_sum > high)
+      fail($sformatf("verdicts counted idle, stale or empty: %0d, expected %0d to %0d", empty_sum, low, high));
+
+    read_counter(REG_TOP_EVENT + EVENT_VERDICT_ACCEPTED, accepted);
+    read_counter(REG_TOP_EVENT + EVENT_VERDICT_RESERVED, reserved);
+    if (reserved != model.reserved_verdicts)
+      fail($sformatf("verdict_reserved reads %0d, expected %0d", reserved, model.reserved_verdicts));
+    // The contract does not say whether verdict_accepted counts discarded verdicts, so both readings pass
+    if (accepted != model.port_verdicts && accepted != model.port_verdicts - reserved - idle)
+      fail($sformatf("verdict_accepted reads %0d, expected %0d (or %0d without idle and reserved)", accepted,
+                     model.port_verdicts, model.port_verdicts - reserved - idle));
+
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts);
+    if (timeouts < model.scanner_sure || timeouts > model.scanner_sure + model.scanner_optional)
+      fail($sformatf("timeout reads %0d, expected %0d to %0d", timeouts, model.scanner_sure,
+                     model.scanner_sure + model.scanner_optional));
+
+    for (int e = 0; e < 3; e++)
+      read_counter(REG_TOP_EVENT + EVENT_LOOKUP_NEW + e, lookups[e]);
+    read_counter(REG_TOP_EVENT + EVENT_CLOSE, closes);
+    mismatches = model.mismatch_total();
+    if (lookups[0] + lookups[1] + lookups[2] != model.lookup_total())
+      fail($sformatf("lookups new %0d + hit %0d + mismatch %0d, expected %0d in all", lookups[0], lookups[1],
+                     lookups[2], model.lookup_total()));
+    if (lookups[2] != mismatches)
+      fail($sformatf("lookup_mismatch reads %0d, expected %0d", lookups[2], mismatches));
+    if (closes != lookups[0])
+      fail($sformatf("close reads %0d with %0d contexts opened and all drained", closes, lookups[0]));
+  endtask
+
+  task automatic finish_phase(input string what);
+    flush_contexts();
+    drain();
+    check_occupancy_zero(what);
+    check_counters();
+  endtask
+
+  // LATENCY
+  task automatic measure_latency(input int slice, output longint latency);
+    int tag;
+    packet_record packet;
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+    set_ready(slice, READY_ALWAYS);
+    packet = queue_packet(slice, tag, 64);
+    wait_finished(packet);
+    step(40);
+    probe_packet = packet;
+    probe_accept_cycle = -1;
+    probe_release_cycle = -1;
+    queue_verdict(tag, ACTION_FORWARD, 0, 1'b1);
+    while (probe_release_cycle < 0 && cycle - packet.last_cycle < 2000)
+      step(1);
+    give_tag(tag);
+    if (probe_release_cycle < 0 || probe_accept_cycle < 0) begin
+      fail($sformatf("slice %0d: latency probe never released", slice));
+      latency = 9999;
+    end else begin
+      latency = probe_release_cycle - probe_accept_cycle;
+    end
+    probe_packet = null;
+  endtask
+
+  task automatic report_latency();
+    longint latency;
+    longint worst;
+    wait_egress_quiet(64, 4000);
+    worst = 0;
+    for (int s = 0; s < 4; s++) begin
+      measure_latency(s, latency);
+      $display("NOTE slice %0d verdict latency %0d cycles", s, latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE verdict_latency_cycles %0d", worst);
+  endtask
+
+  task automatic open_window();
+    for (int s = 0; s < 4; s++) begin
+      window_starved[s] = 0;
+      window_unready[s] = 0;
+      window_in_bytes[s] = 0;
+      window_out_bytes[s] = 0;
+    end
+    window_start = cycle;
+    window_open = 1'b1;
+  endtask
+
+  // Rates in Gb/s over the window, worst slice, as bytes x 8 / ns
+  task automatic close_window(output real ingress_worst, output real egress_worst, output real ingress_total);
+    real ns;
+    real rate;
+    window_open = 1'b0;
+    window_end = cycle;
+    ns = real'(window_end - window_start) * core_period_ns;
+    ingress_worst = 1.0e9;
+    egress_worst = 1.0e9;
+    ingress_total = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      if (window_starved[s] != 0)
+        fail($sformatf("slice %0d: the sender ran out of data for %0d cycles of the measurement window", s, window_starved[s]));
+      if (window_unready[s] != 0)
+        fail($sformatf("slice %0d: out_tready was not held high through the measurement window", s));
+      rate = real'(window_in_bytes[s]) * 8.0 / ns;
+      ingress_total += rate;
+      if (rate < ingress_worst)
+        ingress_worst = rate;
+      $display("NOTE slice %0d window %0d cycles: ingress %0.2f Gb/s, egress %0.2f Gb/s", s, window_end - window_start,
+               rate, real'(window_out_bytes[s]) * 8.0 / ns);
+      rate = real'(window_out_bytes[s]) * 8.0 / ns;
+      if (rate < egress_worst)
+        egress_worst = rate;
+    end
+    $display("FIGURE window_start_ns %0d", longint'(real'(window_start) * core_period_ns));
+    $display("FIGURE window_end_ns %0d", longint'(real'(window_end) * core_period_ns));
+  endtask
+
+  // CONTEXT GENERATORS
+
+  // Sustained traffic on one slice: contexts of 2 to 4 packets, a verdict once the last packet is old
+  task automatic workload_slice(input int slice, input longint end_cycle, input int forward_percent);
+    int tag;
+    int count;
+    int action;
+    int length;
+    packet_record packet;
+    while (cycle < end_cycle && !traffic_stop) begin
+      take_tag_wait(256 * slice, 256 * slice + 255, 1, tag);
+      if (tag < 0)
+        break;
+      count = random_range(2, 4);
+      for (int i = 0; i < count; i++) begin
+        while (tx_queue[slice].size() >= 2 && !traffic_stop)
+          step(1);
+        packet = queue_packet(slice, tag, workload_size());
+      end
+      action = ACTION_FORWARD;
+      length = 0;
+      if (!chance(forward_percent)) begin
+        action = chance(50) ? ACTION_TRUNCATE : ACTION_DROP;
+        length = random_range(1, 1600);
+      end
+      plan_verdict(packet, 48, tag, action, length);
+      give_tag_after(packet, tag);
+    end
+  endtask
+
+  // Back-to-back single-packet contexts of 64 bytes with toggling data, each forwarded
+  task automatic single_packet_slice(input int slice, input longint end_cycle, input int first_tag,
+                                     input int last_tag, input int stride, input int delay);
+    int tag;
+    packet_record packet;
+    while (cycle < end_cycle) begin
+      take_tag_wait(first_tag, last_tag, stride, tag);
+      while (tx_queue[slice].size() >= 2)
+        step(1);
+      packet = queue_packet(slice, tag, 64, 1'b1);
+      plan_verdict(packet, delay, tag, ACTION_FORWARD);
+      give_tag_after(packet, tag);
+    end
+  endtask
+
+  task automatic setup_defaults();
+    for (int s = 0; s < 4; s++) begin
+      tx_hold[s] = 1'b0;
+      tx_valid_percent[s] = 100;
+      set_ready(s, READY_ALWAYS);
+    end
+    vd_hold = 1'b0;
+    vd_valid_percent = 100;
+  endtask
+
+  // TESTS
+
+  // Verdicts are held for the first 800 cycles and then let go at once, so a backlog of released
+  // packets stands at every egress port and the window measures the slice, not the verdict pacing.
+  task automatic test_workload();
+    longint end_cycle;
+    real ingress;
+    real egress;
+    real total;
+    model.cover_margin = 40;
+    end_cycle = cycle + 9000;
+    vd_hold = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      automatic int slice = s;
+      running[0]++;
+      fork
+        begin
+          workload_slice(slice, end_cycle, 100);
+          running[0]--;
+        end
+      join_none
+    end
+    step(800);
+    vd_hold = 1'b0;
+    step(700);
+    open_window();
+    step(6000);
+    close_window(ingress, egress, total);
+    $display("FIGURE ingress_gbps %0.2f", ingress);
+    $display("FIGURE egress_gbps %0.2f", egress);
+    wait_group(0);
+
+    mixed_traffic(cycle + 3000, 1'b0);
+    flush_contexts();
+    drain();
+    report_latency();
+    drain();
+    check_occupancy_zero("workload");
+    check_counters();
+  endtask
+
+  // Drops come from the timeout scanner on a backlog of old contexts while the port forwards new ones,
+  // so every slice writes, reads and frees at once. The backlog contexts hold 16 packets each, so
+  // their timeouts take few verdict slots from the port's one a cycle, and 96 cells a slice leave
+  // room in a four-bank slice too.
+  task automatic test_virus();
+    localparam int BACKLOG = 96;
+    localparam int BACKLOG_CONTEXT = 16;
+    packet_record backlog[4][$];
+    longint end_cycle;
+    real ingress;
+    real egress;
+    real total;
+    longint early;
+    model.cover_margin = 16;
+    reg_write_ok(REG_PRESCALE, 15);
+    reg_write_ok(REG_DEFAULT_ACTION, 32'hAA);
+    reg_write_ok(REG_TIMEOUT, 40);
+    for (int i = 0; i < BACKLOG; i++)
+      for (int s = 0; s < 4; s++)
+        backlog[s].push_back(queue_packet(s, 256 * s + i / BACKLOG_CONTEXT, 64, 1'b1));
+    for (int s = 0; s < 4; s++)
+      wait_started(backlog[s][BACKLOG - 1]);
+    end_cycle = cycle + 1400;
+    for (int s = 0; s < 4; s++) begin
+      automatic int slice = s;
+      running[0]++;
+      fork
+        begin
+          single_packet_slice(slice, end_cycle, 256 * slice + 16, 256 * slice + 255, 1, 16);
+          running[0]--;
+        end
+      join_none
+    end
+    step(150);
+    open_window();
+    step(1000);
+    close_window(ingress, egress, total);
+    $display("FIGURE ingress_gbps %0.2f", ingress);
+    $display("FIGURE egress_gbps %0.2f", egress);
+    wait_group(0);
+    wait_ingress_idle();
+    wait_verdicts_sent();
+
+    // Each backlog context times out between 40 ticks after its open and the end of the run
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < BACKLOG; i += BACKLOG_CONTEXT) begin
+        early = backlog[s][i].first_cycle + 16 * 40 - 16;
+        void'(model.scanner_verdict(backlog[s][i].tag, ACTION_DROP, 0, early, cycle, 1'b0));
+      end
+    end
+    step(3000);
+    reg_write_ok(REG_TIMEOUT, 0);
+    drain();
+    report_latency();
+    drain();
+    check_occupancy_zero("virus");
+    check_counters();
+  endtask
+
+  // Reads OCCUPANCY back to back through an idle drop walk of 120 cells, which a four-bank slice also
+  // holds. Every read asked for later than the walk's length plus 30 cycles after the verdict must find
+  // the walk over, and at one cell a cycle the cells freed between two reads are at least the shortest
+  // time between their samples.
+  task automatic check_drop_rate(input int slice);
+    int tag;
+    packet_record packet;
+    logic [31:0] value;
+    int cells;
+    longint verdict_cycle;
+    int samples[$];
+    longint requested[$];
+    longint acknowledged[$];
+    int first;
+    int last_index;
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+    for (int i = 0; i < 5; i++)
+      packet = queue_packet(slice, tag, 3072);
+    wait_finished(packet);
+    step(100);
+    cells = 5 * cells_of(3072);
+    reg_read(REG_OCCUPANCY + slice, value);
+    if (value[8:0] != cells || value[24:16] != 1)
+      fail($sformatf("slice %0d OCCUPANCY %h before the drop, expected %0d cells and 1 flow", slice, value, cells));
+    queue_verdict(tag, ACTION_DROP);
+    wait_verdicts_sent();
+    verdict_cycle = cycle;
+    for (int i = 0; i < 12; i++) begin
+      reg_read(REG_OCCUPANCY + slice, value);
+      samples.push_back(value[8:0]);
+      requested.push_back(reg_req_cycle);
+      acknowledged.push_back(reg_ack_cycle);
+      if (reg_req_cycle > verdict_cycle + cells + 30 && value[8:0] != 0)
+        fail($sformatf("slice %0d: %0d cells still in use %0d cycles after a drop of %0d cells", slice, value[8:0],
+                       reg_req_cycle - verdict_cycle, cells));
+    end
+    first = -1;
+    last_index = -1;
+    foreach (samples[i]) begin
+      if (i > 0 && samples[i] > samples[i - 1])
+        fail($sformatf("slice %0d: cells in use rose during a drop walk", slice));
+      if (samples[i] > 0 && samples[i] < cells) begin
+        if (first < 0)
+          first = i;
+        last_index = i;
+      end
+    end
+    if (samples[samples.size() - 1] != 0)
+      fail($sformatf("slice %0d: drop walk of %0d cells never ended", slice, cells));
+    if (first >= 0 && last_index > first) begin
+      if (samples[first] - samples[last_index] < requested[last_index] - acknowledged[first])
+        fail($sformatf("slice %0d: drop walk freed %0d cells in at least %0d cycles", slice,
+                       samples[first] - samples[last_index], requested[last_index] - acknowledged[first]));
+      $display("NOTE slice %0d idle drop walk: %0d cells freed between reads %0d to %0d cycles apart", slice,
+               samples[first] - samples[last_index], requested[last_index] - acknowledged[first],
+               acknowledged[last_index] - requested[first]);
+    end
+    give_tag(tag);
+  endtask
+
+  task automatic test_actions();
+    int tags[8];
+    packet_record packet;
+    packet_record first;
+    packet_record second;
+    logic [31:0] value;
+    longint count;
+
+    // Forward, truncate and drop, ruled out of arrival order on slice 0
+    for (int i = 0; i < 8; i++)
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+    packet = queue_packet(0, tags[0], 1000);
+    packet = queue_packet(0, tags[0], 64);
+    packet = queue_packet(0, tags[1], 300);
+    packet = queue_packet(0, tags[1], 1500);
+    packet = queue_packet(0, tags[2], 3000);
+    packet = queue_packet(0, tags[3], 200);
+    packet = queue_packet(0, tags[3], 129);
+    packet = queue_packet(0, tags[4], 1);
+    packet = queue_packet(0, tags[4], 17);
+    packet = queue_packet(0, tags[5], 700);
+    packet = queue_packet(0, tags[6], 256);
+    packet = queue_packet(0, tags[7], 5000);
+    wait_finished(packet);
+    step(40);
+    queue_verdict(tags[7], ACTION_TRUNCATE, 200);       // mid-cell and mid-beat
+    queue_verdict(tags[6], ACTION_TRUNCATE, 128);       // cell boundary
+    queue_verdict(tags[5], ACTION_TRUNCATE, 5000);      // beyond the packet, released whole
+    queue_verdict(tags[4], ACTION_FORWARD);
+    queue_verdict(tags[3], ACTION_TRUNCATE, 0);         // nothing released, freed as a drop
+    queue_verdict(tags[2], ACTION_TRUNCATE, 1000);      // mid-cell and mid-beat, rest to the drop walker
+    queue_verdict(tags[1], ACTION_DROP);
+    queue_verdict(tags[0], ACTION_TRUNCATE, 16);        // beat boundary
+    wait_verdicts_sent();
+    for (int i = 0; i < 8; i++)
+      give_tag(tags[i]);
+
+    // Forward then drop while the packet is in reception on slice 1
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[0]);
+    first = queue_packet(1, tags[0], 6000);
+    wait_started(first);
+    step(30);
+    queue_verdict(tags[0], ACTION_FORWARD);
+    step(30);
+    queue_verdict(tags[0], ACTION_DROP);
+    wait_verdicts_sent();
+    if (first.finished)
+      fail("packet finished before the second verdict; the case did not arise");
+    wait_finished(first);
+
+    // A truncate armed on packets in reception on slice 2
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[1]);
+    first = queue_packet(2, tags[1], 4000);
+    wait_started(first);
+    step(20);
+    queue_verdict(tags[1], ACTION_TRUNCATE, 300);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[2]);
+    second = queue_packet(2, tags[2], 2000);
+    wait_started(second);
+    step(20);
+    queue_verdict(tags[2], ACTION_TRUNCATE, 1000);
+    wait_finished(second);
+    for (int i = 0; i < 3; i++)
+      give_tag(tags[i]);
+
+    // A packet of the same flow joins during a stream walk and during a drop walk on slice 3
+    set_ready(3, READY_RANDOM, 30);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[0]);
+    first = queue_packet(3, tags[0], 9000);
+    wait_finished(first);
+    step(40);
+    queue_verdict(tags[0], ACTION_FORWARD);
+    wait_verdicts_sent();
+    second = queue_packet(3, tags[0], 500);
+    packet = queue_packet(3, tags[0], 64);
+    wait_finished(packet);
+    if (first.fate != FATE_WAITING)
+      fail("stream walk ended before the later packets joined; the case did not arise");
+    while (first.fate == FATE_WAITING)
+      step(1);
+    step(200);
+    if (second.fate != FATE_WAITING || packet.fate != FATE_WAITING)
+      fail("packets that joined during a stream walk left with it");
+    queue_verdict(tags[0], ACTION_FORWARD);
+    set_ready(3, READY_ALWAYS);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[1]);
+    first = queue_packet(3, tags[1], 9216);
+    wait_finished(first);
+    step(40);
+    queue_verdict(tags[1], ACTION_DROP);
+    wait_verdicts_sent();
+    second = queue_packet(3, tags[1], 64);
+    packet = queue_packet(3, tags[1], 100);
+    wait_finished(packet);
+    step(60);
+    queue_verdict(tags[1], ACTION_FORWARD);
+    give_tag(tags[0]);
+    give_tag(tags[1]);
+    wait_verdicts_sent();
+    wait_egress_quiet(200, 20000);
+
+    // Egress and ingress enables
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[0]);
+    packet = queue_packet(1, tags[0], 500);
+    wait_finished(packet);
+    reg_write_ok(REG_CONTROL, 32'h1);
+    step(30);
+    queue_verdict(tags[0], ACTION_FORWARD);
+    count = released_count;
+    step(300);
+    if (released_count != count)
+      fail("a packet was released while CONTROL.egress_enable was low");
+    reg_write_ok(REG_CONTROL, 32'h3);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[1]);
+    first = queue_packet(2, tags[1], 2000);
+    wait_started(first);
+    reg_write_ok(REG_CONTROL, 32'h2);
+    second = queue_packet(2, tags[1], 1024);
+    step(200);
+    if (!first.finished)
+      fail("ingress_enable low stopped a packet in the middle");
+    if (second.started && (tx_packet[2] != second || tx_beat[2] > 5))
+      fail($sformatf("%0d beats of a packet taken while CONTROL.ingress_enable was low", tx_beat[2]));
+    reg_write_ok(REG_CONTROL, 32'h3);
+    wait_finished(second);
+    step(40);
+    queue_verdict(tags[1], ACTION_FORWARD);
+    give_tag(tags[0]);
+    give_tag(tags[1]);
+    wait_verdicts_sent();
+    wait_egress_quiet(200, 20000);
+
+    // Idle drop walk
+    check_drop_rate(0);
+    check_drop_rate(3);
+
+    finish_phase("actions");
+    reg_read(REG_SLICE_EVENT + 8 * 1 + EVENT_VERDICT_EMPTY, value);
+    if (value != 1)
+      fail($sformatf("slice 1 verdict_empty reads %0d after a drop behind an armed forward, expected 1", value));
+  endtask
+
+  task automatic test_timeout();
+    int tags[16];
+    packet_record packets[16];
+    packet_record extra;
+    longint open_cycle[16];
+    longint early;
+    longint late;
+    longint timeouts;
+    longint timeouts_after;
+    int collisions;
+    int freed;
+
+    // Default actions: slice 0 forward, 1 truncate, 2 drop, 3 forward
+    reg_write_ok(REG_PRESCALE, 15);
+    reg_write_ok(REG_DEFAULT_ACTION, 32'h24);
+    reg_write_ok(REG_DEFAULT_LENGTH, 100);
+    reg_write_ok(REG_TIMEOUT, 10);
+    for (int s = 0; s < 4; s++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[s]);
+      packets[s] = queue_packet(s, tags[s], 300);
+      extra = queue_packet(s, tags[s], 700);
+    end
+    wait_ingress_idle();
+    for (int s = 0; s < 4; s++) begin
+      early = packets[s].first_cycle + 16 * 10 - 16;
+      late = packets[s].first_cycle + 16 * 10 + 600;
+      void'(model.scanner_verdict(tags[s], (s == 1) ? ACTION_TRUNCATE : (s == 2) ? ACTION_DROP : ACTION_FORWARD,
+                                  100, early, late, 1'b0));
+    end
+    step(16 * 10 + 700);
+    for (int s = 0; s < 4; s++) begin
+      if (s != 2 && packets[s].fate != FATE_RELEASED)
+        fail($sformatf("slice %0d: context not released by its timeout", s));
+      if (s != 2 && packets[s].fate == FATE_RELEASED && packets[s].done_cycle < packets[s].first_cycle + 16 * 10 - 16)
+        fail($sformatf("slice %0d: timeout released the context %0d cycles after its open, before 10 ticks", s,
+                       packets[s].done_cycle - packets[s].first_cycle));
+      give_tag(tags[s]);
+    end
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts);
+    if (timeouts != 4)
+      fail($sformatf("timeout counter reads %0d after four timeouts", timeouts));
+
+    // Timeouts colliding with verdicts: drop by default, forward by verdict, at offsets around the expiry
+    reg_write_ok(REG_DEFAULT_ACTION, 32'hAA);
+    step(20);
+    collisions = 0;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 2; i++)
+        take_tag_wait(0, NUM_TAGS - 1, 1, tags[2 * k + i]);
+      packets[2 * k] = queue_packet(k % 4, tags[2 * k], 64 + 16 * k);
+      packets[2 * k + 1] = queue_packet(k % 4, tags[2 * k + 1], 64);
+    end
+    wait_ingress_idle();
+    // The model takes each scanner verdict as optional, anywhere after 10 ticks
+    for (int k = 0; k < 16; k++) begin
+      void'(model.scanner_verdict(tags[k], ACTION_DROP, 0, packets[k].first_cycle + 16 * 10 - 16,
+                                  packets[k].first_cycle + 16 * 10 + 2000, 1'b1));
+      collisions++;
+    end
+    // Each verdict lands from 24 cycles before to 36 after the nominal expiry
+    for (int k = 0; k < 16; k++) begin
+      automatic int index = k;
+      automatic longint target = packets[k].first_cycle + 16 * 10 - 24 + 4 * k;
+      running[2]++;
+      fork
+        begin
+          while (cycle < target)
+            step(1);
+          queue_verdict(tags[index], ACTION_FORWARD);
+          running[2]--;
+        end
+      join_none
+    end
+    wait_group(2);
+    wait_verdicts_sent();
+    step(600);
+    freed = 0;
+    for (int k = 0; k < 16; k++) begin
+      if (packets[k].fate == FATE_WAITING)
+        freed++;
+      give_tag(tags[k]);
+    end
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts_after);
+    if (timeouts_after - timeouts != freed)
+      fail($sformatf("%0d colliding contexts were dropped but the timeout counter rose by %0d", freed, timeouts_after - timeouts));
+    $display("NOTE %0d of %0d verdicts collided with a timeout that went first", freed, collisions);
+
+    // A timeout of 0 stops the scanner
+    reg_write_ok(REG_TIMEOUT, 0);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[0]);
+    packets[0] = queue_packet(1, tags[0], 128);
+    step(16 * 10 * 4);
+    if (packets[0].fate != FATE_WAITING)
+      fail("a context was released with TIMEOUT at 0");
+    queue_verdict(tags[0], ACTION_FORWARD);
+    give_tag(tags[0]);
+    wait_verdicts_sent();
+
+    stale_sweep(3);
+    finish_phase("timeout");
+  endtask
+
+  // Context A is dropped while slice egress is held behind a long forward. A second verdict for A
+  // lands at growing distances from the drop, around the close, while a new context takes the flow
+  // A gave back (or A itself reopens). Neither may be touched by A's late verdict.
+  task automatic stale_sweep(input int slice);
+    int blocker;
+    int tag_a;
+    int tag_b;
+    packet_record packet_a;
+    packet_record packet_b;
+    packet_record packet_c;
+    longint stale;
+    for (int k = 0; k < 12; k++) begin
+      set_ready(slice, READY_HOLD);
+      take_tag_wait(0, NUM_TAGS - 1, 1, blocker);
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_a);
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_b);
+      packet_c = queue_packet(slice, blocker, 2000);
+      packet_a = queue_packet(slice, tag_a, 64 + 128 * (k % 3));
+      wait_finished(packet_a);
+      step(30);
+      queue_verdict(blocker, ACTION_FORWARD);
+      queue_verdict(tag_a, ACTION_DROP);
+      vd_queue.push_back('{tag_a, (k % 4 < 2) ? ACTION_FORWARD : ACTION_DROP, 0, 0, cycle + 1 + k, 1'b0});
+      packet_b = queue_packet(slice, (k % 2) ? tag_a : tag_b, 64, 1'b0, KEEP_CONTIGUOUS, 2 + k);
+      wait_verdicts_sent();
+      wait_finished(packet_b);
+      step(100);
+      set_ready(slice, READY_ALWAYS);
+      step(400);
+      if (packet_b.fate != FATE_WAITING && packet_b.sure_cover < 0 && (k % 2) == 0)
+        fail($sformatf("late verdict for tag %0d touched packet %0d of tag %0d", tag_a, packet_b.id, packet_b.tag));
+      queue_verdict(packet_b.tag, ACTION_FORWARD);
+      wait_verdicts_sent();
+      give_tag(blocker);
+      give_tag(tag_a);
+      give_tag(tag_b);
+    end
+    wait_egress_quiet(200, 8000);
+    read_counter(REG_SLICE_EVENT + 8 * slice + EVENT_VERDICT_STALE, stale);
+    $display("NOTE slice %0d: %0d late verdicts counted stale", slice, stale);
+  endtask
+
+  task automatic test_errors();
+    int tags[8];
+    packet_record packet;
+    packet_record held;
+    packet_record other[4];
+    logic [31:0] value;
+    longint count;
+    int unmapped[10] = '{'h00B, 'h00F, 'h038, 'h03F, 'h044, 'h04F, 'h055, 'h0FF, 'h800, 'hFFF};
+    int read_only[7] = '{REG_ID, REG_BIST_STATUS, REG_DIR_ENTRY, REG_DIR_STATE, REG_OCCUPANCY + 2,
+                         REG_BIST_FAIL + 1, REG_BIST_FAIL_TOP};
+    int oversize[3] = '{9300, 9216, 10000};
+
+    // Register reset values
+    reg_expect(REG_ID, ID_VALUE, "reset value");
+    reg_expect(REG_CONTROL, 32'h3, "reset value");
+    reg_expect(REG_BIST_CONTROL, 32'h0, "reset value");
+    reg_expect(REG_BIST_STATUS, 32'h0, "reset value");
+    reg_expect(REG_TIMEOUT, 32'h0, "reset value");
+    reg_expect(REG_PRESCALE, 32'hFF, "reset value");
+    reg_expect(REG_DEFAULT_ACTION, 32'hAA, "reset value");
+    reg_expect(REG_DEFAULT_LENGTH, 32'h0, "reset value");
+    reg_expect(REG_DIR_INDEX, 32'h0, "reset value");
+    reg_expect(REG_DIR_STATE, 32'h0, "reset value");
+    for (int a = REG_SLICE_EVENT; a < REG_SLICE_EVENT + 32; a++)
+      reg_expect(a, 32'h0, "reset value");
+    for (int a = REG_TOP_EVENT; a < REG_TOP_EVENT + 8; a++)
+      reg_expect(a, 32'h0, "reset value");
+    for (int s = 0; s < 4; s++) begin
+      reg_expect(REG_OCCUPANCY + s, 32'h0, "reset value");
+      reg_expect(REG_BIST_FAIL + s, 32'h0, "reset value");
+    end
+    reg_expect(REG_BIST_FAIL_TOP, 32'h0, "reset value");
+
+    // Reserved bits, unmapped addresses and read-only registers
+    reg_write_ok(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'h3, "reserved bits");
+    reg_write_ok(REG_TIMEOUT, 32'hFFFF_F800);
+    reg_expect(REG_TIMEOUT, 32'h0, "reserved bits");
+    reg_write_ok(REG_PRESCALE, 32'hFFFF_FFFF);
+    reg_expect(REG_PRESCALE, 32'hFFFF, "reserved bits");
+    reg_write_ok(REG_PRESCALE, 32'hFF);
+    reg_write_ok(REG_DEFAULT_LENGTH, 32'hFFFF_FFFF);
+    reg_expect(REG_DEFAULT_LENGTH, 32'h3FFF, "reserved bits");
+    reg_write_ok(REG_DEFAULT_LENGTH, 32'h0);
+    reg_write_ok(REG_DIR_INDEX, 32'hFFFF_FFFF);
+    reg_expect(REG_DIR_INDEX, 32'h3FF, "reserved bits");
+    reg_write_ok(REG_DEFAULT_ACTION, 32'hFFFF_FF12);
+    reg_expect(REG_DEFAULT_ACTION, 32'h12, "reserved bits");
+    reg_expect_error(1'b1, REG_DEFAULT_ACTION, 32'h0000_0030);
+    reg_expect(REG_DEFAULT_ACTION, 32'h12, "DEFAULT_ACTION after a write of action 3");
+    reg_expect_error(1'b1, REG_DEFAULT_ACTION, 32'h0000_00C0);
+    reg_write_ok(REG_DEFAULT_ACTION, 32'hAA);
+    reg_write_ok(REG_BIST_CONTROL, 32'h0);
+    reg_expect(REG_BIST_CONTROL, 32'h0, "BIST_CONTROL");
+    foreach (unmapped[i]) begin
+      reg_expect_error(1'b0, unmapped[i], 32'h0);
+      reg_expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF);
+    end
+    foreach (read_only[i])
+      reg_expect_error(1'b1, read_only[i], 32'h1234_5678);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_DIR_STATE, 32'h0, "DIR_STATE after a write");
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a write");
+    reg_expect(REG_OCCUPANCY + 2, 32'h0, "OCCUPANCY after a write");
+
+    // Reserved action, then a real verdict
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[0]);
+    packet = queue_packet(0, tags[0], 400);
+    wait_finished(packet);
+    step(30);
+    queue_verdict(tags[0], ACTION_RESERVED, 100, 1'b0, 6'h2A);
+    wait_verdicts_sent();
+    step(200);
+    queue_verdict(tags[0], ACTION_FORWARD, 0, 1'b0, 6'h15);
+    give_tag(tags[0]);
+
+    // Verdict for an idle tag
+    queue_verdict(1000, ACTION_FORWARD);
+    wait_verdicts_sent();
+    wait_egress_quiet(100, 4000);
+    read_counter(REG_TOP_EVENT + EVENT_VERDICT_IDLE, count);
+    if (count != 1)
+      fail($sformatf("verdict_idle reads %0d after one verdict for an idle tag", count));
+
+    // A verdict that covers nothing: the packet in reception is armed by the first
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[1]);
+    packet = queue_packet(2, tags[1], 3000);
+    wait_started(packet);
+    step(20);
+    queue_verdict(tags[1], ACTION_FORWARD);
+    step(20);
+    queue_verdict(tags[1], ACTION_FORWARD);
+    wait_finished(packet);
+    give_tag(tags[1]);
+    wait_egress_quiet(100, 4000);
+    read_counter(REG_SLICE_EVENT + 8 * 2 + EVENT_VERDICT_EMPTY, count);
+    if (count != 1)
+      fail($sformatf("slice 2 verdict_empty reads %0d after a verdict behind an armed one", count));
+
+    // Mismatch: the tag is open on slice 0, the same tag arrives on slices 1 to 3
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[2]);
+    held = queue_packet(0, tags[2], 256);
+    wait_started(held);
+    step(20);
+    for (int s = 1; s < 4; s++)
+      other[s] = queue_packet(s, tags[2], 100 * s + 50);
+    for (int s = 1; s < 4; s++)
+      wait_finished(other[s]);
+    for (int s = 1; s < 4; s++)
+      if (!other[s].mismatch)
+        fail("bench: mismatch packet not marked by the model");
+    step(100);
+    reg_write_ok(REG_DIR_INDEX, tags[2]);
+    reg_read(REG_DIR_STATE, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("DIR_STATE %h for a tag open on slice 0", value));
+    reg_read(REG_DIR_ENTRY, value);
+    if (value[1:0] !== 2'd0 || value[31:30] !== 2'd2)
+      fail($sformatf("DIR_ENTRY %h for a tag open on slice 0 with default drop", value));
+    queue_verdict(tags[2], ACTION_FORWARD);
+    wait_verdicts_sent();
+    give_tag(tags[2]);
+
+    // Oversize packets, cut at 9,216 bytes
+    foreach (oversize[i]) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[3]);
+      packet = queue_packet(1, tags[3], oversize[i]);
+      wait_finished(packet);
+      step(40);
+      queue_verdict(tags[3], ACTION_FORWARD);
+      give_tag(tags[3]);
+      wait_verdicts_sent();
+      wait_egress_quiet(100, 4000);
+    end
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[4]);
+    packet = queue_packet(3, tags[4], 9500);
+    wait_finished(packet);
+    step(40);
+    queue_verdict(tags[4], ACTION_TRUNCATE, 9300);
+    give_tag(tags[4]);
+
+    // Last beats with TKEEP zero or with holes; TKEEP and TUSER on other beats are not read
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[5]);
+    packet = queue_packet(2, tags[5], 64, 1'b0, KEEP_ZERO);
+    packet = queue_packet(2, tags[5], 160, 1'b0, KEEP_ZERO);
+    packet = queue_packet(2, tags[5], 75, 1'b0, KEEP_SPARSE);
+    packet = queue_packet(2, tags[5], 1000, 1'b0, KEEP_SPARSE);
+    packet = queue_packet(2, tags[5], 16, 1'b0, KEEP_SPARSE);
+    packet = queue_packet(2, tags[5], 2, 1'b0, KEEP_SPARSE);
+    wait_finished(packet);
+    step(40);
+    queue_verdict(tags[5], ACTION_FORWARD);
+    give_tag(tags[5]);
+    wait_verdicts_sent();
+    wait_egress_quiet(200, 8000);
+
+    // A counter write wraps with later increments
+    reg_write_ok(REG_SLICE_EVENT + 8 * 3 + EVENT_PACKET_IN, 32'hFFFF_FFFE);
+    model.slice_event_range(3, EVENT_PACKET_IN, count, count);
+    model.counter_offset[REG_SLICE_EVENT + 8 * 3 + EVENT_PACKET_IN] = 32'hFFFF_FFFE - count[31:0];
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[6]);
+    for (int i = 0; i < 3; i++)
+      packet = queue_packet(3, tags[6], 80);
+    wait_finished(packet);
+    step(40);
+    queue_verdict(tags[6], ACTION_DROP);
+    give_tag(tags[6]);
+    wait_verdicts_sent();
+    step(100);
+    reg_read(REG_SLICE_EVENT + 8 * 3 + EVENT_PACKET_IN, value);
+    if (value != 32'h1)
+      fail($sformatf("packet_in of slice 3 reads %h after a write of FFFFFFFE and three packets", value));
+
+    stale_sweep(1);
+    finish_phase("errors");
+  endtask
+
+  // Mixed traffic with random back-pressure on every slice
+  task automatic mixed_traffic(input longint end_cycle, input bit random_ready);
+    for (int s = 0; s < 4; s++) begin
+      automatic int slice = s;
+      running[0] += 2;
+      fork
+        begin
+          if (random_ready) begin
+            while (cycle < end_cycle && !traffic_stop) begin
+              set_ready(slice, READY_RANDOM, random_range(5, 95));
+              step(random_range(50, 400));
+            end
+            set_ready(slice, READY_ALWAYS);
+          end
+          running[0]--;
+        end
+        begin
+          workload_slice(slice, end_cycle, 60);
+          running[0]--;
+        end
+      join_none
+    end
+    wait_group(0);
+  endtask
+
+  task automatic background_traffic(input longint end_cycle);
+    running[1]++;
+    fork
+      begin
+        mixed_traffic(end_cycle, 1'b1);
+        running[1]--;
+      end
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    wait_group(1);
+    wait_group(0);
+    traffic_stop = 1'b0;
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    longint count;
+    packet_record packet;
+    int tag;
+
+    // Mid-traffic reset that lands inside a register read. The read was served before the reset
+    // (old value, acknowledge at any time) or is held and served after it (reset value).
+    reg_write_ok(REG_DEFAULT_LENGTH, 32'h1234);
+    background_traffic(cycle + 4000);
+    step(2000);
+    fork
+      begin
+        reg_access(1'b0, REG_DEFAULT_LENGTH, 32'h0, rdata, error, done);
+        if (!done || error || (rdata !== 32'h1234 && rdata !== 32'h0))
+          fail($sformatf("read cut by a core reset returned %h (error %b)", rdata, error));
+        if (rdata === 32'h0 && reg_ack_cycle <= quiet_to)
+          fail("read held by a core reset acknowledged while the core was in reset");
+      end
+      begin
+        @(posedge reg_req);
+        #13.0;
+        core_reset(16, 1'b1);
+      end
+    join
+
+    // A read that starts during reset is held and served once after it
+    fork
+      core_reset(16, 1'b1);
+      begin
+        step(4);
+        reg_access(1'b0, REG_DEFAULT_LENGTH, 32'h0, rdata, error, done);
+        if (!done || error || rdata !== 32'h0)
+          fail($sformatf("read pending through a core reset returned %h (error %b), expected the reset value 0", rdata, error));
+        if (reg_ack_cycle <= quiet_to)
+          fail("register access acknowledged while the core was in reset");
+      end
+    join
+    step(1500);
+    stop_traffic();
+    flush_contexts();
+    drain();
+    check_occupancy_zero("reset_core");
+    check_counters();
+
+    // The first beat and verdict wait at the ports through the reset and go in at the first ready cycle
+    fork
+      core_reset(12, 1'b1);
+      begin
+        step(8);
+        take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+        packet = queue_packet(1, tag, 200);
+        queue_verdict(tag ^ 512, ACTION_FORWARD);
+      end
+      begin
+        @(posedge rst_core_n);
+        reg_access(1'b1, REG_DEFAULT_LENGTH, 32'h0ABC, rdata, error, done);
+        if (!done || error)
+          fail("write in the first clk_reg cycle after a core reset failed");
+      end
+    join
+    wait_started(packet);
+    wait_verdicts_sent();
+    if (packet.first_cycle > quiet_to + 8)
+      fail($sformatf("first beat after reset accepted %0d cycles after the release", packet.first_cycle - quiet_to + 3));
+    reg_expect(REG_DEFAULT_LENGTH, 32'h0ABC, "write in the first cycle after a core reset");
+    step(40);
+    queue_verdict(tag, ACTION_FORWARD);
+    give_tag(tag);
+    wait_verdicts_sent();
+    wait_egress_quiet(100, 4000);
+    read_counter(REG_TOP_EVENT + EVENT_VERDICT_IDLE, count);
+    if (count != 1)
+      fail($sformatf("verdict_idle reads %0d after one verdict taken at the release", count));
+
+    // A write that starts during reset completes once after it
+    fork
+      core_reset(20, 1'b0);
+      begin
+        step(6);
+        reg_access(1'b1, REG_TIMEOUT, 32'h155, rdata, error, done);
+        if (!done || error)
+          fail("write pending through a core reset failed");
+      end
+    join
+    reg_expect(REG_TIMEOUT, 32'h155, "write pending through a core reset");
+    reg_write_ok(REG_TIMEOUT, 32'h0);
+    reg_expect(REG_DEFAULT_LENGTH, 32'h0, "DEFAULT_LENGTH after a core reset");
+
+    mixed_traffic(cycle + 2000, 1'b0);
+    finish_phase("reset_core");
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit done;
+    longint start;
+
+    reg_write_ok(REG_DEFAULT_LENGTH, 32'h1111);
+    background_traffic(cycle + 4500);
+
+    // A write cut by the register reset completes whole or not at all
+    for (int k = 0; k < 4; k++) begin
+      step(700);
+      fork
+        begin
+          reg_access(1'b1, REG_DEFAULT_LENGTH, 32'h2220 + k, rdata, error, done);
+          if (done)
+            fail("an access cut by a register reset was acknowledged");
+        end
+        begin
+          @(posedge reg_req);
+          repeat (k % 2 + 1) @(posedge clk_reg);
+          #(0.9 * k);
+          reg_reset(6);
+        end
+      join
+      reg_read(REG_DEFAULT_LENGTH, value);
+      if (value !== 32'h1111 && value !== 32'h2220 + k)
+        fail($sformatf("DEFAULT_LENGTH %h after a write of %h cut by a register reset", value, 32'h2220 + k));
+      reg_write_ok(REG_DEFAULT_LENGTH, 32'h1111);
+    end
+
+    // A reset while reg_ack is high, then an access in the first clk_reg cycle after it
+    step(500);
+    fork
+      begin
+        reg_access(1'b0, REG_ID, 32'h0, rdata, error, done);
+      end
+      begin
+        @(posedge reg_ack);
+        reg_reset(5);
+      end
+    join
+    reg_expect(REG_ID, ID_VALUE, "read in the first clk_reg cycle after a register reset");
+
+    // Reset while idle
+    step(300);
+    reg_reset(4);
+    reg_expect(REG_DEFAULT_LENGTH, 32'h1111, "register file after a register reset");
+    wait_group(1);
+    finish_phase("reset_reg");
+  endtask
+
+  task automatic wait_bist_done(input string what);
+    longint start;
+    start = cycle;
+    while (mbist_done !== 1'b1 && cycle - start < 60000)
+      step(1);
+    if (mbist_done !== 1'b1)
+      fail($sformatf("%s: mbist_done not seen after %0d cycles", what, cycle - start));
+    else
+      $display("NOTE %s: BIST ran %0d cycles after the check began", what, cycle - start);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] value;
+    longint start;
+    packet_record packet;
+    int tag;
+
+    // From the pin, with packets stored; the pin falls in the middle of the run
+    for (int s = 0; s < 4; s++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+      packet = queue_packet(s, tag, 700);
+    end
+    wait_ingress_idle();
+    step(20);
+    exempt = 1'b1;
+    mbist_mode = 1'b1;
+    step(10);
+    bist_quiet = 1'b1;
+    reg_read(REG_BIST_STATUS, value);
+    if (value[0] !== 1'b1 || value[1] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h while BIST runs from the pin", value));
+    reg_expect(REG_DIR_STATE, 32'h0, "DIR_STATE while BIST runs");
+    reg_expect(REG_DIR_ENTRY, 32'h0, "DIR_ENTRY while BIST runs");
+    step(300);
+    mbist_mode = 1'b0;
+    wait_bist_done("BIST from the pin");
+    bist_quiet = 1'b0;
+    reg_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after a run");
+    for (int s = 0; s < 4; s++)
+      reg_expect(REG_BIST_FAIL + s, 32'h0, "BIST_FAIL_SLICE after a run");
+    reg_expect(REG_BIST_FAIL_TOP, 32'h0, "BIST_FAIL_TOP after a run");
+    step(100);
+    if (mbist_done !== 1'b1)
+      fail("mbist_done fell before a core reset");
+    core_reset(10, 1'b0);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done still high after a core reset");
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset");
+
+    // Traffic again, then a run started from BIST_CONTROL in the middle of it
+    background_traffic(cycle + 3000);
+    step(1500);
+    exempt = 1'b1;
+    reg_write_ok(REG_BIST_CONTROL, 32'h1);
+    start = cycle;
+    bist_quiet = 1'b1;
+    for (int s = 0; s < 4; s++)
+      tx_hold[s] = 1'b1;
+    vd_hold = 1'b1;
+    traffic_stop = 1'b1;
+    reg_read(REG_BIST_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("BIST_STATUS %h while BIST runs from the register", value));
+    reg_write_ok(REG_BIST_CONTROL, 32'h1);
+    reg_expect(REG_BIST_CONTROL, 32'h0, "BIST_CONTROL while BIST runs");
+    wait_bist_done("BIST from the register");
+    bist_quiet = 1'b0;
+    step(400);
+    if (mbist_done !== 1'b1)
+      fail("a second start written while BIST ran restarted it");
+    reg_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after a run from the register");
+    wait_group(1);
+    wait_group(0);
+    traffic_stop = 1'b0;
+    core_reset(10, 1'b0);
+    setup_defaults();
+    mixed_traffic(cycle + 3000, 1'b0);
+    finish_phase("bist");
+  endtask
+
+  task automatic test_backpressure();
+    int tags[40];
+    packet_record packet;
+    longint accepted_before;
+    longint held_accepted;
+    longint low_before;
+
+    mixed_traffic(cycle + 6000, 1'b1);
+
+    // Every cycle alternates out_tready on every slice
+    for (int s = 0; s < 4; s++)
+      set_ready(s, READY_RANDOM, 50);
+    for (int s = 0; s < 4; s++)
+      tx_valid_percent[s] = 70;
+    vd_valid_percent = 60;
+    mixed_traffic(cycle + 2000, 1'b0);
+    for (int s = 0; s < 4; s++)
+      tx_valid_percent[s] = 100;
+    vd_valid_percent = 100;
+    flush_contexts();
+    drain();
+
+    // Back-to-back verdicts to slice 2 while its egress is held
+    set_ready(2, READY_HOLD);
+    for (int i = 0; i < 40; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+      packet = queue_packet(2, tags[i], 64 + 16 * random_range(0, 28));
+    end
+    wait_finished(packet);
+    step(40);
+    accepted_before = verdicts_accepted;
+    low_before = vd_ready_low_cycles;
+    for (int i = 0; i < 40; i++)
+      queue_verdict(tags[i], ACTION_FORWARD);
+    step(600);
+    held_accepted = verdicts_accepted - accepted_before;
+    $display("NOTE %0d of 40 verdicts taken while slice 2 egress was held; vd_ready low %0d cycles", held_accepted,
+             vd_ready_low_cycles - low_before);
+    if (held_accepted >= 40)
+      fail("all 40 verdicts were taken with egress held; credits never stopped the port");
+    set_ready(2, READY_ALWAYS);
+    wait_verdicts_sent();
+    for (int i = 0; i < 40; i++)
+      give_tag(tags[i]);
+    finish_phase("backpressure");
+  endtask
+
+  task automatic test_contexts();
+    int tags[64];
+    packet_record packets[64];
+    logic [31:0] value;
+    int flows[int];
+    longint end_cycle;
+    real ingress;
+    real egress;
+    real total;
+    int tag;
+    packet_record first;
+    packet_record second;
+
+    // Back-to-back new contexts of 64 bytes on slice 1; only even ones are ruled at first
+    for (int i = 0; i < 64; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+      packets[i] = queue_packet(1, tags[i], 64);
+    end
+    wait_finished(packets[63]);
+    step(40);
+    for (int i = 0; i < 8; i++) begin
+      reg_write_ok(REG_DIR_INDEX, tags[2 * i + 1]);
+      reg_read(REG_DIR_ENTRY, value);
+      if (value[1:0] != 2'd1)
+        fail($sformatf("DIR_ENTRY %h of a context opened on slice 1", value));
+      if (flows.exists(value[9:2]))
+        fail($sformatf("contexts of tags %0d and %0d share flow %0d", flows[value[9:2]], tags[2 * i + 1], value[9:2]));
+      flows[value[9:2]] = tags[2 * i + 1];
+    end
+    for (int i = 0; i < 32; i++)
+      queue_verdict(tags[(2 * i * 7) % 64], (i % 5 == 0) ? ACTION_DROP : ACTION_FORWARD);
+    wait_verdicts_sent();
+    step(300);
+    for (int i = 0; i < 32; i++)
+      queue_verdict(tags[2 * i + 1], (i % 3 == 0) ? ACTION_DROP : ACTION_FORWARD);
+    for (int i = 0; i < 64; i++)
+      give_tag(tags[i]);
+    wait_verdicts_sent();
+    wait_egress_quiet(100, 4000);
+
+    // A close racing a new packet of the same tag on slice 0
+    for (int k = 0; k < 32; k++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+      first = queue_packet(0, tag, 64 + 64 * (k % 2));
+      wait_finished(first);
+      step(20);
+      vd_queue.push_back('{tag, ACTION_FORWARD, 0, 0, cycle + 9, 1'b0});
+      second = queue_packet(0, tag, 64, 1'b0, KEEP_CONTIGUOUS, k);
+      wait_finished(second);
+      step(40);
+      queue_verdict(tag, (k % 4 == 3) ? ACTION_DROP : ACTION_FORWARD);
+      wait_verdicts_sent();
+      give_tag(tag);
+      step(60);
+      reg_write_ok(REG_DIR_INDEX, tag);
+      reg_read(REG_DIR_STATE, value);
+      if (value[0] !== 1'b0)
+        fail($sformatf("tag %0d still open after its last packet was ruled (race offset %0d)", tag, k - 8));
+    end
+    wait_egress_quiet(100, 4000);
+    check_occupancy_zero("close race");
+
+    // Every tag in directory bank 0
+    model.cover_margin = 100;
+    end_cycle = cycle + 3200;
+    for (int s = 0; s < 4; s++) begin
+      automatic int slice = s;
+      running[0]++;
+      fork
+        begin
+          single_packet_slice(slice, end_cycle, 256 * slice, 256 * slice + 252, 4, 100);
+          running[0]--;
+        end
+      join_none
+    end
+    step(800);
+    open_window();
+    step(2000);
+    close_window(ingress, egress, total);
+    $display("FIGURE one_bank_gbps %0.2f", total);
+    wait_group(0);
+    finish_phase("contexts");
+  endtask
+
+  // Random contexts, actions, timings, sizes and back-pressure. A few contexts linger unruled so
+  // that packets of their tag on other slices are discarded as mismatches.
+  task automatic random_slice(input int slice, input longint end_cycle);
+    int tag;
+    int count;
+    int length;
+    int action;
+    int verdicts;
+    int style;
+    packet_record packet;
+    packet_record chosen;
+    while (cycle < end_cycle) begin
+      if (chance(6) && linger_tags.size() != 0) begin
+        while (tx_queue[slice].size() != 0 || tx_packet[slice] != null)
+          step(1);
+        tag = linger_tags[random_range(0, linger_tags.size() - 1)];
+        if (model.tag_slice(tag) != slice && model.tag_slice(tag) >= 0 && linger_until[tag] > cycle + 400) begin
+          packet = queue_packet(slice, tag, random_range(1, 700));
+          wait_finished(packet);
+        end
+        continue;
+      end
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+      count = random_range(1, 5);
+      chosen = null;
+      for (int i = 0; i < count; i++) begin
+        while (tx_queue[slice].size() >= 2)
+          step(1);
+        length = chance(3) ? random_range(8000, 9500) : chance(20) ? random_range(1, 63) : random_range(64, 1500);
+        style = chance(15) ? random_range(0, 2) : KEEP_CONTIGUOUS;
+        packet = queue_packet(slice, tag, length, chance(20), style, chance(20) ? random_range(0, 20) : 0);
+        if (chosen == null || chance(40))
+          chosen = packet;
+      end
+      if (chance(8)) begin
+        automatic int held_tag = tag;
+        linger_tags.push_back(tag);
+        linger_until[tag] = cycle + 1500;
+        wait_started(packet);
+        running[3]++;
+        fork
+          begin
+            while (cycle < linger_until[held_tag])
+              step(8);
+            for (int i = 0; i < linger_tags.size(); i++)
+              if (linger_tags[i] == held_tag) begin
+                linger_tags.delete(i);
+                break;
+              end
+            step(20);
+            queue_verdict(held_tag, ACTION_FORWARD);
+            give_tag(held_tag);
+            running[3]--;
+          end
+        join_none
+        continue;
+      end
+      verdicts = chance(25) ? 2 : 1;
+      for (int v = 0; v < verdicts; v++) begin
+        action = random_range(0, 99);
+        action = (action < 45) ? ACTION_FORWARD : (action < 70) ? ACTION_TRUNCATE : (action < 96) ? ACTION_DROP : ACTION_RESERVED;
+        plan_verdict((v == 0) ? chosen : packet, random_range(0, 300), tag, action, random_range(0, 3000));
+      end
+      if (chance(3))
+        queue_verdict(random_range(1016, NUM_TAGS - 1), ACTION_FORWARD);
+      give_tag_after(packet, tag);
+    end
+  endtask
+
+  task automatic test_random();
+    longint end_cycle;
+    logic [31:0] value;
+    model.cover_margin = 12;
+    // Tags 1016 to 1023 are never opened; verdicts to them are idle
+    for (int t = 1016; t < NUM_TAGS; t++)
+      tag_taken[t] = 1'b1;
+    end_cycle = cycle + 14000;
+    for (int s = 0; s < 4; s++) begin
+      automatic int slice = s;
+      running[0] += 2;
+      fork
+        begin
+          random_slice(slice, end_cycle);
+          running[0]--;
+        end
+        begin
+          while (cycle < end_cycle) begin
+            set_ready(slice, random_range(0, 3) == 0 ? READY_ALWAYS : READY_RANDOM, random_range(10, 100));
+            tx_valid_percent[slice] = chance(50) ? 100 : random_range(30, 100);
+            step(random_range(20, 600));
+          end
+          set_ready(slice, READY_ALWAYS);
+          tx_valid_percent[slice] = 100;
+          running[0]--;
+        end
+      join_none
+    end
+    // A slice full of unruled packets waits for space with TIMEOUT at 0, so a slice whose ingress has
+    // been refused for 400 cycles gets a forward for every tag it holds with no verdict taken
+    running[0] += 3;
+    fork
+      begin
+        bit ruled[NUM_TAGS];
+        while (cycle < end_cycle + 2000) begin
+          step(64);
+          for (int s = 0; s < 4; s++) begin
+            if (in_stalled[s] < 400)
+              continue;
+            ruled = '{default: 1'b0};
+            foreach (model.packets[i])
+              if (model.packets[i].slice == s && model.packets[i].fate == FATE_WAITING && !model.packets[i].mismatch &&
+                  model.packets[i].sure_cover < 0 && !ruled[model.packets[i].tag]) begin
+                ruled[model.packets[i].tag] = 1'b1;
+                queue_verdict(model.packets[i].tag, ACTION_FORWARD);
+              end
+            step(400);
+          end
+        end
+        running[0]--;
+      end
+      begin
+        while (cycle < end_cycle) begin
+          vd_valid_percent = chance(50) ? 100 : random_range(20, 100);
+          step(random_range(50, 500));
+        end
+        vd_valid_percent = 100;
+        running[0]--;
+      end
+      begin
+        while (cycle < end_cycle) begin
+          reg_read(random_range(0, 1) ? REG_OCCUPANCY + random_range(0, 3) : REG_SLICE_EVENT + random_range(0, 31), value);
+          step(random_range(50, 400));
+        end
+        running[0]--;
+      end
+    join_none
+    wait_group(0);
+    wait_group(3);
+    finish_phase("random");
+  endtask
+
+  // SEQUENCE
+  // WATCHDOG
+  initial begin
+    #(200000.0);
+    $display("ERROR watchdog: %s still running after 200000 ns, at cycle %0d", test_name, cycle);
+    for (int s = 0; s < 4; s++)
+      $display("NOTE slice %0d: in_tvalid %b in_tready %b, %0d packets queued, beat %0d of packet %0d; out_tvalid %b out_tready %b",
+               s, in_tvalid[s], in_tready[s], tx_queue[s].size(), tx_beat[s], (tx_packet[s] == null) ? -1 : tx_packet[s].id,
+               out_tvalid[s], out_tready[s]);
+    $display("NOTE vd_valid %b vd_ready %b, %0d verdicts queued, %0d planned; last egress beat at cycle %0d", vd_valid,
+             vd_ready, vd_queue.size(), vd_plans.size(), out_last_cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    model = new();
+    model.trace = $test$plusargs("trace");
+    cycle = 0;
+    reg_cycle = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    in_tvalid = '0;
+    in_tdata = '0;
+    in_tkeep = '0;
+    in_tlast = '0;
+    in_tuser = '0;
+    out_tready = '0;
+    vd_valid = 1'b0;
+    vd_data = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    mbist_mode = 1'b0;
+    reg_busy = 1'b0;
+    reg_ack_before = 1'b0;
+    reg_req_before = 1'b0;
+    reg_quiet_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    reg_quiet_to = 0;
+    quiet_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    quiet_to = 0;
+    exempt = 1'b1;
+    checks_on = 1'b0;
+    bist_quiet = 1'b0;
+    window_open = 1'b0;
+    probe_packet = null;
+    probe_accept_cycle = -1;
+    probe_release_cycle = -1;
+    verdicts_accepted = 0;
+    vd_ready_low_cycles = 0;
+    out_last_cycle = 0;
+    released_count = 0;
+    in_beats_total = 0;
+    tag_cursor = 0;
+    for (int t = 0; t < NUM_TAGS; t++)
+      tag_taken[t] = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      tx_packet[s] = null;
+      tx_beat[s] = 0;
+      tx_gap[s] = 0;
+      in_stalled[s] = 0;
+      rx_packet[s] = null;
+      rx_beat[s] = 0;
+      rx_bytes[s] = 0;
+      rx_skip[s] = 1'b0;
+      rx_pending[s] = 1'b0;
+    end
+    setup_defaults();
+    for (int s = 0; s < 4; s++)
+      tx_hold[s] = 1'b1;
+    vd_hold = 1'b1;
+
+    // Both resets from time zero, released apart
+    repeat (10) @(posedge clk_reg);
+    #1.3 rst_reg_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    #(core_period_ns * 0.3) rst_core_n = 1'b1;
+    step(12);
+    exempt = 1'b0;
+    checks_on = 1'b1;
+    setup_defaults();
+
+    case (test_name)
+      "workload":     test_workload();
+      "virus":        test_virus();
+      "actions":      test_actions();
+      "timeout":      test_timeout();
+      "errors":       test_errors();
+      "reset_core":   test_reset_core();
+      "reset_reg":    test_reset_reg();
+      "bist":         test_bist();
+      "backpressure": test_backpressure();
+      "contexts":     test_contexts();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("NOTE %s: %0d cycles, %0d beats in, %0d packets released, %0d verdicts", test_name, cycle, in_beats_total,
+             released_count, verdicts_accepted);
+    if (model.errors != 0) begin
+      $display("NOTE %0d errors", model.errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
