@@ -8,3 +8,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-20-top-placement,lilypad_phb,place,-45.3,-4416.0,2.1,,,129282.9,35543,98dfcaf,placeholder slice views from the partition budgets; SS func ideal clocks; util 63.0%; SLVT 5.9%; top RTL of 17:48 (working tree); 232 of 233 failures are pass-through ports
 2026-12-20-top-placement,lilypad_phb,place,-1577.5,-977090.9,-1669.5,,,129984.9,35677,2629a1a,slice views from its placed database as written: unbuffered clock net as a 1.7 ns clock tree path; discarded
 2026-12-20-top-placement,lilypad_phb,place,-0.6,-0.6,10.7,,,129863.4,34897,83211b6,slice views from its placed database of 17:26 with an ideal clock (estimate); SS func ideal clocks; util 63.0%; SLVT 6.0%; vd_valid to u_verdict.in_flight in 7 levels
+2026-12-20-bench,lilypad_phb,rtl bench,,,,,,,,adcf8d8,11 runs pass at NUM_BANKS 8 and 4; virus 98.41 in / 98.30 out Gb/s; workload 102.29 / 102.26; latency 9

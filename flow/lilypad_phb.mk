@@ -1,0 +1,126 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME   ?= /opt/orfs/flow
+TOP_WORK    ?= $(PROJECT_DIR)/build/flow/lilypad_phb
+TOP_CONFIG   = $(PROJECT_DIR)/flow/lilypad_phb/config.mk
+NUM_CORES   ?= 4
+
+RESULTS = $(TOP_WORK)/results/asap7/lilypad_phb/base
+REPORTS = $(TOP_WORK)/reports/asap7/lilypad_phb/base
+LOGS    = $(TOP_WORK)/logs/asap7/lilypad_phb/base
+STAMPS  = $(TOP_WORK)/stamps
+
+# SLICE ABSTRACT
+# The slice's LEF and Liberty views are written here from the slice flow's
+# placed database. SLICE_ABSTRACT may name another folder that holds
+# phb_slice.lef, phb_slice_slow.lib and phb_slice_fast.lib.
+SLICE_WORK     ?= $(PROJECT_DIR)/build/flow/phb_slice
+SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/phb_slice/base
+SLICE_ABSTRACT ?= $(TOP_WORK)/abstract
+SLICE_VIEWS     = $(SLICE_ABSTRACT)/phb_slice.lef $(SLICE_ABSTRACT)/phb_slice_slow.lib \
+                  $(SLICE_ABSTRACT)/phb_slice_fast.lib
+
+# The platform sets DONT_USE_CELLS with '=', so the list only holds when it
+# comes from the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
+       SLICE_ABSTRACT=$(SLICE_ABSTRACT) DONT_USE_CELLS='$(DONT_USE)' $(TOP_ARGS)
+
+SHARED = $(PROJECT_DIR)/flow/scripts
+TOP    = $(PROJECT_DIR)/flow/lilypad_phb
+SDC    = $(PROJECT_DIR)/constraints/lilypad_phb
+
+TOP_RTL ?= $(PROJECT_DIR)/rtl/phb_pkg.sv \
+           $(sort $(wildcard $(PROJECT_DIR)/rtl/wrappers/*.sv)) \
+           $(sort $(wildcard $(PROJECT_DIR)/rtl/phb_collar_*.sv)) \
+           $(sort $(wildcard $(PROJECT_DIR)/rtl/phb_top_*.sv)) \
+           $(PROJECT_DIR)/rtl/lilypad_phb.sv
+export TOP_RTL
+
+SYNTH_INPUTS     = $(TOP_RTL) $(SDC)/func.sdc $(SLICE_VIEWS)
+FLOORPLAN_INPUTS = $(SDC)/shift.sdc $(SDC)/mbist.sdc $(TOP)/outline.tcl $(TOP)/floorplan.tcl $(TOP)/pdn.tcl \
+                   $(SHARED)/scan_swap.tcl $(SHARED)/check_sdc.tcl $(SHARED)/check_grid.tcl
+PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(SHARED)/report_stage.tcl
+CTS_INPUTS       = $(SHARED)/post_cts.tcl
+ROUTE_INPUTS     =
+FINAL_INPUTS     = $(TOP)/layer_rc.tcl
+
+.PHONY: abstract synth floorplan global_place place cts route final FORCE
+
+abstract:     $(SLICE_VIEWS)
+synth:        $(RESULTS)/1_synth.odb
+floorplan:    $(RESULTS)/2_floorplan.odb
+global_place: $(RESULTS)/3_3_place_gp.odb
+place:        $(RESULTS)/3_place.odb $(REPORTS)/3_place_summary.txt
+cts:          $(RESULTS)/4_cts.odb
+route:        $(RESULTS)/5_route.odb
+final:        $(RESULTS)/6_final.odb
+
+# CONTENT KEYS
+# As in the slice flow: a stage's key hashes the key of the stage before it,
+# its sections of config.mk, the files it reads and the settings given here,
+# and is rewritten only when that hash changes.
+stage_key = { cat $(STAMPS)/$(1).key 2>/dev/null; \
+              awk '/^\# [A-Z][A-Z ]*$$/ { on = index("|$(2)|", "|" substr($$0, 3) "|") > 0 } on' $(TOP_CONFIG); \
+              cat $(3); echo '$(4)'; } | sha256sum | cut -c1-64 > $@.new; \
+            if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/abstract.key: FORCE
+	@mkdir -p $(STAMPS)
+	@$(call stage_key,none,,$(TOP)/slice_abstract.tcl $(PROJECT_DIR)/constraints/phb_slice/func.sdc \
+	  $(wildcard $(SLICE_RESULTS)/3_place.odb),)
+
+$(STAMPS)/synth.key: FORCE
+	@mkdir -p $(STAMPS)
+	@$(call stage_key,none,SOURCES|MACROS|CORNERS|SYNTHESIS,$(SYNTH_INPUTS),$(DONT_USE) $(TOP_ARGS))
+
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.key FORCE
+	@$(call stage_key,synth,FLOORPLAN|TAPS AND POWER GRID,$(FLOORPLAN_INPUTS),)
+
+$(STAMPS)/place.key: $(STAMPS)/floorplan.key FORCE
+	@$(call stage_key,floorplan,PLACEMENT,$(PLACE_INPUTS),)
+
+$(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
+	@$(call stage_key,place,CLOCK TREE,$(CTS_INPUTS),)
+
+$(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
+	@$(call stage_key,cts,ROUTING,$(ROUTE_INPUTS),)
+
+$(STAMPS)/final.key: $(STAMPS)/route.key FORCE
+	@$(call stage_key,route,FINISH,$(FINAL_INPUTS),)
+
+# STAGES
+# One openroad session a corner, so each view gets its own corner's delays.
+$(TOP_WORK)/abstract/phb_slice.lef $(TOP_WORK)/abstract/phb_slice_slow.lib $(TOP_WORK)/abstract/phb_slice_fast.lib &: \
+    $(STAMPS)/abstract.key
+	@mkdir -p $(TOP_WORK)/abstract
+	for corner in slow fast; do \
+	  $(ORFS) SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_SDC=$(PROJECT_DIR)/constraints/phb_slice/func.sdc \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_WORK)/abstract \
+	    RUN_SCRIPT=$(TOP)/slice_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.key $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(REPORTS)/3_place_summary.txt: $(RESULTS)/3_place.odb
+	$(ORFS) RUN_SCRIPT=$(SHARED)/report_stage.tcl REPORT_STAGE=3_place run
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.key $(RESULTS)/5_route.odb
+	$(ORFS) do-finish

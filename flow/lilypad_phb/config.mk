@@ -1,0 +1,84 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = lilypad_phb
+export DESIGN_NICKNAME = lilypad_phb
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW    := $(PROJECT_DIR)/flow/lilypad_phb
+SHARED_FLOW := $(PROJECT_DIR)/flow/scripts
+
+# SOURCES
+# The slice is a hard macro: its module comes from its Liberty view, so its
+# RTL stays out of the top's synthesis.
+TOP_RTL ?= $(PROJECT_DIR)/rtl/phb_pkg.sv \
+           $(sort $(wildcard $(PROJECT_DIR)/rtl/wrappers/*.sv)) \
+           $(sort $(wildcard $(PROJECT_DIR)/rtl/phb_collar_*.sv)) \
+           $(sort $(wildcard $(PROJECT_DIR)/rtl/phb_top_*.sv)) \
+           $(PROJECT_DIR)/rtl/lilypad_phb.sv
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/lilypad_phb/func.sdc
+
+# MACROS
+# SLICE_ABSTRACT holds phb_slice.lef and one Liberty view a corner, written
+# from the slice's own database.
+SLICE_ABSTRACT ?= $(WORK_HOME)/abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(SLICE_ABSTRACT)/phb_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(SLICE_ABSTRACT)/phb_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                        $(SLICE_ABSTRACT)/phb_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                        $(SLICE_ABSTRACT)/phb_slice_fast.lib
+
+# SYNTHESIS
+# Same mapping as the slice: LVT first, so flops and clock buffers are LVT.
+# DFFHQx4 has no scan twin and goes in DONT_USE_CELLS on make's command line.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# FLOORPLAN
+# The outline is derived from the slice's size and the 1.5:1 aspect. The
+# spine must hold the four ingress or egress lanes of one edge, 197 um at
+# the lanes' pitch.
+export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export SCAN_SWAP_TCL      = $(SHARED_FLOW)/scan_swap.tcl
+export CHECK_SDC_TCL      = $(SHARED_FLOW)/check_sdc.tcl
+export SLICE_SDC_FILES    = $(foreach m,func shift mbist,$(PROJECT_DIR)/constraints/lilypad_phb/$(m).sdc)
+export TOP_CHANNEL_WIDTH  = 12
+export TOP_ASPECT_RATIO   = 1.5
+export TOP_SPINE_MIN_HEIGHT = 197
+export TOP_EDGE_MARGIN    = 2.16
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# TAPS AND POWER GRID
+# The floorplan keeps north and south pins off the M7 straps, so both
+# scripts read the straps' geometry from here.
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(SHARED_FLOW)/check_grid.tcl
+export TOP_M7_STRAP_WIDTH  = 0.544
+export TOP_M7_STRAP_PITCH  = 10.8
+export TOP_M7_STRAP_OFFSET = 1.0
+
+# PLACEMENT
+# The spine's congestion is the slices' buses, which spreading cells can't
+# relieve, so routability mode is off: with it, global placement took 18
+# minutes and a quarter of the tiles stayed overflowed through ten rounds.
+export SCAN_CHAINS                   = 4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY                 = 0.55
+export GPL_ROUTABILITY_DRIVEN        = 0
+export HOLD_SLACK_MARGIN             = 20
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

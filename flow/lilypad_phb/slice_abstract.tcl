@@ -1,0 +1,61 @@
+# Abstract of the slice for one corner: its Liberty view, and the LEF with
+# the slow corner. The top's own libraries stand in for the slice's standard
+# cells, and each SRAM master in the slice gets its platform view.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+set corner $::env(ABSTRACT_CORNER)
+set libraries {}
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  if { ![string match */phb_slice_* $library] } {
+    lappend libraries $library
+  }
+}
+
+read_db $::env(SLICE_DB)
+foreach master [[ord::get_db] getLibs] {
+  foreach cell [$master getMasters] {
+    set view $::env(PLATFORM_DIR)/lib/NLDM/[$cell getName].lib
+    if { [$cell isBlock] && [file exists $view] && $view ni $libraries } {
+      lappend libraries $view
+    }
+  }
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the slice's SDC is read without its driving cells.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } { }
+read_sdc $::env(SLICE_SDC)
+rename set_driving_cell ""
+rename sdc_set_driving_cell set_driving_cell
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set view $::env(ABSTRACT_DIR)/phb_slice_$corner.lib
+write_timing_model -library_name phb_slice_$corner $view
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/phb_slice.lef
+}
+
+# A placed slice has no clock tree yet. Its clock net is one unbuffered net,
+# whose delay the model would carry as the macro's clock tree path, so the
+# view drops that path and the slice's clock is ideal, as the top's is.
+if { [string match 3_* [file tail $::env(SLICE_DB)]] } {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set tree_path {\n *timing\(\) \{[^{}]*timing_type : (min|max)_clock_tree_path;[^{}]*(\{[^{}]*\}[^{}]*)*\}}
+  set removed [regsub -all $tree_path $text {} text]
+  if { $removed != 2 } {
+    error "Expected two clock tree paths in $view, found $removed."
+  }
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
+}
