@@ -9,7 +9,7 @@ used four threads, and all but the first were ``make -f flow/lilypad_phb.mk plac
 functional mode, read from ``constraints/lilypad_phb/func.sdc`` with OCV, uncertainty and ideal
 clocks on placement parasitics.
 
-Three slice views were used in turn, none of them from a routed slice:
+Four sets of slice views were used in turn, none of them from a routed slice:
 
 - a placeholder LEF and Liberty written by a script under ``build/`` (never committed). Its
   outline was 178 x 172 um with the slice's pin order, and its arcs were the partition budgets
@@ -17,9 +17,10 @@ Three slice views were used in turn, none of them from a routed slice:
   input budget);
 - the views that ``make -f flow/lilypad_phb.mk abstract`` wrote from the slice's placed database
   of 17:26 (178.092 x 172.8 um), first as written;
-- the same views once the clock tree path of the unbuffered clock net was left out.
+- the same views once the clock tree path of the unbuffered clock net was left out, and last
+  the views from the slice's placed database of 19:44 (178.092 x 174.96 um).
 
-Slack on the slice pins in the last two runs rests on a pre-tree slice model, so those figures
+Slack on the slice pins in the last three runs rests on a pre-tree slice model, so those figures
 are estimates.
 
 Routability-driven placement
@@ -110,19 +111,33 @@ Results
      - 1
      - 34,897
      - 63.0%
+   * - placed slice of 19:44, outline at 1.5:1
+     - -21.7
+     - -1,984
+     - 10.6
+     - 547
+     - 34,928
+     - 64.0%
 
-The outline came out at 372.50 x 560.14 um with the slice's real size, the channel at 11.988 um
-and the spine at 213.84 um. SLVT was 6.0% of the cells. In the last run, stage times were:
-synthesis 3.6 min, floorplan 9.4 min (6.0 of them in the supply check), placement 20.1 min
-(3.4 in the scan stitch with its own global placement, 6.7 in global placement).
+With a spine of a fixed 214 um, the slice of 19:44 (2.2 um taller) made the top 372.50 x
+564.46 um, or 1.515:1. The outline now takes its height from the 1.5:1 aspect and the spine
+from what is left: 372.50 x 558.63 um, a spine of 208.17 um and a channel of 11.988 um. The
+lanes of one edge need 197 um of spine. SLVT was 6.0% of the cells. In the last run, stage
+times were: slice views 1.0 min, synthesis 3.4 min, floorplan 8.5 min (5.6 of them in the
+supply check), placement 19.5 min (3.5 in the scan stitch with its own global placement, 6.2
+in global placement).
 
 With the budgets as the slice's arcs, 232 of the 233 failures were pass-through ports: the
 egress of the two west slices to the east edge (``u_slice0`` and ``u_slice2`` to ``out_*``,
 worst -45.3 ps) and ``in_tready`` of the two east slices to the west edge (-27.7 ps). Both cross
 the spine, about 200 um, in the 255 ps that the partition budgets leave to the top
 (1250 - 400 - 560 - 35 ps). A trial ``repair_timing`` on that database reached -26.3 ps and no
-further. The only failure with the placed slice is inside the top: ``vd_valid`` to
-``u_verdict.in_flight[0]``, 7 logic levels, -0.6 ps.
+further. With the placed slice, the failures are inside the top. At 17:26 the only one was
+``vd_valid`` to ``u_verdict.in_flight[0]``, 7 logic levels, -0.6 ps. In the last run that path
+has 20.3 ps, and all 547 failures are the register file's address decode into the event
+counters: ``u_registers.op_addr[11]`` to ``u_counters.gen_counter[21].high_count[18]``, 23
+logic levels with placement buffers, -21.7 ps. The address decode fans out to 94 loads and then
+feeds the counter's carry chain in the same cycle.
 
 Not yet checked
 ---------------

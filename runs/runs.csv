@@ -9,3 +9,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-20-top-placement,lilypad_phb,place,-1577.5,-977090.9,-1669.5,,,129984.9,35677,2629a1a,slice views from its placed database as written: unbuffered clock net as a 1.7 ns clock tree path; discarded
 2026-12-20-top-placement,lilypad_phb,place,-0.6,-0.6,10.7,,,129863.4,34897,83211b6,slice views from its placed database of 17:26 with an ideal clock (estimate); SS func ideal clocks; util 63.0%; SLVT 6.0%; vd_valid to u_verdict.in_flight in 7 levels
 2026-12-20-bench,lilypad_phb,rtl bench,,,,,,,,adcf8d8,11 runs pass at NUM_BANKS 8 and 4; virus 98.41 in / 98.30 out Gb/s; workload 102.29 / 102.26; latency 9
+2026-12-20-top-placement,lilypad_phb,place,-21.7,-1983.7,10.6,,,131403.0,34928,f7b9d6e,slice views from its placed database of 19:44 with an ideal clock (estimate); outline 372.50 x 558.63 um at 1.5:1; SS func ideal clocks; util 64.0%; SLVT 6.0%; register address decode into the event counters in 23 levels
+2026-12-20-slice-placement-adcf8d8,phb_slice,place,64.3,0.0,-2.0,,,16235.9,28093,adcf8d8,SS func ideal clocks; util 54.8%; SLVT 8.0%; die 178.1 x 175.0 um; 8 chains
