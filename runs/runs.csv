@@ -11,3 +11,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-20-bench,lilypad_phb,rtl bench,,,,,,,,adcf8d8,11 runs pass at NUM_BANKS 8 and 4; virus 98.41 in / 98.30 out Gb/s; workload 102.29 / 102.26; latency 9
 2026-12-20-top-placement,lilypad_phb,place,-21.7,-1983.7,10.6,,,131403.0,34928,f7b9d6e,slice views from its placed database of 19:44 with an ideal clock (estimate); outline 372.50 x 558.63 um at 1.5:1; SS func ideal clocks; util 64.0%; SLVT 6.0%; register address decode into the event counters in 23 levels
 2026-12-20-slice-placement-adcf8d8,phb_slice,place,64.3,0.0,-2.0,,,16235.9,28093,adcf8d8,SS func ideal clocks; util 54.8%; SLVT 8.0%; die 178.1 x 175.0 um; 8 chains
+2026-12-20-signoff-function,phb_slice,function,,,,,,,,adcf8d8,lock design bench pass; mutants 23 of 30 (76.7%) over all modules, control draw passes
+2026-12-20-signoff-function,lilypad_phb,function,,,,,,,,adcf8d8,mutants 22 of 30 (73.3%) over all modules, control draw passes
