@@ -71,7 +71,7 @@ $(STAMPS)/abstract.key: FORCE
 	@$(call stage_key,none,,$(TOP)/slice_abstract.tcl $(PROJECT_DIR)/constraints/phb_slice/func.sdc \
 	  $(wildcard $(SLICE_RESULTS)/3_place.odb),)
 
-$(STAMPS)/synth.key: FORCE
+$(STAMPS)/synth.key: $(SLICE_VIEWS) FORCE
 	@mkdir -p $(STAMPS)
 	@$(call stage_key,none,SOURCES|MACROS|CORNERS|SYNTHESIS,$(SYNTH_INPUTS),$(DONT_USE) $(TOP_ARGS))
 

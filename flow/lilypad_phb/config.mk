@@ -61,7 +61,8 @@ export MAX_ROUTING_LAYER  = M7
 
 # TAPS AND POWER GRID
 # The floorplan keeps north and south pins off the M7 straps, so both
-# scripts read the straps' geometry from here.
+# scripts read the straps' geometry from here. The offset is the first
+# strap's centre line from the core's west edge.
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl

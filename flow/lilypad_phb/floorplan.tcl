@@ -191,7 +191,7 @@ foreach side {west east} prefix {in_ out_} edge_x [list 0 $die_width] {
 # channel outwards, clk_core nearest the centre.
 set strap_width $::env(TOP_M7_STRAP_WIDTH)
 set strap_half_pitch [expr { $::env(TOP_M7_STRAP_PITCH) / 2.0 }]
-set strap_center [expr { $core_left + $::env(TOP_M7_STRAP_OFFSET) + $strap_width / 2.0 }]
+set strap_center [expr { $core_left + $::env(TOP_M7_STRAP_OFFSET) }]
 set strap_clearance [expr { $strap_width / 2.0 + 0.25 }]
 set free_x {}
 for { set track 0 } { 0.016 + $track * 0.064 < $die_width - 1.0 } { incr track } {

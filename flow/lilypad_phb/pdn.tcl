@@ -22,18 +22,19 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -spacing 9.2 -offset 4.6
 
 # Bumps stand 50 um apart, a column a rail, VDD first at 25 um from the west
-# edge. Each column gets three M9 straps under its 20 um opening.
+# edge. Each column gets three M9 straps under its 20 um opening. A stripe's
+# offset places its centre line from the core's west edge.
 set bump_pitch 50.0
 set m9_width 1.6
 set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 foreach shift {-7.2 0.0 7.2} {
   add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch [expr { 2 * $bump_pitch }] \
-    -spacing [expr { $bump_pitch - $m9_width }] \
-    -offset [expr { $bump_pitch / 2.0 + $shift - $m9_width / 2.0 - $core_left }]
+    -spacing [expr { $bump_pitch - $m9_width }] -starts_with POWER \
+    -offset [expr { $bump_pitch / 2.0 + $shift - $core_left }]
 }
 
-# Via spacing: V6 cuts need a pitch of 78 nm and V8 cuts 114 nm, more than
-# pdngen's default arrays give.
+# V6 cuts need a pitch of 78 nm and V8 cuts 114 nm, more than pdngen's
+# default via arrays give.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -42,14 +43,15 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# The slice's supply pins are its own M6 straps; the top's M7 straps cross
-# them.
+# The slice's supply pins are its own M6 straps, which the top's M7 straps
+# cross.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells phb_slice \
   -halo {0 0 0 0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 # DIRECTORY SRAMS
-# Supply pins are M4 stripes across the macro; the M5 straps cross them.
+# The SRAM's supply pins are M4 stripes across the macro, which the M5 straps
+# cross.
 define_pdn_grid -name directory -voltage_domains CORE -macro -cells fakeram7_256x32 \
   -halo {1 1 1 1}
 add_pdn_connect -grid directory -layers {M4 M5}
