@@ -9,7 +9,7 @@ R19 and R20 were found later, when the ingress pipeline and the verdict FIFO wer
 detail. A cover names the testbench run (``+test=NAME``), the Murphi model run by ``make model``, the flow
 run recorded in runs/ or the sign-off check that shows the fault fixed. The status gives run for a cover
 that has run, a testbench run once it has passed and a flow run once its record is in runs/, and planned
-for the others. No testbench or model result has been recorded yet, so those covers are all planned.
+for the others. Bench results are those of runs/ 2026-12-20-bench, on commit adcf8d8.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +33,14 @@ for the others. No testbench or model result has been recorded yet, so those cov
        sustains about 0.975 verdicts a cycle.
      - ``+test=virus`` at one context a packet (ingress and egress rates), ``+test=contexts`` with every
        tag in one bank (rate measured)
-     - planned
+     - bench runs pass (runs/ 2026-12-20-bench); the virus rate is 98.4 Gb/s, short of line rate and open
    * - R2
      - Packets A and B with new tags arrive on one slice four cycles apart. Both lookups offer flow 5,
        both answers are new on flow 5, and a forward for A releases B.
      - serious
      - The candidate is marked in use when the lookup leaves and returned on any answer but new.
      - ``+test=contexts`` (back-to-back new contexts of 64-byte packets on one slice), directory model
-     - planned
+     - bench run passes; directory model planned
    * - R3
      - A forward reads flow F (count 1) in cycle 5, packet P2 joins in cycle 13, and the walker writes
        count 0 from its old copy in cycle 21, closing the context and losing P2.
@@ -49,7 +49,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
        decided verdict takes the whole chain off the flow, so a later join starts a new chain and the
        walker writes nothing back.
      - slice pipeline model, ``+test=actions`` (a packet of the same flow joins during a walk)
-     - planned
+     - bench run passes; slice pipeline model planned
    * - R4
      - F is empty and P is in reception. Forward V1 arms F and drop V2 follows. Overwriting drops P
        against its first ruling, and waiting at the FIFO head can deadlock with ingress stalled for cells.
@@ -58,7 +58,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
        chain, is counted if it covers nothing, and never waits. An armed packet never enters the chain
        and is queued for its walker at its join.
      - ``+test=actions`` (forward then drop while P is in reception), slice pipeline model
-     - planned
+     - bench run passes; slice pipeline model planned
    * - R5
      - A 96-cell drop while another flow forwards 64-byte packets at line rate needs 1.75 link accesses
        a cycle. A grant inside the drop-walk loop would break its single cycle.
@@ -67,21 +67,21 @@ for the others. No testbench or model result has been recorded yet, so those cov
        granted a cycle ahead from registered requests.
      - ``+test=virus``, placed timing of the drop-walk loop at SS (slice flow run in runs/, then sign-off
        slack)
-     - placed timing run (slice placement, every path met at SS), the rest planned
+     - placed timing met at SS and the virus run passes; sign-off slack planned
    * - R6
      - With ``NUM_BANKS`` = 6, beat 6 of a cell that starts in bank 0 maps to a bank that does not exist,
        or onto beat 0's row.
      - serious
      - The bank and row formula of the specification, with 4 and 8 banks supported.
      - the bench built once at ``NUM_BANKS`` = 4 with all its runs, outside sign-off, recorded in runs/
-     - planned
+     - bench passes at NUM_BANKS 4 (runs/ 2026-12-20-bench)
    * - R7
      - F empties at cycle 100 and its close is held because P of the same tag starts at 101. P's lookup
        hits the freed F, the close then clears the tag, and P's cells leak.
      - serious
      - The close is never held. It is applied ahead of any later lookup of the tag.
      - directory model, ``+test=contexts`` (a close racing a new packet of the same tag)
-     - planned
+     - bench run passes; directory model planned
    * - R8
      - Forward V1 and a timeout drop V2 for one tag are both dispatched. V1 empties F, the tag closes, a
        new tag takes F, and V2 drops a packet that no engine ruled on.
@@ -90,7 +90,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
        candidate is cancelled by a verdict for its tag that passes the directory stage first.
      - directory model, ``+test=timeout`` (a timeout meeting a verdict), ``+test=errors`` (a verdict
        after its context closed and its flow was reused)
-     - planned
+     - bench runs pass; directory model planned
    * - R9
      - ``vd_ready`` must come from a register (1.25 - 0.68 - 0.035 ns leaves no room for logic), and the
        target slice is known only after the bank read, so up to six verdicts reach a full FIFO.
@@ -98,7 +98,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
      - A credit count per slice at the top. Every verdict in flight, the scanner's included, is held
        against every slice's credits with one to spare (two for a timeout issue).
      - ``+test=backpressure`` (back-to-back verdicts to a slice whose egress is held, none lost)
-     - planned
+     - bench run passes
    * - R10
      - ``rst_core_n`` falls 0.3 ns after an edge. The asynchronously asserted synchronizer output meets
        synchronous-reset flops untimed, ``in_tready`` accepts a beat that is then cleared, and gated
@@ -109,7 +109,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
        slice, budgeted, and the top released two cycles before the slices.
      - ``+test=reset_core`` (mid-traffic, port checks, an access in the first cycle after), sign-off
        checks crossings and constrained
-     - constrained run at the slice (early sign-off on the CI placement), the rest planned
+     - bench run passes; constrained passes in early sign-off; crossings planned
    * - R11
      - The core raises the acknowledge and a core-only reset clears it 3.75 ns later. ``clk_reg`` may
        catch the pulse, and the access repeated after reset is acknowledged as the next request.
@@ -120,7 +120,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
        reset state into ``clk_reg`` was dropped, because it can miss a four-cycle core reset.
      - ``+test=reset_core`` and ``+test=reset_reg`` (each reset alone during an access, and an access in
        the first cycle after it)
-     - planned
+     - bench runs pass
    * - R12
      - BIST started by a register while the ports stay ready writes patterns over live state. Every
        directory entry then reads slice 0, flow 0, and cells leak.
@@ -128,7 +128,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
      - The functional logic is held in reset from BIST start to done, and the results are kept in flops
        outside that reset.
      - ``+test=bist`` (BIST started from a register in mid-traffic, then reset and traffic again)
-     - planned
+     - bench run passes
    * - R13
      - With a register in each collar, the link macro samples the walker's next address a cycle late.
        That is one link every two cycles, and three more cycles of verdict latency.
@@ -137,7 +137,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
        registered.
      - placed timing of the drop-walk loop, the latency goal from ``+test=workload``, ``+test=actions``
        (an idle drop walk frees one cell a cycle)
-     - placed timing run (slice placement, every path met at SS), the rest planned
+     - placed timing met at SS, latency 9 and the idle drop walk checked in the bench
    * - R14
      - ``out_tready`` reaches the slice at 850 ps and must be registered. When it falls, the beats in the
        crossbar register, on a bank output and just issued need three places, and a two-entry skid loses
@@ -147,7 +147,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
        against a registered count of the five places, in which a taken beat is counted out a cycle
        late.
      - ``+test=backpressure`` (random ``out_tready``, checked beat by beat)
-     - planned
+     - bench run passes
    * - R15
      - The flow fields as first listed need 59 bits, and an armed truncate needs its length as well
        (74 bits) in a 64-bit word.
@@ -155,14 +155,14 @@ for the others. No testbench or model result has been recorded yet, so those cov
      - The armed state is kept outside the flow word (per reception slot since R19). The word has no
        packet count or state field and is laid out in 64 bits.
      - ``+test=actions`` (a truncate armed on a packet in reception)
-     - planned
+     - bench run passes
    * - R16
      - The first latency table put ``out_tvalid`` at the pin one cycle later than its count.
      - minor
      - Latency is counted in edges from the accepting edge. It is 9 of the 12 cycles, one more than
        first counted, since the read request leaves the walker from a register.
      - goal on ``bench_verdict_latency_cycles`` (at most 12) from ``+test=workload``
-     - planned
+     - latency 9 cycles in the bench (goal at most 12)
    * - R17
      - The clock pin is about 480 um from each slice clock pin. At the platform's clock wire estimate of
        51 ohm/um that is about 330 ps, over the 265 ps share.
@@ -186,7 +186,7 @@ for the others. No testbench or model result has been recorded yet, so those cov
        it joins, and a verdict arms each packet of its context in reception whose answer has arrived.
        The armed state is kept per reception slot.
      - ``+test=virus``, ``+test=actions``
-     - planned
+     - bench runs pass; the virus rate is open (see R1)
    * - R20
      - A verdict for tag T, flow F, epoch e waits in the slice's FIFO while egress is held. An earlier drop
        empties F and closes T, and 256 single-cell contexts open on the slice before T reopens on F with
