@@ -118,26 +118,42 @@ Results
      - 547
      - 34,928
      - 64.0%
+   * - the same, straps where the floorplan expects them
+     - +3.9
+     - 0
+     - 11.7
+     - 0
+     - 34,898
+     - 64.0%
 
 With a spine of a fixed 214 um, the slice of 19:44 (2.2 um taller) made the top 372.50 x
 564.46 um, or 1.515:1. The outline now takes its height from the 1.5:1 aspect and the spine
 from what is left: 372.50 x 558.63 um, a spine of 208.17 um and a channel of 11.988 um. The
-lanes of one edge need 197 um of spine. SLVT was 6.0% of the cells. In the last run, stage
-times were: slice views 1.0 min, synthesis 3.4 min, floorplan 8.5 min (5.6 of them in the
-supply check), placement 19.5 min (3.5 in the scan stitch with its own global placement, 6.2
-in global placement).
+lanes of one edge need 197 um of spine. SLVT was 6.0% of the cells.
+
+pdngen's ``-offset`` places a strap's centre line, where the floorplan and the grid script had
+taken it for the strap's west edge. The north and south pins kept clear of the M7 straps only
+by their 0.25 um margin, and the M9 columns stood 0.8 um west of the bump pitch with VSS first.
+Both scripts now take the offset as the centre, and the M9 stripes start with VDD, so the
+columns are VDD at 25 um, VSS at 75 um and so on. No M7 pin overlaps a strap (195 pins
+checked). The rerun met timing: the same near-critical paths moved by about 25 ps between the
+two placements. Stage times of the last run were: slice views 1.0 min, synthesis 3.4 min (from
+the run before, unchanged), floorplan 10.2 min (6.6 of them in the supply check), placement
+21.4 min (3.6 in the scan stitch with its own global placement, 6.9 in global placement).
 
 With the budgets as the slice's arcs, 232 of the 233 failures were pass-through ports: the
 egress of the two west slices to the east edge (``u_slice0`` and ``u_slice2`` to ``out_*``,
 worst -45.3 ps) and ``in_tready`` of the two east slices to the west edge (-27.7 ps). Both cross
 the spine, about 200 um, in the 255 ps that the partition budgets leave to the top
 (1250 - 400 - 560 - 35 ps). A trial ``repair_timing`` on that database reached -26.3 ps and no
-further. With the placed slice, the failures are inside the top. At 17:26 the only one was
-``vd_valid`` to ``u_verdict.in_flight[0]``, 7 logic levels, -0.6 ps. In the last run that path
-has 20.3 ps, and all 547 failures are the register file's address decode into the event
-counters: ``u_registers.op_addr[11]`` to ``u_counters.gen_counter[21].high_count[18]``, 23
-logic levels with placement buffers, -21.7 ps. The address decode fans out to 94 loads and then
-feeds the counter's carry chain in the same cycle.
+further. With the placed slice, the failures are inside the top. With the slice of 17:26 the
+only one was ``vd_valid`` to ``u_verdict.in_flight[0]``, 7 logic levels, -0.6 ps. With the
+slice of 19:44 that path had 20.3 ps, and all 547 failures were the register file's address
+decode into the event counters: ``u_registers.op_addr[11]`` to
+``u_counters.gen_counter[21].high_count[18]``, 23 logic levels with placement buffers,
+-21.7 ps. The address decode fans out to 94 loads and then feeds the counter's carry chain in
+the same cycle. In the last run the worst path is ``vd_valid`` to ``u_verdict.in_flight[0]``
+again, at +3.9 ps.
 
 Not yet checked
 ---------------

@@ -22,11 +22,11 @@ sign-off runs of every mode are the next work. Open items stand in `signoff/pend
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
 | slice setup at placement, SS, `func` | WNS no worse than -62 ps | +64.3 ps, TNS 0 | 2026-12-20-slice-placement-adcf8d8 | adcf8d8 |
-| top setup at placement, SS, `func` | WNS no worse than -62 ps | -21.7 ps (estimate: slice views before its tree) | 2026-12-20-top-placement | f7b9d6e |
+| top setup at placement, SS, `func` | WNS no worse than -62 ps | +3.9 ps, TNS 0 (estimate: slice views before its tree) | 2026-12-20-top-placement | fbd1b07 |
 | slice utilization and outline | 54%, near square | 54.8%, 178.1 x 175.0 um | 2026-12-20-slice-placement-adcf8d8 | adcf8d8 |
-| top outline and channels | 1.5:1, channels at most 12 um | 372.5 x 558.6 um (1.50:1), 11.988 um | 2026-12-20-top-placement | f7b9d6e |
+| top outline and channels | 1.5:1, channels at most 12 um | 372.5 x 558.6 um (1.50:1), 11.988 um | 2026-12-20-top-placement | fbd1b07 |
 | SLVT share | at most 28% at each level | 8.0% slice, 6.0% top | as above | |
-| cells | 24,000 a slice and 15,000 at the top, estimated | 28,093 a slice, 34,928 at the top (placed, slices apart) | as above | |
+| cells | 24,000 a slice and 15,000 at the top, estimated | 28,093 a slice, 34,898 at the top (placed, slices apart) | as above | |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | scan chains | 8 a slice, 4 at the top, balanced | 8 of 598 or 597 flops; 4 of 1,349 or 1,348 | as above | |
 | bench | every run passes | 11 of 11, at `NUM_BANKS` 8 and 4 | 2026-12-20-bench | adcf8d8 |
