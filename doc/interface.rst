@@ -646,7 +646,7 @@ Error cases
      - discarded, ``verdict_reserved`` counted
    * - verdict for an idle tag
      - discarded, ``verdict_idle`` counted
-   * - verdict whose context closed and reopened before it reached the slice
+   * - verdict whose context closed and reopened before the slice takes it from its FIFO
      - discarded at the slice (epoch differs), ``verdict_stale`` counted
    * - verdict that covers nothing
      - ``verdict_empty`` counted
