@@ -359,6 +359,9 @@ module lilypad_phb_tb;
             rx_packet[s] = packet;
             rx_beat[s] = 0;
             rx_bytes[s] = 0;
+            if (!packet.finished)
+              fail($sformatf("slice %0d: packet %0d (tag %0d) leaves before its last beat was accepted", s, packet.id,
+                             packet.tag));
             if (packet == probe_packet && probe_release_cycle < 0)
               probe_release_cycle = cycle;
           end
@@ -1187,13 +1190,114 @@ module lilypad_phb_tb;
     give_tag(tag);
   endtask
 
+  // SLICE 0 ORDERING CASES
+
+  // A drop closes the context of a tag and frees its flow while forwards of other tags fill the
+  // stream walker behind held egress. A second drop of the old context waits in the FIFO behind
+  // them until the reopened context has a packet in reception, on the same flow as the old one
+  // when the lowest free flow is taken. That drop is stale and must not arm the packet. Each
+  // round takes seven reception slots, so four rounds put the reopened packet in every slot.
+  task automatic stale_verdict_case();
+    int tag;
+    int others[5];
+    packet_record old_packet;
+    packet_record other_packets[5];
+    packet_record reopened;
+
+    for (int round = 0; round < 4; round++) begin
+      set_ready(0, READY_HOLD);
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+      for (int i = 0; i < 5; i++)
+        take_tag_wait(0, NUM_TAGS - 1, 1, others[i]);
+      old_packet = queue_packet(0, tag, 300);
+      for (int i = 0; i < 5; i++)
+        other_packets[i] = queue_packet(0, others[i], 64);
+      wait_finished(other_packets[4]);
+      step(40);
+      queue_verdict(others[0], ACTION_FORWARD);
+      queue_verdict(others[1], ACTION_FORWARD);
+      queue_verdict(tag, ACTION_DROP);
+      for (int i = 2; i < 5; i++)
+        queue_verdict(others[i], ACTION_FORWARD);
+      queue_verdict(tag, ACTION_DROP);
+      wait_verdicts_sent();
+      step(40);
+      reopened = queue_packet(0, tag, 4000);
+      wait_started(reopened);
+      step(60);
+      set_ready(0, READY_ALWAYS);
+      wait_finished(reopened);
+      step(40);
+      queue_verdict(tag, ACTION_FORWARD);
+      wait_verdicts_sent();
+      wait_egress_quiet(200, 20000);
+      if (reopened.fate != FATE_RELEASED)
+        fail($sformatf("packet %0d of a reopened context was taken by a drop of the closed one", reopened.id));
+      give_tag(tag);
+      for (int i = 0; i < 5; i++)
+        give_tag(others[i]);
+    end
+  endtask
+
+  // A forward arms a packet in reception whose walk then stalls behind held egress, and the next
+  // packet of the tag keeps the context open. A drop of that packet must wait for the walk.
+  task automatic held_walk_case();
+    int tag;
+    packet_record walked;
+    packet_record joined;
+    longint drops_before;
+    longint drops_after;
+
+    set_ready(0, READY_HOLD);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+    walked = queue_packet(0, tag, 3000);
+    joined = queue_packet(0, tag, 500);
+    plan_verdict(walked, 40, tag, ACTION_FORWARD);
+    wait_finished(joined);
+    step(60);
+    read_counter(REG_SLICE_EVENT + EVENT_PACKET_DROP, drops_before);
+    queue_verdict(tag, ACTION_DROP);
+    wait_verdicts_sent();
+    step(300);
+    read_counter(REG_SLICE_EVENT + EVENT_PACKET_DROP, drops_after);
+    if (drops_after != drops_before)
+      fail("slice 0 dropped a packet while the stream walker still released one of its context");
+    set_ready(0, READY_ALWAYS);
+    wait_egress_quiet(200, 20000);
+    give_tag(tag);
+  endtask
+
+  // Oversize packets armed in reception fill every reception slot; each may leave only after
+  // its discarded tail has been accepted
+  task automatic oversize_armed_case();
+    int tags[4];
+    packet_record packets[4];
+
+    for (int i = 0; i < 4; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+      packets[i] = queue_packet(0, tags[i], 16000);
+      plan_verdict(packets[i], 40, tags[i], ACTION_FORWARD);
+    end
+    wait_finished(packets[3]);
+    wait_verdicts_sent();
+    wait_egress_quiet(200, 20000);
+    for (int i = 0; i < 4; i++)
+      give_tag(tags[i]);
+  endtask
+
   task automatic test_actions();
     int tags[8];
+    packet_record enable_first[4];
+    packet_record enable_second[4];
     packet_record packet;
     packet_record first;
     packet_record second;
     logic [31:0] value;
     longint count;
+
+    stale_verdict_case();
+    held_walk_case();
+    oversize_armed_case();
 
     // Forward, truncate and drop, ruled out of arrival order on slice 0
     for (int i = 0; i < 8; i++)
@@ -1300,22 +1404,31 @@ module lilypad_phb_tb;
     if (released_count != count)
       fail("a packet was released while CONTROL.egress_enable was low");
     reg_write_ok(REG_CONTROL, 32'h3);
-    take_tag_wait(0, NUM_TAGS - 1, 1, tags[1]);
-    first = queue_packet(2, tags[1], 2000);
-    wait_started(first);
-    reg_write_ok(REG_CONTROL, 32'h2);
-    second = queue_packet(2, tags[1], 1024);
-    step(200);
-    if (!first.finished)
-      fail("ingress_enable low stopped a packet in the middle");
-    if (second.started && (tx_packet[2] != second || tx_beat[2] > 5))
-      fail($sformatf("%0d beats of a packet taken while CONTROL.ingress_enable was low", tx_beat[2]));
-    reg_write_ok(REG_CONTROL, 32'h3);
-    wait_finished(second);
-    step(40);
-    queue_verdict(tags[1], ACTION_FORWARD);
     give_tag(tags[0]);
-    give_tag(tags[1]);
+    for (int s = 0; s < 4; s++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[s]);
+      enable_first[s] = queue_packet(s, tags[s], 2000);
+    end
+    for (int s = 0; s < 4; s++)
+      wait_started(enable_first[s]);
+    reg_write_ok(REG_CONTROL, 32'h2);
+    for (int s = 0; s < 4; s++)
+      enable_second[s] = queue_packet(s, tags[s], 1024);
+    step(200);
+    for (int s = 0; s < 4; s++) begin
+      if (!enable_first[s].finished)
+        fail($sformatf("slice %0d: ingress_enable low stopped a packet in the middle", s));
+      if (enable_second[s].started && (tx_packet[s] != enable_second[s] || tx_beat[s] > 5))
+        fail($sformatf("slice %0d: %0d beats of a packet taken while CONTROL.ingress_enable was low", s, tx_beat[s]));
+    end
+    reg_write_ok(REG_CONTROL, 32'h3);
+    for (int s = 0; s < 4; s++)
+      wait_finished(enable_second[s]);
+    step(40);
+    for (int s = 0; s < 4; s++) begin
+      queue_verdict(tags[s], ACTION_FORWARD);
+      give_tag(tags[s]);
+    end
     wait_verdicts_sent();
     wait_egress_quiet(200, 20000);
 
@@ -1922,7 +2035,7 @@ module lilypad_phb_tb;
   endtask
 
   task automatic test_backpressure();
-    int tags[40];
+    int tags[160];
     packet_record packet;
     longint accepted_before;
     longint held_accepted;
@@ -1943,34 +2056,36 @@ module lilypad_phb_tb;
     flush_contexts();
     drain();
 
-    // Back-to-back verdicts to slice 2 while its egress is held
-    set_ready(2, READY_HOLD);
-    for (int i = 0; i < 40; i++) begin
+    // Back-to-back verdicts to every slice while every egress is held
+    set_ready_all(READY_HOLD);
+    for (int i = 0; i < 160; i++) begin
       take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
-      packet = queue_packet(2, tags[i], 64 + 16 * random_range(0, 28));
+      packet = queue_packet(i % 4, tags[i], 64 + 16 * random_range(0, 28));
     end
-    wait_finished(packet);
+    wait_ingress_idle();
     step(40);
     accepted_before = verdicts_accepted;
     low_before = vd_ready_low_cycles;
-    for (int i = 0; i < 40; i++)
+    for (int i = 0; i < 160; i++)
       queue_verdict(tags[i], ACTION_FORWARD);
     step(600);
     held_accepted = verdicts_accepted - accepted_before;
-    $display("NOTE %0d of 40 verdicts taken while slice 2 egress was held; vd_ready low %0d cycles", held_accepted,
+    $display("NOTE %0d of 160 verdicts taken while egress was held; vd_ready low %0d cycles", held_accepted,
              vd_ready_low_cycles - low_before);
-    if (held_accepted >= 40)
-      fail("all 40 verdicts were taken with egress held; credits never stopped the port");
-    set_ready(2, READY_ALWAYS);
+    if (held_accepted >= 160)
+      fail("all 160 verdicts were taken with egress held; credits never stopped the port");
+    set_ready_all(READY_ALWAYS);
     wait_verdicts_sent();
-    for (int i = 0; i < 40; i++)
+    for (int i = 0; i < 160; i++)
       give_tag(tags[i]);
     finish_phase("backpressure");
   endtask
 
   task automatic test_contexts();
-    int tags[64];
-    packet_record packets[64];
+    int tags[4][160];
+    packet_record packets[4][160];
+    int open_count;
+    int sample;
     logic [31:0] value;
     int flows[int];
     longint end_cycle;
@@ -1981,41 +2096,55 @@ module lilypad_phb_tb;
     packet_record first;
     packet_record second;
 
-    // Back-to-back new contexts of 64 bytes on slice 1; only even ones are ruled at first
-    for (int i = 0; i < 64; i++) begin
-      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
-      packets[i] = queue_packet(1, tags[i], 64);
+    // Back-to-back new contexts of 64 bytes on every slice; only even ones are ruled at first.
+    // 140 open contexts take flows from both halves of a slice's flow table. A build with fewer
+    // cells a slice gives a lower count with +open_contexts.
+    if (!$value$plusargs("open_contexts=%d", open_count))
+      open_count = 140;
+    for (int i = 0; i < open_count; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        take_tag_wait(0, NUM_TAGS - 1, 1, tags[s][i]);
+        packets[s][i] = queue_packet(s, tags[s][i], 64);
+      end
     end
-    wait_finished(packets[63]);
+    for (int s = 0; s < 4; s++)
+      wait_finished(packets[s][open_count - 1]);
     step(40);
-    for (int i = 0; i < 8; i++) begin
-      reg_write_ok(REG_DIR_INDEX, tags[2 * i + 1]);
-      reg_read(REG_DIR_ENTRY, value);
-      if (value[1:0] != 2'd1)
-        fail($sformatf("DIR_ENTRY %h of a context opened on slice 1", value));
-      if (flows.exists(value[9:2]))
-        fail($sformatf("contexts of tags %0d and %0d share flow %0d", flows[value[9:2]], tags[2 * i + 1], value[9:2]));
-      flows[value[9:2]] = tags[2 * i + 1];
+    for (int s = 0; s < 4; s++) begin
+      flows.delete();
+      for (int k = 0; k < 6; k++) begin
+        sample = 1 + 2 * ((k * (open_count - 2)) / 10);
+        reg_write_ok(REG_DIR_INDEX, tags[s][sample]);
+        reg_read(REG_DIR_ENTRY, value);
+        if (value[1:0] != 2'(s))
+          fail($sformatf("DIR_ENTRY %h of a context opened on slice %0d", value, s));
+        if (flows.exists(value[9:2]))
+          fail($sformatf("contexts of tags %0d and %0d share flow %0d", flows[value[9:2]], tags[s][sample], value[9:2]));
+        flows[value[9:2]] = tags[s][sample];
+      end
     end
-    for (int i = 0; i < 32; i++)
-      queue_verdict(tags[(2 * i * 7) % 64], (i % 5 == 0) ? ACTION_DROP : ACTION_FORWARD);
+    for (int i = 0; i < open_count / 2; i++)
+      for (int s = 0; s < 4; s++)
+        queue_verdict(tags[s][2 * ((3 * i) % (open_count / 2))], (i % 5 == 0) ? ACTION_DROP : ACTION_FORWARD);
     wait_verdicts_sent();
     step(300);
-    for (int i = 0; i < 32; i++)
-      queue_verdict(tags[2 * i + 1], (i % 3 == 0) ? ACTION_DROP : ACTION_FORWARD);
-    for (int i = 0; i < 64; i++)
-      give_tag(tags[i]);
+    for (int i = 0; i < open_count / 2; i++)
+      for (int s = 0; s < 4; s++)
+        queue_verdict(tags[s][2 * i + 1], (i % 3 == 0) ? ACTION_DROP : ACTION_FORWARD);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < open_count; i++)
+        give_tag(tags[s][i]);
     wait_verdicts_sent();
     wait_egress_quiet(100, 4000);
 
-    // A close racing a new packet of the same tag on slice 0
-    for (int k = 0; k < 32; k++) begin
-      take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+    // A close racing a new packet of the same tag on slice 0, in every directory bank
+    for (int k = 0; k < 128; k++) begin
+      take_tag_wait(k / 32, NUM_TAGS - 4 + k / 32, 4, tag);
       first = queue_packet(0, tag, 64 + 64 * (k % 2));
       wait_finished(first);
       step(20);
       vd_queue.push_back('{tag, ACTION_FORWARD, 0, 0, cycle + 9, 1'b0});
-      second = queue_packet(0, tag, 64, 1'b0, KEEP_CONTIGUOUS, k);
+      second = queue_packet(0, tag, 64, 1'b0, KEEP_CONTIGUOUS, k % 32);
       wait_finished(second);
       step(40);
       queue_verdict(tag, (k % 4 == 3) ? ACTION_DROP : ACTION_FORWARD);
@@ -2025,7 +2154,7 @@ module lilypad_phb_tb;
       reg_write_ok(REG_DIR_INDEX, tag);
       reg_read(REG_DIR_STATE, value);
       if (value[0] !== 1'b0)
-        fail($sformatf("tag %0d still open after its last packet was ruled (race offset %0d)", tag, k - 8));
+        fail($sformatf("tag %0d still open after its last packet was ruled (race offset %0d)", tag, k % 32 - 8));
     end
     wait_egress_quiet(100, 4000);
     check_occupancy_zero("close race");

@@ -38,7 +38,7 @@ define run_bench
 	@mkdir -p $(2)/logs; \
 	failed=0; \
 	for run in $(TB_RUNS); do \
-	  args="+$${run//,/ +} +period_ns=1.25"; \
+	  args="+$${run//,/ +} $(3) +period_ns=1.25"; \
 	  log=$(2)/logs/$${run//[=,]/_}.log; \
 	  start=$$(date +%s%N); \
 	  timeout 120 $(1) $$args > $$log 2>&1; \
@@ -61,6 +61,7 @@ sim: $(TB_BUILD)/sim/lilypad_phb_tb
 # FOUR BANKS
 # Outside sign-off: the slice is compiled from a copy whose NUM_BANKS default is 4, since the hardened
 # slice's instances take no parameter override.
+# The contexts run then opens 100 contexts a slice, which fit in its 128 cells.
 BANKS4_RTL := $(filter-out rtl/phb_slice.sv,$(RTL_FILES))
 
 $(TB_BUILD)/banks4/lilypad_phb_tb: $(RTL_FILES) $(MACRO_FILES) $(TB_FILES)
@@ -73,4 +74,4 @@ $(TB_BUILD)/banks4/lilypad_phb_tb: $(RTL_FILES) $(MACRO_FILES) $(TB_FILES)
 	  || { tail -40 $(TB_BUILD)/banks4/build.log; exit 1; }
 
 sim-banks4: $(TB_BUILD)/banks4/lilypad_phb_tb
-	$(call run_bench,$(TB_BUILD)/banks4/lilypad_phb_tb,$(TB_BUILD)/banks4)
+	$(call run_bench,$(TB_BUILD)/banks4/lilypad_phb_tb,$(TB_BUILD)/banks4,+open_contexts=100)
