@@ -14,3 +14,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-20-signoff-function,phb_slice,function,,,,,,,,adcf8d8,lock design bench pass; mutants 23 of 30 (76.7%) over all modules, control draw passes
 2026-12-20-signoff-function,lilypad_phb,function,,,,,,,,adcf8d8,mutants 22 of 30 (73.3%) over all modules, control draw passes
 2026-12-20-top-placement,lilypad_phb,place,3.9,0.0,11.7,,,131405.6,34898,fbd1b07,as the row before with the M7 and M9 strap offsets taken as centre lines (pins off the straps; VDD bump column at 25 um); worst vd_valid to u_verdict.in_flight in 7 levels
+2026-12-20-ci,both,ci,,,,,,,,c3134f0,9 passed 0 failed on a clean clone in about 27 min; top mutants 24 of 30 open; slice mutants 26 of 30 and 18 of 20

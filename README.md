@@ -34,7 +34,8 @@ sign-off runs of every mode are the next work. Open items stand in `signoff/pend
 | egress rate, power virus | at least 102.0 Gb/s a slice | 98.30 Gb/s (open) | 2026-12-20-bench | adcf8d8 |
 | ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-20-bench | adcf8d8 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-20-bench | adcf8d8 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 76.7% and passed; top 73.3% and passed (open) | 2026-12-20-signoff-function | adcf8d8 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 90%; top 80% (open) and passed | 2026-12-20-ci | c3134f0 |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, about 27 minutes | 2026-12-20-ci | c3134f0 |
 | clock insertion, skew, hold at FF, IR drop, routing, DRC and LVS | as the specification | not run yet | | |
 
 The slices are built at `NUM_BANKS = 8`. The first synthesis gave 26,735 slice cells at that size,
@@ -42,6 +43,13 @@ against the estimate of 24,000; four banks would drop four data banks from each 
 SRAMs that the requirements place, so the count stays over the estimate
 (run `2026-12-20-slice-first-synthesis`). The top is also over its estimate: its 1,024-bit valid and
 ruled maps with their close decoders and its 40 event counters take most of its cells.
+
+Open items beyond `signoff/pending`: the power virus stops short of line rate because the top serves
+one verdict slot a cycle over its four directory banks (about 0.975 a cycle), and with one context a
+packet on all four slices every packet needs its own verdict; an 8-bit per-slice epoch can alias
+while a verdict waits in a held FIFO (design review R20); the scan data ports of the top's `func` and
+`mbist` SDCs carry a multicycle path whose reason is written but not yet proved; and the top's scan
+chains mix `clk_core` and `clk_reg` flops without lockup latches.
 
 ## Tools
 
