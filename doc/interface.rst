@@ -463,7 +463,8 @@ Lookups, answers and closes
 
 At the first beat of a packet the slice takes a free lookup identifier and a free flow as candidate,
 marks the candidate in use, and sends a lookup. Up to four lookups of a slice are outstanding. The top
-answers each once, in any order:
+answers each once. Answers of different tags may return in any order; answers of one tag reach the
+slice in the order the directory served the lookups:
 
 - new: the tag was idle, the directory opened it on this slice with the candidate and a new epoch;
 - hit: the tag is open on this slice, with the flow and epoch given (the candidate goes back to the free pool);
@@ -480,9 +481,9 @@ Dispatched verdicts
 -------------------
 
 The top dispatches a verdict only while it holds a credit for the slice's 16-entry verdict FIFO. The
-slice returns one credit with each ``vd_credit`` pulse. An answer for a lookup that the directory served
-before a verdict of the same tag reaches the slice no later than that verdict, so a verdict never
-overtakes the answer of a packet that it covers.
+slice returns one credit with each ``vd_credit`` pulse. Answers and dispatched verdicts of one tag reach
+the slice in the order the directory served them, so a verdict never overtakes the answer of a packet
+that it covers, and an answer never overtakes an earlier verdict of its tag.
 
 The slice takes verdicts in arrival order. A verdict whose tag or epoch differs from the flow's is
 discarded and counted as stale. Otherwise it covers every packet in the chain when it is taken, and

@@ -9,7 +9,7 @@ cells a slice, one packet a cell. It carries lookups with candidates, the three 
 verdicts with tag and epoch, and timeouts from the scanner with their cancel. A message that a state
 does not expect is an error. It checks ownership (a tag open on one slice at most, a flow held by one
 open context, no cell lost or held twice), data (a packet is released only by a verdict of its own
-context), order (packets of a flow leave in arrival order) and deadlock. Run of commit state at 21:54
+context), order (packets of a flow leave in arrival order) and deadlock. Run at 21:54
 (build/model_lead): no error, 1,582,498 states in 225 s.
 
 It found two orders that the contract must guarantee, and both are now kept by the top's fixed
