@@ -10,6 +10,11 @@ const
   VERDICT_LIMIT: 1;             -- verdicts on their way or queued, in both slices together
   PATH_DEPTH: 4;                -- answers and verdicts of one tag on their way to a slice
 
+-- LIVENESS
+-- The liveness proof runs on one thread and takes as long again as the search, so make model
+-- proves it in a second run with PACKET_BUDGET at 2. At 0 every state passes it.
+  CHECK_LIVENESS: 0;
+
 -- ACTIONS
 -- Port verdicts forward and timeouts drop (the default action at reset) unless these are set.
   PORT_DROPS: 0;
@@ -912,4 +917,4 @@ invariant "an open context holds a chain or waits for a packet"
 
 -- DEADLOCK
 -- With no packet left, the invariants above leave no context open.
-liveness "every packet can leave" TotalLivePackets() = 0;
+liveness "every packet can leave" CHECK_LIVENESS = 0 | TotalLivePackets() = 0;
