@@ -4,14 +4,14 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
-.PHONY: help sim sim-banks4 model check-function check-early signoff
+.PHONY: help sim sim-banks4 model check-function signoff
 
 help:
 	@echo "simulation:   make sim | sim-banks4"
 	@echo "models:       make model"
-	@echo "slice stages: make slice-synth | slice-floorplan | slice-place | slice-cts | slice-route | slice-final"
-	@echo "top stages:   make top-synth | top-floorplan | top-place | top-cts | top-route | top-final"
-	@echo "sign-off:     make check-function | check-early | signoff"
+	@echo "slice stages: make slice-synth | slice-floorplan | slice-place | slice-cts | slice-route | slice-final | slice-views | slice-handoff"
+	@echo "top stages:   make top-synth | top-floorplan | top-place | top-cts | top-route | top-final | top-handoff"
+	@echo "sign-off:     make check-function | signoff"
 
 # SIMULATION AND MODELS
 sim sim-banks4:
@@ -35,9 +35,28 @@ bumps: $(TOP_FLOORPLAN)
 	BUMP_ODB=$(TOP_FLOORPLAN) BUMP_TOML=signoff/lilypad_phb.bumps.toml openroad -no_splash -exit scripts/bump_sources.tcl
 
 check-function:
-	signoff run signoff/phb_slice.toml --only lock,design,bench,mutants --out build/signoff/phb_slice.function
-	signoff run signoff/lilypad_phb.toml --only lock,design,bench,mutants --out build/signoff/lilypad_phb.function
+	signoff run signoff/phb_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/phb_slice.function
+	signoff run signoff/lilypad_phb.toml --only lock,design,bench,mutants,coverage --out build/signoff/lilypad_phb.function
 
-signoff: slice-final top-final
-	signoff run signoff/phb_slice.toml
-	signoff run signoff/lilypad_phb.toml
+# OWN CHECKS
+-include scripts/checks_scan.mk
+-include scripts/checks_sta.mk
+
+# FULL SIGN-OFF
+# Both levels from a clean checkout to GDS and their hand-off views, the slice's
+# sign-off run before the top's, then the project's own checks. Every step runs
+# and the summary fails when any did.
+OWN_CHECKS = scan-shift four-state scan-port-proof flat-timing clock-tree vt-share outline
+
+signoff:
+	@failed=""; \
+	for step in slice-handoff top-handoff; do \
+	  $(MAKE) $$step || { failed="$$failed $$step"; }; \
+	done; \
+	signoff run signoff/phb_slice.toml || failed="$$failed signoff:phb_slice"; \
+	signoff run signoff/lilypad_phb.toml || failed="$$failed signoff:lilypad_phb"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

@@ -6,9 +6,14 @@ NUM_CORES   ?= 8
 NUM_BANKS   ?= 8
 
 RESULTS = $(SLICE_WORK)/results/asap7/phb_slice/base
+FINAL   = $(SLICE_WORK)/results/asap7/phb_slice/eco
 REPORTS = $(SLICE_WORK)/reports/asap7/phb_slice/base
 LOGS    = $(SLICE_WORK)/logs/asap7/phb_slice/base
 STAMPS  = $(SLICE_WORK)/stamps
+HANDOFF = $(PROJECT_DIR)/build/handoff/phb_slice
+
+VIEW_CORNERS = slow fast typical
+VIEWS        = $(FINAL)/phb_slice.lef $(foreach c,$(VIEW_CORNERS),$(FINAL)/phb_slice_$(c).lib)
 
 # The platform sets DONT_USE_CELLS with '=', so the slice's list only holds
 # when it comes from the command line.
@@ -27,16 +32,18 @@ SYNTH_INPUTS     = $(SLICE_RTL) $(SDC)/func.sdc
 FLOORPLAN_INPUTS = $(SLICE)/floorplan.tcl $(SLICE)/pdn.tcl $(SHARED)/scan_swap.tcl $(SHARED)/check_grid.tcl
 PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(SHARED)/check_sdc.tcl $(SDC)/shift.sdc $(SDC)/mbist.sdc
 REPORT_INPUTS    = $(SHARED)/report_stage.tcl $(SDC)/func.sdc
-CTS_INPUTS       = $(SHARED)/post_cts.tcl
-ROUTE_INPUTS     =
+CTS_INPUTS       = $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl
+ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl
+ECO_INPUTS       = $(SLICE)/eco.tcl
 FINAL_INPUTS     =
+VIEW_INPUTS      = $(SLICE)/views.tcl $(SDC)/func.sdc
 
 SLICE_RTL ?= $(PROJECT_DIR)/rtl/phb_pkg.sv \
              $(sort $(wildcard $(PROJECT_DIR)/rtl/wrappers/*.sv)) \
              $(sort $(wildcard $(PROJECT_DIR)/rtl/phb_collar_*.sv)) \
              $(sort $(wildcard $(PROJECT_DIR)/rtl/phb_slice*.sv))
 
-.PHONY: synth floorplan global_place place cts route final ci_place check-floorplan check-floorplan-bad-input \
+.PHONY: synth floorplan global_place place cts route eco final views handoff ci_place check-floorplan check-floorplan-bad-input \
         check-sdc-bad-input FORCE
 
 synth:        $(RESULTS)/1_synth.odb
@@ -45,7 +52,10 @@ global_place: $(RESULTS)/3_3_place_gp.odb
 place:        $(RESULTS)/3_place.odb $(REPORTS)/3_place_summary.txt
 cts:          $(RESULTS)/4_cts.odb
 route:        $(RESULTS)/5_route.odb
-final:        $(RESULTS)/6_final.odb
+eco:          $(FINAL)/5_route.odb
+final:        $(FINAL)/6_final.odb
+views:        $(VIEWS)
+handoff:      $(HANDOFF)/phb_slice.gds
 
 # CONTENT KEYS
 # A stage's key hashes the key of the stage before it, its sections of
@@ -76,8 +86,14 @@ $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
 $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
 	@$(call stage_key,cts,ROUTING,$(ROUTE_INPUTS),)
 
-$(STAMPS)/final.key: $(STAMPS)/route.key FORCE
-	@$(call stage_key,route,FINISH,$(FINAL_INPUTS),)
+$(STAMPS)/eco.key: $(STAMPS)/route.key FORCE
+	@$(call stage_key,route,ECO,$(ECO_INPUTS),)
+
+$(STAMPS)/final.key: $(STAMPS)/eco.key FORCE
+	@$(call stage_key,eco,FINISH,$(FINAL_INPUTS),)
+
+$(STAMPS)/views.key: $(STAMPS)/final.key FORCE
+	@$(call stage_key,final,,$(VIEW_INPUTS),)
 
 # STAGES
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.key
@@ -101,8 +117,36 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.key $(RESULTS)/3_place.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
-$(RESULTS)/6_final.odb: $(STAMPS)/final.key $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+# ECO
+# The last timing misses are mended on the routed database, in a flow variant
+# of its own, and the variant is finished from there.
+$(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+$(FINAL)/6_final.odb: $(STAMPS)/final.key $(FINAL)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish
+
+# VIEWS
+# The slice's LEF and one Liberty view a corner, each written in a session of
+# its own from the routed database and its extracted parasitics.
+
+$(VIEWS) &: $(STAMPS)/views.key $(FINAL)/6_final.odb
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) FLOW_VARIANT=eco VIEW_CORNER=$$corner RUN_SCRIPT=$(SLICE)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+# HAND-OFF
+# GDS, LEF, Liberty, netlist, parasitics and each mode's constraints.
+
+$(HANDOFF)/phb_slice.gds: $(VIEWS)
+	mkdir -p $(HANDOFF)
+	cp $(FINAL)/6_final.gds $(HANDOFF)/phb_slice.gds
+	cp $(FINAL)/6_final.v $(HANDOFF)/phb_slice.v
+	cp $(FINAL)/6_final.spef $(HANDOFF)/phb_slice.spef
+	cp $(VIEWS) $(HANDOFF)/
+	cp $(SDC)/func.sdc $(SDC)/shift.sdc $(SDC)/mbist.sdc $(HANDOFF)/
 
 # CI PLACEMENT
 # CI places the same floorplan without the timing- and routability-driven

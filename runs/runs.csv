@@ -15,3 +15,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-20-signoff-function,lilypad_phb,function,,,,,,,,adcf8d8,mutants 22 of 30 (73.3%) over all modules, control draw passes
 2026-12-20-top-placement,lilypad_phb,place,3.9,0.0,11.7,,,131405.6,34898,fbd1b07,as the row before with the M7 and M9 strap offsets taken as centre lines (pins off the straps; VDD bump column at 25 um); worst vd_valid to u_verdict.in_flight in 7 levels
 2026-12-20-ci,both,ci,,,,,,,,c3134f0,9 passed 0 failed on a clean clone in about 27 min; top mutants 24 of 30 open; slice mutants 26 of 30 and 18 of 20
+2026-12-21-slice-first-route,phb_slice,cts,,,,,,,,295e81a,first pass: SRAM clock pins on leaves; hold repair stopped at RSZ-0060 with 6761 buffers
+2026-12-21-slice-first-route,phb_slice,route,6.5,0.0,20.0,0,14820,,,295e81a,second pass: setup and hold at the tree (placement parasitics); 7858 hold buffers; stopped in the second detailed-routing pass

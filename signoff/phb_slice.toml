@@ -3,8 +3,8 @@ design = "designs/phb_slice.json"
 
 [files]
 synth = "build/flow/phb_slice/results/asap7/phb_slice/base/1_2_yosys.v"
-odb = "build/flow/phb_slice/results/asap7/phb_slice/base/6_final.odb"
-gds = "build/flow/phb_slice/results/asap7/phb_slice/base/6_final.gds"
+odb = "build/flow/phb_slice/results/asap7/phb_slice/eco/6_final.odb"
+gds = "build/flow/phb_slice/results/asap7/phb_slice/eco/6_final.gds"
 
 # MODES
 [[mode]]

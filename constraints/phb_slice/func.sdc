@@ -6,12 +6,16 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # MODE
-# Scan shift is off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
-# Clock gates follow their functional enables outside scan test.
-set_case_analysis 0 [get_ports test_mode]
-# The SRAM collars select the functional side outside memory BIST.
-set_case_analysis 0 [get_ports bist_mode]
+# The flow leaves the mode pins free, because a constant net gets neither
+# buffers nor hold repair, and the collar select alone has over 1,000 loads.
+if { ![info exists ::env(FLOW_MODE_PINS_FREE)] } {
+  # Scan shift is off in functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+  # Clock gates follow their functional enables outside scan test.
+  set_case_analysis 0 [get_ports test_mode]
+  # The SRAM collars select the functional side outside memory BIST.
+  set_case_analysis 0 [get_ports bist_mode]
+}
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -10,6 +10,7 @@ SHARED_FLOW := $(PROJECT_DIR)/flow/scripts
 # The slice makefile gives the RTL list (SLICE_RTL), since it hashes it too.
 export VERILOG_FILES = $(SLICE_RTL)
 export SDC_FILE      = $(PROJECT_DIR)/constraints/phb_slice/func.sdc
+export FLOW_MODE_PINS_FREE = 1
 
 SLICE_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -23,6 +24,7 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # LVT comes first, so flops and clock buffers are LVT. DONT_USE_CELLS must
@@ -65,8 +67,31 @@ export SLICE_SDC_FILES               = $(foreach m,func shift mbist,$(PROJECT_DI
 export PLACE_DENSITY                 = 0.62
 
 # CLOCK TREE
-# Timing repair waits for the SDC to be read again on the built tree.
+# Tree wires are estimated on M5, where they are routed. SRAM clock pins are
+# joined to the register tree after it is built, and timing repair waits for
+# the SDC to be read again on the built tree.
+export CLOCK_WIRE_LAYER       = M5
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(SHARED_FLOW)/pre_cts.tcl
+export SRAM_CLOCK_LEVELS_UP   = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SHARED_FLOW)/post_cts.tcl
-export SLICE_FLOW_SDC         = $(PROJECT_DIR)/constraints/phb_slice/func.sdc
-export HOLD_SLACK_MARGIN      = 20
+export FLOW_SDC               = $(PROJECT_DIR)/constraints/phb_slice/func.sdc
+export FLOW_STATIC_PINS       = scan_en test_mode bist_mode
+# Hold inside a block reads a few ps worse in flat timing than alone, which
+# the margin of 10 ps covers. A margin of 20 put hold buffers on 5,400 scan
+# paths, most of them within 18 ps.
+export HOLD_SLACK_MARGIN      = 10
+# From the tree on, legalization keeps one site free beside each cell. Without
+# it detailed routing met 14,800 violations after its first pass, four in five
+# of them on M2 between abutting cells, and took 32 minutes a pass.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# ROUTING
+export CLOCK_ROUTING_LAYERS         = M4-M6
+export PRE_GLOBAL_ROUTE_TCL         = $(SHARED_FLOW)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ECO
+export ECO_CLOCK_GATE_BUFFER = BUFx4_ASAP7_75t_L

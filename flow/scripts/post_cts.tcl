@@ -1,13 +1,110 @@
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# branch of the nearest ungated leaf. Hanging the pins on leaves directly put
+# up to four banks and 500 um of wire on one leaf.
+proc ungated_leaf { net root } {
+  set driver [$net getFirstOutput]
+  while { $driver ne "NULL" } {
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set upper [[$inst findITerm A] getNet]
+    if { $upper eq "NULL" } {
+      return 0
+    }
+    if { [$upper getName] eq $root } {
+      return 1
+    }
+    set driver [$upper getFirstOutput]
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      lappend leaves $net
+      break
+    }
+  }
+}
+
+set count 0
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best NULL
+  set best_distance 0
+  foreach net $leaves {
+    if { ![ungated_leaf $net $root] } {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+    if { $best eq "NULL" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "NULL" } {
+    error "No ungated leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+  }
+
+  # The long wire to the SRAM's own buffer cost about 100 ps at SS, so the
+  # buffer is fed from further up the tree and arrives with the flops.
+  set parent $best
+  for { set level 0 } { $level < $::env(SRAM_CLOCK_LEVELS_UP) } { incr level } {
+    set output [$parent getFirstOutput]
+    if { $output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]] } {
+      break
+    }
+    set parent [[[$output getInst] findITerm A] getNet]
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set name clkbuf_sram_$count
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr count
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name, fed from [$parent getName]"
+}
+global_connect
+
 # PORT BUDGETS ON THE BUILT TREE
 # The flow's SDC lost its sourced procedures when it was written out, so
 # the project's SDC is read again. With the tree built, at_mean_arrival
 # gives each port budget the register nearest the mean clock arrival as its
 # reference pin.
 set ::clock_tree_built 1
-read_sdc $::env(SLICE_FLOW_SDC)
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# STATIC MODE PINS
+# The flow leaves the mode pins free so their nets are buffered, but their
+# setup belongs to the shift and mbist modes, which sign-off times at 100 MHz
+# or holds constant. Their hold stays checked.
+if { [env_var_exists_and_non_empty FLOW_STATIC_PINS] } {
+  set_false_path -setup -from [get_ports $::env(FLOW_STATIC_PINS)]
+}
 estimate_parasitics -placement
+report_clock_min_period
 
 # REPAIR AND LEGALIZE
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

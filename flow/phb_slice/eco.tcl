@@ -1,0 +1,73 @@
+# CLOCK GATES ON PORT ENABLES
+# A clock gate sits near the root of the tree, so an enable that comes from a
+# port budget gets little of the cycle. Each gate whose enable misses setup
+# gets a buffer of its own on its clock pin, which delays the gate and its
+# branch by one buffer. The branch is the egress pin register, whose outputs
+# have slack to spare.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set slack [get_property [sta::find_pin "[$inst getName]/ENA"] slack_max]
+  if { $slack < 0 } {
+    lappend gates $inst
+    puts "[$inst getName]/ENA misses setup by [expr { -$slack }] ps"
+  }
+}
+
+# EDITS
+remove_fillers
+global_route -start_incremental
+set count 0
+foreach inst $gates {
+  set net [[$inst findITerm CLK] getNet]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_GATE_BUFFER) -net [get_nets [$net getName]] \
+    -load_pins [get_pins "[$inst getName]/CLK"] \
+    -buffer_name eco_clock_gate_$count -net_name eco_clock_gate_net_$count
+  incr count
+}
+
+# LEGALIZE AND ROUTE
+# Only the new buffers move. The nets on their pins lose their wires and are
+# routed again.
+set moved {}
+set held {}
+foreach inst [$block getInsts] {
+  if { [string match eco_clock_gate_* [$inst getName]] } {
+    lappend moved $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 {*}$route_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
