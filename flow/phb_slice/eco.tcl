@@ -1,8 +1,8 @@
 # CLOCK GATES ON PORT ENABLES
 # A clock gate sits near the root of the tree, so an enable that comes from a
 # port budget gets little of the cycle. Each gate whose enable misses setup
-# gets a buffer of its own on its clock pin, which delays the gate and its
-# branch by one buffer. The branch is the egress pin register, whose outputs
+# gets buffers of its own on its clock pin, which delay the gate and its
+# branch by about 35 ps. The branch is the egress pin register, whose outputs
 # have slack to spare.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -27,11 +27,11 @@ remove_fillers
 global_route -start_incremental
 set count 0
 foreach inst $gates {
-  set net [[$inst findITerm CLK] getNet]
-  insert_buffer -buffer_cell $::env(ECO_CLOCK_GATE_BUFFER) -net [get_nets [$net getName]] \
-    -load_pins [get_pins "[$inst getName]/CLK"] \
-    -buffer_name eco_clock_gate_$count -net_name eco_clock_gate_net_$count
-  incr count
+  for { set stage 0 } { $stage < $::env(ECO_CLOCK_GATE_STAGES) } { incr stage } {
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_GATE_BUFFER) -load_pins [get_pins "[$inst getName]/CLK"] \
+      -buffer_name eco_clock_gate_$count -net_name eco_clock_gate_net_$count
+    incr count
+  }
 }
 
 # LEGALIZE AND ROUTE

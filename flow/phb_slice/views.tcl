@@ -8,8 +8,20 @@ set corner $::env(VIEW_CORNER)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# DATABASE
+# The routed slice with its extracted parasitics. A view written early from
+# the tree's database (VIEW_STAGE = 4_cts) estimates them from placement.
+set stage [expr { [env_var_exists_and_non_empty VIEW_STAGE] ? $::env(VIEW_STAGE) : "6_final" }]
+set folder [expr { [env_var_exists_and_non_empty VIEW_DIR] ? $::env(VIEW_DIR) : $::env(RESULTS_DIR) }]
+read_db $::env(RESULTS_DIR)/$stage.odb
+if { $stage eq "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics -placement
+}
 
 # CONSTRAINTS
 # The views are of func mode, with its case analysis. write_timing_model
@@ -26,7 +38,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -library_name phb_slice_$corner $::env(RESULTS_DIR)/phb_slice_$corner.lib
+file mkdir $folder
+write_timing_model -library_name phb_slice_$corner $folder/phb_slice_$corner.lib
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/phb_slice.lef
+  write_abstract_lef -bloat_occupied_layers $folder/phb_slice.lef
 }
