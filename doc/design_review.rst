@@ -6,7 +6,8 @@ The architecture was reviewed before design work, from the requirements and the 
 Each fault below was shown with a concrete case worked through the design, and its fix is now part of
 the design specification.
 R19 and R20 were found later, when the ingress pipeline and the verdict FIFO were worked through in
-detail. A cover names the testbench run (``+test=NAME``), the Murphi model run by ``make model``, the flow
+detail. R21 comes from a second reading of the plan, which also brought R20's case down to a short wait.
+A cover names the testbench run (``+test=NAME``), the Murphi model run by ``make model``, the flow
 run recorded in runs/ or the sign-off check that shows the fault fixed. The status gives run for a cover
 that has run, a testbench run once it has passed and a flow run once its record is in runs/, and planned
 for the others. Bench results are those of runs/ 2026-12-20-bench, on commit adcf8d8.
@@ -119,7 +120,9 @@ for the others. Bench results are those of runs/ 2026-12-20-bench, on commit adc
        pending access is issued again and completed once after the core reset. Synchronizing the core's
        reset state into ``clk_reg`` was dropped, because it can miss a four-cycle core reset.
      - ``+test=reset_core`` and ``+test=reset_reg`` (each reset alone during an access, and an access in
-       the first cycle after it)
+       the first cycle after it). ``+test=reset_core`` also holds the core in reset for exactly four
+       ``clk_core`` cycles between two ``clk_reg`` edges while a write's request is in its synchronizer,
+       the case of the second reading.
      - bench runs pass
    * - R12
      - BIST started by a register while the ports stay ready writes patterns over live state. Every
@@ -188,13 +191,27 @@ for the others. Bench results are those of runs/ 2026-12-20-bench, on commit adc
      - ``+test=virus``, ``+test=actions``
      - bench runs pass; the virus rate is open (see R1)
    * - R20
-     - A verdict for tag T, flow F, epoch e waits in the slice's FIFO while egress is held. An earlier drop
-       empties F and closes T, and 256 single-cell contexts open on the slice before T reopens on F with
-       epoch e + 256 = e mod 256. The waiting verdict then passes its stale check and acts on the new
-       context.
-     - minor
-     - None yet. The condition needs the FIFO held for hundreds of cycles, 256 opens and the same tag
-       reopened on the same flow. A per-flow generation count in place of the per-slice counter would
-       close it, and is open for the next architecture change.
-     - none yet; listed as a known weakness
+     - Tag A opens on flow F with epoch e, and the slice opens 250 other contexts. Drop A and then forward
+       A wait in the FIFO behind a held stream walker. The drop closes A, five more contexts open, and A
+       reopens on F as the 256th open since its first, so again with epoch e. The waiting forward passes
+       its stale check and releases the new context's packets.
+     - serious
+     - Each FIFO entry has a stale flag, set when an answer new arrives for its flow, since every verdict
+       served before a close reaches the slice ahead of the answer that reopens the flow. A marked
+       verdict is discarded as stale whatever its tag and epoch.
+     - ``+test=contexts`` (a forward waiting while its tag closes and reopens on the same flow with
+       the same epoch)
+     - fixed in the RTL; bench run passes
+   * - R21
+     - Packet P1 of tag A is parked and egress holds the stream walker. A forward for A waits in the FIFO,
+       and P2 of A joins the chain. When the forward is taken it covers P2 as well and closes the context,
+       so the engines' later drop for P2 finds an idle tag. Coverage then depends on egress back-pressure.
+     - serious
+     - None yet. A version that held such a packet at its join failed ``+test=random`` and
+       ``+test=backpressure``, because the held slot blocks the reception rotation and, with egress held,
+       earlier packets then reached the directory after their verdict. A fix must decide coverage at the
+       verdict's arrival without holding slots, which changes the slice pipeline.
+     - ``+test=cover_order`` (a forward for A waits behind held egress while P2 of A arrives, then a
+       drop for A follows, once with P2 joined and once with P2 still in reception when the forward is
+       taken). The run fails until R21 is fixed.
      - open

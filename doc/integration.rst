@@ -91,7 +91,8 @@ Rates and back-pressure
 - The verdict port takes nearly one verdict a cycle. Contexts of one packet on all four slices need one
   a cycle, so that load runs a few percent below line rate.
 - The directory bank of a tag is ``tag[1:0]``, and each bank serves one lookup or verdict a cycle. If every
-  tag in use falls in one bank, single-packet contexts run at half line rate.
+  tag in use falls in one bank, single-packet contexts run a little under half line rate (about
+  50.2 Gb/s a slice), because the timeout scanner takes one bank slot in 49.
 - ``vd_ready`` falls while any slice's verdict FIFO is short of credits, and a FIFO fills when its slice's
   egress is held. Holding ``out_tready`` low on one slice for long therefore stops the verdict port, and
   the timeout scanner, for all four slices. The egress scheduler must not make one slice's egress wait for
@@ -111,14 +112,16 @@ cycles more. An access pending during a core reset is acknowledged once the core
 access cut by a reset of ``clk_reg`` is never acknowledged and may or may not have taken effect, so
 software repeats it after that reset.
 
-After reset, ingress and egress are enabled and the timeout scanner is off. A typical start is:
+After reset, ingress and egress are enabled and no timeout is set (the scanner still visits every
+context). A typical start is:
 
 1. Read ``ID`` and check it.
 2. Write ``PRESCALE``. It must be at least 12 for the timeout to hold with every tag open and every
    directory bank busy. The reset value, 255, gives 320 ns a tick.
 3. Write ``DEFAULT_ACTION`` and ``DEFAULT_LENGTH``. A context takes its default action when it opens, so
    a change applies to contexts opened afterwards.
-4. Write ``TIMEOUT`` to start the scanner.
+4. Write ``TIMEOUT`` to start the timeouts. A context older than the new timeout is expired at its next
+   visit.
 
 To stop traffic at a packet boundary, clear ``CONTROL.ingress_enable``. ``OCCUPANCY`` shows the cells and
 flows still in use on each slice.

@@ -50,7 +50,8 @@ Ingress (west edge)
 A packet is one or more beats ending with ``in_tlast``. Every beat but the last carries 16 bytes. The
 byte count of the last beat is the index of its highest set ``in_tkeep`` bit plus one, or 16 when
 ``in_tkeep`` is zero. The longest packet stored is 9,216 bytes (72 cells). Beats after that are
-accepted and discarded, the stored packet ends at byte 9,216 and the slice counts an oversize event.
+accepted and discarded up to ``in_tlast``, the stored packet ends at byte 9,216, and the slice counts one
+oversize event for it. The stored part is then released or dropped by its verdict like any other packet.
 
 ``in_tready`` is low while the core is in reset or BIST runs. Beats enter a four-entry skid buffer, and
 ``in_tready`` falls when it fills. It fills when ``CONTROL.ingress_enable`` is low at a packet boundary,
@@ -392,7 +393,7 @@ specification.
    * - ``evt_verdict_stale``
      - out
      - 1
-     - pulse: a verdict was discarded, tag or epoch not the flow's
+     - pulse: a verdict was discarded, its context closed
    * - ``evt_verdict_empty``
      - out
      - 1
@@ -485,17 +486,18 @@ slice returns one credit with each ``vd_credit`` pulse. Answers and dispatched v
 the slice in the order the directory served them, so a verdict never overtakes the answer of a packet
 that it covers, and an answer never overtakes an earlier verdict of its tag.
 
-The slice takes verdicts in arrival order. A verdict whose tag or epoch differs from the flow's is
-discarded and counted as stale. Otherwise it covers every packet in the chain when it is taken, and
-each packet of that context in reception whose answer has arrived. Those packets are released when they
-join (the flow is armed). A packet in reception belongs to the first verdict that arms it. A later
-verdict covers the chain and arms only packets that no verdict has armed, is counted as empty if it
-covers and arms nothing, and never waits for a packet in reception. A verdict waits while the other walker still releases
-packets of the same context. A walk that closes its context holds no flow, so a new context on that flow
-never waits for it. Forward and truncate verdicts use the stream walker, drop uses
-the drop walker, and the stream walker frees the cells of a truncated packet past its length. A truncate
-length of 0 frees the packet as a drop would, and a length at or beyond the packet's size releases it
-whole; each is counted by what was done (``packet_drop`` or ``packet_forward``).
+The slice takes verdicts in arrival order. A verdict whose tag or epoch differs from the flow's is discarded
+and counted as stale, and so is a verdict that was in the FIFO when an answer new for its flow arrived,
+whatever its tag and epoch. Otherwise it covers every packet in the chain when it is taken, and each packet
+of that context in reception whose answer has arrived. Those packets are released when they join (the flow
+is armed). A packet in reception belongs to the first verdict that arms it. A later verdict covers the chain
+and arms only packets that no verdict has armed, is counted as empty if it covers and arms nothing, and
+never waits for a packet in reception. A verdict waits while the other walker still releases packets of the
+same context. A walk that closes its context holds no flow, so a new context on that flow never waits for
+it. Forward and truncate verdicts use the stream walker, drop uses the drop walker, and the stream walker
+frees the cells of a truncated packet past its length. A truncate length of 0 frees the packet as a drop
+would, and a length at or beyond the packet's size releases it whole; each is counted by what was done
+(``packet_drop`` or ``packet_forward``).
 
 Port collisions
 ===============
@@ -573,13 +575,15 @@ and changes nothing. Reserved bits read as zero and ignore writes.
      - ``TIMEOUT``
      - RW
      - 0
-     - [10:0] timeout in prescaler ticks; 0 disables the scanner
+     - [10:0] timeout in prescaler ticks. 0 stops the timeouts, and a timeout that has not reached its
+       directory slot when 0 is written is dropped. The scanner goes on visiting every context, so a
+       context older than a timeout set later is found expired at its first visit after the write
    * - 0x005
      - ``PRESCALE``
      - RW
      - 0x0000_00FF
-     - [15:0] cycles a tick, minus one; must be at least 12, or a timeout can alias while every tag is
-       open and every directory bank is busy
+     - [15:0] cycles a tick, minus one. A new value applies from the cycle after the write. It must be
+       at least 12, or a timeout can alias while every tag is open and every directory bank is busy
    * - 0x006
      - ``DEFAULT_ACTION``
      - RW
@@ -599,7 +603,10 @@ and changes nothing. Reserved bits read as zero and ignore writes.
      - ``DIR_ENTRY``
      - RO
      - --
-     - directory word of that tag: [1:0] slice, [9:2] flow, [17:10] epoch, [29:18] stamp, [31:30] default action
+     - directory word of that tag: [1:0] slice, [9:2] flow, [17:10] epoch, [29:18] stamp, [31:30] default
+       action. The stamp is written at open and at each scanner visit that finds the context ruled or
+       expired. While ``TIMEOUT`` is 0, a visit also sets the stamp of an unruled context 2,048 ticks
+       old or more to 2,048 ticks behind the time base
    * - 0x00A
      - ``DIR_STATE``
      - RO
@@ -647,8 +654,9 @@ Error cases
      - discarded, ``verdict_reserved`` counted
    * - verdict for an idle tag
      - discarded, ``verdict_idle`` counted
-   * - verdict whose context closed and reopened before the slice takes it from its FIFO
-     - discarded at the slice (epoch differs), ``verdict_stale`` counted
+   * - verdict whose context closed before the slice takes it from its FIFO
+     - discarded at the slice, ``verdict_stale`` counted, even when its tag has since reopened on the
+       same flow with the same epoch
    * - verdict that covers nothing
      - ``verdict_empty`` counted
    * - packet whose tag is open on another slice

@@ -59,7 +59,8 @@ which may be on another slice.
 
 A packet whose tag is open on another slice is accepted and discarded. A slice with no free cell or no free
 flow holds ``in_tready`` low and never drops a packet for lack of space, so the timeout bounds how long
-it can stall. The longest packet stored is 9,216 bytes. Beats past that are accepted and discarded.
+it can stall. The longest packet stored is 9,216 bytes. Beats past that are accepted and discarded up to
+the packet's last beat, so a lost ``in_tlast`` merges two packets into one that is cut the same way.
 
 Main sizes
 ==========
@@ -74,7 +75,10 @@ slice has one sizing parameter, ``NUM_BANKS``, with 4 and 8 supported. The slice
 to 7 are not supported. ``NUM_BANKS`` is set after the first synthesis, to come nearest 24,000 cells a slice
 with the SRAMs counted as part of the size. Cell pointers stay 8 bits wide at either value.
 
-The longest packet is 9,216 B = 72 cells = 576 beats, a little over a quarter of a slice's cells.
+The longest packet is 9,216 B = 72 cells = 576 beats. That is 28% of the 256 cells at eight banks and 56%
+of the 128 at four, so a packet in reception never needs more cells than a slice holds. Every other cell
+is then in a chain, in a walk or in a finished packet that joins once its answer arrives, and verdicts and
+timeouts free it. This is what lets the timeout bound a stall for cells.
 
 Link word
 ---------
@@ -183,19 +187,28 @@ never read before they are written:
 Stamp and prescaler
 -------------------
 
-The time base is a 12-bit tick counter, advanced once every ``PRESCALE + 1`` cycles. The stamp is that
-counter's value, and the age of a context is the difference of the two modulo 4,096 ticks. ``TIMEOUT`` is
-11 bits, so no enabled timeout exceeds 2,047 ticks. A context that was not expired at one visit of the
-scanner is at most 2,047 ticks old then. The difference stays exact while the true age stays below 4,096
-ticks, so the scanner must come back to every open context within 4,096 - 1 - 2,047 = 2,048 ticks.
+The time base is a 12-bit tick counter. Its prescaler counts cycles up from 0 and ticks when the count is
+at or above ``PRESCALE``, so the counter advances once every ``PRESCALE + 1`` cycles. Because the count
+is compared with the register rather than loaded from it, a new ``PRESCALE`` applies from the cycle after
+the write. The stamp is the counter's value, and the age of a context is the current stamp minus the
+entry's stamp, modulo 4,096 ticks. ``TIMEOUT`` is 11 bits, so no timeout exceeds 2,047 ticks.
 
-In the worst case all 1,024 tags are open and every bank is busy. Each bank has its own scanner, which
-steps through its 256 rows. A visit costs a read slot and, when the context is ruled or expired, a write
-slot. The scanner takes any slot once it has waited 48 cycles, and a write that issues a timeout may wait
-up to three more cycles for its bank's turn, so a visit costs at most 49 + 52 cycles and one sweep at most
-256 x (49 + 52), about 26,000 cycles. A tick must therefore be at least 26,000 / 2,048, about 13 cycles,
-which is ``PRESCALE`` of 12 or more. The reset value of 255 (256 cycles a tick, 320 ns) leaves a factor of
-twenty. With it, the longest timeout is 2,047 x 320 ns = 655 us.
+The scanner runs whatever ``TIMEOUT`` holds, so a context opened while it is 0 is aged like any other.
+At 0 it issues nothing, but it still folds the ruled bits, and it moves the stamp of an unruled context
+whose age has reached 2,048 ticks to the current stamp minus 2,048 (the current stamp with its top bit
+inverted). An age read at a visit is therefore exact while the true age is below 2,048 ticks, and 2,048
+or more otherwise, so a context older than the timeout is expired at the first visit after ``TIMEOUT`` is
+set. After any visit a context is at most 2,048 ticks old by its stamp. The difference stays exact while
+that age stays below 4,096 ticks, so the scanner must come back to every open context within
+4,096 - 1 - 2,048 = 2,047 ticks.
+
+In the worst case all 1,024 tags are open and every bank is busy. Each bank has its own scanner, which steps
+through its 256 rows. A visit costs a read slot and, when the context is ruled, expired or 2,048 ticks old,
+a write slot. The scanner takes any slot once it has waited 48 cycles, and a write that issues a timeout may
+wait up to three more cycles for its bank's turn, so a visit costs at most 49 + 52 cycles and one sweep at
+most 256 x (49 + 52), about 26,000 cycles. A tick must therefore be at least 26,000 / 2,047, about 13
+cycles, which is ``PRESCALE`` of 12 or more. The reset value of 255 (256 cycles a tick, 320 ns) leaves a
+factor of twenty. With it, the longest timeout is 2,047 x 320 ns = 655 us.
 
 The bound covers visits, not dispatches. A timeout issue needs two credits beyond the verdicts in flight
 at every slice (see the verdict port), and a scanner with a timeout to issue waits at that context until
@@ -203,11 +216,11 @@ they are there. While any slice's verdict FIFO is held full by its egress, every
 the other contexts of its bank are visited late, by as long as the hold lasts. Their ages can then alias,
 so a timeout can come up to one stamp period late. Nothing is lost or released twice.
 
-The open epoch is 8 bits, counted per slice at each open. A verdict is checked against its flow when the
-slice takes it from its FIFO, so the epoch must tell apart the contexts that a flow held while the verdict
-waited. It can fail only when 256 opens on the slice pass while one verdict waits, and in that time its tag
-is closed and reopened on the same flow. This needs the FIFO held for hundreds of cycles, with egress held
-and single-cell contexts arriving, and is listed in the design review as an open weakness.
+The open epoch is 8 bits, counted per slice at each open. It repeats after 256 opens of the slice,
+counted from the context's own open and not from the verdict's dispatch, so a verdict for a context opened
+long ago can meet its tag reopened on the same flow with the same epoch after a short wait in the FIFO. The
+slice therefore does not rely on the epoch to find such a verdict. It marks every queued verdict of a flow
+when a new context opens on that flow (see the release engine).
 
 Slice pipeline
 ==============
@@ -356,9 +369,9 @@ and ``vd_credit`` pulses in the next cycle.
 Each verdict is decided when the slice takes it from the FIFO. The head is read through the
 read-modify-write stage, and the word stage then decides:
 
-- a verdict is valid when its flow is open with its tag and epoch, or when a packet in reception has an
-  answer that names its tag, flow and epoch (a context opened for a packet that has not joined yet), and
-  is otherwise discarded and counted as stale
+- a verdict is valid when it is not marked stale and its flow is open with its tag and epoch, or a packet
+  in reception has an answer that names its tag, flow and epoch (a context opened for a packet that has
+  not joined yet), and is otherwise discarded and counted as stale
 - every packet of the chain is covered, up to the chain's tail at that moment (the verdict's cut), and
   the chain is taken off the flow
 - every packet of the same context in reception whose answer has arrived, and which no earlier verdict
@@ -386,6 +399,25 @@ Answers and verdicts of one tag reach the slice in the order in which the direct
 a verdict never overtakes the answer of a packet that it covers. Because coverage is decided when the
 verdict is taken, a verdict that waits in the FIFO also covers packets of its context that joined while
 it waited. Packets that join after it is taken belong to a later verdict or to the timeout.
+
+Covering packets that joined during the wait is a known weakness (design review R21). While egress holds the
+FIFO, a forward can release a packet that reached the slice after the verdict, which the engines have not
+ruled on. Holding such a packet at its join keeps its reception slot busy, and because slots open and join
+in one rotation the intake stops behind it. Lookups of packets accepted long before a verdict then reach the
+directory after it, so those packets miss it instead. A fix has to decide coverage without holding reception
+slots.
+
+Stale marks
+-----------
+
+A verdict served by the directory before a close always reaches the slice before any answer that opens
+a context on the same flow again, because the slice offers the flow as a candidate only after the close
+has left it and the top applies the close ahead of later lookups. So a verdict that is still in the FIFO
+when an answer new arrives for its flow belongs to a context that has closed. Each FIFO entry and the
+head register have a stale flag, set in that cycle for every entry whose flow equals the answer's, and a
+head taken in the same cycle is marked on its way into the read stage. A marked verdict is discarded and
+counted as stale when it is taken, whatever its tag and epoch. The flag costs 16 flops and 16 8-bit
+compares on the registered answer, outside the decision path.
 
 Closes
 ------
@@ -517,7 +549,8 @@ read. With one context a packet at line rate on four slices (64-byte packets, on
 top) that is two accesses a cycle over four banks, 0.5 a bank, while tags spread over the banks. A stream
 whose lookups and verdicts load one bank beyond one access a cycle is limited by that bank. If every tag
 falls in one bank, the block runs at one single-packet context every two cycles, half of line rate for
-64-byte packets.
+64-byte packets, less the slot in every 49 that the scanner takes however busy the bank is. That is about
+50.2 Gb/s a slice.
 
 Verdict token
 -------------
@@ -562,7 +595,10 @@ Each bank has its own scanner, which steps through its 256 rows. A row that is i
 costs a slot but no bank access. An open row is read, and its word and ruled bit come back two cycles
 later. A ruled context then gets a write slot that restamps it and clears its ruled bit. An unruled
 context older than ``TIMEOUT`` gets a write slot that restamps it and issues its default action as a
-verdict (with ``DEFAULT_LENGTH`` for a truncate). Any other context is left as it is.
+verdict (with ``DEFAULT_LENGTH`` for a truncate). While ``TIMEOUT`` is 0, nothing is issued and an
+unruled context 2,048 ticks old gets a write slot that holds it at that age (see stamp and prescaler).
+If a verdict rules the context between the read and that write, the write restamps it instead, so the
+context ages from the ruling. Any other context is left as it is.
 
 A write slot that issues a timeout also needs two credits beyond the verdicts in flight at every slice,
 the verdict token and its bank's turn, which comes round every four cycles, so at most one timeout is
@@ -571,8 +607,12 @@ short. The issue takes the credits at the write slot and then follows the fixed 
 with slice, flow and epoch from the scanner's read. It is dropped in the first stage if the context has
 closed, or a verdict ruled it, since the scanner read it, so a verdict for the same tag that passes its
 bank before the timeout cancels it. An open of the row between the read and the write (a close and a
-reopen) cancels the write, so an old word is never written over a new context. ``TIMEOUT`` of 0 stops the
-scanner. The timeout measures time since the last ruling to within one sweep.
+reopen) cancels the write, so an old word is never written over a new context. A timeout issue that is
+still waiting for its write slot when ``TIMEOUT`` is cleared is dropped, and the entry keeps its word.
+The architecture (*lilypad-phb architecture*, Top units) has a timeout of 0 disable the scanner, but we
+keep it visiting, because a context left unvisited for 4,096 ticks or more gets an aliased age and can
+time out up to 4,096 ticks late once a timeout is set. The timeout measures time since the last ruling
+to within one sweep.
 
 Register bridge and register file
 ---------------------------------
@@ -597,9 +637,10 @@ The bridge has three resets:
 
 A core reset therefore never moves the echo toggle, and the bridge never takes a stale echo for a new
 acknowledge. An access pending during a core reset is not issued while the core is in reset, and is issued
-again and answered once afterwards, against the reset register values. The first fix of design review
-finding R11 synchronized the core's reset state into ``clk_reg`` instead, which can miss a four-cycle core
-reset (5 ns, under one ``clk_reg`` period).
+again and answered once afterwards, against the reset register values. An access that the core answered
+before the reset keeps that answer, and its ``reg_ack`` can rise while the core is still in reset. The first
+fix of design review finding R11 synchronized the core's reset state into ``clk_reg`` instead, which can
+miss a four-cycle core reset (5 ns, under one ``clk_reg`` period).
 
 The register file is on ``clk_core`` and is cleared by the core reset only, so it stays live while BIST
 runs. It holds control, default actions, timeout and prescaler, the event counters, occupancy, directory

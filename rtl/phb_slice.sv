@@ -424,6 +424,8 @@ module phb_slice
     .vd_action           (vd_action_q),
     .vd_length           (vd_length_q),
     .vd_credit           (vd_credit),
+    .answer_new          (resp_valid_q & resp_kind_q == ANSWER_NEW),
+    .answer_flow         (resp_flow_q),
     .ctx_close_valid     (ctx_close_valid),
     .ctx_close_tag       (ctx_close_tag),
     .evt_packet_in       (evt_packet_in),

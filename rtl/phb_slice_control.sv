@@ -76,6 +76,8 @@ module phb_slice_control
   input  logic [1:0]       vd_action,
   input  logic [13:0]      vd_length,
   output logic             vd_credit,
+  input  logic             answer_new,
+  input  logic [7:0]       answer_flow,
   output logic             ctx_close_valid,
   output logic [9:0]       ctx_close_tag,
 
@@ -100,6 +102,7 @@ module phb_slice_control
 
   // VERDICT FIFO
   logic        head_valid;
+  logic        head_stale;
   logic [9:0]  head_tag;
   logic [7:0]  head_flow;
   logic [7:0]  head_epoch;
@@ -120,12 +123,15 @@ module phb_slice_control
     .vd_action   (vd_action),
     .vd_length   (vd_length),
     .vd_credit   (vd_credit),
+    .answer_new  (answer_new),
+    .answer_flow (answer_flow),
     .head_valid  (head_valid),
     .head_tag    (head_tag),
     .head_flow   (head_flow),
     .head_epoch  (head_epoch),
     .head_action (head_action),
     .head_length (head_length),
+    .head_stale  (head_stale),
     .take        (take)
   );
 
@@ -251,6 +257,7 @@ module phb_slice_control
   logic [7:0]  op_epoch;
   logic [1:0]  op_action;
   logic [13:0] op_length;
+  logic        op_stale;
   logic [1:0]  op_kind;
   logic [7:0]  op_first;
   logic [2:0]  op_first_bank;
@@ -383,7 +390,7 @@ module phb_slice_control
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       slot_same_tag[slot] = slot_busy[slot] & slot_tag[slot] == op_tag;
-      slot_match[slot]    = slot_same_tag[slot] & slot_answered[slot] & slot_flow[slot] == op_flow
+      slot_match[slot]    = ~op_stale & slot_same_tag[slot] & slot_answered[slot] & slot_flow[slot] == op_flow
                           & slot_epoch[slot] == op_epoch;
     end
   end
@@ -401,7 +408,7 @@ module phb_slice_control
   logic       decide_stream;
   logic       decide_drop;
 
-  assign word_match     = flow_open & word_tag == op_tag & word_epoch == op_epoch;
+  assign word_match     = ~op_stale & flow_open & word_tag == op_tag & word_epoch == op_epoch;
   assign verdict_valid  = word_match | |slot_match;
   assign has_chain      = word_match & word_filled;
   assign commit         = decide & (op_walker | ~has_chain);
@@ -523,6 +530,7 @@ module phb_slice_control
         op_length <= join_length;
       end
     end else if (attempt) begin
+      op_stale  <= head_stale;
       op_flow   <= head_flow;
       op_tag    <= head_tag;
       op_epoch  <= head_epoch;

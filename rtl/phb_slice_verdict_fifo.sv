@@ -15,6 +15,10 @@ module phb_slice_verdict_fifo
   input  logic [13:0] vd_length,
   output logic        vd_credit,
 
+  // LOOKUP ANSWERS
+  input  logic        answer_new,      // a new context opens on the answer's flow
+  input  logic [7:0]  answer_flow,
+
   // HEAD
   output logic        head_valid,
   output logic [9:0]  head_tag,
@@ -22,11 +26,13 @@ module phb_slice_verdict_fifo
   output logic [7:0]  head_epoch,
   output logic [1:0]  head_action,
   output logic [13:0] head_length,
+  output logic        head_stale,
   input  logic        take
 );
 
-  localparam int DEPTH   = 15;         // behind the head register, 16 entries in all
-  localparam int ENTRY_W = 42;
+  localparam int DEPTH    = 15;        // behind the head register, 16 entries in all
+  localparam int ENTRY_W  = 42;
+  localparam int FLOW_LSB = 24;        // above epoch, action and length
 
   // A truncate of length 0 frees the packet as a drop does, so it is queued as one.
   logic [1:0]         action;
@@ -80,6 +86,8 @@ module phb_slice_verdict_fifo
 
   // STORAGE
   logic [DEPTH-1:0][ENTRY_W-1:0] entries;
+  logic [DEPTH-1:0]              entry_stale;
+  logic [DEPTH-1:0]              entry_named;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic               enable;
@@ -100,6 +108,19 @@ module phb_slice_verdict_fifo
     end
 
     assign entries[index] = entry;
+
+    // An empty entry may be marked too, since its push clears the mark.
+    assign entry_named[index] = entry[FLOW_LSB +: 8] == answer_flow;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_stale[index] <= 1'b0;
+      end else if (push && write_pointer == 4'(index)) begin
+        entry_stale[index] <= 1'b0;
+      end else if (answer_new && entry_named[index]) begin
+        entry_stale[index] <= 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -112,9 +133,29 @@ module phb_slice_verdict_fifo
 
   // HEAD, THE INPUT WHEN EMPTY
   logic [ENTRY_W-1:0] head;
+  logic               head_named;
+  logic               head_entry_stale;
 
   assign head       = head_full ? head_entry : entry_in;
   assign head_valid = head_full | vd_valid & ~stored;
+  assign head_named = head_flow == answer_flow;
+  assign head_stale = head_full & head_entry_stale | answer_new & head_named;
   assign {head_tag, head_flow, head_epoch, head_action, head_length} = head;
+
+  // STALE VERDICTS
+  // A verdict queued when a new context opens on its flow was served before that open, so
+  // its own context has closed. It is marked here and discarded at its take, because a
+  // reopened context can carry the same tag and, after 256 opens, the same epoch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_entry_stale <= 1'b0;
+    end else if (head_from_store) begin
+      head_entry_stale <= entry_stale[read_pointer] | answer_new & entry_named[read_pointer];
+    end else if (!head_full) begin
+      head_entry_stale <= answer_new & head_named;
+    end else if (answer_new && head_named) begin
+      head_entry_stale <= 1'b1;
+    end
+  end
 
 endmodule

@@ -243,6 +243,7 @@ module phb_top_directory (
   logic [3:0]        scan_valid;
   logic [3:0]        scan_write;
   logic [3:0]        scan_issue;
+  logic [3:0]        scan_hold;
   logic [3:0][7:0]   scan_row;
   logic [3:0][19:0]  scan_entry;
   logic [3:0]        scan_urgent;
@@ -380,7 +381,8 @@ module phb_top_directory (
     // BANK ACCESS
     assign open_word = {default_action[2*lookup_slice +: 2], stamp, epoch[lookup_slice],
                         lookup_held_flow[lookup_slice], lookup_slice};
-    assign scan_word = {scan_entry[b][19:18], stamp, scan_entry[b][17:0]};
+    // A held stamp is 2,048 ticks back, which is the top bit inverted.
+    assign scan_word = {scan_entry[b][19:18], scan_hold[b] ^ stamp[11], stamp[10:0], scan_entry[b][17:0]};
 
     assign bank_enable[b] = grant_lookup | grant_entry | ((grant_verdict | grant_scan) & open_now);
     assign bank_write[b]  = open_bank[b] | scan_write_go;
@@ -492,6 +494,7 @@ module phb_top_directory (
       .request_valid  (scan_valid[b]),
       .request_write  (scan_write[b]),
       .request_issue  (scan_issue[b]),
+      .request_hold   (scan_hold[b]),
       .request_row    (scan_row[b]),
       .request_entry  (scan_entry[b]),
       .request_urgent (scan_urgent[b]),
@@ -501,7 +504,9 @@ module phb_top_directory (
       .read_word      (bank_rdata[b]),
       .read_ruled     (stage_ruled[b]),
       .open_valid     (open_bank[b]),
-      .open_row       (service_row[b])
+      .open_row       (service_row[b]),
+      .ruling_valid   (verdict_hit),
+      .ruling_row     (service_row[b])
     );
   end
 

@@ -9,14 +9,16 @@ module phb_top_timebase (
   logic [15:0] count;
   logic        tick;
 
-  assign tick = count == 16'd0;
+  // The count runs up to PRESCALE rather than down from it, so a new value applies at once
+  // and a large value written earlier is never left to run out.
+  assign tick = count >= prescale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       stamp <= '0;
     end else begin
-      count <= tick ? prescale : count - 16'd1;
+      count <= tick ? 16'd0 : count + 16'd1;
       stamp <= stamp + {11'd0, tick};
     end
   end

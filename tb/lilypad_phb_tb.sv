@@ -1451,6 +1451,8 @@ module lilypad_phb_tb;
     longint late;
     longint timeouts;
     longint timeouts_after;
+    longint drops;
+    longint drops_after;
     int collisions;
     int freed;
 
@@ -1529,16 +1531,67 @@ module lilypad_phb_tb;
       fail($sformatf("%0d colliding contexts were dropped but the timeout counter rose by %0d", freed, timeouts_after - timeouts));
     $display("NOTE %0d of %0d verdicts collided with a timeout that went first", freed, collisions);
 
-    // A timeout of 0 stops the scanner
+    // A timeout of 0 stops the scanner, and a context opened meanwhile times out once it is set again
     reg_write_ok(REG_TIMEOUT, 0);
     take_tag_wait(0, NUM_TAGS - 1, 1, tags[0]);
     packets[0] = queue_packet(1, tags[0], 128);
     step(16 * 10 * 4);
     if (packets[0].fate != FATE_WAITING)
       fail("a context was released with TIMEOUT at 0");
-    queue_verdict(tags[0], ACTION_FORWARD);
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts);
+    read_counter(REG_SLICE_EVENT + 8 * 1 + EVENT_PACKET_DROP, drops);
+    reg_write_ok(REG_TIMEOUT, 10);
+    void'(model.scanner_verdict(tags[0], ACTION_DROP, 0, reg_ack_cycle - 60, reg_ack_cycle + 600, 1'b0));
+    step(600);
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts_after);
+    read_counter(REG_SLICE_EVENT + 8 * 1 + EVENT_PACKET_DROP, drops_after);
+    if (timeouts_after != timeouts + 1 || drops_after != drops + 1)
+      fail($sformatf("a context opened while TIMEOUT was 0 gave %0d timeouts and %0d drops in the 600 cycles after TIMEOUT was set",
+                     timeouts_after - timeouts, drops_after - drops));
+    reg_write_ok(REG_TIMEOUT, 0);
     give_tag(tags[0]);
-    wait_verdicts_sent();
+
+    // The same with TIMEOUT set while the context is still young: it expires 40 ticks after its open
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[0]);
+    packets[0] = queue_packet(2, tags[0], 128);
+    wait_started(packets[0]);
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts);
+    read_counter(REG_SLICE_EVENT + 8 * 2 + EVENT_PACKET_DROP, drops);
+    reg_write_ok(REG_TIMEOUT, 40);
+    early = packets[0].first_cycle + 16 * 40 - 16;
+    late = packets[0].first_cycle + 16 * 40 + 600;
+    void'(model.scanner_verdict(tags[0], ACTION_DROP, 0, early, late, 1'b0));
+    while (cycle < late)
+      step(1);
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts_after);
+    read_counter(REG_SLICE_EVENT + 8 * 2 + EVENT_PACKET_DROP, drops_after);
+    if (timeouts_after != timeouts + 1 || drops_after != drops + 1)
+      fail($sformatf("a context opened while TIMEOUT was 0 and set to 40 ticks after it gave %0d timeouts and %0d drops by %0d cycles after its open",
+                     timeouts_after - timeouts, drops_after - drops, late - packets[0].first_cycle));
+    reg_write_ok(REG_TIMEOUT, 0);
+    give_tag(tags[0]);
+
+    // A context left open past the stamp's wrap of 4,096 ticks while TIMEOUT is 0 times out as soon as
+    // it is set. PRESCALE 12 is the smallest the contract allows, so the wait is as short as it can be.
+    reg_write_ok(REG_PRESCALE, 12);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tags[0]);
+    packets[0] = queue_packet(3, tags[0], 128);
+    wait_started(packets[0]);
+    while (cycle < packets[0].first_cycle + 13 * 4100)
+      step(16);
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts);
+    read_counter(REG_SLICE_EVENT + 8 * 3 + EVENT_PACKET_DROP, drops);
+    reg_write_ok(REG_TIMEOUT, 100);
+    void'(model.scanner_verdict(tags[0], ACTION_DROP, 0, reg_ack_cycle - 60, reg_ack_cycle + 600, 1'b0));
+    step(600);
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts_after);
+    read_counter(REG_SLICE_EVENT + 8 * 3 + EVENT_PACKET_DROP, drops_after);
+    if (timeouts_after != timeouts + 1 || drops_after != drops + 1)
+      fail($sformatf("a context open 4,100 ticks with TIMEOUT at 0 gave %0d timeouts and %0d drops in the 600 cycles after TIMEOUT was set",
+                     timeouts_after - timeouts, drops_after - drops));
+    reg_write_ok(REG_TIMEOUT, 0);
+    reg_write_ok(REG_PRESCALE, 15);
+    give_tag(tags[0]);
 
     stale_sweep(3);
     finish_phase("timeout");
@@ -1584,6 +1637,67 @@ module lilypad_phb_tb;
     wait_egress_quiet(200, 8000);
     read_counter(REG_SLICE_EVENT + 8 * slice + EVENT_VERDICT_STALE, stale);
     $display("NOTE slice %0d: %0d late verdicts counted stale", slice, stale);
+  endtask
+
+  // A packet of 2,049 beats, longer than a slice holds, arrives on slice 0 while a parked context
+  // holds all but about 40 of its cells, and another on the empty slice 1. Slice 0 must hold
+  // in_tready low until the timeout forwards the parked context, and both long packets are stored
+  // to 9,216 bytes and then released by their own timeouts. A build with fewer cells a slice gives
+  // its count with +slice_cells.
+  task automatic full_slice_case();
+    localparam int TIMEOUT_TICKS = 150;
+    localparam int LONG_BYTES = 2049 * BEAT_BYTES;
+    int cells;
+    int parked_count;
+    int tags[3];
+    packet_record parked[$];
+    packet_record long_packet;
+    packet_record empty_slice_packet;
+    longint expiry;
+
+    if (!$value$plusargs("slice_cells=%d", cells))
+      cells = 256;
+    parked_count = (cells - 40) / cells_of(MAX_PACKET_BYTES);
+    reg_write_ok(REG_PRESCALE, 15);
+    reg_write_ok(REG_DEFAULT_ACTION, 32'h0);
+    reg_write_ok(REG_TIMEOUT, TIMEOUT_TICKS);
+    for (int i = 0; i < 3; i++)
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+    for (int i = 0; i < parked_count; i++)
+      parked.push_back(queue_packet(0, tags[0], MAX_PACKET_BYTES));
+    long_packet = queue_packet(0, tags[1], LONG_BYTES);
+    empty_slice_packet = queue_packet(1, tags[2], LONG_BYTES);
+    wait_started(long_packet);
+    expiry = parked[0].first_cycle + 16 * TIMEOUT_TICKS;
+    void'(model.scanner_verdict(tags[0], ACTION_FORWARD, 0, expiry - 16, expiry + 600, 1'b0));
+    void'(model.scanner_verdict(tags[2], ACTION_FORWARD, 0, empty_slice_packet.first_cycle + 16 * TIMEOUT_TICKS - 16,
+                                empty_slice_packet.first_cycle + 16 * TIMEOUT_TICKS + 600, 1'b0));
+    void'(model.scanner_verdict(tags[1], ACTION_FORWARD, 0, long_packet.first_cycle + 16 * TIMEOUT_TICKS - 16,
+                                long_packet.first_cycle + 16 * TIMEOUT_TICKS + 600, 1'b0));
+    while (cycle < expiry - 100)
+      step(1);
+    if (long_packet.finished || in_stalled[0] == 0)
+      fail("bench: slice 0 took the long packet before the parked context timed out; the case did not arise");
+    wait_finished(long_packet);
+    wait_finished(empty_slice_packet);
+    while (long_packet.fate == FATE_WAITING && cycle < long_packet.first_cycle + 16 * TIMEOUT_TICKS + 2000)
+      step(8);
+    wait_egress_quiet(200, 8000);
+
+    // Each timeout comes within a sweep of its expiry. The stalled packet then needs about 2,300 cycles
+    // to take its last beats and leave behind the parked chain.
+    if (long_packet.fate != FATE_RELEASED || empty_slice_packet.fate != FATE_RELEASED)
+      fail("a packet of 2,049 beats was not released by its timeout");
+    else if (long_packet.done_cycle > expiry + 4000 ||
+             empty_slice_packet.done_cycle > empty_slice_packet.first_cycle + 16 * TIMEOUT_TICKS + 1500)
+      fail($sformatf("packets of 2,049 beats released %0d and %0d cycles after their open, with a timeout of %0d cycles",
+                     long_packet.done_cycle - long_packet.first_cycle,
+                     empty_slice_packet.done_cycle - empty_slice_packet.first_cycle, 16 * TIMEOUT_TICKS));
+    reg_write_ok(REG_TIMEOUT, 0);
+    reg_write_ok(REG_DEFAULT_ACTION, 32'hAA);
+    reg_write_ok(REG_PRESCALE, 32'hFF);
+    for (int i = 0; i < 3; i++)
+      give_tag(tags[i]);
   endtask
 
   task automatic test_errors();
@@ -1759,6 +1873,7 @@ module lilypad_phb_tb;
     if (value != 32'h1)
       fail($sformatf("packet_in of slice 3 reads %h after a write of FFFFFFFE and three packets", value));
 
+    full_slice_case();
     stale_sweep(1);
     finish_phase("errors");
   endtask
@@ -1803,6 +1918,75 @@ module lilypad_phb_tb;
     wait_group(1);
     wait_group(0);
     traffic_stop = 1'b0;
+  endtask
+
+  // SHORT CORE RESET DURING A REGISTER WRITE
+
+  // The pin is low for length_cycles of clk_core from offset_ns after the clk_reg edge that registers
+  // the write's request, so a four-cycle reset can start and end between two clk_reg edges while the
+  // request crosses into the core. With exact set the reset lands before the core can have taken the
+  // request, so the write must be done after it; later resets may also find it done and clear it.
+  task automatic short_reset_write(input real offset_ns, input int length_cycles, input bit parity,
+                                   input bit exact, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit done;
+    longint release_cycle;
+
+    reg_write_ok(REG_DEFAULT_LENGTH, 32'h1234);
+    if (parity)
+      reg_expect(REG_DEFAULT_LENGTH, 32'h1234, "DEFAULT_LENGTH before a short core reset");
+    exempt = 1'b1;
+    vd_hold = 1'b1;
+    for (int s = 0; s < 4; s++)
+      tx_hold[s] = 1'b1;
+    release_cycle = 0;
+    fork
+      reg_access(1'b1, REG_TIMEOUT, wdata, rdata, error, done);
+      begin
+        @(posedge reg_req);
+        @(posedge clk_reg);
+        #(offset_ns);
+        rst_core_n = 1'b0;
+        quiet_from = cycle + 4;
+        quiet_to = 64'h3FFF_FFFF_FFFF_FFFF;
+        #(core_period_ns * length_cycles);
+        rst_core_n = 1'b1;
+        release_cycle = cycle;
+        quiet_to = cycle + 3;
+      end
+    join
+    model.reset();
+    step(8);
+    for (int s = 0; s < 4; s++)
+      tx_hold[s] = 1'b0;
+    vd_hold = 1'b0;
+    exempt = 1'b0;
+
+    if (!done || error)
+      fail($sformatf("write cut by a %0d-cycle core reset at %0.1f ns: done %b, error %b", length_cycles, offset_ns,
+                     done, error));
+    else if (reg_ack_cycle <= release_cycle + 3)
+      fail($sformatf("write acknowledged at cycle %0d, before the core left a reset released at %0d", reg_ack_cycle,
+                     release_cycle));
+    reg_read(REG_TIMEOUT, value);
+    if (value !== wdata && (exact || value !== 32'h0))
+      fail($sformatf("TIMEOUT reads %h after a write of %h cut by a %0d-cycle core reset at %0.1f ns", value, wdata,
+                     length_cycles, offset_ns));
+    reg_expect(REG_DEFAULT_LENGTH, 32'h0, "DEFAULT_LENGTH after a short core reset");
+    reg_write_ok(REG_TIMEOUT, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a short core reset");
+  endtask
+
+  task automatic short_reset_cases();
+    real offset;
+    short_reset_write(1.0, 4, 1'b0, 1'b1, 32'h2A5);
+    short_reset_write(1.0, 4, 1'b1, 1'b1, 32'h35A);
+    for (int k = 0; k < 12; k++) begin
+      offset = 0.5 + 0.8 * k;
+      short_reset_write(offset, 4 + k % 5, k % 2, offset <= 1.0, 32'h400 + k);
+    end
   endtask
 
   task automatic test_reset_core();
@@ -1896,6 +2080,9 @@ module lilypad_phb_tb;
     reg_expect(REG_TIMEOUT, 32'h155, "write pending through a core reset");
     reg_write_ok(REG_TIMEOUT, 32'h0);
     reg_expect(REG_DEFAULT_LENGTH, 32'h0, "DEFAULT_LENGTH after a core reset");
+
+    // Four-cycle resets while a write crosses into the core
+    short_reset_cases();
 
     mixed_traffic(cycle + 2000, 1'b0);
     finish_phase("reset_core");
@@ -2034,6 +2221,119 @@ module lilypad_phb_tb;
     finish_phase("bist");
   endtask
 
+  // A forward arms a packet in reception, then the stream walker starts a long forward of another
+  // flow behind held egress. The armed packet joins while the walker is busy, and three more packets
+  // in reception are armed after it (drop, truncate, forward). Every one must keep its own ruling.
+  task automatic armed_queue_case();
+    int tags[5];
+    int actions[5] = '{ACTION_FORWARD, ACTION_FORWARD, ACTION_DROP, ACTION_TRUNCATE, ACTION_FORWARD};
+    int sizes[5] = '{4000, 1500, 1200, 1000, 800};
+    packet_record packets[5];
+    logic [31:0] value;
+    int count;
+    int cells;
+
+    set_ready(0, READY_HOLD);
+    for (int i = 0; i < 5; i++)
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+    packets[0] = queue_packet(0, tags[0], sizes[0]);
+    wait_finished(packets[0]);
+    step(40);
+    for (int i = 1; i < 5; i++)
+      packets[i] = queue_packet(0, tags[i], sizes[i]);
+    wait_started(packets[1]);
+    step(30);
+    queue_verdict(tags[1], ACTION_FORWARD);
+    queue_verdict(tags[0], ACTION_FORWARD);
+    for (int i = 2; i < 5; i++) begin
+      wait_started(packets[i]);
+      step(30);
+      queue_verdict(tags[i], actions[i], 200);
+    end
+    wait_finished(packets[4]);
+    count = released_count;
+    step(300);
+    if (released_count != count)
+      fail("a packet left slice 0 while its egress was held");
+
+    // Only the dropped packet's cells are free while the others wait for the walker
+    cells = 0;
+    for (int i = 0; i < 5; i++)
+      if (actions[i] != ACTION_DROP)
+        cells += cells_of(sizes[i]);
+    reg_read(REG_OCCUPANCY, value);
+    if (value[8:0] != cells)
+      fail($sformatf("slice 0 holds %0d cells with four packets waiting for the stream walker, expected %0d", value[8:0],
+                     cells));
+    set_ready(0, READY_ALWAYS);
+    wait_egress_quiet(200, 8000);
+    for (int i = 0; i < 5; i++) begin
+      if (actions[i] != ACTION_DROP && packets[i].fate != FATE_RELEASED)
+        fail($sformatf("packet %0d armed for action %0d was not released", packets[i].id, actions[i]));
+      give_tag(tags[i]);
+    end
+  endtask
+
+  // A forward of tag A waits in slice 0's FIFO behind two forwards that fill the stream walker and its
+  // next job, with egress held. P2 of A arrives while it waits, and a drop of A follows. The forward
+  // covers only P1, and P2 belongs to the drop. In the first round P2 joins while the forward waits,
+  // in the second it is still in reception when the forward is taken. The contract still leaves this
+  // order free while a verdict waits (design review R21), so the run fails until that is fixed.
+  task automatic waiting_verdict_case();
+    int tags[3];
+    int sizes[2] = '{500, 9000};
+    packet_record first;
+    packet_record second;
+    packet_record blockers[2];
+    longint drops_before;
+    longint drops_after;
+    longint start;
+
+    for (int round = 0; round < 2; round++) begin
+      set_ready(0, READY_HOLD);
+      for (int i = 0; i < 3; i++)
+        take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+      blockers[0] = queue_packet(0, tags[1], 4000);
+      blockers[1] = queue_packet(0, tags[2], 300);
+      first = queue_packet(0, tags[0], 200);
+      wait_finished(first);
+      step(40);
+      queue_verdict(tags[1], ACTION_FORWARD);
+      queue_verdict(tags[2], ACTION_FORWARD);
+      queue_verdict(tags[0], ACTION_FORWARD);
+      wait_verdicts_sent();
+      step(20);
+      second = queue_packet(0, tags[0], sizes[round]);
+      if (round == 0)
+        wait_finished(second);
+      else
+        wait_started(second);
+      step(40);
+      read_counter(REG_SLICE_EVENT + EVENT_PACKET_DROP, drops_before);
+      queue_verdict(tags[0], ACTION_DROP);
+      wait_verdicts_sent();
+      step(20);
+      set_ready(0, READY_ALWAYS);
+      start = cycle;
+      while (first.fate == FATE_WAITING && cycle - start < 4000)
+        step(1);
+      if (round == 1 && second.finished)
+        fail("bench: the second packet was received before the waiting forward was taken");
+      wait_finished(second);
+      wait_egress_quiet(200, 8000);
+      if (first.fate != FATE_RELEASED)
+        fail($sformatf("packet %0d, ruled forward, was not released", first.id));
+      if (second.fate != FATE_WAITING)
+        fail($sformatf("packet %0d, which arrived after a waiting forward, left with it", second.id));
+      read_counter(REG_SLICE_EVENT + EVENT_PACKET_DROP, drops_after);
+      if (drops_after != drops_before + 1)
+        fail($sformatf("slice 0 packet_drop rose by %0d for the packet that arrived after a waiting forward",
+                       drops_after - drops_before));
+      for (int i = 0; i < 3; i++)
+        give_tag(tags[i]);
+    end
+  endtask
+
   task automatic test_backpressure();
     int tags[160];
     packet_record packet;
@@ -2041,6 +2341,7 @@ module lilypad_phb_tb;
     longint held_accepted;
     longint low_before;
 
+    armed_queue_case();
     mixed_traffic(cycle + 6000, 1'b1);
 
     // Every cycle alternates out_tready on every slice
@@ -2079,6 +2380,215 @@ module lilypad_phb_tb;
     for (int i = 0; i < 160; i++)
       give_tag(tags[i]);
     finish_phase("backpressure");
+  endtask
+
+  // Tag A holds one parked packet. A drop of A lands around the first beat of P2, a 64-byte packet of
+  // A, which is followed at once by a packet of tag B. Where the drop is taken before P2's answer, P2
+  // must keep the context open and wait in its flow for the next verdict. The offset of the drop from
+  // P2's first beat is swept, and with busy set the other slices load A's directory bank so that
+  // P2's answer comes late.
+  task automatic late_answer_case(input bit busy, input int first_offset, input int last_offset, input int stride);
+    localparam int GAP = 10;
+    int tag_a;
+    int tag_b;
+    int offset;
+    bit kept;
+    longint end_cycle;
+    packet_record first;
+    packet_record second;
+    packet_record third;
+    logic [31:0] occupancy;
+    logic [31:0] state;
+    string outcomes;
+
+    outcomes = "";
+    take_tag_wait(0, 255, 1, tag_a);
+    take_tag_wait(0, 255, 1, tag_b);
+    if (busy) begin
+      model.cover_margin = 100;
+      end_cycle = cycle + 400 * ((last_offset - first_offset) / stride + 1);
+      for (int s = 1; s < 4; s++) begin
+        automatic int slice = s;
+        automatic int first_tag = 256 * s + tag_a % 4;
+        running[0]++;
+        fork
+          begin
+            single_packet_slice(slice, end_cycle, first_tag, first_tag + 248, 4, 100);
+            running[0]--;
+          end
+        join_none
+      end
+    end
+    for (int target = first_offset; target <= last_offset; target += stride) begin
+      first = queue_packet(0, tag_a, 300);
+      wait_finished(first);
+      step(40);
+      second = queue_packet(0, tag_a, 64, 1'b0, KEEP_CONTIGUOUS, GAP);
+      third = queue_packet(0, tag_b, 400);
+      probe_accept_cycle = -1;
+      vd_queue.push_back('{tag_a, ACTION_DROP, 0, 0, cycle + target + GAP + 1, 1'b1});
+      wait_finished(third);
+      while (probe_accept_cycle < 0)
+        step(1);
+      offset = int'(probe_accept_cycle - second.first_cycle);
+      step(100);
+      reg_read(REG_OCCUPANCY, occupancy);
+      reg_write_ok(REG_DIR_INDEX, tag_a);
+      reg_read(REG_DIR_STATE, state);
+      kept = (occupancy[8:0] == cells_of(64) + cells_of(400));
+      if (!kept && occupancy[8:0] != cells_of(400))
+        fail($sformatf("slice 0 holds %0d cells after a drop at offset %0d from a 64-byte packet", occupancy[8:0], offset));
+      if (kept && (occupancy[24:16] != 2 || state[0] !== 1'b1))
+        fail($sformatf("packet %0d stored after a drop at offset %0d, but its context is closed (flows %0d, DIR_STATE %h)",
+                       second.id, offset, occupancy[24:16], state));
+      if (!kept && (occupancy[24:16] != 1 || state[0] !== 1'b0))
+        fail($sformatf("packet %0d dropped at offset %0d, but its context stays open (flows %0d, DIR_STATE %h)",
+                       second.id, offset, occupancy[24:16], state));
+      if (offset <= 0 && !kept)
+        fail($sformatf("a drop taken %0d cycles before the first beat of packet %0d dropped it", -offset, second.id));
+      if (offset >= 6 && !busy && kept)
+        fail($sformatf("a drop taken %0d cycles after the first beat of packet %0d did not cover it", offset,
+                       second.id));
+      outcomes = {outcomes, $sformatf(" %0d%s", offset, kept ? "k" : "d")};
+      if (kept)
+        queue_verdict(tag_a, ACTION_FORWARD);
+      queue_verdict(tag_b, ACTION_FORWARD);
+      while (((kept && second.fate == FATE_WAITING) || third.fate == FATE_WAITING) && cycle - third.last_cycle < 4000)
+        step(1);
+      step(20);
+    end
+    wait_group(0);
+    if (busy)
+      $display("NOTE drop offsets from the first beat of a 64-byte packet, bank loaded (k kept, d dropped):%s", outcomes);
+    else
+      $display("NOTE drop offsets from the first beat of a 64-byte packet (k kept, d dropped):%s", outcomes);
+    give_tag(tag_a);
+    give_tag(tag_b);
+    model.cover_margin = 6;
+  endtask
+
+  // Tag A opens on slice 0 with flow f and epoch e, and 255 more contexts open there before A
+  // reopens, so the reopened context can get f and e again. A forward of the old context waits in the
+  // FIFO behind held egress while the drop ahead of it closes A and A reopens. It must be discarded as
+  // stale and leave the reopened packet waiting. With three blockers the forward waits behind the
+  // FIFO head when A reopens, with two it is the head.
+  task automatic open_single(input int slice, input int count);
+    int tag;
+    packet_record packet;
+    for (int i = 0; i < count; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+      while (tx_queue[slice].size() >= 2)
+        step(1);
+      packet = queue_packet(slice, tag, 64);
+      plan_verdict(packet, 12, tag, ACTION_FORWARD);
+      give_tag_after(packet, tag);
+    end
+    wait_ingress_idle();
+    wait_verdicts_sent();
+    wait_egress_quiet(60, 4000);
+  endtask
+
+  task automatic read_entry(input int tag, output int flow, output int epoch);
+    logic [31:0] entry;
+    reg_write_ok(REG_DIR_INDEX, tag);
+    reg_read(REG_DIR_ENTRY, entry);
+    flow = entry[9:2];
+    epoch = entry[17:10];
+  endtask
+
+  task automatic epoch_wrap_case(input int blocker_count);
+    int tag_a;
+    int blockers[3];
+    int flow;
+    int epoch;
+    int reopened_flow;
+    int reopened_epoch;
+    int last_flow;
+    int last_epoch;
+    int extra;
+    packet_record old_packet;
+    packet_record probe;
+    packet_record reopened;
+    packet_record blocker_packets[3];
+    longint stale_before;
+    longint stale_after;
+    longint idle_before;
+    longint idle_after;
+
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag_a);
+    old_packet = queue_packet(0, tag_a, 64);
+    wait_finished(old_packet);
+    step(20);
+    read_entry(tag_a, flow, epoch);
+
+    // Opens up to four short of the wrap, read back from the last one
+    open_single(0, 251);
+    take_tag_wait(0, NUM_TAGS - 1, 1, blockers[0]);
+    probe = queue_packet(0, blockers[0], 64);
+    wait_finished(probe);
+    step(20);
+    read_entry(blockers[0], last_flow, last_epoch);
+    queue_verdict(blockers[0], ACTION_FORWARD);
+    give_tag(blockers[0]);
+    extra = (epoch - 1 - blocker_count - last_epoch) & 255;
+    if (extra != 0)
+      $display("NOTE epoch %0d after 252 opens from epoch %0d; %0d more opens", last_epoch, epoch, extra);
+    open_single(0, extra);
+
+    // Forwards fill the stream walker and its next job behind held egress
+    set_ready(0, READY_HOLD);
+    for (int i = 0; i < blocker_count; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, blockers[i]);
+      blocker_packets[i] = queue_packet(0, blockers[i], (i == 0) ? 4000 : 300);
+    end
+    wait_finished(blocker_packets[blocker_count - 1]);
+    step(40);
+    read_entry(blockers[blocker_count - 1], last_flow, last_epoch);
+    if (last_epoch != ((epoch + 255) & 255))
+      fail($sformatf("bench: epoch %0d on the 255th open after epoch %0d", last_epoch, epoch));
+    read_counter(REG_SLICE_EVENT + EVENT_VERDICT_STALE, stale_before);
+    read_counter(REG_TOP_EVENT + EVENT_VERDICT_IDLE, idle_before);
+    queue_verdict(tag_a, ACTION_DROP);
+    for (int i = 0; i < blocker_count; i++)
+      queue_verdict(blockers[i], ACTION_FORWARD);
+    queue_verdict(tag_a, ACTION_FORWARD);
+    wait_verdicts_sent();
+    step(30);
+
+    // The reopened context of A
+    reopened = queue_packet(0, tag_a, 64);
+    wait_finished(reopened);
+    step(40);
+    read_entry(tag_a, reopened_flow, reopened_epoch);
+    $display("NOTE tag %0d opened with flow %0d epoch %0d, reopened with flow %0d epoch %0d", tag_a, flow, epoch,
+             reopened_flow, reopened_epoch);
+    if (reopened_epoch != epoch)
+      fail($sformatf("bench: the reopened context has epoch %0d, not %0d", reopened_epoch, epoch));
+    set_ready(0, READY_ALWAYS);
+    for (int i = 0; i < blocker_count; i++)
+      while (blocker_packets[i].fate == FATE_WAITING && cycle - reopened.last_cycle < 8000)
+        step(1);
+    step(300);
+    if (reopened.fate != FATE_WAITING)
+      fail($sformatf("a forward of the closed context of tag %0d released packet %0d of its reopened context (flow %0d, epoch %0d)",
+                     tag_a, reopened.id, reopened_flow, reopened_epoch));
+    read_counter(REG_SLICE_EVENT + EVENT_VERDICT_STALE, stale_after);
+    read_counter(REG_TOP_EVENT + EVENT_VERDICT_IDLE, idle_after);
+    if (idle_after != idle_before)
+      fail("bench: the forward of the old context reached the directory after its close");
+    else if (stale_after != stale_before + 1)
+      fail($sformatf("slice 0 verdict_stale rose by %0d for a forward of a closed context", stale_after - stale_before));
+    queue_verdict(tag_a, ACTION_FORWARD);
+    wait_verdicts_sent();
+    wait_egress_quiet(100, 4000);
+    for (int i = 0; i < blocker_count; i++)
+      give_tag(blockers[i]);
+    give_tag(tag_a);
+  endtask
+
+  task automatic test_cover_order();
+    waiting_verdict_case();
+    finish_phase("cover_order");
   endtask
 
   task automatic test_contexts();
@@ -2158,6 +2668,12 @@ module lilypad_phb_tb;
     end
     wait_egress_quiet(100, 4000);
     check_occupancy_zero("close race");
+
+    // A drop racing the lookup of a short packet of its tag, then a late verdict across an epoch wrap
+    late_answer_case(1'b0, -8, 14, 1);
+    late_answer_case(1'b1, -8, 14, 2);
+    epoch_wrap_case(3);
+    epoch_wrap_case(2);
 
     // Every tag in directory bank 0
     model.cover_margin = 100;
@@ -2426,6 +2942,7 @@ module lilypad_phb_tb;
       "bist":         test_bist();
       "backpressure": test_backpressure();
       "contexts":     test_contexts();
+      "cover_order":  test_cover_order();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

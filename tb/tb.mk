@@ -17,7 +17,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale
                    --top-module lilypad_phb_tb
 
 TB_RUNS := test=workload test=virus test=actions test=timeout test=errors test=reset_core test=reset_reg \
-           test=bist test=backpressure test=contexts test=random,seed=1
+           test=bist test=backpressure test=contexts test=random,seed=1 test=cover_order
 
 .PHONY: sim sim-banks4 sim-build
 
@@ -61,7 +61,8 @@ sim: $(TB_BUILD)/sim/lilypad_phb_tb
 # FOUR BANKS
 # Outside sign-off: the slice is compiled from a copy whose NUM_BANKS default is 4, since the hardened
 # slice's instances take no parameter override.
-# The contexts run then opens 100 contexts a slice, which fit in its 128 cells.
+# The contexts run then opens 100 contexts a slice, which fit in its 128 cells, and the errors run fills
+# 128 cells.
 BANKS4_RTL := $(filter-out rtl/phb_slice.sv,$(RTL_FILES))
 
 $(TB_BUILD)/banks4/lilypad_phb_tb: $(RTL_FILES) $(MACRO_FILES) $(TB_FILES)
@@ -74,4 +75,4 @@ $(TB_BUILD)/banks4/lilypad_phb_tb: $(RTL_FILES) $(MACRO_FILES) $(TB_FILES)
 	  || { tail -40 $(TB_BUILD)/banks4/build.log; exit 1; }
 
 sim-banks4: $(TB_BUILD)/banks4/lilypad_phb_tb
-	$(call run_bench,$(TB_BUILD)/banks4/lilypad_phb_tb,$(TB_BUILD)/banks4,+open_contexts=100)
+	$(call run_bench,$(TB_BUILD)/banks4/lilypad_phb_tb,$(TB_BUILD)/banks4,+open_contexts=100 +slice_cells=128)
