@@ -126,7 +126,7 @@ $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 $(FINAL)/6_final.odb: $(STAMPS)/final.key $(FINAL)/5_route.odb
-	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # VIEWS
 # The slice's LEF and one Liberty view a corner, each written in a session of

@@ -22,6 +22,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# An ECO with nothing to mend leaves the routed database as it is.
+if { [llength $gates] == 0 } {
+  puts "Every clock gate enable meets setup; the routed database is kept."
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
 # EDITS
 remove_fillers
 global_route -start_incremental
