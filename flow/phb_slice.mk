@@ -34,7 +34,7 @@ PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(SHARED)/check_sdc.tcl $(SDC)/shif
 REPORT_INPUTS    = $(SHARED)/report_stage.tcl $(SDC)/func.sdc
 CTS_INPUTS       = $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl
 ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl
-ECO_INPUTS       = $(SLICE)/eco.tcl
+ECO_INPUTS       = $(SLICE)/eco_check.tcl $(SLICE)/eco.tcl
 FINAL_INPUTS     =
 VIEW_INPUTS      = $(SLICE)/views.tcl $(SDC)/func.sdc
 
@@ -123,7 +123,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt \
+	  RUN_SCRIPT=$(SLICE)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check run
+	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt \
+	  RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 $(FINAL)/6_final.odb: $(STAMPS)/final.key $(FINAL)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds

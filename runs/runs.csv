@@ -17,3 +17,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-20-ci,both,ci,,,,,,,,c3134f0,9 passed 0 failed on a clean clone in about 27 min; top mutants 24 of 30 open; slice mutants 26 of 30 and 18 of 20
 2026-12-21-slice-first-route,phb_slice,cts,,,,,,,,295e81a,first pass: SRAM clock pins on leaves; hold repair stopped at RSZ-0060 with 6761 buffers
 2026-12-21-slice-first-route,phb_slice,route,6.5,0.0,20.0,0,14820,,,295e81a,second pass: setup and hold at the tree (placement parasitics); 7858 hold buffers; stopped in the second detailed-routing pass
+2026-12-21-slice-route,phb_slice,final,9.8,0.0,-0.3,0,0,16781.6,34565,b448396,flow timing SS setup FF hold; 4476 hold buffers; DRT 93 min; util 56.6%; SLVT 5.8%; RTL of 3a24b33

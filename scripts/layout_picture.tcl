@@ -18,5 +18,6 @@ if {[info commands gui::enabled] eq "" || ![gui::enabled]} {
 
   set die [[ord::get_db_block] getDieArea]
   set width_um [expr {[$die dx] / 1000.0}]
-  save_image -resolution [expr {$width_um / 600.0}] $::env(LAYOUT_PNG)
+  set pixels [expr {[info exists ::env(LAYOUT_PIXELS)] ? $::env(LAYOUT_PIXELS) : 600}]
+  save_image -resolution [expr {$width_um / double($pixels)}] $::env(LAYOUT_PNG)
 }

@@ -78,6 +78,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's clock gates take their test enable from scan_en and its resets are synchronous, so test_mode has no load inside the slice; the port keeps the slice's test interface the same as the top's"
+
 # POWER
 [power]
 workload = "test=virus"

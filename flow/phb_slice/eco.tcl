@@ -1,33 +1,25 @@
 # CLOCK GATES ON PORT ENABLES
 # A clock gate sits near the root of the tree, so an enable that comes from a
-# port budget gets little of the cycle. Each gate whose enable misses setup
-# gets buffers of its own on its clock pin, which delay the gate and its
-# branch by about 35 ps. The branch is the egress pin register, whose outputs
-# have slack to spare.
+# port budget gets little of the cycle. Each listed gate gets buffers of its
+# own on its clock pin, which delay the gate and its branch by about 35 ps.
+# The branch is the egress pin register, whose outputs have slack to spare.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-set gates {}
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set slack [get_property [sta::find_pin "[$inst getName]/ENA"] slack_max]
-  if { $slack < 0 } {
-    lappend gates $inst
-    puts "[$inst getName]/ENA misses setup by [expr { -$slack }] ps"
-  }
+# The list comes from eco_check.tcl. With nothing listed the routed database
+# is left as the router wrote it.
+set file [open $::env(ECO_GATE_LIST)]
+set names [string trim [read $file]]
+close $file
+if { $names eq "" } {
+  puts "Every clock gate enable meets setup; the routed database is kept."
+  exit
 }
 
-# An ECO with nothing to mend leaves the routed database as it is.
-if { [llength $gates] == 0 } {
-  puts "Every clock gate enable meets setup; the routed database is kept."
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  exit
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set gates {}
+foreach name [split $names \n] {
+  lappend gates [$block findInst $name]
 }
 
 # EDITS
