@@ -6,11 +6,12 @@ The architecture was reviewed before design work, from the requirements and the 
 Each fault below was shown with a concrete case worked through the design, and its fix is now part of
 the design specification.
 R19 and R20 were found later, when the ingress pipeline and the verdict FIFO were worked through in
-detail. R21 comes from a second reading of the plan, which also brought R20's case down to a short wait.
+detail. R21 to R24 come from a second reading of the plan, which also brought R20's case down to a short
+wait and gave R11 a second case.
 A cover names the testbench run (``+test=NAME``), the Murphi model run by ``make model``, the flow
 run recorded in runs/ or the sign-off check that shows the fault fixed. The status gives run for a cover
 that has run, a testbench run once it has passed and a flow run once its record is in runs/, and planned
-for the others. Bench results are those of runs/ 2026-12-20-bench, on commit adcf8d8.
+for the others. Bench results are those of runs/ 2026-12-21-bench, on commit 3a24b33.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ for the others. Bench results are those of runs/ 2026-12-20-bench, on commit adc
        sustains about 0.975 verdicts a cycle.
      - ``+test=virus`` at one context a packet (ingress and egress rates), ``+test=contexts`` with every
        tag in one bank (rate measured)
-     - bench runs pass (runs/ 2026-12-20-bench); the virus rate is 98.4 Gb/s, short of line rate and open
+     - bench runs pass (runs/ 2026-12-21-bench); the virus rate is 97.5 Gb/s, short of line rate and open
    * - R2
      - Packets A and B with new tags arrive on one slice four cycles apart. Both lookups offer flow 5,
        both answers are new on flow 5, and a forward for A releases B.
@@ -215,3 +216,31 @@ for the others. Bench results are those of runs/ 2026-12-20-bench, on commit adc
        drop for A follows, once with P2 joined and once with P2 still in reception when the forward is
        taken). The run fails until R21 is fixed.
      - open
+   * - R22
+     - P2 of tag A, 64 bytes, is written in four cycles while its lookup takes about five. P3 of tag B is
+       then the packet in reception, and a drop empties A's flow. Nothing of A is in reception, so the
+       slice closes A and frees the flow, and P2's late answer hits the freed flow.
+     - serious
+     - The design already tracks every packet from its first beat to its join (R19), up to four at once,
+       and a close needs no such packet of the same tag, answered or not.
+     - ``+test=contexts`` (the drop swept from 8 cycles before to 14 after P2's first beat, with A's
+       directory bank idle and loaded)
+     - bench run passes
+   * - R23
+     - The armed verdict is one register set. A's packet joins while the stream walker is busy on B, and
+       a verdict for C, now in reception, arms C over A's stored verdict, so A waits for its timeout.
+     - serious
+     - The design already keeps the armed state per reception slot (R19). At its join an armed packet
+       moves to its walker's run queue with its action and length, and a join waits for room there.
+     - ``+test=backpressure`` (four packets armed in turn while the stream walker is held)
+     - bench run passes
+   * - R24
+     - No packet length is specified. A packet of 2,049 beats, or two packets run together by a lost
+       TLAST, fills all 256 cells while in reception, and the slice stalls until a core reset.
+     - serious
+     - The specification sets the longest stored packet at 9,216 bytes (72 cells, 28% of a slice's cells
+       at eight banks and 56% at four). Beats beyond it are accepted and discarded through TLAST and
+       counted once as ``packet_oversize``, so verdicts and timeouts can always free cells.
+     - ``+test=errors`` (a 2,049-beat packet on a slice with all but 40 cells parked, and one on an
+       empty slice, each released within a time bound)
+     - bench run passes

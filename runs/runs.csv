@@ -18,3 +18,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-slice-first-route,phb_slice,cts,,,,,,,,295e81a,first pass: SRAM clock pins on leaves; hold repair stopped at RSZ-0060 with 6761 buffers
 2026-12-21-slice-first-route,phb_slice,route,6.5,0.0,20.0,0,14820,,,295e81a,second pass: setup and hold at the tree (placement parasitics); 7858 hold buffers; stopped in the second detailed-routing pass
 2026-12-21-slice-route,phb_slice,final,9.8,0.0,-0.3,0,0,16781.6,34565,b448396,flow timing SS setup FF hold; 4476 hold buffers; DRT 93 min; util 56.6%; SLVT 5.8%; RTL of 3a24b33
+2026-12-21-bench,both,bench,,,,,,,,3a24b33,11 of 12 runs pass (cover_order fails: R21); workload 102.29/102.26 Gb/s; virus 97.48/97.38; latency 9; coverage 99.27%/98.96%; mutants 24/30 and 15/20
