@@ -10,9 +10,13 @@ LOGS    = $(TOP_WORK)/logs/asap7/lilypad_phb/base
 STAMPS  = $(TOP_WORK)/stamps
 
 # SLICE ABSTRACT
-# The slice's LEF and Liberty views are written here from the slice flow's
-# placed database. SLICE_ABSTRACT may name another folder that holds
-# phb_slice.lef, phb_slice_slow.lib and phb_slice_fast.lib.
+# The slice's LEF and Liberty views are copied here from the routed slice's
+# results (its ECO variant), or from the files that ROUTED_VIEWS names. With
+# SLICE_VIEWS_FROM = placed they are written from the slice's placed
+# database instead, with an ideal clock inside. SLICE_ABSTRACT may name
+# another folder that holds phb_slice.lef, phb_slice_slow.lib and
+# phb_slice_fast.lib.
+SLICE_VIEWS_FROM ?= routed
 SLICE_WORK     ?= $(PROJECT_DIR)/build/flow/phb_slice
 SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/phb_slice/base
 SLICE_ABSTRACT ?= $(TOP_WORK)/abstract
@@ -41,12 +45,12 @@ export TOP_RTL
 SYNTH_INPUTS     = $(TOP_RTL) $(SDC)/func.sdc $(SLICE_VIEWS)
 FLOORPLAN_INPUTS = $(SDC)/shift.sdc $(SDC)/mbist.sdc $(TOP)/outline.tcl $(TOP)/floorplan.tcl $(TOP)/pdn.tcl \
                    $(SHARED)/scan_swap.tcl $(SHARED)/check_sdc.tcl $(SHARED)/check_grid.tcl
-PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(SHARED)/report_stage.tcl
-CTS_INPUTS       = $(SHARED)/post_cts.tcl
-ROUTE_INPUTS     =
+PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(TOP)/scan_lockup.tcl $(TOP)/pre_global_place.tcl $(SHARED)/report_stage.tcl
+CTS_INPUTS       = $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(SDC)/func.sdc
+ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl
 FINAL_INPUTS     = $(TOP)/layer_rc.tcl
 
-.PHONY: abstract synth floorplan global_place place cts route final FORCE
+.PHONY: abstract synth floorplan global_place place cts grt route final handoff FORCE
 
 abstract:     $(SLICE_VIEWS)
 synth:        $(RESULTS)/1_synth.odb
@@ -54,8 +58,9 @@ floorplan:    $(RESULTS)/2_floorplan.odb
 global_place: $(RESULTS)/3_3_place_gp.odb
 place:        $(RESULTS)/3_place.odb $(REPORTS)/3_place_summary.txt
 cts:          $(RESULTS)/4_cts.odb
+grt:          $(RESULTS)/5_1_grt.odb
 route:        $(RESULTS)/5_route.odb
-final:        $(RESULTS)/6_final.odb
+final:        $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # CONTENT KEYS
 # As in the slice flow: a stage's key hashes the key of the stage before it,
@@ -66,10 +71,19 @@ stage_key = { cat $(STAMPS)/$(1).key 2>/dev/null; \
               cat $(3); echo '$(4)'; } | sha256sum | cut -c1-64 > $@.new; \
             if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+SLICE_ROUTED  = $(SLICE_WORK)/results/asap7/phb_slice/eco
+ROUTED_VIEWS ?= $(SLICE_ROUTED)/phb_slice.lef $(SLICE_ROUTED)/phb_slice_slow.lib $(SLICE_ROUTED)/phb_slice_fast.lib
+
+ifeq ($(SLICE_VIEWS_FROM),routed)
 $(STAMPS)/abstract.key: FORCE
 	@mkdir -p $(STAMPS)
-	@$(call stage_key,none,,$(TOP)/slice_abstract.tcl $(PROJECT_DIR)/constraints/phb_slice/func.sdc \
+	@$(call stage_key,none,,$(ROUTED_VIEWS),routed)
+else
+$(STAMPS)/abstract.key: FORCE
+	@mkdir -p $(STAMPS)
+	@$(call stage_key,none,MACROS,$(TOP)/slice_abstract.tcl $(PROJECT_DIR)/constraints/phb_slice/func.sdc \
 	  $(wildcard $(SLICE_RESULTS)/3_place.odb),)
+endif
 
 $(STAMPS)/synth.key: $(SLICE_VIEWS) FORCE
 	@mkdir -p $(STAMPS)
@@ -95,11 +109,15 @@ $(STAMPS)/final.key: $(STAMPS)/route.key FORCE
 $(TOP_WORK)/abstract/phb_slice.lef $(TOP_WORK)/abstract/phb_slice_slow.lib $(TOP_WORK)/abstract/phb_slice_fast.lib &: \
     $(STAMPS)/abstract.key
 	@mkdir -p $(TOP_WORK)/abstract
+ifeq ($(SLICE_VIEWS_FROM),routed)
+	cp $(ROUTED_VIEWS) $(TOP_WORK)/abstract/
+else
 	for corner in slow fast; do \
 	  $(ORFS) SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_SDC=$(PROJECT_DIR)/constraints/phb_slice/func.sdc \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_WORK)/abstract \
 	    RUN_SCRIPT=$(TOP)/slice_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
+endif
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -116,11 +134,31 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(REPORTS)/3_place_summary.txt: $(RESULTS)/3_place.odb
 	$(ORFS) RUN_SCRIPT=$(SHARED)/report_stage.tcl REPORT_STAGE=3_place run
 
-$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key $(RESULTS)/3_place.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key $(RESULTS)/3_place.odb $(REPORTS)/3_place_summary.txt
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.key $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# HAND-OFF
+# The top's layout, abstract, netlist and parasitics, with the constraints
+# of every mode.
+HANDOFF = $(PROJECT_DIR)/build/handoff/lilypad_phb
+
+handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	$(ORFS) RUN_SCRIPT=$(TOP)/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef HANDOFF_DIR=$(HANDOFF) run
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/lilypad_phb.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/lilypad_phb.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/lilypad_phb.spef
+	for mode in func shift mbist; do cp $(SDC)/$$mode.sdc $(HANDOFF)/lilypad_phb_$$mode.sdc || exit 1; done
+	ls -l $(HANDOFF)

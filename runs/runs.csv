@@ -19,3 +19,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-slice-first-route,phb_slice,route,6.5,0.0,20.0,0,14820,,,295e81a,second pass: setup and hold at the tree (placement parasitics); 7858 hold buffers; stopped in the second detailed-routing pass
 2026-12-21-slice-route,phb_slice,final,9.8,0.0,-0.3,0,0,16781.6,34565,b448396,flow timing SS setup FF hold; 4476 hold buffers; DRT 93 min; util 56.6%; SLVT 5.8%; RTL of 3a24b33
 2026-12-21-bench,both,bench,,,,,,,,3a24b33,11 of 12 runs pass (cover_order fails: R21); workload 102.29/102.26 Gb/s; virus 97.48/97.38; latency 9; coverage 99.27%/98.96%; mutants 24/30 and 15/20
+2026-12-21-slice-signoff,phb_slice,signoff,27.0,0.0,-13.9,0,0,,34565,3596624,SIGNOFF FAIL: 24 passed; hold at input ports; gatesim bench fault; mutants 25/30; no record row; IR 0.56%/0.87%; power 92.85 mW (estimate)
+2026-12-21-ci,both,ci,,,,,,,,58eaa63,8 passed 1 failed (slice mutants 25 of 30; now pending) in 46 min beside other jobs
+2026-12-21-top-tree,lilypad_phb,place,13.1,0.0,8.6,,,131385.2,34760,3a24b33,views of the placed slice; lockups; working tree
+2026-12-21-top-tree,lilypad_phb,cts,-45.8,,20.0,0,,,,3a24b33,trial: trunk 253 ps to slice pins; top registers 424-498 ps; 6891 hold buffers at a 20 ps margin
+2026-12-21-top-tree,lilypad_phb,place,-101.8,-230.7,-26.8,,,131541.0,35443,3a24b33,views of the slice tree database; 3 lockups; mode pins free; SS ideal clocks
+2026-12-21-top-tree,lilypad_phb,cts,-68.1,-243.7,7.8,0,,,,3a24b33,sign-off SDC at SS with placement parasitics; slice pins 255 ps; top 515-573 ps; scan pass-throughs of the upper slices fail

@@ -23,9 +23,9 @@ sdc = ["constraints/lilypad_phb/mbist.sdc"]
 # MACROS
 [[macro]]
 name = "phb_slice"
-lef = "build/flow/phb_slice/results/asap7/phb_slice/base/phb_slice.lef"
-gds = "build/flow/phb_slice/results/asap7/phb_slice/base/6_final.gds"
-lib = { slow = "build/flow/phb_slice/results/asap7/phb_slice/base/phb_slice_slow.lib", fast = "build/flow/phb_slice/results/asap7/phb_slice/base/phb_slice_fast.lib", typical = "build/flow/phb_slice/results/asap7/phb_slice/base/phb_slice_typical.lib" }
+lef = "build/flow/phb_slice/results/asap7/phb_slice/eco/phb_slice.lef"
+gds = "build/flow/phb_slice/results/asap7/phb_slice/eco/6_final.gds"
+lib = { slow = "build/flow/phb_slice/results/asap7/phb_slice/eco/phb_slice_slow.lib", fast = "build/flow/phb_slice/results/asap7/phb_slice/eco/phb_slice_fast.lib", typical = "build/flow/phb_slice/results/asap7/phb_slice/eco/phb_slice_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -51,6 +51,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a top scan chain passes from clk_core to clk_reg flops"
 
 # POWER
 [power]

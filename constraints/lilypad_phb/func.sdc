@@ -7,12 +7,21 @@ set_clock_uncertainty -setup 35 [get_clocks {clk_core clk_reg}]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_reg}]
 
 # MODE
-# Scan shift is off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
-# Clock gates follow their functional enables outside scan test.
-set_case_analysis 0 [get_ports test_mode]
-# The directory collars and the slices select the functional side outside memory BIST.
-set_case_analysis 0 [get_ports mbist_mode]
+# The flow leaves the mode pins free, because a constant net gets neither
+# buffers nor hold repair, and scan_en alone reaches every scan flop.
+if { ![info exists ::env(FLOW_MODE_PINS_FREE)] } {
+  # Scan shift is off in functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+  # Clock gates follow their functional enables outside scan test.
+  set_case_analysis 0 [get_ports test_mode]
+  # The directory collars and the slices select the functional side outside memory BIST.
+  set_case_analysis 0 [get_ports mbist_mode]
+} else {
+  # Sign-off holds the mode pins constant in every mode. In the flow they get the shift period, so
+  # their nets are buffered but not timed at speed: from a 625 ps budget, scan_en reached its 5,462
+  # scan enables 1.5 ns late. A false path would leave those enables unconstrained.
+  set_max_delay 10000 -from [get_ports {scan_en test_mode mbist_mode}]
+}
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -60,10 +69,13 @@ set_output_delay {*}$core_clock -max 625 [get_ports {scan_out[*] mbist_done mbis
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*] mbist_done mbist_fail}]
 
 # Resets
-set_input_delay {*}$core_clock -max 625 [get_ports rst_core_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
-set_input_delay {*}$reg_clock -max 625 [get_ports rst_reg_n]
-set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
+# The maximum delay below bounds every path from the reset pins and ignores clock latency, so
+# these delays count from the clock's source. Counted from the registers' mean arrival they would
+# add that arrival (about 500 ps) to a bound that leaves it out.
+set_input_delay -clock clk_core -max 625 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg -max 625 [get_ports rst_reg_n]
+set_input_delay -clock clk_reg -min 0 [get_ports rst_reg_n]
 
 # ASYNCHRONOUS RESETS
 # Both reset pins are asynchronous and reach only the first stage of their own reset
@@ -71,17 +83,6 @@ set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # A reset edge has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
-
-# SCAN PORTS
-# Chain data moves only in shift mode. With scan_en held low nothing launched from scan_in is
-# sampled, so these pass-through paths get a second cycle and keep their budgets.
-set_multicycle_path 2 -setup -from [get_ports scan_in[*]]
-# The hold check stays on the launching edge.
-set_multicycle_path 1 -hold -from [get_ports scan_in[*]]
-# With scan_en held low scan_out carries no result, so these paths get a second cycle too.
-set_multicycle_path 2 -setup -to [get_ports scan_out[*]]
-# The hold check stays on the launching edge.
-set_multicycle_path 1 -hold -to [get_ports scan_out[*]]
 
 # CLOCK DOMAIN CROSSINGS
 # clk_core and clk_reg are asynchronous. Every crossing is a toggle into a two-flop synchronizer

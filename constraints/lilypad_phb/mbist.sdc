@@ -60,10 +60,13 @@ set_output_delay {*}$core_clock -max 625 [get_ports {scan_out[*] mbist_done mbis
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*] mbist_done mbist_fail}]
 
 # Resets
-set_input_delay {*}$core_clock -max 625 [get_ports rst_core_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
-set_input_delay {*}$reg_clock -max 625 [get_ports rst_reg_n]
-set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
+# The maximum delay below bounds every path from the reset pins and ignores clock latency, so
+# these delays count from the clock's source. Counted from the registers' mean arrival they would
+# add that arrival (about 500 ps) to a bound that leaves it out.
+set_input_delay -clock clk_core -max 625 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg -max 625 [get_ports rst_reg_n]
+set_input_delay -clock clk_reg -min 0 [get_ports rst_reg_n]
 
 # ASYNCHRONOUS RESETS
 # Both reset pins are asynchronous and reach only the first stage of their own reset
@@ -71,17 +74,6 @@ set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # A reset edge has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
-
-# SCAN PORTS
-# Chain data moves only in shift mode. With scan_en held low nothing launched from scan_in is
-# sampled, so these pass-through paths get a second cycle and keep their budgets.
-set_multicycle_path 2 -setup -from [get_ports scan_in[*]]
-# The hold check stays on the launching edge.
-set_multicycle_path 1 -hold -from [get_ports scan_in[*]]
-# With scan_en held low scan_out carries no result, so these paths get a second cycle too.
-set_multicycle_path 2 -setup -to [get_ports scan_out[*]]
-# The hold check stays on the launching edge.
-set_multicycle_path 1 -hold -to [get_ports scan_out[*]]
 
 # CLOCK DOMAIN CROSSINGS
 # clk_core and clk_reg are asynchronous. Every crossing is a toggle into a two-flop synchronizer

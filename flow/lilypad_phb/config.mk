@@ -16,16 +16,23 @@ TOP_RTL ?= $(PROJECT_DIR)/rtl/phb_pkg.sv \
            $(PROJECT_DIR)/rtl/lilypad_phb.sv
 export VERILOG_FILES = $(TOP_RTL)
 export SDC_FILE      = $(PROJECT_DIR)/constraints/lilypad_phb/func.sdc
+# The flow reads the SDC with the mode pins free, so they get buffers and
+# hold repair. Sign-off reads it without this variable.
+export FLOW_MODE_PINS_FREE = 1
 
 # MACROS
-# SLICE_ABSTRACT holds phb_slice.lef and one Liberty view a corner, written
-# from the slice's own database.
+# SLICE_ABSTRACT holds phb_slice.lef and one Liberty view a corner, copied
+# from the routed slice or written from its placed database.
 SLICE_ABSTRACT ?= $(WORK_HOME)/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(SLICE_ABSTRACT)/phb_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(SLICE_ABSTRACT)/phb_slice_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+
+# A view of a placed slice gets this buffer at its clock port, as the root
+# of the tree that the slice will have.
+export SLICE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 
 # CORNERS
 export CORNER         = WC
@@ -75,11 +82,49 @@ export TOP_M7_STRAP_OFFSET = 1.0
 # The spine's congestion is the slices' buses, which spreading cells can't
 # relieve, so routability mode is off: with it, global placement took 18
 # minutes and a quarter of the tiles stayed overflowed through ten rounds.
+# The chains are stitched by location and then ordered one clock after
+# the other, with a lockup latch where a chain changes clock.
 export SCAN_CHAINS                   = 4
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_FLOW)/scan_stitch.tcl
+export SCAN_STITCH_TCL               = $(SHARED_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_lockup.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW)/pre_global_place.tcl
 export PLACE_DENSITY                 = 0.55
 export GPL_ROUTABILITY_DRIVEN        = 0
-export HOLD_SLACK_MARGIN             = 20
+
+# CLOCK TREE
+# The tree builder clocks the top's registers. The trunk from the clk_core
+# pin to the spine's centre, the slice branches and the delay that balances
+# the two are added above that tree afterwards. Tree wires are estimated on
+# M7: the nets between clock buffers are routed on M6 and M7 and hold most
+# of the tree's wire, while the leaves are short.
+export CLOCK_WIRE_LAYER        = M7
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL             = $(TOP_FLOW)/pre_cts.tcl
+export SHARED_PRE_CTS_TCL      = $(SHARED_FLOW)/pre_cts.tcl
+export SRAM_CLOCK_LEVELS_UP    = 3
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(TOP_FLOW)/post_cts.tcl
+export SHARED_POST_CTS_TCL     = $(SHARED_FLOW)/post_cts.tcl
+export FLOW_SDC                = $(PROJECT_DIR)/constraints/lilypad_phb/func.sdc
+# The top's own paths are timed whole here, so its hold margin is small. At
+# 20 ps, repair at the tree put 6,891 hold buffers on the scan paths alone.
+export HOLD_SLACK_MARGIN       = 5
+export TOP_TRUNK_BUFFER        = BUFx16f_ASAP7_75t_L
+export TOP_DELAY_BUFFER        = BUFx2_ASAP7_75t_R
+export TOP_BALANCE_TOLERANCE   = 10
+export TOP_BALANCE_MAX_BUFFERS = 30
+
+# ROUTING
+# Trunk and tree nets between buffers keep to M6 and M7, and leaves take the
+# signal layers.
+export CLOCK_ROUTING_LAYERS         = M6-M7
+export PRE_GLOBAL_ROUTE_TCL         = $(SHARED_FLOW)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
+# M8 and M9 get their resistance before the final report, and the slices'
+# layout is merged from the routed slice's GDS.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+SLICE_GDS ?= $(PROJECT_DIR)/build/flow/phb_slice/results/asap7/phb_slice/eco/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)

@@ -87,6 +87,21 @@ if { $channel > $::env(TOP_CHANNEL_WIDTH) + 0.001 } {
 }
 puts "Slices placed: channel [format %.3f $channel] um, spine [format %.2f [expr { $spine_top - $spine_bottom }]] um."
 
+# CHANNELS
+# Global placement keeps logic out of the two channels between the slices,
+# which carry the clock trunk and the north and south pins' wires. Logic
+# placed there (the register bridge, the reset synchronizers) sat 140 um
+# from the register tree and reached its clock 90 ps after the rest. The
+# blockages are soft, so legalization can still put the trunk's buffers and
+# the pins' buffers there.
+set core_box [$block getCoreArea]
+foreach { bottom top } [list [$core_box yMin] [[[dict get $slice_of_index 2] getBBox] yMax] \
+                             [[[dict get $slice_of_index 0] getBBox] yMin] [$core_box yMax]] {
+  set blockage [odb::dbBlockage_create $block [[[dict get $slice_of_index 0] getBBox] xMax] $bottom \
+    [[[dict get $slice_of_index 1] getBBox] xMin] $top]
+  $blockage setSoft
+}
+
 # Tie cells were placed beside their loads before the slices had a place,
 # so some sit under a slice now. Global placement puts them again.
 foreach inst [$block getInsts] {

@@ -33,6 +33,28 @@ read_sdc $::env(SLICE_SDC)
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 
+# A placed slice has no clock tree yet, and its clock port would carry the
+# whole unbuffered net (about 1.4 pF) into the view. The tree's root buffer
+# is put at the port here, in this session only, so the top drives what a
+# built tree will present.
+set pre_tree [string match 3_* [file tail $::env(SLICE_DB)]]
+if { $pre_tree } {
+  set block [ord::get_db_block]
+  set clock_port [$block findBTerm clk_core]
+  set port_net [$clock_port getNet]
+  set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+  set loads [$port_net getITerms]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SLICE_ROOT_BUFFER)] clock_root]
+  $root setLocation [$port_box xMin] [$port_box yMax]
+  $root setPlacementStatus PLACED
+  set tree_net [odb::dbNet_create $block clock_root]
+  foreach iterm $loads {
+    $iterm connect $tree_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $tree_net
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
@@ -46,7 +68,7 @@ if { $corner == "slow" } {
 # A placed slice has no clock tree yet. Its clock net is one unbuffered net,
 # whose delay the model would carry as the macro's clock tree path, so the
 # view drops that path and the slice's clock is ideal, as the top's is.
-if { [string match 3_* [file tail $::env(SLICE_DB)]] } {
+if { $pre_tree } {
   set file [open $view]
   set text [read $file]
   close $file
