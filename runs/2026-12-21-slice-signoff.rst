@@ -48,8 +48,10 @@ Causes of the misses:
   routed slice follows.
 - Gate-level runs. The bench checks the slice ports idle from ``quiet_from + 2``, and the initial
   ``quiet_from`` overflowed on the addition, so the check was live in cycles 1 and 2, before the reset
-  had acted. On RTL the flops start at 0 and pass; from random starts they do not. The bench is mended
-  and the gate-level runs are being repeated (``--only gatesim``).
+  had acted. On RTL the flops start at 0 and pass; from random starts they do not. With that mended,
+  the egress monitor still took beats from random starts in cycle 2, before the reset had acted; it now
+  waits for the first reset as the other checks do. ``--only gatesim`` then passed all 22 items (every
+  run on the synthesized and the final netlist, from three random starts and from all ones, 691 s).
 - Mutants. The survivor that matters is the verdict FIFO's stale mark of a non-head entry: the bench's
   case for design review R20 passes with that mark stuck at 0, so it needs a case in which the stale
   verdict waits behind another. The others change only BIST with fault-free models, an unused read

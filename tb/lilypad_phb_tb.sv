@@ -345,7 +345,7 @@ module lilypad_phb_tb;
       rx_pending_last[s] = last;
       rx_pending_user[s] = user;
 
-      if (out_tvalid[s] === 1'b1 && out_tready[s] === 1'b1) begin
+      if (checks_on && out_tvalid[s] === 1'b1 && out_tready[s] === 1'b1) begin
         out_last_cycle = cycle;
         if (window_open)
           window_out_bytes[s] += $countones(keep);
@@ -2888,7 +2888,8 @@ module lilypad_phb_tb;
     reg_req_before = 1'b0;
     reg_quiet_from = 64'h7FFF_FFFF_FFFF_FFFF;
     reg_quiet_to = 0;
-    quiet_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    // Far enough from the top of the range that quiet_from + 2 stays positive.
+    quiet_from = 64'h3FFF_FFFF_FFFF_FFFF;
     quiet_to = 0;
     exempt = 1'b1;
     checks_on = 1'b0;

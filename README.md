@@ -26,7 +26,7 @@ review R21 still calls for a change in the slice.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run`, every check) | SIGNOFF PASS | FAIL: 24 checks pass; slack (hold), gatesim (a bench fault, since mended), mutants and record open |  2026-12-21-slice-signoff | 3596624 |
+| slice sign-off (`signoff run`, every check) | SIGNOFF PASS | FAIL: 24 checks pass; slack (hold), mutants and record open; gatesim failed on a bench fault, and passes on the mended bench (`--only gatesim`) |  2026-12-21-slice-signoff | 3596624 |
 | slice setup, every mode, SS/TT/FF | slack not negative | +27.0 ps worst, met at every mode and corner | 2026-12-21-slice-signoff | 3596624 |
 | slice hold, every mode, SS/TT/FF | slack not negative | -13.9 ps at FF (191 input-port endpoints), -3.9 ps at SS (open) | 2026-12-21-slice-signoff | 3596624 |
 | slice routing, LVS, equivalence, crossings | clean | router 0 violations; LVS, equivalence, crossings and structure pass | 2026-12-21-slice-signoff | 3596624 |
