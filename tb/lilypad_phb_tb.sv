@@ -1267,6 +1267,62 @@ module lilypad_phb_tb;
     give_tag(tag);
   endtask
 
+  // A drop of tag A walks 72 cells while A's next packet is in reception, so the drop walker holds A's
+  // flow f for the whole walk. A forward of tag C on flow f + 2, accepted about 16 cycles after the drop,
+  // must not wait for the walk, and its first beat must leave within the verdict latency of 12 cycles.
+  task automatic drop_hold_case();
+    int tags[3];
+    int flows[3];
+    int epoch;
+    packet_record packets[3];
+    packet_record held;
+    longint latency;
+
+    for (int i = 0; i < 3; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+      packets[i] = queue_packet(0, tags[i], (i == 0) ? 9216 : 64);
+    end
+    wait_finished(packets[2]);
+    step(40);
+    for (int i = 0; i < 3; i++)
+      read_entry(tags[i], flows[i], epoch);
+    if ((flows[0] & 2) != 0 || flows[2] != flows[0] + 2)
+      fail($sformatf("bench: flows %0d, %0d and %0d where the case needs f, any and f + 2 with bit 1 of f clear",
+                     flows[0], flows[1], flows[2]));
+
+    // Second packet of A held in reception
+    held = queue_packet(0, tags[0], 1024);
+    wait_started(held);
+    step(20);
+    tx_valid_percent[0] = 0;
+
+    probe_packet = packets[2];
+    probe_accept_cycle = -1;
+    probe_release_cycle = -1;
+    queue_verdict(tags[0], ACTION_DROP);
+    wait_verdicts_sent();
+    vd_queue.push_back('{tags[2], ACTION_FORWARD, 0, 0, cycle + 15, 1'b1});
+    wait_verdicts_sent();
+    while (probe_release_cycle < 0 && cycle - probe_accept_cycle < 2000)
+      step(1);
+    latency = (probe_release_cycle < 0) ? 9999 : probe_release_cycle - probe_accept_cycle;
+    probe_packet = null;
+    $display("NOTE slice 0 verdict latency %0d cycles on flow %0d during a held drop walk of flow %0d", latency,
+             flows[2], flows[0]);
+    if (latency > 12)
+      fail($sformatf("slice 0: a forward on flow %0d waited %0d cycles for a drop walk of flow %0d", flows[2], latency,
+                     flows[0]));
+
+    tx_valid_percent[0] = 100;
+    wait_finished(held);
+    step(40);
+    queue_verdict(tags[1], ACTION_FORWARD);
+    wait_verdicts_sent();
+    wait_egress_quiet(200, 20000);
+    for (int i = 0; i < 3; i++)
+      give_tag(tags[i]);
+  endtask
+
   // Oversize packets armed in reception fill every reception slot; each may leave only after
   // its discarded tail has been accepted
   task automatic oversize_armed_case();
@@ -1297,6 +1353,7 @@ module lilypad_phb_tb;
 
     stale_verdict_case();
     held_walk_case();
+    drop_hold_case();
     oversize_armed_case();
 
     // Forward, truncate and drop, ruled out of arrival order on slice 0
@@ -2496,6 +2553,29 @@ module lilypad_phb_tb;
     epoch = entry[17:10];
   endtask
 
+  // Opens single contexts on slice 0 until the open that follows count more opens takes the given epoch
+  task automatic open_until_epoch(input int epoch, input int count);
+    int tag;
+    int flow;
+    int last_epoch;
+    int extra;
+    packet_record probe;
+
+    // Opens up to four short of the wrap, read back from the last one
+    open_single(0, 251);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+    probe = queue_packet(0, tag, 64);
+    wait_finished(probe);
+    step(20);
+    read_entry(tag, flow, last_epoch);
+    queue_verdict(tag, ACTION_FORWARD);
+    give_tag(tag);
+    extra = (epoch - 1 - count - last_epoch) & 255;
+    if (extra != 0)
+      $display("NOTE epoch %0d after 252 opens from epoch %0d; %0d more opens", last_epoch, epoch, extra);
+    open_single(0, extra);
+  endtask
+
   task automatic epoch_wrap_case(input int blocker_count);
     int tag_a;
     int blockers[3];
@@ -2505,9 +2585,7 @@ module lilypad_phb_tb;
     int reopened_epoch;
     int last_flow;
     int last_epoch;
-    int extra;
     packet_record old_packet;
-    packet_record probe;
     packet_record reopened;
     packet_record blocker_packets[3];
     longint stale_before;
@@ -2520,20 +2598,7 @@ module lilypad_phb_tb;
     wait_finished(old_packet);
     step(20);
     read_entry(tag_a, flow, epoch);
-
-    // Opens up to four short of the wrap, read back from the last one
-    open_single(0, 251);
-    take_tag_wait(0, NUM_TAGS - 1, 1, blockers[0]);
-    probe = queue_packet(0, blockers[0], 64);
-    wait_finished(probe);
-    step(20);
-    read_entry(blockers[0], last_flow, last_epoch);
-    queue_verdict(blockers[0], ACTION_FORWARD);
-    give_tag(blockers[0]);
-    extra = (epoch - 1 - blocker_count - last_epoch) & 255;
-    if (extra != 0)
-      $display("NOTE epoch %0d after 252 opens from epoch %0d; %0d more opens", last_epoch, epoch, extra);
-    open_single(0, extra);
+    open_until_epoch(epoch, blocker_count);
 
     // Forwards fill the stream walker and its next job behind held egress
     set_ready(0, READY_HOLD);
@@ -2582,6 +2647,115 @@ module lilypad_phb_tb;
     wait_verdicts_sent();
     wait_egress_quiet(100, 4000);
     for (int i = 0; i < blocker_count; i++)
+      give_tag(blockers[i]);
+    give_tag(tag_a);
+  endtask
+
+  // Tag A opens on slice 0 with flow f and epoch e, and its second packet stops in reception. A drop of
+  // A takes the first packet and arms the second, so the context stays open while forwards of A fill
+  // all 15 FIFO entries behind a head that waits for the stream walker behind held egress. The armed
+  // packet's join then closes A, and A reopens on f with e. Every forward must be discarded as stale,
+  // and the reopened packet must wait for its own verdict. A full FIFO puts a marked forward in every
+  // entry, wherever the write pointer stands.
+  task automatic stale_fill_case();
+    localparam int FORWARDS = 15;
+    int tag_a;
+    int blockers[3];
+    int flow;
+    int epoch;
+    int last_flow;
+    int last_epoch;
+    int reopened_flow;
+    int reopened_epoch;
+    logic [31:0] state;
+    packet_record parked;
+    packet_record held;
+    packet_record reopened;
+    packet_record blocker_packets[3];
+    longint stale_before;
+    longint stale_after;
+    longint idle_before;
+    longint idle_after;
+    longint start;
+
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag_a);
+    parked = queue_packet(0, tag_a, 64);
+    wait_finished(parked);
+    step(20);
+    read_entry(tag_a, flow, epoch);
+    open_until_epoch(epoch, 3);
+
+    // Forwards of these fill the stream walker and its next job, and the third waits at the head
+    for (int i = 0; i < 3; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, blockers[i]);
+      blocker_packets[i] = queue_packet(0, blockers[i], (i == 0) ? 4000 : 300);
+    end
+    wait_finished(blocker_packets[2]);
+    step(40);
+    read_entry(blockers[2], last_flow, last_epoch);
+    if (last_epoch != ((epoch + 255) & 255))
+      fail($sformatf("bench: epoch %0d on the 255th open after epoch %0d", last_epoch, epoch));
+
+    // Second packet of A held in reception
+    held = queue_packet(0, tag_a, 1024);
+    wait_started(held);
+    step(20);
+    tx_valid_percent[0] = 0;
+    step(4);
+    if (held.finished)
+      fail($sformatf("bench: packet %0d finished before ingress was held", held.id));
+
+    set_ready(0, READY_HOLD);
+    read_counter(REG_SLICE_EVENT + EVENT_VERDICT_STALE, stale_before);
+    read_counter(REG_TOP_EVENT + EVENT_VERDICT_IDLE, idle_before);
+    queue_verdict(tag_a, ACTION_DROP);
+    for (int i = 0; i < 3; i++)
+      queue_verdict(blockers[i], ACTION_FORWARD);
+    for (int i = 0; i < FORWARDS; i++)
+      queue_verdict(tag_a, ACTION_FORWARD);
+    wait_verdicts_sent();
+    step(40);
+
+    // The armed join closes A, and A reopens
+    tx_valid_percent[0] = 100;
+    wait_finished(held);
+    step(40);
+    reg_write_ok(REG_DIR_INDEX, tag_a);
+    reg_read(REG_DIR_STATE, state);
+    if (state[0] !== 1'b0)
+      fail($sformatf("tag %0d still open after its armed packet %0d joined an empty chain", tag_a, held.id));
+    reopened = queue_packet(0, tag_a, 64);
+    wait_finished(reopened);
+    step(40);
+    read_entry(tag_a, reopened_flow, reopened_epoch);
+    $display("NOTE tag %0d opened with flow %0d epoch %0d, reopened with flow %0d epoch %0d behind %0d forwards",
+             tag_a, flow, epoch, reopened_flow, reopened_epoch, FORWARDS);
+    if (reopened_flow != flow || reopened_epoch != epoch)
+      fail($sformatf("bench: the reopened context has flow %0d epoch %0d, not flow %0d epoch %0d", reopened_flow,
+                     reopened_epoch, flow, epoch));
+
+    set_ready(0, READY_ALWAYS);
+    start = cycle;
+    for (int i = 0; i < 3; i++)
+      while (blocker_packets[i].fate == FATE_WAITING && cycle - start < 8000)
+        step(1);
+    step(300);
+    if (reopened.fate != FATE_WAITING)
+      fail($sformatf("a forward of the closed context of tag %0d released packet %0d of its reopened context (flow %0d, epoch %0d)",
+                     tag_a, reopened.id, reopened_flow, reopened_epoch));
+    read_counter(REG_SLICE_EVENT + EVENT_VERDICT_STALE, stale_after);
+    read_counter(REG_TOP_EVENT + EVENT_VERDICT_IDLE, idle_after);
+    if (idle_after != idle_before)
+      fail("bench: a forward of the old context reached the directory after its close");
+    else if (stale_after != stale_before + FORWARDS)
+      fail($sformatf("slice 0 verdict_stale rose by %0d for %0d forwards of a closed context", stale_after - stale_before,
+                     FORWARDS));
+    queue_verdict(tag_a, ACTION_FORWARD);
+    wait_verdicts_sent();
+    wait_egress_quiet(100, 4000);
+    if (reopened.fate != FATE_RELEASED)
+      fail($sformatf("packet %0d of the reopened context was not released by its own forward", reopened.id));
+    for (int i = 0; i < 3; i++)
       give_tag(blockers[i]);
     give_tag(tag_a);
   endtask
@@ -2669,11 +2843,12 @@ module lilypad_phb_tb;
     wait_egress_quiet(100, 4000);
     check_occupancy_zero("close race");
 
-    // A drop racing the lookup of a short packet of its tag, then a late verdict across an epoch wrap
+    // A drop racing the lookup of a short packet of its tag, then late verdicts across an epoch wrap
     late_answer_case(1'b0, -8, 14, 1);
     late_answer_case(1'b1, -8, 14, 2);
     epoch_wrap_case(3);
     epoch_wrap_case(2);
+    stale_fill_case();
 
     // Every tag in directory bank 0
     model.cover_margin = 100;
