@@ -201,7 +201,8 @@ for the others. Bench results are those of runs/ 2026-12-21-bench, on commit 3a2
        served before a close reaches the slice ahead of the answer that reopens the flow. A marked
        verdict is discarded as stale whatever its tag and epoch.
      - ``+test=contexts`` (a forward waiting while its tag closes and reopens on the same flow with
-       the same epoch)
+       the same epoch, and fifteen stale forwards of one closed context filling every FIFO entry, so
+       the mark of each entry is needed)
      - fixed in the RTL; bench run passes
    * - R21
      - Packet P1 of tag A is parked and egress holds the stream walker. A forward for A waits in the FIFO,

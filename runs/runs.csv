@@ -26,3 +26,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-top-tree,lilypad_phb,place,-101.8,-230.7,-26.8,,,131541.0,35443,3a24b33,views of the slice tree database; 3 lockups; mode pins free; SS ideal clocks
 2026-12-21-top-tree,lilypad_phb,cts,-68.1,-243.7,7.8,0,,,,3a24b33,sign-off SDC at SS with placement parasitics; slice pins 255 ps; top 515-573 ps; scan pass-throughs of the upper slices fail
 2026-12-21-slice-signoff,phb_slice,gatesim,,,,,,,,3596624,--only gatesim on the mended bench: 22 of 22 items pass
+2026-12-21-bench-stale-fill,both,function,,,,,,,,99607f4,make sim 11 of 12 (cover_order: R21); slice mutants 27 of 30 (was 25); top 24 of 30; coverage 99.27%/98.96%
