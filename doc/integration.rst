@@ -4,7 +4,10 @@ lilypad-phb integration notes
 
 lilypad-phb is delivered as one hard block, ``lilypad_phb``, about 372 x 558 um. Signals use M1 to M7 and
 the power mesh M8 and M9. Ingress pins are on the west edge, egress pins on the east edge, the verdict port,
-the register port, clocks and resets on the north edge, and scan and BIST pins on the south edge. The four
+the register port, clocks and resets on the north edge, and the BIST and scan control pins on the south
+edge. Each slice's scan pins stand on the edge nearest that slice, straight across it from the slice's own
+scan pins (``scan_in``/``scan_out`` bits 4 to 19 north, 20 to 35 south), and the top's four chains are on the
+south edge beside the centre. The four
 slices are inside it and need nothing of their own from the chip. Ports and registers are given in
 *lilypad-phb interfaces*, and the design behind them in *lilypad-phb design specification*.
 

@@ -119,6 +119,11 @@ export TOP_BALANCE_MAX_BUFFERS = 30
 # signal layers.
 export CLOCK_ROUTING_LAYERS         = M6-M7
 export PRE_GLOBAL_ROUTE_TCL         = $(SHARED_FLOW)/pre_global_route.tcl
+# No repair after global routing. Its repair legalizes after every move
+# with the placer's default reach of 27 um, and buffers that it put on the
+# nets crossing a slice on M7 can sit 90 um from a row: twice it ran for
+# 80 minutes and stopped there (DPL-0036). Timing is repaired on the tree.
+export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

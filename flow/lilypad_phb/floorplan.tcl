@@ -252,17 +252,51 @@ proc place_row { names edge_y positions } {
   }
 }
 
+# Each slice's scan ports stand on the die edge straight across the slice
+# from its scan pins, north for the upper pair and south for the lower, so
+# their wires cross one slice on M7 and never the spine. From the south
+# edge the upper slices' pass-throughs missed setup by up to 68 ps.
+set north_x $pin_x
+set south_x $pin_x
+foreach bterm [$block getBTerms] {
+  if { ![string match "scan_*" [$bterm getName]] || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] != "phb_slice" } {
+      continue
+    }
+    dict for { slice_index slice } $slice_of_index {
+      if { $slice == $inst } {
+        set index $slice_index
+      }
+    }
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set edge [expr { $index < 2 ? "north" : "south" }]
+    set free [set ${edge}_x]
+    set nearest [lsearch -real -sorted -bisect $free $x]
+    if { $nearest < 0 || ($nearest + 1 < [llength $free] &&
+         [lindex $free [expr { $nearest + 1 }]] - $x < $x - [lindex $free $nearest]) } {
+      incr nearest
+    }
+    place_row [list [$bterm getName]] [expr { $edge == "north" ? $die_height : 0 }] [list [lindex $free $nearest]]
+    set ${edge}_x [lreplace $free $nearest $nearest]
+  }
+}
+
 set north_west [port_names {rst_core_n vd_valid vd_ready vd_data*}]
 set north_east [port_names {clk_reg rst_reg_n reg_req reg_ack reg_write reg_err reg_addr* reg_wdata* reg_rdata*}]
-set clock_x [lindex [positions_from $pin_x $channel_center 1 1] 0]
+set clock_x [lindex [positions_from $north_x $channel_center 1 1] 0]
 place_row clk_core $die_height [list $clock_x]
-place_row $north_west $die_height [positions_from $pin_x [expr { $clock_x - 0.001 }] [llength $north_west] -1]
-place_row $north_east $die_height [positions_from $pin_x $clock_x [llength $north_east] 1]
+place_row $north_west $die_height [positions_from $north_x [expr { $clock_x - 0.001 }] [llength $north_west] -1]
+place_row $north_east $die_height [positions_from $north_x $clock_x [llength $north_east] 1]
 
 set south_west [port_names {scan_en test_mode mbist_mode mbist_done mbist_fail}]
-set south_east [port_names {scan_in* scan_out*}]
-place_row $south_west 0 [positions_from $pin_x $channel_center [llength $south_west] -1]
-place_row $south_east 0 [positions_from $pin_x $channel_center [llength $south_east] 1]
+set south_east [port_names [list {scan_in\[[0-3]\]} {scan_out\[[0-3]\]}]]
+place_row $south_west 0 [positions_from $south_x $channel_center [llength $south_west] -1]
+place_row $south_east 0 [positions_from $south_x $channel_center [llength $south_east] 1]
 
 foreach bterm [$block getBTerms] {
   if { [llength [$bterm getBPins]] == 0 } {

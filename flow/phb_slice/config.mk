@@ -95,3 +95,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO
 export ECO_CLOCK_GATE_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_GATE_STAGES = 2
+# Port paths keep 12 ps of hold at either corner on the routed parasitics,
+# because inside the top the slice's hold read 4 to 6 ps worse than alone.
+# BUFx2_R adds about 12 ps at the fast corner (10 is counted).
+export ECO_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
+export ECO_HOLD_MARGIN        = 12
+export ECO_HOLD_STAGE_DELAY   = 10
+export ECO_HOLD_SETUP_RESERVE = 20

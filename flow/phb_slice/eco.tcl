@@ -5,20 +5,25 @@
 # The branch is the egress pin register, whose outputs have slack to spare.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# The list comes from eco_check.tcl. With nothing listed the routed database
+# The lists come from eco_check.tcl. With nothing listed the routed database
 # is left as the router wrote it.
-set file [open $::env(ECO_GATE_LIST)]
-set names [string trim [read $file]]
-close $file
-if { $names eq "" } {
-  puts "Every clock gate enable meets setup; the routed database is kept."
+proc read_list { path } {
+  set file [open $path]
+  set lines [string trim [read $file]]
+  close $file
+  return [expr { $lines eq "" ? {} : [split $lines \n] }]
+}
+set names [read_list $::env(ECO_GATE_LIST)]
+set holds [read_list $::env(ECO_HOLD_LIST)]
+if { [llength $names] == 0 && [llength $holds] == 0 } {
+  puts "Every clock gate enable meets setup and every port path hold; the routed database is kept."
   exit
 }
 
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set gates {}
-foreach name [split $names \n] {
+foreach name $names {
   lappend gates [$block findInst $name]
 }
 
@@ -34,29 +39,45 @@ foreach inst $gates {
   }
 }
 
+# Hold buffers go ahead of each listed endpoint of a port path, so they delay
+# that endpoint alone.
+set count 0
+foreach line $holds {
+  lassign $line pin stages
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [sta::find_pin $pin] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    incr count
+  }
+}
+puts "[llength $gates] clock gates and [llength $holds] port endpoints edited, $count hold buffers"
+
 # LEGALIZE AND ROUTE
-# Only the new buffers move. The nets on their pins lose their wires and are
-# routed again.
-set moved {}
+# Only the new buffers move.
 set held {}
 foreach inst [$block getInsts] {
-  if { [string match eco_clock_gate_* [$inst getName]] } {
-    lappend moved $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+  if { [string match eco_* [$inst getName]] } {
+    continue
+  }
+  if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
+set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $padding -right $padding
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+
+# Every signal net is routed again on its global-route guides. Routing only
+# the new buffers' nets stopped the router three times on pins of untouched
+# nets that had lost their access points (DRT-1231), with 1,070 violations
+# left after its second pass.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
