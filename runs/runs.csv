@@ -27,3 +27,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-top-tree,lilypad_phb,cts,-68.1,-243.7,7.8,0,,,,3a24b33,sign-off SDC at SS with placement parasitics; slice pins 255 ps; top 515-573 ps; scan pass-throughs of the upper slices fail
 2026-12-21-slice-signoff,phb_slice,gatesim,,,,,,,,3596624,--only gatesim on the mended bench: 22 of 22 items pass
 2026-12-21-bench-stale-fill,both,function,,,,,,,,99607f4,make sim 11 of 12 (cover_order: R21); slice mutants 27 of 30 (was 25); top 24 of 30; coverage 99.27%/98.96%
+2026-12-21-slice-eco,phb_slice,eco,,,-13.5,,,,,aeec786,eco_check on extracted parasitics: 248 port endpoints under 12 ps; 511 BUFx2_R; routing only new nets stopped three times at DRT-1231
+2026-12-21-slice-eco,phb_slice,final,7.0,0.0,,0,0,,35076,aeec786,every signal net routed again on its guides: 12432 violations after pass 1; 0 after pass 5; 92 min at 8 threads
+2026-12-21-slice-eco,phb_slice,signoff,27.9,0.0,4.1,0,0,,35076,aeec786,SIGNOFF PASS: 27 passed; --record; mutants 27/30; gatesim 22/22; IR 0.56%/0.87%; power 92.87 mW (estimate)
+2026-12-21-top-route,lilypad_phb,cts,2.9,,5.0,,,,,aeec786,routed slice views; scan pins across each slice; slice pins 254 ps; top registers 467-535 ps; 1596 hold buffers
+2026-12-21-top-route,lilypad_phb,grt,-178.4,-1901.5,,0,,,,aeec786,repair after global routing stopped twice at DPL-0036 (80 min each); skipped; scan_out nets of the lower slices detour on M2/M3

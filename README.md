@@ -14,39 +14,39 @@ Gb/s each way.
 The routed slice: eight data banks in mirrored pairs along the north edge, the link and flow-table
 macros above the I/O edge on the south (run `2026-12-21-slice-route`). The static IR maps of the
 slice at the power-virus load are in `doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_vss.png`,
-written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the sign-off run's own per-segment results
-(estimates: given macro powers).
+written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results of sign-off run
+`2026-12-21-slice-eco` (estimates: given macro powers).
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS with its LEF and Liberty views, and its
-sign-off run of every mode and corner is recorded below. The top has its scan lockups and its clock
-tree, built against views of the slice, and is not routed yet. Open items stand in `signoff/pending`; the RTL is not frozen, because design
+The design is not signed off. The slice passes sign-off (`SIGNOFF PASS phb_slice`, every check, mode
+and corner, recorded in `runs/signoff.csv`) on its routed database with its hold ECO. The top has its
+scan lockups and its clock tree, built against the routed slice's views, and is in detailed routing. Open items stand in `signoff/pending`; the RTL is not frozen, because design
 review R21 still calls for a change in the slice.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run`, every check) | SIGNOFF PASS | FAIL: 24 checks pass; slack (hold), mutants and record open; gatesim failed on a bench fault, and passes on the mended bench (`--only gatesim`) |  2026-12-21-slice-signoff | 3596624 |
-| slice setup, every mode, SS/TT/FF | slack not negative | +27.0 ps worst, met at every mode and corner | 2026-12-21-slice-signoff | 3596624 |
-| slice hold, every mode, SS/TT/FF | slack not negative | -13.9 ps at FF (191 input-port endpoints), -3.9 ps at SS (open) | 2026-12-21-slice-signoff | 3596624 |
-| slice routing, LVS, equivalence, crossings | clean | router 0 violations; LVS, equivalence, crossings and structure pass | 2026-12-21-slice-signoff | 3596624 |
-| slice DRC | the kit's deck clean | pass, no violation | 2026-12-21-slice-signoff | 3596624 |
-| slice static IR drop, virus load | at most 1.0% a rail inside a slice | 0.56% VDD, 0.87% VSS (estimate: given macro powers) | 2026-12-21-slice-signoff | 3596624 |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, 7 not applicable | 2026-12-21-slice-eco | aeec786 |
+| slice setup, every mode, SS/TT/FF | slack not negative | +27.9 ps worst (SS) | 2026-12-21-slice-eco | aeec786 |
+| slice hold, every mode, SS/TT/FF | slack not negative | +4.1 ps worst (FF), after 511 hold buffers at the input ports by ECO | 2026-12-21-slice-eco | aeec786 |
+| slice routing, LVS, equivalence, crossings | clean | router 0 violations; LVS, equivalence, crossings and structure pass | 2026-12-21-slice-eco | aeec786 |
+| slice DRC | the kit's deck clean | pass, no violation | 2026-12-21-slice-eco | aeec786 |
+| slice static IR drop, virus load | at most 1.0% a rail inside a slice | 0.56% VDD, 0.87% VSS (estimate: given macro powers) | 2026-12-21-slice-eco | aeec786 |
 | slice clock insertion | at most 330 ps inside a slice (595 ps from the top's pin) | 299 to 326 ps at SS (slow view, estimate: typical SRAM views) | 2026-12-21-slice-route | b448396 |
-| slice utilization and outline | 54%, near square | 56.6% at GDS (54% at the floorplan), 178.09 x 174.96 um (open) | 2026-12-21-slice-route | b448396 |
+| slice utilization and outline | 54%, near square | 56.7% at GDS (54% at the floorplan), 178.09 x 174.96 um (open) | 2026-12-21-slice-eco | aeec786 |
 | SLVT share, slice | at most 28% | 5.8% | 2026-12-21-slice-route | b448396 |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 of 599 or 600 flops, all shift (`make scan-shift-slice`) | 2026-12-21-slice-route | b448396 |
-| top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 254.8 to 255.3 ps, top registers 514.7 to 573.2 ps (estimate: placement parasitics) | 2026-12-21-top-tree | 3a24b33 |
-| top timing after the tree, SS | slack not negative | -68.1 ps (scan pass-throughs of the upper slices, open) | 2026-12-21-top-tree | 3a24b33 |
-| top GDS and sign-off | SIGNOFF PASS | not routed yet (open) | | |
-| cells | 24,000 a slice and 15,000 at the top, estimated | 34,565 a slice at GDS; 35,443 at the top (placed, slices apart) | 2026-12-21-slice-route, 2026-12-21-top-tree | b448396, 3a24b33 |
+| top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 253.9 to 254.3 ps, top registers 466.9 to 534.6 ps, SRAMs 457.9 to 464.0 ps (estimate: placement parasitics) | 2026-12-21-top-route | aeec786 |
+| top timing after the tree, SS | slack not negative | +2.9 ps on the tree (placement parasitics); -178.4 ps at global route (a lower slice's scan output routed round the slice, open) | 2026-12-21-top-route | aeec786 |
+| top GDS and sign-off | SIGNOFF PASS | in detailed routing, no GDS yet (open) | | |
+| cells | 24,000 a slice and 15,000 at the top, estimated | 35,076 a slice at GDS; 35,443 at the top (placed, slices apart) | 2026-12-21-slice-eco, 2026-12-21-top-tree | aeec786, 3a24b33 |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | bench | every run passes | 11 of 12; `cover_order` fails (R21, open) | 2026-12-21-bench | 3a24b33 |
 | ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench | 3a24b33 |
 | ingress and egress, power virus | at least 102.0 Gb/s a slice | 97.48 and 97.38 Gb/s (open) | 2026-12-21-bench | 3a24b33 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench | 3a24b33 |
 | coverage | 90% of lines and of branches | 99.27% and 98.96% (top); 99.23% and 99.15% (slice) | 2026-12-21-bench | 3a24b33 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 24 of 30 (open) and 15 of 20; slice 25 of 30 (open) and passed | 2026-12-21-bench, 2026-12-21-slice-signoff | 3a24b33 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 24 of 30 (open) and passed; slice 27 of 30 and 18 of 20 | 2026-12-21-bench-stale-fill, 2026-12-21-slice-eco | 99607f4, aeec786 |
 | landing checks (`.ci/run`) | pass, about 20 minutes | 8 passed, 1 failed (slice mutants, now in `signoff/pending`), 46 minutes beside other jobs | 2026-12-21-ci | 58eaa63 |
 
 Open items beyond `signoff/pending`:
@@ -57,8 +57,8 @@ Open items beyond `signoff/pending`:
   the verdict arrives and changes the slice pipeline, so it needs its own review.
 - The power virus stops short of line rate because the top serves one verdict slot a cycle over its four
   directory banks, less the timeout scanner's slot in 49 on each bank.
-- The top was built against views written from the slice's tree database (placement parasitics), whose
-  clock insertion was 25 to 40 ps above the routed slice's. Sign-off reads the routed views.
+- The top is built against the routed slice's views from before the slice's hold ECO, which changes only
+  the input ports' hold and setup arcs. Sign-off reads the views after it.
 
 ## Tools
 
