@@ -8,6 +8,7 @@ TB_JOBS   ?= 2
 RTL_FILES := rtl/phb_pkg.sv $(wildcard rtl/wrappers/*.sv) rtl/phb_collar_sp.sv rtl/phb_collar_rf.sv \
              $(wildcard rtl/phb_slice_*.sv) rtl/phb_slice.sv $(wildcard rtl/phb_top_*.sv) rtl/lilypad_phb.sv
 MACRO_FILES := $(wildcard macros/*.v)
+MACRO_HEADERS := $(wildcard macros/*.svh)
 TB_FILES  := tb/phb_ref_model.sv tb/lilypad_phb_tb.sv
 
 # The clock-gate cell model comes from the platform's own Verilog, found when make runs
@@ -22,7 +23,7 @@ TB_RUNS := test=workload test=virus test=actions test=timeout test=errors test=r
 .PHONY: sim sim-banks4 sim-build
 
 # BUILD
-$(TB_BUILD)/sim/lilypad_phb_tb: $(RTL_FILES) $(MACRO_FILES) $(TB_FILES)
+$(TB_BUILD)/sim/lilypad_phb_tb: $(RTL_FILES) $(MACRO_FILES) $(MACRO_HEADERS) $(TB_FILES)
 	@test -n "$(ICG_MODEL)" || { echo "no ICGx1_ASAP7_75t_R model under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
 	mkdir -p $(TB_BUILD)/sim
 	verilator $(VERILATOR_FLAGS) -Mdir $(TB_BUILD)/sim/obj -o ../lilypad_phb_tb \
@@ -65,7 +66,7 @@ sim: $(TB_BUILD)/sim/lilypad_phb_tb
 # 128 cells.
 BANKS4_RTL := $(filter-out rtl/phb_slice.sv,$(RTL_FILES))
 
-$(TB_BUILD)/banks4/lilypad_phb_tb: $(RTL_FILES) $(MACRO_FILES) $(TB_FILES)
+$(TB_BUILD)/banks4/lilypad_phb_tb: $(RTL_FILES) $(MACRO_FILES) $(MACRO_HEADERS) $(TB_FILES)
 	@test -n "$(ICG_MODEL)" || { echo "no ICGx1_ASAP7_75t_R model under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
 	mkdir -p $(TB_BUILD)/banks4
 	sed 's/parameter int NUM_BANKS = 8/parameter int NUM_BANKS = 4/' rtl/phb_slice.sv > $(TB_BUILD)/banks4/phb_slice.sv
