@@ -239,6 +239,7 @@ module lilypad_phb_tb;
   bit     exempt;                        // egress may drop a pending beat (reset, BIST)
   bit     checks_on;                     // no output is judged before the first reset has acted
   bit     bist_quiet;
+  bit     bist_faulty;                   // a model fault is set, or the result of a run with one is shown
 
   // MAIN CYCLE
   always @(posedge clk_core) begin
@@ -266,7 +267,7 @@ module lilypad_phb_tb;
     end
     if (checks_on && mbist_fail === 1'b1 && mbist_done !== 1'b1)
       fail("mbist_fail high while mbist_done is low");
-    if (checks_on && mbist_fail === 1'b1)
+    if (checks_on && !bist_faulty && mbist_fail === 1'b1)
       fail("mbist_fail high on the fault-free model");
 
     // INGRESS
@@ -2209,6 +2210,87 @@ module lilypad_phb_tb;
       $display("NOTE %s: BIST ran %0d cycles after the check began", what, cycle - start);
   endtask
 
+  // MEMORY FAULTS
+  // One BIST run with a cell fault set in every macro of the given types. Exactly the fail bits of those
+  // macros must be set, with mbist_fail, and held until the next start.
+  task automatic bist_fault_run(input string what, input bit from_pin, input int kind, input int types, input int row,
+                                input int column, input int aggressor = 0, input int hold_cycles = 0);
+    int cells;
+    longint start;
+    bit failing;
+    logic [10:0] slice_expected;
+    logic [3:0]  top_expected;
+
+    if (!$value$plusargs("slice_cells=%d", cells))
+      cells = 256;
+    slice_expected = {((types & phb_sram_fault::FLOW_TABLE) != 0) ? 2'b11 : 2'b00,
+                      (types & phb_sram_fault::SMALL_RAM) != 0,
+                      ((types & phb_sram_fault::DATA_BANK) != 0) ? 8'((1 << (cells / 32)) - 1) : 8'h00};
+    top_expected = ((types & phb_sram_fault::SMALL_RAM) != 0) ? 4'hF : 4'h0;
+    failing = kind != phb_sram_fault::NONE;
+
+    phb_sram_fault::kind = kind;
+    phb_sram_fault::types = types;
+    phb_sram_fault::row = row;
+    phb_sram_fault::column = column;
+    phb_sram_fault::aggressor = aggressor;
+    phb_sram_fault::hold_cycles = hold_cycles;
+    if (failing)
+      bist_faulty = 1'b1;
+
+    if (from_pin) begin
+      mbist_mode = 1'b1;
+      step(10);
+      mbist_mode = 1'b0;
+    end else begin
+      reg_write_ok(REG_BIST_CONTROL, 32'h1);
+    end
+    start = cycle;
+    while (mbist_done === 1'b1 && cycle - start < 50)
+      step(1);
+    if (mbist_done === 1'b1)
+      fail($sformatf("%s: mbist_done still high 50 cycles after the start", what));
+    bist_quiet = 1'b1;
+    wait_bist_done(what);
+    bist_quiet = 1'b0;
+    if (mbist_fail !== failing)
+      fail($sformatf("%s: mbist_fail %b with mbist_done, expected %b", what, mbist_fail, failing));
+
+    phb_sram_fault::kind = phb_sram_fault::NONE;
+    reg_expect(REG_BIST_STATUS, failing ? 32'h6 : 32'h2, what);
+    for (int s = 0; s < 4; s++)
+      reg_expect(REG_BIST_FAIL + s, 32'(slice_expected), $sformatf("%s, slice %0d", what, s));
+    reg_expect(REG_BIST_FAIL_TOP, 32'(top_expected), what);
+    if (mbist_done !== 1'b1 || mbist_fail !== failing)
+      fail($sformatf("%s: result not held (mbist_done %b, mbist_fail %b)", what, mbist_done, mbist_fail));
+    if (!failing)
+      bist_faulty = 1'b0;
+  endtask
+
+  // Rows and bits differ between runs, and every row is below 128 where the flow tables take part.
+  // A coupling fault whose aggressor lies above its victim is found only by a descending element (r0, w1
+  // for a victim set to 1). One that clears row 0 is found only by the read of row 0 in element 2.
+  // March C- holds the zero of row 0 from its write in element 2 to its read in element 3 (about 1,020
+  // cycles) and every other zero for at most about 510, so a cell that loses a zero after 768 cycles is
+  // found only when the backgrounds come in the stated order.
+  task automatic bist_fault_cases();
+    bist_fault_run("stuck-at-0 cell in every macro", 1'b1, phb_sram_fault::STUCK_0, phb_sram_fault::EVERY_TYPE, 37, 2);
+    bist_fault_run("stuck-at-1 cell in every macro", 1'b0, phb_sram_fault::STUCK_1, phb_sram_fault::EVERY_TYPE, 101, 29);
+    bist_fault_run("coupling fault to 1 in every macro", 1'b0, phb_sram_fault::COUPLING_1, phb_sram_fault::EVERY_TYPE,
+                   20, 5, 90);
+    bist_fault_run("coupling fault to 0 in every macro", 1'b0, phb_sram_fault::COUPLING_0, phb_sram_fault::EVERY_TYPE,
+                   0, 11, 64);
+    bist_fault_run("retention fault in every macro", 1'b0, phb_sram_fault::RETENTION, phb_sram_fault::EVERY_TYPE,
+                   0, 7, 0, 768);
+    bist_fault_run("stuck-at-1 cell in the flow tables", 1'b0, phb_sram_fault::STUCK_1, phb_sram_fault::FLOW_TABLE,
+                   127, 63);
+    bist_fault_run("stuck-at-0 cell in the link and directory memories", 1'b0, phb_sram_fault::STUCK_0,
+                   phb_sram_fault::SMALL_RAM, 255, 31);
+    bist_fault_run("coupling fault to 1 in the data banks", 1'b0, phb_sram_fault::COUPLING_1,
+                   phb_sram_fault::DATA_BANK, 130, 127, 200);
+    bist_fault_run("fault-free run after a failed one", 1'b0, phb_sram_fault::NONE, 0, 0, 0);
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     longint start;
@@ -2272,6 +2354,7 @@ module lilypad_phb_tb;
     wait_group(1);
     wait_group(0);
     traffic_stop = 1'b0;
+    bist_fault_cases();
     core_reset(10, 1'b0);
     setup_defaults();
     mixed_traffic(cycle + 3000, 1'b0);
@@ -3069,6 +3152,7 @@ module lilypad_phb_tb;
     exempt = 1'b1;
     checks_on = 1'b0;
     bist_quiet = 1'b0;
+    bist_faulty = 1'b0;
     window_open = 1'b0;
     probe_packet = null;
     probe_accept_cycle = -1;
