@@ -221,6 +221,9 @@ module phb_slice
   logic                    join_armed;
   logic [1:0]              join_action;
   logic [LENGTH_W-1:0]     join_length;
+  logic                    join_behind;
+  logic [FLOW_W-1:0]       join_spare;
+  logic                    resp_behind;
 
   phb_slice_reception #(
     .NUM_BANKS (NUM_BANKS)
@@ -260,6 +263,7 @@ module phb_slice
     .resp_kind           (resp_kind_q),
     .resp_flow           (resp_flow_q),
     .resp_epoch          (resp_epoch_q),
+    .resp_behind         (resp_behind),
     .link_write_valid    (link_write_valid),
     .link_write_ready    (link_write_ready),
     .link_write_cell     (link_write_cell),
@@ -289,6 +293,8 @@ module phb_slice
     .join_armed          (join_armed),
     .join_action         (join_action),
     .join_length         (join_length),
+    .join_behind         (join_behind),
+    .join_spare          (join_spare),
     .evt_packet_mismatch (evt_packet_mismatch),
     .evt_packet_oversize (evt_packet_oversize)
   );
@@ -401,6 +407,8 @@ module phb_slice
     .join_armed          (join_armed),
     .join_action         (join_action),
     .join_length         (join_length),
+    .join_behind         (join_behind),
+    .join_spare          (join_spare),
     .link_write_valid    (link_write_valid),
     .link_write_ready    (link_write_ready),
     .link_write_cell     (link_write_cell),
@@ -424,8 +432,12 @@ module phb_slice
     .vd_action           (vd_action_q),
     .vd_length           (vd_length_q),
     .vd_credit           (vd_credit),
+    .answer_valid        (resp_valid_q),
     .answer_new          (resp_valid_q & resp_kind_q == ANSWER_NEW),
+    .answer_hit          (resp_valid_q & resp_kind_q == ANSWER_HIT),
+    .answer_slot         (resp_id_q),
     .answer_flow         (resp_flow_q),
+    .answer_behind       (resp_behind),
     .ctx_close_valid     (ctx_close_valid),
     .ctx_close_tag       (ctx_close_tag),
     .evt_packet_in       (evt_packet_in),

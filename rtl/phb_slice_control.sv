@@ -45,6 +45,8 @@ module phb_slice_control
   input  logic             join_armed,
   input  logic [1:0]       join_action,
   input  logic [13:0]      join_length,
+  input  logic             join_behind,       // answered behind a queued verdict of its flow
+  input  logic [7:0]       join_spare,        // candidate flow kept for such a packet
 
   // LINK WORDS FROM INGRESS
   input  logic             link_write_valid,
@@ -76,8 +78,12 @@ module phb_slice_control
   input  logic [1:0]       vd_action,
   input  logic [13:0]      vd_length,
   output logic             vd_credit,
+  input  logic             answer_valid,
   input  logic             answer_new,
+  input  logic             answer_hit,
+  input  logic [1:0]       answer_slot,
   input  logic [7:0]       answer_flow,
+  output logic             answer_behind,
   output logic             ctx_close_valid,
   output logic [9:0]       ctx_close_tag,
 
@@ -108,31 +114,53 @@ module phb_slice_control
   logic [7:0]  head_epoch;
   logic [1:0]  head_action;
   logic [13:0] head_length;
+  logic [3:0]  head_late;
+  logic        head_cut;
+  logic        head_detach;
+  logic [7:0]  head_row;
+  logic        late_join;
+  logic        late_filled;
+  logic        detach;
+  logic [1:0]  op_slot;
+  logic [7:0]  op_row;
   logic        take;
   logic        attempt;
   logic        attempt_walker;
 
   phb_slice_verdict_fifo u_verdicts (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .vd_valid    (vd_valid),
-    .vd_tag      (vd_tag),
-    .vd_flow     (vd_flow),
-    .vd_epoch    (vd_epoch),
-    .vd_action   (vd_action),
-    .vd_length   (vd_length),
-    .vd_credit   (vd_credit),
-    .answer_new  (answer_new),
-    .answer_flow (answer_flow),
-    .head_valid  (head_valid),
-    .head_tag    (head_tag),
-    .head_flow   (head_flow),
-    .head_epoch  (head_epoch),
-    .head_action (head_action),
-    .head_length (head_length),
-    .head_stale  (head_stale),
-    .take        (take)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .vd_valid      (vd_valid),
+    .vd_tag        (vd_tag),
+    .vd_flow       (vd_flow),
+    .vd_epoch      (vd_epoch),
+    .vd_action     (vd_action),
+    .vd_length     (vd_length),
+    .vd_credit     (vd_credit),
+    .answer_valid  (answer_valid),
+    .answer_new    (answer_new),
+    .answer_hit    (answer_hit),
+    .answer_slot   (answer_slot),
+    .answer_flow   (answer_flow),
+    .answer_behind (answer_behind),
+    .late_join     (late_join),
+    .late_slot     (op_slot),
+    .late_filled   (late_filled),
+    .late_row      (op_row),
+    .late_detach   (detach),
+    .head_valid    (head_valid),
+    .head_tag      (head_tag),
+    .head_flow     (head_flow),
+    .head_epoch    (head_epoch),
+    .head_action   (head_action),
+    .head_length   (head_length),
+    .head_stale    (head_stale),
+    .head_late     (head_late),
+    .head_cut      (head_cut),
+    .head_detach   (head_detach),
+    .head_row      (head_row),
+    .take          (take)
   );
 
   // WALKER STATE
@@ -265,6 +293,10 @@ module phb_slice_control
   logic [6:0]  op_last_bytes;
   logic [2:0]  op_last_bank;
   logic        op_armed;
+  logic        op_behind;
+  logic [3:0]  op_late;
+  logic        op_cut;
+  logic        op_detach;
 
   // WALKER CLAIMS
   // The stream walker keeps one job beyond the walk in progress, and the drop walker takes
@@ -298,8 +330,14 @@ module phb_slice_control
   // walker waits for it.
   logic head_needs_walker;
 
+  // The word stage of a join answered behind a queued verdict may write a spare row, and the
+  // flow's own row in the next cycle, so no verdict is read in that cycle.
+  logic late_pending;
+
+  assign late_pending   = op_valid & op_join & op_behind;
   assign head_to_drop   = head_action == ACTION_DROP;
-  assign attempt        = head_valid & ~join_accept & ~decide & (attempt_walker | ~head_needs_walker)
+  assign attempt        = head_valid & ~join_accept & ~decide & ~late_pending
+                        & (attempt_walker | ~head_needs_walker)
                         & ~(head_to_drop ? stream_holds_head : drop_holds_head);
   assign attempt_walker = head_to_drop ? drop_queue_room : stream_room & ~stream_run_valid;
 
@@ -322,10 +360,11 @@ module phb_slice_control
   logic [7:0]  table_read_flow;
   logic [63:0] word;
   logic        table_write;
+  logic [7:0]  table_write_flow;
   logic [63:0] table_write_word;
 
   assign table_read      = join_accept & join_kind != ANSWER_MISMATCH | attempt;
-  assign table_read_flow = join_accept ? join_flow : head_flow;
+  assign table_read_flow = join_accept ? join_flow : head_detach ? head_row : head_flow;
 
   phb_slice_flow_table u_table (
     .clk          (clk),
@@ -334,7 +373,7 @@ module phb_slice_control
     .read_flow    (table_read_flow),
     .word         (word),
     .write        (table_write),
-    .write_flow   (op_flow),
+    .write_flow   (table_write_flow),
     .write_word   (table_write_word),
     .bist_mode    (bist_mode),
     .bist_clear   (bist_clear),
@@ -365,6 +404,17 @@ module phb_slice_control
   logic       flow_open;
   logic       open_valid;
   logic       close_valid;
+  logic       spare_pending;
+  logic       free_valid;
+  logic       free_select;
+  logic [7:0] free_flow;
+
+  // A spare row goes back to the free flows through the close port, which no close uses then:
+  // a late join keeps the word stage empty in its next cycle, and a verdict with a spare row
+  // never closes. The select is early and the late commit only qualifies it.
+  assign free_valid  = close_valid | spare_pending | commit & op_detach;
+  assign free_select = spare_pending | decide & op_detach;
+  assign free_flow   = free_select ? op_row : op_flow;
 
   phb_slice_flows u_flows (
     .clk              (clk),
@@ -376,8 +426,8 @@ module phb_slice_control
     .cand_return_flow (cand_return_flow),
     .open_valid       (open_valid),
     .open_flow        (op_flow),
-    .close_valid      (close_valid),
-    .close_flow       (op_flow),
+    .close_valid      (free_valid),
+    .close_flow       (free_flow),
     .query_flow       (op_flow),
     .query_open       (flow_open),
     .flows_used       (evt_flows_used)
@@ -410,10 +460,10 @@ module phb_slice_control
 
   assign word_match     = ~op_stale & flow_open & word_tag == op_tag & word_epoch == op_epoch;
   assign verdict_valid  = word_match | |slot_match;
-  assign has_chain      = word_match & word_filled;
+  assign has_chain      = word_match & word_filled & (~op_cut | op_detach);
   assign commit         = decide & (op_walker | ~has_chain);
   assign take           = commit;
-  assign arm_candidates = slot_match & ~slot_armed;
+  assign arm_candidates = slot_match & ~slot_armed & ~op_late;
   assign join_now_mask  = {3'd0, join_accept} << join_slot;
 
   // A slot whose join is taken in this cycle is armed on its way into the table instead.
@@ -423,7 +473,8 @@ module phb_slice_control
   assign arm_length   = op_length;
   assign arm_join_now = commit & verdict_valid & |(arm_candidates & join_now_mask);
 
-  assign decide_close  = commit & verdict_valid & ~|slot_same_tag;
+  // A cut verdict leaves later packets in the flow, so it never closes the context.
+  assign decide_close  = commit & verdict_valid & ~|slot_same_tag & ~op_cut;
   assign decide_stream = commit & has_chain & op_action != ACTION_DROP;
   assign decide_drop   = commit & has_chain & op_action == ACTION_DROP;
 
@@ -438,6 +489,7 @@ module phb_slice_control
   logic [6:0] first_bytes;
   logic       join_close;
   logic       rewrite;
+  logic       detach_second;
 
   assign join_op       = op_valid & op_join;
   assign join_new      = op_kind == ANSWER_NEW;
@@ -448,16 +500,24 @@ module phb_slice_control
   assign first_is_last = op_first == op_last;
   assign first_bytes   = first_is_last ? op_last_bytes : 7'd127;
   assign join_close    = join_run & chain_empty & ~|slot_same_tag;
-  assign rewrite       = join_chain & ~chain_empty;
+  assign late_join     = join_chain & op_behind;
+  assign late_filled   = ~chain_empty;
+  assign rewrite       = join_chain & ~chain_empty & ~detach;
 
   // FLOW WORD UPDATE
+  // A late join that detaches the chain writes the flow word as read into its spare row, and
+  // the packet as a new chain into the flow's row in the next cycle, from the held operation.
+  assign table_write_flow = detach ? op_row : op_flow;
+
   always_comb begin
     table_write      = 1'b0;
     table_write_word = word;
-    if (join_chain && chain_empty) begin
+    if (join_chain && chain_empty || detach_second) begin
       table_write      = 1'b1;
       table_write_word = {first_is_last, first_bytes, op_epoch, op_tag, 8'd0, 1'b1, op_last_bank,
                           op_last_bytes, op_first_bank, op_last, op_first};
+    end else if (detach) begin
+      table_write      = 1'b1;
     end else if (join_chain) begin
       table_write      = 1'b1;
       table_write_word = {word_head_last, word_head_bytes, word_epoch, word_tag,
@@ -466,7 +526,7 @@ module phb_slice_control
     end else if (join_run && join_new) begin
       table_write      = 1'b1;
       table_write_word = {8'd0, op_epoch, op_tag, 38'd0};
-    end else if (decide_stream || decide_drop) begin
+    end else if ((decide_stream || decide_drop) && !op_detach) begin
       table_write      = 1'b1;
       table_write_word = {word_head_last, word_head_bytes, word_epoch, word_tag, word_head_next, 1'b0,
                           word_tail_bank, word_tail_bytes, word_head_bank, word_tail, word_head};
@@ -475,6 +535,20 @@ module phb_slice_control
 
   assign open_valid  = join_op & join_new;
   assign close_valid = decide_close | join_close;
+
+  // SPARE ROWS
+  // A spare row goes back in the cycle after its packet's join when no chain was detached, and
+  // otherwise when the verdict that owns the chain is taken. The operation register still holds
+  // the join in that next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      detach_second <= 1'b0;
+      spare_pending <= 1'b0;
+    end else begin
+      detach_second <= detach;
+      spare_pending <= join_op & op_behind & ~detach;
+    end
+  end
 
   // RUNS OF ARMED AND MISMATCHED PACKETS
   assign stream_run_push = join_run & op_action != ACTION_DROP;
@@ -525,11 +599,18 @@ module phb_slice_control
       op_last_bytes <= join_last_bytes;
       op_last_bank  <= join_last_bank;
       op_armed      <= join_armed | arm_join_now;
+      op_slot       <= join_slot;
+      op_behind     <= join_behind;
+      op_row        <= join_spare;
       if (!arm_join_now) begin
         op_action <= join_action;
         op_length <= join_length;
       end
     end else if (attempt) begin
+      op_row    <= head_row;
+      op_late   <= head_late;
+      op_cut    <= head_cut;
+      op_detach <= head_detach;
       op_stale  <= head_stale;
       op_flow   <= head_flow;
       op_tag    <= head_tag;

@@ -49,6 +49,7 @@ module phb_slice_reception
   input  logic [1:0]              resp_kind,
   input  logic [FLOW_W-1:0]       resp_flow,
   input  logic [EPOCH_W-1:0]      resp_epoch,
+  input  logic                    resp_behind,         // a queued verdict of the hit's flow came first
 
   // LINK WORDS
   output logic                    link_write_valid,
@@ -84,6 +85,8 @@ module phb_slice_reception
   output logic                    join_armed,
   output logic [1:0]              join_action,
   output logic [LENGTH_W-1:0]     join_length,
+  output logic                    join_behind,
+  output logic [FLOW_W-1:0]       join_spare,
 
   // EVENTS
   output logic                    evt_packet_mismatch,
@@ -140,6 +143,7 @@ module phb_slice_reception
   logic [3:0]              slot_replied;
   logic [3:0]              slot_ended;
   logic [3:0]              slot_linked;
+  logic [3:0]              slot_spare;          // the candidate is kept for a late join
   logic [3:0][1:0]         slot_kind;
   logic [3:0][FLOW_W-1:0]  slot_candidate;
   logic [3:0][7:0]         slot_first_cell;
@@ -300,12 +304,18 @@ module phb_slice_reception
 
   // CANDIDATE RETURN
   // Any answer but new gives the candidate back, so two lookups in flight never offer one flow.
+  // A hit behind a queued verdict of its flow keeps it until the join, where it can take the
+  // chain that the verdict covers.
+  logic resp_keep;
+
+  assign resp_keep = resp_kind == ANSWER_HIT & resp_behind;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_return      <= 1'b0;
       cand_return_flow <= '0;
     end else begin
-      cand_return      <= resp_valid & (resp_kind != ANSWER_NEW);
+      cand_return      <= resp_valid & (resp_kind != ANSWER_NEW) & ~resp_keep;
       cand_return_flow <= slot_candidate[resp_id];
     end
   end
@@ -333,6 +343,7 @@ module phb_slice_reception
         slot_linked[slot]   <= 1'b0;
         slot_replied[slot]  <= 1'b0;
         slot_answered[slot] <= 1'b0;
+        slot_spare[slot]    <= 1'b0;
         slot_armed[slot]    <= 1'b0;
       end else begin
         if (opening) begin
@@ -353,9 +364,11 @@ module phb_slice_reception
         if (opening) begin
           slot_replied[slot]  <= 1'b0;
           slot_answered[slot] <= 1'b0;
+          slot_spare[slot]    <= 1'b0;
         end else if (answering) begin
           slot_replied[slot]  <= 1'b1;
           slot_answered[slot] <= resp_kind == ANSWER_NEW || resp_kind == ANSWER_HIT;
+          slot_spare[slot]    <= resp_keep;
         end
         if (opening) begin
           slot_armed[slot] <= 1'b0;
@@ -425,6 +438,8 @@ module phb_slice_reception
   assign join_armed      = slot_armed[join_pointer];
   assign join_action     = slot_action[join_pointer];
   assign join_length     = slot_length[join_pointer];
+  assign join_behind     = slot_spare[join_pointer];
+  assign join_spare      = slot_candidate[join_pointer];
 
   // EVENTS
   always_ff @(posedge clk) begin

@@ -16,8 +16,19 @@ module phb_slice_verdict_fifo
   output logic        vd_credit,
 
   // LOOKUP ANSWERS
+  input  logic        answer_valid,
   input  logic        answer_new,      // a new context opens on the answer's flow
+  input  logic        answer_hit,
+  input  logic [1:0]  answer_slot,
   input  logic [7:0]  answer_flow,
+  output logic        answer_behind,   // a queued verdict of the hit's flow was served before it
+
+  // LATE JOINS
+  input  logic        late_join,       // a packet answered behind queued verdicts joins its chain
+  input  logic [1:0]  late_slot,
+  input  logic        late_filled,     // the flow's chain holds packets
+  input  logic [7:0]  late_row,        // spare flow row that takes the chain
+  output logic        late_detach,     // the chain goes to late_row
 
   // HEAD
   output logic        head_valid,
@@ -27,6 +38,10 @@ module phb_slice_verdict_fifo
   output logic [1:0]  head_action,
   output logic [13:0] head_length,
   output logic        head_stale,
+  output logic [3:0]  head_late,       // slots answered after the head arrived, on its flow
+  output logic        head_cut,        // packets joined after the head arrived are not its own
+  output logic        head_detach,     // the head's chain is in head_row
+  output logic [7:0]  head_row,
   input  logic        take
 );
 
@@ -49,7 +64,8 @@ module phb_slice_verdict_fifo
   // HEAD REGISTER
   // A verdict arriving behind a full head always goes to the store, so the late take
   // steers only the head register. The head is refilled from the store a cycle after it
-  // leaves if the store held nothing then.
+  // leaves if the store held nothing then, and not in the cycle of a late join, which
+  // marks entries where they stand.
   logic               head_full;
   logic [ENTRY_W-1:0] head_entry;
   logic               stored;          // entries wait behind the head
@@ -60,7 +76,7 @@ module phb_slice_verdict_fifo
 
   assign stored          = count != 4'd0;
   assign load_head       = ~head_full | take;
-  assign head_from_store = load_head & stored;
+  assign head_from_store = load_head & stored & ~late_join;
   assign push            = vd_valid & (head_full | stored);
   assign pop             = head_from_store;
 
@@ -88,13 +104,26 @@ module phb_slice_verdict_fifo
   logic [DEPTH-1:0][ENTRY_W-1:0] entries;
   logic [DEPTH-1:0]              entry_stale;
   logic [DEPTH-1:0]              entry_named;
+  logic [DEPTH-1:0]              entry_queued;
+  logic [DEPTH-1:0][3:0]         entry_late;
+  logic [DEPTH-1:0][3:0]         entry_late_next;
+  logic [DEPTH-1:0]              entry_cut;
+  logic [DEPTH-1:0]              entry_detach;
+  logic [DEPTH-1:0][7:0]         entry_row;
+  logic [DEPTH-1:0]              entry_candidate;
+  logic [DEPTH-1:0]              entry_first;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic               enable;
     logic               gated_clk;
     logic [ENTRY_W-1:0] entry;
+    logic               written;
+    logic               marked;
+    logic               row_clk;
+    logic [7:0]         row;
 
-    assign enable = push & write_pointer == 4'(index) | ~rst_n;
+    assign written = push & write_pointer == 4'(index);
+    assign enable  = written | ~rst_n;
 
     phb_clock_gate u_gate (
       .clk         (clk),
@@ -115,12 +144,62 @@ module phb_slice_verdict_fifo
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_stale[index] <= 1'b0;
-      end else if (push && write_pointer == 4'(index)) begin
+      end else if (written) begin
         entry_stale[index] <= 1'b0;
       end else if (answer_new && entry_named[index]) begin
         entry_stale[index] <= 1'b1;
       end
     end
+
+    // LATE PACKETS OF THE ENTRY'S FLOW
+    // Each answer rewrites its slot's bit in every entry, so a reused slot never keeps an old mark.
+    always_comb begin
+      entry_late_next[index] = entry_late[index];
+      if (answer_valid) begin
+        entry_late_next[index][answer_slot] = answer_hit & entry_named[index];
+      end
+    end
+
+    assign marked = late_join & entry_candidate[index];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_queued[index] <= 1'b0;
+        entry_late[index]   <= 4'd0;
+        entry_cut[index]    <= 1'b0;
+        entry_detach[index] <= 1'b0;
+      end else if (written) begin
+        entry_queued[index] <= 1'b1;
+        entry_late[index]   <= 4'd0;
+        entry_cut[index]    <= 1'b0;
+        entry_detach[index] <= 1'b0;
+      end else begin
+        if (pop && read_pointer == 4'(index)) begin
+          entry_queued[index] <= 1'b0;
+        end
+        entry_late[index] <= entry_late_next[index];
+        if (marked) begin
+          entry_cut[index]    <= 1'b1;
+          entry_detach[index] <= late_filled & entry_first[index];
+        end
+      end
+    end
+
+    phb_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (marked | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= late_row;
+    end
+
+    assign entry_row[index] = row;
+
+    assign entry_candidate[index] = entry_queued[index] & entry_late[index][late_slot] & ~entry_stale[index]
+                                  & ~entry_cut[index];
   end
 
   always_ff @(posedge clk) begin
@@ -157,5 +236,78 @@ module phb_slice_verdict_fifo
       head_entry_stale <= 1'b1;
     end
   end
+
+  // FIRST LATE VERDICT OF THE JOINING PACKET'S FLOW
+  // Queued verdicts of the flow that arrived before the packet's answer must not cover it. The
+  // first of them in FIFO order takes the chain as it stands, and the others cover nothing of it.
+  logic [3:0]        head_late_reg;
+  logic              head_cut_reg;
+  logic              head_detach_reg;
+  logic [7:0]        head_row_reg;
+  logic              head_candidate;
+  logic [DEPTH-1:0]  after_read;
+  logic [DEPTH-1:0]  upper;
+  logic [DEPTH-1:0]  ordered;
+
+  assign head_candidate = head_full & head_late_reg[late_slot] & ~head_entry_stale & ~head_cut_reg;
+
+  assign after_read = 15'h7fff << read_pointer;
+
+  assign upper       = entry_candidate & after_read;
+  assign ordered     = |upper ? upper : entry_candidate;
+  assign entry_first = head_candidate ? '0 : ordered & (~ordered + 1'b1);
+  assign late_detach = late_join & late_filled & (head_candidate | |entry_candidate);
+
+  // ANSWERS BEHIND QUEUED VERDICTS
+  assign answer_behind = answer_hit & (|(entry_queued & entry_named & ~entry_stale)
+                                       | head_full & head_named & ~head_entry_stale);
+
+  // HEAD MARKS
+  logic [3:0] head_late_now;
+  logic       head_marked;
+
+  always_comb begin
+    head_late_now = head_late_reg;
+    if (answer_valid) begin
+      head_late_now[answer_slot] = answer_hit & head_named;
+    end
+  end
+
+  assign head_marked = late_join & head_candidate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_late_reg   <= 4'd0;
+      head_cut_reg    <= 1'b0;
+      head_detach_reg <= 1'b0;
+    end else if (head_from_store) begin
+      head_late_reg   <= entry_late_next[read_pointer];
+      head_cut_reg    <= entry_cut[read_pointer];
+      head_detach_reg <= entry_detach[read_pointer];
+    end else if (!head_full) begin
+      head_late_reg   <= 4'd0;
+      head_cut_reg    <= 1'b0;
+      head_detach_reg <= 1'b0;
+    end else begin
+      head_late_reg <= head_late_now;
+      if (head_marked) begin
+        head_cut_reg    <= 1'b1;
+        head_detach_reg <= late_filled;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_store) begin
+      head_row_reg <= entry_row[read_pointer];
+    end else if (head_marked) begin
+      head_row_reg <= late_row;
+    end
+  end
+
+  assign head_late   = head_full ? head_late_now : 4'd0;
+  assign head_cut    = head_full & head_cut_reg;
+  assign head_detach = head_full & head_detach_reg;
+  assign head_row    = head_row_reg;
 
 endmodule
