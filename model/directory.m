@@ -30,9 +30,9 @@ const
   ANSWERS_BEHIND_VERDICTS: 1;   -- an answer never overtakes an earlier verdict of its tag
 
 -- COVERAGE POINT
--- 0: a verdict covers what the slice holds when it takes the verdict from its FIFO.
--- 1: what had its answer when the verdict reached the slice.
-  COVER_AT_ARRIVAL: 0;
+-- 1: a verdict covers what had its answer when the verdict reached the slice.
+-- 0: what the slice holds when it takes the verdict from its FIFO.
+  COVER_AT_ARRIVAL: 1;
 
 type
   Slice: scalarset(SLICE_COUNT);
@@ -444,6 +444,7 @@ end;
 procedure Decide(s: Slice; v: Verdict; at_arrival: boolean; eligible: PacketMask);
   var f: Flow;
   var covered: PacketMask;
+  var taken: 0..CELL_COUNT;
 begin
   alias sl: slices[s] do
     credits[s] := credits[s] + 1;
@@ -475,17 +476,32 @@ begin
       end;
     end;
 
-    -- the chain leaves the flow with the verdict
+    -- the covered front of the chain leaves the flow with the verdict, and packets that joined
+    -- after their answers passed it stay for a later verdict
+    taken := 0;
     for j := 0 to CELL_COUNT-1 do
       if j < sl.flows[f].length then
-        if COVER_AT_ARRIVAL = 1 & !covered[sl.flows[f].chain[j]] then
-          error "verdict leaves part of the chain";
+        if covered[sl.flows[f].chain[j]] then
+          if taken != j then
+            error "verdict covers a packet behind one that it leaves";
+          end;
+          taken := taken + 1;
         end;
-        Append(s, v.action, sl.flows[f].chain[j], j + 1 = sl.flows[f].length);
+      end;
+    end;
+    for j := 0 to CELL_COUNT-1 do
+      if j < taken then
+        Append(s, v.action, sl.flows[f].chain[j], j + 1 = taken);
+      end;
+    end;
+    for j := 0 to CELL_COUNT-1 do
+      if j + taken < sl.flows[f].length then
+        sl.flows[f].chain[j] := sl.flows[f].chain[j + taken];
+      elsif j < sl.flows[f].length then
         undefine sl.flows[f].chain[j];
       end;
     end;
-    sl.flows[f].length := 0;
+    sl.flows[f].length := sl.flows[f].length - taken;
 
     -- packets in reception are armed, each by the first verdict that reaches it
     for q: Packet do
@@ -498,7 +514,7 @@ begin
       end;
     end;
 
-    if !TagInReception(s, v.tag) then
+    if sl.flows[f].length = 0 & !TagInReception(s, v.tag) then
       Close(s, f);
     end;
   end;
