@@ -272,6 +272,8 @@ module lilypad_phb_tb;
     // INGRESS
     for (int s = 0; s < 4; s++) begin
       in_stalled[s] = (in_tvalid[s] && !in_tready[s]) ? in_stalled[s] + 1 : 0;
+      if (in_stalled[s] != 0)
+        model.intake_stall[s] = cycle;
       if (in_tvalid[s] && in_tready[s]) begin
         packet = tx_packet[s];
         if (packet == null) begin
@@ -2277,8 +2279,7 @@ module lilypad_phb_tb;
   // A forward of tag A waits in slice 0's FIFO behind two forwards that fill the stream walker and its
   // next job, with egress held. P2 of A arrives while it waits, and a drop of A follows. The forward
   // covers only P1, and P2 belongs to the drop. In the first round P2 joins while the forward waits,
-  // in the second it is still in reception when the forward is taken. The contract still leaves this
-  // order free while a verdict waits (design review R21), so the run fails until that is fixed.
+  // in the second it is still in reception when the forward is taken.
   task automatic waiting_verdict_case();
     int tags[3];
     int sizes[2] = '{500, 9000};
@@ -2321,6 +2322,8 @@ module lilypad_phb_tb;
         fail("bench: the second packet was received before the waiting forward was taken");
       wait_finished(second);
       wait_egress_quiet(200, 8000);
+      // The drop walker frees the long packet cell by cell after its join
+      step(200);
       if (first.fate != FATE_RELEASED)
         fail($sformatf("packet %0d, ruled forward, was not released", first.id));
       if (second.fate != FATE_WAITING)
@@ -2713,7 +2716,9 @@ module lilypad_phb_tb;
         while (tx_queue[slice].size() != 0 || tx_packet[slice] != null)
           step(1);
         tag = linger_tags[random_range(0, linger_tags.size() - 1)];
-        if (model.tag_slice(tag) != slice && model.tag_slice(tag) >= 0 && linger_until[tag] > cycle + 400) begin
+        // The packet is sent only once the other slice's lookup has surely been served, so it is a mismatch
+        if (model.tag_slice(tag) != slice && model.tag_slice(tag) >= 0 && linger_until[tag] > cycle + 400
+            && model.surely_open_elsewhere(tag, slice, cycle)) begin
           packet = queue_packet(slice, tag, random_range(1, 700));
           wait_finished(packet);
         end

@@ -169,6 +169,7 @@ package phb_ref_model;
     int            drop_cycles = 4;
     int            close_guard = 64;
     int            drop_guard = 256;
+    int            stall_guard = 8;
 
     longint        now;
     bit            trace;
@@ -184,6 +185,7 @@ package phb_ref_model;
     int            scanner_sure;
     int            scanner_optional;
     logic [31:0]   counter_offset[int];
+    longint        intake_stall[NUM_SLICES];    // last cycle a slice refused an offered beat
 
     function new();
       now = 0;
@@ -207,8 +209,10 @@ package phb_ref_model;
         tag_packets[t].delete();
         waiting[t].delete();
       end
-      for (int s = 0; s < NUM_SLICES; s++)
+      for (int s = 0; s < NUM_SLICES; s++) begin
         slice_work[s].delete();
+        intake_stall[s] = -1000;
+      end
       verdicts.delete();
       port_verdicts = 0;
       reserved_verdicts = 0;
@@ -276,21 +280,32 @@ package phb_ref_model;
       return -1;
     endfunction
 
+    // A packet of the tag waits on another slice, uncovered, and its lookup has surely been served
+    function bit surely_open_elsewhere(int tag, int slice, longint cycle);
+      packet_record other;
+      foreach (tag_packets[tag][i]) begin
+        other = tag_packets[tag][i];
+        if (other.slice == slice || other.mismatch || other.fate == FATE_LOST)
+          continue;
+        if (other.fate == FATE_WAITING && other.covering.size() == 0 && other.first_cycle + cover_margin <= cycle)
+          return 1;
+      end
+      return 0;
+    endfunction
+
     function void packet_start(packet_record packet, longint cycle);
       bit open_elsewhere;
       bit unsure;
       packet_record other;
       packet.started = 1;
       packet.first_cycle = cycle;
-      open_elsewhere = 0;
+      open_elsewhere = surely_open_elsewhere(packet.tag, packet.slice, cycle);
       unsure = 0;
       foreach (tag_packets[packet.tag][i]) begin
         other = tag_packets[packet.tag][i];
         if (other.slice == packet.slice || other.mismatch || other.fate == FATE_LOST)
           continue;
-        if (other.fate == FATE_WAITING && other.covering.size() == 0 && other.first_cycle + cover_margin <= cycle)
-          open_elsewhere = 1;
-        else if (!retired(other, cycle))
+        if (!open_elsewhere && !retired(other, cycle))
           unsure = 1;
       end
       if (open_elsewhere) begin
@@ -305,7 +320,7 @@ package phb_ref_model;
         $display("TRACE %0d start packet %0d slice %0d tag %0d length %0d%s", cycle, packet.id, packet.slice,
                  packet.tag, packet.length, packet.mismatch ? " mismatch" : "");
       if (!packet.mismatch)
-        cover_late(packet);
+        refresh_waiting(packet);
     endfunction
 
     // WALKER WORK
@@ -359,9 +374,10 @@ package phb_ref_model;
       return latest;
     endfunction
 
-    // A verdict that may wait in its slice's FIFO also covers packets of its context that start
-    // before the walks ahead of it are over
-    function void cover_late(packet_record packet);
+    // A verdict that may wait in its slice's FIFO takes effect once the walks ahead of it are over.
+    // It covers only packets whose lookups the directory served before it, so a packet that starts
+    // while it waits is never its own.
+    function void refresh_waiting(packet_record packet);
       verdict_record verdict;
       longint done;
       for (int i = 0; i < waiting[packet.tag].size(); i++) begin
@@ -374,22 +390,8 @@ package phb_ref_model;
         if (verdict.late < packet.first_cycle) begin
           waiting[packet.tag].delete(i);
           i--;
-          continue;
         end
-        may_cover(verdict, packet);
       end
-    endfunction
-
-    function void may_cover(verdict_record verdict, packet_record packet);
-      if (verdict.slice != packet.slice || packet.mismatch || packet.fate != FATE_WAITING)
-        return;
-      packet.covering.push_back(verdict.index);
-      verdict.may_count++;
-      if (packet.covering.size() == 1)
-        slice_work[packet.slice].push_back(packet);
-      if (trace)
-        $display("TRACE %0d waiting verdict %0d (tag %0d action %0d) may cover packet %0d", now, verdict.index,
-                 verdict.tag, verdict.action, packet.id);
     endfunction
 
     function void packet_end(packet_record packet, longint cycle);
@@ -400,7 +402,8 @@ package phb_ref_model;
     // VERDICTS
 
     // A verdict covers each packet of its tag whose lookup the directory served first, and the margin
-    // leaves the order free near the verdict
+    // leaves the order free near the verdict. A first beat that the slice could not take in at once
+    // sends its lookup late, so a slice that refused a beat around it leaves the order free as well.
     function void apply_cover(verdict_record verdict);
       packet_record packet;
       int state;                         // 0 no, 1 may, 2 sure
@@ -410,7 +413,8 @@ package phb_ref_model;
           continue;
         if (packet.first_cycle >= verdict.late)
           state = 0;
-        else if (packet.first_cycle + cover_margin <= verdict.early && !verdict.optional)
+        else if (packet.first_cycle + cover_margin <= verdict.early && !verdict.optional
+                 && intake_stall[packet.slice] < packet.first_cycle - stall_guard)
           state = 2;
         else
           state = 1;
@@ -445,7 +449,7 @@ package phb_ref_model;
       return record.index;
     endfunction
 
-    // The order follows the directory only while the slice has nothing ahead of the verdict
+    // A verdict behind walks on its slice takes effect only when they are over
     function void hold_if_busy(verdict_record verdict);
       longint done;
       verdict.slice = tag_slice(verdict.tag);
@@ -459,9 +463,6 @@ package phb_ref_model;
       if (trace)
         $display("TRACE %0d verdict %0d (tag %0d) may wait behind walks until %0d", now, verdict.index, verdict.tag,
                  (done >= NEVER) ? -1 : done);
-      foreach (tag_packets[verdict.tag][i])
-        if (tag_packets[verdict.tag][i].started && tag_packets[verdict.tag][i].first_cycle >= verdict.early)
-          may_cover(verdict, tag_packets[verdict.tag][i]);
     endfunction
 
     // A scanner verdict reaches the directory somewhere in [early, late], or never when optional
