@@ -208,14 +208,17 @@ for the others. Bench results are those of runs/ 2026-12-21-bench, on commit 3a2
        and P2 of A joins the chain. When the forward is taken it covers P2 as well and closes the context,
        so the engines' later drop for P2 finds an idle tag. Coverage then depends on egress back-pressure.
      - serious
-     - None yet. A version that held such a packet at its join failed ``+test=random`` and
-       ``+test=backpressure``, because the held slot blocks the reception rotation and, with egress held,
-       earlier packets then reached the directory after their verdict. A fix must decide coverage at the
-       verdict's arrival without holding slots, which changes the slice pipeline.
+     - Coverage follows the arrival order of answers and verdicts. Each queued verdict keeps a late
+       mark for every slot answered hit on its flow after it arrived, and never arms a marked slot. A
+       hit behind a queued verdict of its flow keeps its candidate flow as a spare row. When that
+       packet joins, the first such verdict without a cut takes the chain into the spare row, the
+       packet starts a new chain in the flow's row, and the verdicts that it cut never close the
+       context. No slot is held, so the reception rotation never stops. Holding the late packet at its
+       join was tried first and failed ``+test=random`` and ``+test=backpressure``.
      - ``+test=cover_order`` (a forward for A waits behind held egress while P2 of A arrives, then a
        drop for A follows, once with P2 joined and once with P2 still in reception when the forward is
-       taken). The run fails until R21 is fixed.
-     - open
+       taken), directory model with the coverage point at arrival
+     - fixed in the RTL; bench passes
    * - R22
      - P2 of tag A, 64 bytes, is written in four cycles while its lookup takes about five. P3 of tag B is
        then the packet in reception, and a drop empties A's flow. Nothing of A is in reception, so the

@@ -468,7 +468,8 @@ answers each once. Answers of different tags may return in any order; answers of
 slice in the order the directory served the lookups:
 
 - new: the tag was idle, the directory opened it on this slice with the candidate and a new epoch;
-- hit: the tag is open on this slice, with the flow and epoch given (the candidate goes back to the free pool);
+- hit: the tag is open on this slice, with the flow and epoch given (the candidate goes back to the free pool,
+  at the packet's join at the latest);
 - mismatch: the tag is open on another slice; the packet is discarded and counted, and the candidate goes back.
 
 A close carries only the tag. The top applies it to the valid map in the cycle after it arrives, ahead
@@ -488,16 +489,18 @@ that it covers, and an answer never overtakes an earlier verdict of its tag.
 
 The slice takes verdicts in arrival order. A verdict whose tag or epoch differs from the flow's is discarded
 and counted as stale, and so is a verdict that was in the FIFO when an answer new for its flow arrived,
-whatever its tag and epoch. Otherwise it covers every packet in the chain when it is taken, and each packet
-of that context in reception whose answer has arrived. Those packets are released when they join (the flow
-is armed). A packet in reception belongs to the first verdict that arms it. A later verdict covers the chain
-and arms only packets that no verdict has armed, is counted as empty if it covers and arms nothing, and
-never waits for a packet in reception. A verdict waits while the other walker still releases packets of the
-same context. A walk that closes its context holds no flow, so a new context on that flow never waits for
-it. Forward and truncate verdicts use the stream walker, drop uses the drop walker, and the stream walker
-frees the cells of a truncated packet past its length. A truncate length of 0 frees the packet as a drop
-would, and a length at or beyond the packet's size releases it whole; each is counted by what was done
-(``packet_drop`` or ``packet_forward``).
+whatever its tag and epoch. Otherwise it covers each packet of its context whose answer reached the slice
+before the verdict did, and no other: those in the chain when it is taken, and those still in reception,
+which are released when they join (the flow is armed). A packet answered after the verdict stays in the flow
+for a later verdict or the timeout, also when it joins while the verdict waits in the FIFO. A packet in
+reception belongs to the first verdict that arms it. A later verdict covers what the earlier ones left of
+the packets answered before it, arms only packets that no verdict has armed, is counted as empty if it
+covers and arms nothing, and never waits for a packet in reception. A verdict waits while the other walker
+still releases packets of the same context. A walk that closes its context holds no flow, so a new context
+on that flow never waits for it. Forward and truncate verdicts use the stream walker, drop uses the drop
+walker, and the stream walker frees the cells of a truncated packet past its length. A truncate length of 0
+frees the packet as a drop would, and a length at or beyond the packet's size releases it whole; each is
+counted by what was done (``packet_drop`` or ``packet_forward``).
 
 Port collisions
 ===============
@@ -508,22 +511,22 @@ Port collisions
    * - requests that meet
      - outcome
    * - a verdict and a lookup of one tag
-     - coverage is decided when the slice takes the verdict from its FIFO, so it follows the directory's
-       order only while the FIFO is empty and the walkers are idle. Then a packet whose first beat is
-       accepted in or after the cycle the verdict is accepted is not covered, and, while the directory
-       bank has no backlog, one whose first beat is accepted at least 6 cycles before it is covered.
-       Otherwise the order is free, and a verdict that waits in the FIFO also covers packets of its
-       context that joined while it waited
+     - the verdict covers the packet when the directory served the lookup first, whatever the verdict
+       then waits for in the slice. A packet whose first beat is accepted in or after the cycle the
+       verdict is accepted is never covered. One whose first beat is accepted at least 6 cycles before
+       it is covered while the directory bank has no backlog and the slice takes the first beat in at
+       once, with a reception slot, a cell and a flow free. A slice that holds ``in_tready`` low near the
+       first beat may not have done so. Otherwise the order is free
    * - a verdict and a join on one flow
-     - a packet joining in the cycle a verdict is taken is covered when its answer arrived before the
-       verdict was taken; otherwise it waits for the next verdict
+     - a packet joining in the cycle a verdict is taken is covered when its answer reached the slice
+       before the verdict did; otherwise it stays in the flow for the next verdict
    * - a close and a lookup of one tag
      - the close is applied first when it leaves the slice no later than the lookup. A lookup from
        another slice that reaches the directory in the same cycle may be answered mismatch or new;
        the order is free
    * - two verdicts for one flow
-     - taken in arrival order; the second covers what the first left, and arms only packets in
-       reception that no verdict has armed
+     - taken in arrival order; each covers only packets answered before it arrived, the second what the
+       first left of those, and it arms only packets in reception that no verdict has armed
    * - a timeout and a verdict for one context
      - a verdict that reaches the directory stage before the scanner's candidate cancels it. Otherwise
        the timeout's action is dispatched first and the verdict after it

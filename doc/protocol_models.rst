@@ -15,16 +15,16 @@ The figures below are from one ``make model`` run on the project machine, shared
      - time
    * - ``model-directory``
      - directory and two slices, invariants and assertions
-     - 1,587,040
-     - 130 s
+     - 1,605,037
+     - 144 s
    * - ``model-directory_liveness``
      - the same model at two live packets, with the liveness property
-     - 15,675
-     - 2 s
+     - 15,792
+     - 3 s
    * - ``model-slice_pipeline``
      - one slice's flow-table pipeline, cycle by cycle
      - 237,817
-     - 94 s
+     - 95 s
 
 Message model
 -------------
@@ -42,9 +42,10 @@ step of the model is one message event:
 - a walker releasing its next job
 
 The decision follows *lilypad-phb interfaces* (Dispatched verdicts) and the release engine of this
-specification. A stale verdict is discarded. Otherwise the chain leaves the flow for the verdict's
-walker, each packet of the context in reception whose answer has arrived and which no verdict armed
-is armed, and the context closes when no packet of its tag is in reception. An armed packet goes to its
+specification. A stale verdict is discarded. Otherwise the packets that had their answers when the
+verdict arrived, and which no earlier verdict took, are covered. Those in the chain leave it for the
+verdict's walker, from its front, those still in reception are armed, and the context closes when the
+chain is left empty and no packet of its tag is in reception. An armed packet goes to its
 walker at its join, and closes the context there when the chain is empty and no other slot holds its
 tag. A mismatch packet is freed at its join.
 
@@ -60,6 +61,12 @@ We had to settle these points to write it:
 - A verdict that reaches an empty FIFO, with its flow not held by the other walker, is decided in the
   step it arrives, since the FIFO head is then the input register. The walkers' room is not modelled.
 - A walker releases a whole job in one step. The pipeline model walks the cells.
+- A verdict covers what had its answer when it arrived. Packets of one tag join in the order of their
+  answers, so those it finds in the chain are the front of the chain, and the rest stay for a later
+  verdict. A verdict that leaves packets in the chain does not close the context. With the close
+  decided as before, whatever the chain still holds, the search stops at "close of a flow that still
+  holds a chain" after 55,225 states, so the model does reach verdicts that wait while a later packet
+  joins.
 
 The checks are:
 
@@ -81,9 +88,9 @@ The checks are:
        flow, a hit for a flow not open with its tag, a verdict at a full FIFO, a close for an idle tag
        or for a context held elsewhere, a join into a flow that is not open
      - assertions
-   * - data: a decision covers only packets of its own context, a verdict decided as it arrives covers
-       only packets that the directory served before it, and every packet served before a verdict has
-       its answer at the slice when the verdict arrives
+   * - data: a decision covers only packets of its own context and only packets that the directory
+       served before the verdict, takes them from the front of the chain, and every packet served
+       before a verdict has its answer at the slice when the verdict arrives
      - assertions, with the service order kept as a ghost on each verdict
    * - order: a forwarded packet never leaves ahead of an older packet of its context, unless that one
        is on its way to be dropped
@@ -94,7 +101,7 @@ The checks are:
 To run in under five minutes the model leaves out the following:
 
 - At most three packets are live in both slices together, so either slice can fill its three cells but
-  not both at once. At two packets the search takes 15,675 states, at three 1,587,040.
+  not both at once. At two packets the search takes 15,792 states, at three 1,605,037.
 - One verdict is on its way or queued in the whole model, with a one-entry FIFO a slice. The credit
   count is kept, but a full FIFO never meets a second verdict. With one verdict for each slice the
   search passed 3.3 million states in 134 s and had not finished.
@@ -166,8 +173,10 @@ The model leaves out egress back-pressure: the stream walker reads whenever it h
 ``EGRESS_HOLDS`` set to 1 egress may hold it in any cycle, and the search passed 3.1 million states in
 300 s without finishing. It also leaves out the beats within
 a cell, the banks and the holding register, the head fields and the link prefetch queue of the stream
-walker, truncate, the walkers' request registers, the four reception slots and the lookups, and stale
-verdicts and closes, so a walker holds its flow for as long as it has a job on it.
+walker, truncate, the walkers' request registers, the four reception slots and the lookups, stale
+verdicts and closes, so a walker holds its flow for as long as it has a job on it, and late packets, so
+a decision takes the whole chain. The spare rows of late packets and their two writes are checked by
+the testbench alone.
 
 Findings
 --------
@@ -188,8 +197,8 @@ the item names it, with the size of the search that found it.
        accepted is never covered").
      - A verdict for T is dispatched, a packet of T whose first beat came later is answered hit, and
        the verdict, taken after that answer, arms it (830 states, in the first version of the model).
-     - The contract decides coverage at the take and says that a verdict waiting in the FIFO also
-       covers later joins. ``COVER_AT_ARRIVAL`` set to 1 checks the other rule.
+     - Coverage is fixed when the verdict reaches the slice (design review R21), and
+       ``COVER_AT_ARRIVAL`` is 1. At 0 the model decides it at the take, the rule of the first RTL.
    * - Answers of one tag must reach the slice in service order.
      - Packets P1 and P2 of a new tag on one slice. P2's hit arrives before P1's new, while the flow is
        only a candidate, so the slice receives a hit for a flow that is not open (128 states,
@@ -235,13 +244,13 @@ cells and zero flows, and with ``packet_in`` equal to the packets forwarded plus
   and packet A2 of tag A (64 bytes) has its first beat at cycle 0, 1, 2 or 3, one case each. A1 must
   leave and A2 must not. A second forward verdict for A, 100 cycles later, releases A2.
   ``verdict_empty`` stays 0.
-- **A verdict that waits covers later joins** (``+test=backpressure``). ``out_tready[0]`` is held low.
-  A 1,024-byte packet of tag B and a forward verdict for B start the stream walker, which stalls. A
-  second 1,024-byte packet of tag C with a forward verdict for C fills its next job. A1 of tag A
-  (64 bytes) joins, a forward verdict for A is sent and waits at the FIFO head, and A2 of tag A
-  (64 bytes) is sent 10 cycles later and left 40 cycles to join. ``out_tready[0]`` is then raised. B, C,
-  A1 and A2 must leave in that order, A2 released by the one verdict, and the context of A closed
-  (``TOP_EVENT`` close up by one).
+- **A verdict that waits covers no later packet** (``+test=cover_order``). ``out_tready[0]`` is held low.
+  A 4,000-byte packet of tag B and a forward verdict for B start the stream walker, which stalls, and a
+  300-byte packet of tag C with a forward verdict for C fills its next job. P1 of tag A (200 bytes) has
+  joined, and a forward verdict for A waits at the FIFO head. P2 of tag A then arrives, and a drop
+  verdict for A follows. P1 must leave with the forward, and the drop must free P2 (``packet_drop`` up by
+  one). P2 is 500 bytes in the first round, so it joins while the forward waits, and 9,000 bytes in the
+  second, so it is still in reception when the forward is taken.
 - **Answers of one tag in order** (``+test=contexts``). Two 16-byte packets of one new tag on slice 0, with
   first beats one cycle apart, while slices 1 to 3 send a new context on tags of banks 1 to 3 every
   cycle to load the return paths. Both must join (``packet_in`` up by two, ``lookup_new`` by one,

@@ -50,12 +50,13 @@ A verdict does one of three things to every packet it covers:
 - truncate streams the first L bytes and frees the rest unread
 - drop frees all its cells unread
 
-A verdict covers what the slice holds of its context when it takes the verdict from its verdict FIFO: the
-whole chain, and each packet still in reception whose lookup answer has arrived. While the FIFO is empty
-and the walkers are idle, that is the order in which lookups and verdicts of one tag pass their directory
-bank. When a verdict takes the chain and no packet of the tag is in reception, the slice closes the context
-and frees the flow at once, while the walk goes on. The next packet with that tag opens a new context,
-which may be on another slice.
+A verdict covers the packets of its context whose lookup answers reached the slice before the verdict did.
+Answers and verdicts of one tag reach the slice in the order in which their directory bank served them, so
+this is the directory's order, however long the verdict then waits in the slice. A packet answered later
+waits for the next verdict or the timeout, even if it joins the chain while the verdict waits. When a
+verdict leaves its flow without packets and no packet of the tag is in reception, the slice closes the
+context and frees the flow at once, while the walk goes on. The next packet with that tag opens a new
+context, which may be on another slice.
 
 A packet whose tag is open on another slice is accepted and discarded. A slice with no free cell or no free
 flow holds ``in_tready`` low and never drops a packet for lack of space, so the timeout bounds how long
@@ -157,9 +158,9 @@ selects the macro.
 The fields add up to 8 + 8 + 3 + 7 + 3 + 1 + 8 + 10 + 8 + 7 + 1 = 64 bits, the whole word. There is no
 packet count or state field. Whether a flow is allocated or open is kept in two 256-bit maps in
 flops, and whether a walk is in progress is known to the walkers. A verdict takes the whole chain when it
-is decided (see the release engine), so the slice only needs to know whether the chain holds a packet,
-which is the filled bit. When it is clear, head and tail are stale, and the next join writes the whole
-word.
+is decided (see the release engine), or a chain that was set aside for it, so the slice only needs to know
+whether the chain holds a packet, which is the filled bit. When it is clear, head and tail are stale, and
+the next join writes the whole word.
 
 The head fields let the walker start in the cycle of the decision. Head byte count and head ends packet
 give the first beat's TKEEP and TLAST. Head next gives the second packet's first cell when the head packet
@@ -255,9 +256,10 @@ candidate flow in use and loads the lookup into a register at the pins, where it
 ``ctx_lookup_ready``. The next first beat waits until that register is empty. A second register would let it
 in earlier, but its lookup would then reach the directory later than the interface's six-cycle cover margin
 allows after the first beat, so the slice keeps one. The candidate goes back to the free pool on any answer
-but new, so two outstanding lookups never offer the same flow. The flow search takes two stages, so no
-candidate is offered for two cycles after a take. ``evt_flows_used`` counts allocated flows, candidates of
-unanswered lookups included.
+but new, so two outstanding lookups never offer the same flow. A hit that finds a verdict of its flow
+waiting in the FIFO keeps the candidate until the packet joins (see late packets). The flow search takes two
+stages, so no candidate is offered for two cycles after a take. ``evt_flows_used`` counts allocated flows,
+candidates of unanswered lookups and kept candidates included.
 
 Up to four lookups of a slice are outstanding, one for each reception slot. A packet is in reception from
 its first beat until it joins. It joins once its answer has arrived, its last beat is in a bank, its last
@@ -339,7 +341,8 @@ Every flow-table access goes through one read-modify-write pipeline of two stage
 flow's address goes to the macro and the operation register takes the join or the verdict. In the word
 stage the word is read, modified and written back in the same cycle. Joins and verdicts share the stage.
 A join taken in a cycle keeps the verdict out of it, and the verdict FIFO head is tried only when the word
-stage holds no verdict, so the stage takes at most one verdict every other cycle. A read at the edge that
+stage holds no verdict, so the stage takes at most one verdict every other cycle. The head is not tried
+either while the word stage holds the join of a late packet, which may write twice. A read at the edge that
 writes its row would return the old word, so the same-flow bypass forwards the word written at that edge
 instead, with the match registered at the read. No operation works on a stale copy.
 
@@ -352,6 +355,9 @@ A join changes the word as follows:
 - a join of an armed packet leaves the chain as it is and queues the packet as a run for its walker, and
   when it opens the flow, only the tag and epoch are written, with the filled bit clear
 - a join answered mismatch queues the packet as a run for the drop walker and leaves the word alone
+- a join of a late packet to a chain that holds packets writes the word as read into the packet's spare
+  row when a waiting verdict takes that chain, and the packet as a new chain into the flow's row in the
+  next cycle (see late packets)
 
 A verdict that is decided with a chain takes the whole chain. The word stage clears the filled bit and
 keeps the rest, so the walker gets the chain as it stands and the flow no longer holds it. A later join
@@ -373,10 +379,11 @@ read-modify-write stage, and the word stage then decides:
   in reception has an answer that names its tag, flow and epoch (a context opened for a packet that has
   not joined yet), and is otherwise discarded and counted as stale
 - every packet of the chain is covered, up to the chain's tail at that moment (the verdict's cut), and
-  the chain is taken off the flow
-- every packet of the same context in reception whose answer has arrived, and which no earlier verdict
-  armed, is armed with the verdict's action and length, and is released when it joins
-- a valid verdict with no packet of its tag in reception closes the context
+  the chain is taken off the flow. A verdict that a late packet has cut covers the chain set aside in
+  its spare row instead, or nothing of the chain (see late packets)
+- every packet of the same context in reception whose answer arrived before the verdict, and which no
+  earlier verdict armed, is armed with the verdict's action and length, and is released when it joins
+- a valid verdict that was not cut, with no packet of its tag in reception, closes the context
 - a verdict that covers nothing and arms nothing is counted as empty
 
 A packet whose join is taken in the cycle of a decision that would arm it is armed on its way into the
@@ -396,16 +403,9 @@ A verdict that waits this way can stall the FIFO behind it while egress is held,
 then stop the verdict port.
 
 Answers and verdicts of one tag reach the slice in the order in which the directory bank served them, so
-a verdict never overtakes the answer of a packet that it covers. Because coverage is decided when the
-verdict is taken, a verdict that waits in the FIFO also covers packets of its context that joined while
-it waited. Packets that join after it is taken belong to a later verdict or to the timeout.
-
-Covering packets that joined during the wait is a known weakness (design review R21). While egress holds the
-FIFO, a forward can release a packet that reached the slice after the verdict, which the engines have not
-ruled on. Holding such a packet at its join keeps its reception slot busy, and because slots open and join
-in one rotation the intake stops behind it. Lookups of packets accepted long before a verdict then reach the
-directory after it, so those packets miss it instead. A fix has to decide coverage without holding reception
-slots.
+a verdict never overtakes the answer of a packet that it covers. A verdict covers exactly the packets of
+its context whose answers arrived before it did, however long it waits in the FIFO. Packets answered
+after it belong to a later verdict or to the timeout.
 
 Stale marks
 -----------
@@ -419,16 +419,51 @@ head taken in the same cycle is marked on its way into the read stage. A marked 
 counted as stale when it is taken, whatever its tag and epoch. The flag costs 16 flops and 16 8-bit
 compares on the registered answer, outside the decision path.
 
+Late packets
+------------
+
+A packet whose hit answer arrives while a verdict of its flow waits in the FIFO is late for that verdict,
+and the verdict must neither arm it nor take it with the chain. Nothing is held for this, because a held
+join would stop the slot rotation and delay the lookups of packets behind it.
+
+Each FIFO entry and the head register have a late mark for each of the four reception slots. Every answer
+rewrites its slot's mark in every entry, set for a hit on the entry's flow and clear otherwise, so a reused
+slot never keeps an old mark. At the take the head's marks, with an answer of that cycle, go with the
+verdict into the read stage, and the decision arms no slot that it marks.
+
+A late packet that joins while its verdict still waits would extend the chain that the verdict is to take.
+The slice sets the old chain aside instead:
+
+- a hit that finds a queued verdict of its flow, not marked stale, keeps its candidate flow rather than
+  returning it. That row of the flow table is allocated but never opened, and is the packet's spare row.
+- in the word stage of the packet's join, every queued verdict that has the packet's late mark and no cut
+  gets a cut. If the chain holds packets, the first of these verdicts in FIFO order also gets the spare
+  row. The word stage then writes the flow word as read into the spare row, and in the next cycle the
+  packet as a chain of its own into the flow's row, from the operation register, which still holds the
+  join because the FIFO head was not tried. The other cut verdicts cover nothing of the chain.
+- a verdict with a spare row reads that row at its take instead of its flow's row, writes nothing back
+  and returns the row to the free flows at its commit. A spare row that took no chain goes back at its
+  packet's join.
+- a cut verdict never closes the context, since the late packet is in the flow's chain.
+
+The packet's answer names the flow of an open context, and that context cannot close while the cut
+verdict waits, so a verdict with a spare row always passes its stale check. The cost is 4 late marks, a
+cut flag, a spare flag and an 8-bit row for each of the 16 entries, a kept candidate for each slot, and a
+flow row borrowed for as long as the verdict waits. A generic synthesis of the slice without ABC counts
+1,272 cells more than without late packets (25,629 against 24,357), most of them in the verdict FIFO.
+Every added path starts at a register, apart from the filled bit of the word read, which selects the
+write row.
+
 Closes
 ------
 
-The close is decided with the verdict, in the word stage, when the verdict is valid and no reception slot
-holds a packet of its tag. The close (tag only) leaves from a register loaded at the end of the word stage,
-and the flow leaves the allocated and open maps at the same edge. The walk of the detached chain goes on
-after the close. An armed packet that joins while the chain is empty and no other slot holds its tag closes
-the context at its join in the same way, and its run goes on after the close. No close is decided while a
-packet of the tag is in reception, so a close never clears a context that a lookup of this slice has just
-found open.
+The close is decided with the verdict, in the word stage, when the verdict is valid, was not cut by a late
+packet, and no reception slot holds a packet of its tag. The close (tag only) leaves from a register loaded
+at the end of the word stage, and the flow leaves the allocated and open maps at the same edge. The walk of
+the detached chain goes on after the close. An armed packet that joins while the chain is empty and no other
+slot holds its tag closes the context at its join in the same way, and its run goes on after the close. No
+close is decided while a packet of the tag is in reception, so a close never clears a context that a lookup
+of this slice has just found open.
 
 Stream walker
 -------------
