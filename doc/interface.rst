@@ -469,7 +469,7 @@ slice in the order the directory served the lookups:
 
 - new: the tag was idle, the directory opened it on this slice with the candidate and a new epoch;
 - hit: the tag is open on this slice, with the flow and epoch given (the candidate goes back to the free pool,
-  at the packet's join at the latest);
+  or at the packet's join while a verdict of that flow waits in the slice's FIFO);
 - mismatch: the tag is open on another slice; the packet is discarded and counted, and the candidate goes back.
 
 A close carries only the tag. The top applies it to the valid map in the cycle after it arrives, ahead

@@ -2276,36 +2276,40 @@ module lilypad_phb_tb;
     end
   endtask
 
-  // A forward of tag A waits in slice 0's FIFO behind two forwards that fill the stream walker and its
-  // next job, with egress held. P2 of A arrives while it waits, and a drop of A follows. The forward
-  // covers only P1, and P2 belongs to the drop. In the first round P2 joins while the forward waits,
-  // in the second it is still in reception when the forward is taken.
+  // A forward of tag A waits in slice 0's FIFO behind three forwards, with egress held: two fill the
+  // stream walker and its next job, and the third waits at the FIFO head. P2 of A arrives while the
+  // forward waits, and a drop of A follows. The forward covers only P1, and P2 belongs to the drop. In
+  // rounds 0 to 3 and 8 to 11 P2 joins while the forward waits, in the others it is still in reception
+  // when the forward is taken. Each round takes five reception slots and two FIFO entries, so P2 meets
+  // every slot in each kind of round and the forward every FIFO entry.
   task automatic waiting_verdict_case();
-    int tags[3];
-    int sizes[2] = '{500, 9000};
+    int tags[4];
+    int sizes[3] = '{1500, 300, 100};
+    bit joined;
     packet_record first;
     packet_record second;
-    packet_record blockers[2];
+    packet_record blockers[3];
     longint drops_before;
     longint drops_after;
     longint start;
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 16; round++) begin
+      joined = (round / 4) % 2 == 0;
       set_ready(0, READY_HOLD);
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 4; i++)
         take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
-      blockers[0] = queue_packet(0, tags[1], 4000);
-      blockers[1] = queue_packet(0, tags[2], 300);
+      for (int i = 0; i < 3; i++)
+        blockers[i] = queue_packet(0, tags[i + 1], sizes[i]);
       first = queue_packet(0, tags[0], 200);
       wait_finished(first);
       step(40);
-      queue_verdict(tags[1], ACTION_FORWARD);
-      queue_verdict(tags[2], ACTION_FORWARD);
+      for (int i = 1; i < 4; i++)
+        queue_verdict(tags[i], ACTION_FORWARD);
       queue_verdict(tags[0], ACTION_FORWARD);
       wait_verdicts_sent();
       step(20);
-      second = queue_packet(0, tags[0], sizes[round]);
-      if (round == 0)
+      second = queue_packet(0, tags[0], joined ? 500 : 9000);
+      if (joined)
         wait_finished(second);
       else
         wait_started(second);
@@ -2318,7 +2322,7 @@ module lilypad_phb_tb;
       start = cycle;
       while (first.fate == FATE_WAITING && cycle - start < 4000)
         step(1);
-      if (round == 1 && second.finished)
+      if (!joined && second.finished)
         fail("bench: the second packet was received before the waiting forward was taken");
       wait_finished(second);
       wait_egress_quiet(200, 8000);
@@ -2332,7 +2336,7 @@ module lilypad_phb_tb;
       if (drops_after != drops_before + 1)
         fail($sformatf("slice 0 packet_drop rose by %0d for the packet that arrived after a waiting forward",
                        drops_after - drops_before));
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 4; i++)
         give_tag(tags[i]);
     end
   endtask
@@ -2589,8 +2593,41 @@ module lilypad_phb_tb;
     give_tag(tag_a);
   endtask
 
+  // A hit with no verdict of its flow waiting gives its candidate back at once, also when old FIFO
+  // entries that have left still name that flow. Four contexts take flows 0 to 3 on slice 0, which
+  // are the flows of the previous case, and a long packet of the fourth is in reception.
+  task automatic kept_candidate_case();
+    int tags[4];
+    packet_record packets[4];
+    packet_record long_packet;
+    logic [31:0] value;
+
+    for (int i = 0; i < 4; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+      packets[i] = queue_packet(0, tags[i], 64);
+    end
+    wait_finished(packets[3]);
+    step(40);
+    long_packet = queue_packet(0, tags[3], 9000);
+    wait_started(long_packet);
+    step(60);
+    reg_read(REG_OCCUPANCY, value);
+    if (long_packet.finished)
+      fail("bench: the long packet was received before OCCUPANCY was read");
+    if (value[24:16] != 4)
+      fail($sformatf("slice 0 has %0d flows in use with four contexts open and no verdict waiting", value[24:16]));
+    for (int i = 0; i < 4; i++)
+      queue_verdict(tags[i], ACTION_DROP);
+    wait_verdicts_sent();
+    wait_finished(long_packet);
+    wait_egress_quiet(200, 8000);
+    for (int i = 0; i < 4; i++)
+      give_tag(tags[i]);
+  endtask
+
   task automatic test_cover_order();
     waiting_verdict_case();
+    kept_candidate_case();
     finish_phase("cover_order");
   endtask
 
