@@ -2276,12 +2276,13 @@ module lilypad_phb_tb;
     end
   endtask
 
-  // A forward of tag A waits in slice 0's FIFO behind three forwards, with egress held: two fill the
-  // stream walker and its next job, and the third waits at the FIFO head. P2 of A arrives while the
-  // forward waits, and a drop of A follows. The forward covers only P1, and P2 belongs to the drop. In
-  // rounds 0 to 3 and 8 to 11 P2 joins while the forward waits, in the others it is still in reception
-  // when the forward is taken. Each round takes five reception slots and two FIFO entries, so P2 meets
-  // every slot in each kind of round and the forward every FIFO entry.
+  // A forward of tag A waits in slice 0's FIFO with egress held, behind two forwards that fill the
+  // stream walker and its next job. P2 of A arrives while the forward waits, and a drop of A follows.
+  // The forward covers only P1, and P2 belongs to the drop. In rounds 0 to 15 a third forward waits at
+  // the FIFO head and the forward of A behind it, and each round takes two FIFO entries, so the forward
+  // meets every entry. From round 16 on the forward of A is the head itself. Each round takes five
+  // reception slots, so P2 meets every slot. In rounds 4 to 7, 12 to 15 and 20 to 23 P2 is still in
+  // reception when the forward is taken, and in the others it joins while the forward waits.
   task automatic waiting_verdict_case();
     int tags[4];
     int sizes[3] = '{1500, 300, 100};
@@ -2293,7 +2294,7 @@ module lilypad_phb_tb;
     longint drops_after;
     longint start;
 
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 24; round++) begin
       joined = (round / 4) % 2 == 0;
       set_ready(0, READY_HOLD);
       for (int i = 0; i < 4; i++)
@@ -2303,9 +2304,13 @@ module lilypad_phb_tb;
       first = queue_packet(0, tags[0], 200);
       wait_finished(first);
       step(40);
-      for (int i = 1; i < 4; i++)
-        queue_verdict(tags[i], ACTION_FORWARD);
+      queue_verdict(tags[1], ACTION_FORWARD);
+      queue_verdict(tags[2], ACTION_FORWARD);
+      if (round < 16)
+        queue_verdict(tags[3], ACTION_FORWARD);
       queue_verdict(tags[0], ACTION_FORWARD);
+      if (round >= 16)
+        queue_verdict(tags[3], ACTION_FORWARD);
       wait_verdicts_sent();
       step(20);
       second = queue_packet(0, tags[0], joined ? 500 : 9000);
@@ -2593,9 +2598,8 @@ module lilypad_phb_tb;
     give_tag(tag_a);
   endtask
 
-  // A hit with no verdict of its flow waiting gives its candidate back at once, also when old FIFO
-  // entries that have left still name that flow. Four contexts take flows 0 to 3 on slice 0, which
-  // are the flows of the previous case, and a long packet of the fourth is in reception.
+  // A hit with no verdict of its flow waiting gives its candidate back at once. Four contexts are open
+  // on slice 0, and a long packet of the fourth is in reception.
   task automatic kept_candidate_case();
     int tags[4];
     packet_record packets[4];
