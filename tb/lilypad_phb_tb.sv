@@ -273,6 +273,8 @@ module lilypad_phb_tb;
     // INGRESS
     for (int s = 0; s < 4; s++) begin
       in_stalled[s] = (in_tvalid[s] && !in_tready[s]) ? in_stalled[s] + 1 : 0;
+      if (in_stalled[s] != 0)
+        model.intake_stall[s] = cycle;
       if (in_tvalid[s] && in_tready[s]) begin
         packet = tx_packet[s];
         if (packet == null) begin
@@ -2414,37 +2416,45 @@ module lilypad_phb_tb;
     end
   endtask
 
-  // A forward of tag A waits in slice 0's FIFO behind two forwards that fill the stream walker and its
-  // next job, with egress held. P2 of A arrives while it waits, and a drop of A follows. The forward
-  // covers only P1, and P2 belongs to the drop. In the first round P2 joins while the forward waits,
-  // in the second it is still in reception when the forward is taken. The contract still leaves this
-  // order free while a verdict waits (design review R21), so the run fails until that is fixed.
+  // A forward of tag A waits in slice 0's FIFO with egress held, behind two forwards that fill the
+  // stream walker and its next job. P2 of A arrives while the forward waits, and a drop of A follows.
+  // The forward covers only P1, and P2 belongs to the drop. In rounds 0 to 15 a third forward waits at
+  // the FIFO head and the forward of A behind it, and each round takes two FIFO entries, so the forward
+  // meets every entry. From round 16 on the forward of A is the head itself. Each round takes five
+  // reception slots, so P2 meets every slot. In rounds 4 to 7, 12 to 15 and 20 to 23 P2 is still in
+  // reception when the forward is taken, and in the others it joins while the forward waits.
   task automatic waiting_verdict_case();
-    int tags[3];
-    int sizes[2] = '{500, 9000};
+    int tags[4];
+    int sizes[3] = '{1500, 300, 100};
+    bit joined;
     packet_record first;
     packet_record second;
-    packet_record blockers[2];
+    packet_record blockers[3];
     longint drops_before;
     longint drops_after;
     longint start;
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 24; round++) begin
+      joined = (round / 4) % 2 == 0;
       set_ready(0, READY_HOLD);
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 4; i++)
         take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
-      blockers[0] = queue_packet(0, tags[1], 4000);
-      blockers[1] = queue_packet(0, tags[2], 300);
+      for (int i = 0; i < 3; i++)
+        blockers[i] = queue_packet(0, tags[i + 1], sizes[i]);
       first = queue_packet(0, tags[0], 200);
       wait_finished(first);
       step(40);
       queue_verdict(tags[1], ACTION_FORWARD);
       queue_verdict(tags[2], ACTION_FORWARD);
+      if (round < 16)
+        queue_verdict(tags[3], ACTION_FORWARD);
       queue_verdict(tags[0], ACTION_FORWARD);
+      if (round >= 16)
+        queue_verdict(tags[3], ACTION_FORWARD);
       wait_verdicts_sent();
       step(20);
-      second = queue_packet(0, tags[0], sizes[round]);
-      if (round == 0)
+      second = queue_packet(0, tags[0], joined ? 500 : 9000);
+      if (joined)
         wait_finished(second);
       else
         wait_started(second);
@@ -2457,10 +2467,12 @@ module lilypad_phb_tb;
       start = cycle;
       while (first.fate == FATE_WAITING && cycle - start < 4000)
         step(1);
-      if (round == 1 && second.finished)
+      if (!joined && second.finished)
         fail("bench: the second packet was received before the waiting forward was taken");
       wait_finished(second);
       wait_egress_quiet(200, 8000);
+      // The drop walker frees the long packet cell by cell after its join
+      step(200);
       if (first.fate != FATE_RELEASED)
         fail($sformatf("packet %0d, ruled forward, was not released", first.id));
       if (second.fate != FATE_WAITING)
@@ -2469,7 +2481,7 @@ module lilypad_phb_tb;
       if (drops_after != drops_before + 1)
         fail($sformatf("slice 0 packet_drop rose by %0d for the packet that arrived after a waiting forward",
                        drops_after - drops_before));
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 4; i++)
         give_tag(tags[i]);
     end
   endtask
@@ -2843,8 +2855,40 @@ module lilypad_phb_tb;
     give_tag(tag_a);
   endtask
 
+  // A hit with no verdict of its flow waiting gives its candidate back at once. Four contexts are open
+  // on slice 0, and a long packet of the fourth is in reception.
+  task automatic kept_candidate_case();
+    int tags[4];
+    packet_record packets[4];
+    packet_record long_packet;
+    logic [31:0] value;
+
+    for (int i = 0; i < 4; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
+      packets[i] = queue_packet(0, tags[i], 64);
+    end
+    wait_finished(packets[3]);
+    step(40);
+    long_packet = queue_packet(0, tags[3], 9000);
+    wait_started(long_packet);
+    step(60);
+    reg_read(REG_OCCUPANCY, value);
+    if (long_packet.finished)
+      fail("bench: the long packet was received before OCCUPANCY was read");
+    if (value[24:16] != 4)
+      fail($sformatf("slice 0 has %0d flows in use with four contexts open and no verdict waiting", value[24:16]));
+    for (int i = 0; i < 4; i++)
+      queue_verdict(tags[i], ACTION_DROP);
+    wait_verdicts_sent();
+    wait_finished(long_packet);
+    wait_egress_quiet(200, 8000);
+    for (int i = 0; i < 4; i++)
+      give_tag(tags[i]);
+  endtask
+
   task automatic test_cover_order();
     waiting_verdict_case();
+    kept_candidate_case();
     finish_phase("cover_order");
   endtask
 
@@ -2971,7 +3015,9 @@ module lilypad_phb_tb;
         while (tx_queue[slice].size() != 0 || tx_packet[slice] != null)
           step(1);
         tag = linger_tags[random_range(0, linger_tags.size() - 1)];
-        if (model.tag_slice(tag) != slice && model.tag_slice(tag) >= 0 && linger_until[tag] > cycle + 400) begin
+        // The packet is sent only once the other slice's lookup has surely been served, so it is a mismatch
+        if (model.tag_slice(tag) != slice && model.tag_slice(tag) >= 0 && linger_until[tag] > cycle + 400
+            && model.surely_open_elsewhere(tag, slice, cycle)) begin
           packet = queue_packet(slice, tag, random_range(1, 700));
           wait_finished(packet);
         end
