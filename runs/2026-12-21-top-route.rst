@@ -4,8 +4,8 @@ Top against the routed slice views
 
 We rebuilt the top from synthesis against the routed slice's views (LEF and one Liberty view a corner
 from the slice's ECO variant, before its hold buffers), with 8 threads, on the flow of commit aeec786
-and the RTL of commit 99607f4. It reached detailed routing; fill, GDS and sign-off were not reached in
-this run.
+and the RTL of commit 99607f4. It reached detailed routing, which we stopped after its first pass; fill, GDS and
+sign-off were not reached.
 
 Scan pins. The upper slices' scan pass-throughs had missed setup by up to 68 ps with every scan pin on
 the south edge. ``flow/lilypad_phb/floorplan.tcl`` now puts each slice's scan pins on the die edge straight
@@ -48,6 +48,21 @@ with no overflow on any layer.
        one event counter to another -32.1 ps
    * - overflow
      - none, 8.6% of the resources
+
+Detailed routing. The first pass took 61 minutes at 8 threads and left 18,357 violations, most of them on
+M2 between neighbouring cells:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4
+   Recheck             12   2186      0   1515      0    420
+   Short                0   1618     47    403      7     37
+   eolKeepOut           0   7260      0    873      0    265
+
+The slice showed the same pattern (14,800 after its first pass) until legalization kept one site free
+beside each cell from the tree on. The top had no such padding, so it now gets
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1`` as the slice does. At about 30 minutes a pass the route would not
+have ended in this session, so we stopped it.
 
 The scan miss is a global-route detour: the net from the buffer above ``u_slice2``'s scan pins to
 ``scan_out[26]`` runs on M2 and M3 down the channel and back along the south edge (69 fF, so about

@@ -32,3 +32,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-slice-eco,phb_slice,signoff,27.9,0.0,4.1,0,0,,35076,aeec786,SIGNOFF PASS: 27 passed; --record; mutants 27/30; gatesim 22/22; IR 0.56%/0.87%; power 92.87 mW (estimate)
 2026-12-21-top-route,lilypad_phb,cts,2.9,,5.0,,,,,aeec786,routed slice views; scan pins across each slice; slice pins 254 ps; top registers 467-535 ps; 1596 hold buffers
 2026-12-21-top-route,lilypad_phb,grt,-178.4,-1901.5,,0,,,,aeec786,repair after global routing stopped twice at DPL-0036 (80 min each); skipped; scan_out nets of the lower slices detour on M2/M3
+2026-12-21-top-route,lilypad_phb,route,,,,,18357,,,aeec786,first detailed-routing pass 61 min at 8 threads; 7260 M2 end-of-line keep-out; no cell padding at the top; stopped

@@ -113,6 +113,10 @@ export TOP_TRUNK_BUFFER        = BUFx16f_ASAP7_75t_L
 export TOP_DELAY_BUFFER        = BUFx2_ASAP7_75t_R
 export TOP_BALANCE_TOLERANCE   = 10
 export TOP_BALANCE_MAX_BUFFERS = 30
+# From the tree on, legalization keeps one site free beside each cell. Without
+# it detailed routing met 18,357 violations after its first pass, 7,260 of
+# them end-of-line keep-outs on M2 between neighbouring cells.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # ROUTING
 # Trunk and tree nets between buffers keep to M6 and M7, and leaves take the
