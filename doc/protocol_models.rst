@@ -245,12 +245,14 @@ cells and zero flows, and with ``packet_in`` equal to the packets forwarded plus
   leave and A2 must not. A second forward verdict for A, 100 cycles later, releases A2.
   ``verdict_empty`` stays 0.
 - **A verdict that waits covers no later packet** (``+test=cover_order``). ``out_tready[0]`` is held low.
-  A 4,000-byte packet of tag B and a forward verdict for B start the stream walker, which stalls, and a
+  A 1,500-byte packet of tag B and a forward verdict for B start the stream walker, which stalls, and a
   300-byte packet of tag C with a forward verdict for C fills its next job. P1 of tag A (200 bytes) has
-  joined, and a forward verdict for A waits at the FIFO head. P2 of tag A then arrives, and a drop
-  verdict for A follows. P1 must leave with the forward, and the drop must free P2 (``packet_drop`` up by
-  one). P2 is 500 bytes in the first round, so it joins while the forward waits, and 9,000 bytes in the
-  second, so it is still in reception when the forward is taken.
+  joined, and a forward verdict for A waits, behind a forward for a 100-byte packet of tag D in rounds
+  0 to 15 and at the FIFO head from round 16 on. P2 of tag A then arrives, and a drop verdict for A
+  follows. P1 must leave with the forward, and the drop must free P2 (``packet_drop`` up by one). P2 is
+  500 bytes, so it joins while the forward waits, or 9,000 bytes, so it is still in reception when the
+  forward is taken, in alternate groups of four rounds. Over the 24 rounds the forward meets every FIFO
+  entry and P2 every reception slot.
 - **Answers of one tag in order** (``+test=contexts``). Two 16-byte packets of one new tag on slice 0, with
   first beats one cycle apart, while slices 1 to 3 send a new context on tags of banks 1 to 3 every
   cycle to load the return paths. Both must join (``packet_in`` up by two, ``lookup_new`` by one,
