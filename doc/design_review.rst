@@ -11,7 +11,7 @@ wait and gave R11 a second case.
 A cover names the testbench run (``+test=NAME``), the Murphi model run by ``make model``, the flow
 run recorded in runs/ or the sign-off check that shows the fault fixed. The status gives run for a cover
 that has run, a testbench run once it has passed and a flow run once its record is in runs/, and planned
-for the others. Bench results are those of runs/ 2026-12-21-bench, on commit 3a24b33.
+for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit b538f24.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,11 @@ written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results 
 
 The design is not signed off. The slice passes sign-off (`SIGNOFF PASS phb_slice`, every check, mode
 and corner, recorded in `runs/signoff.csv`) on its routed database with its hold ECO. The top has its
-scan lockups and its clock tree, built against the routed slice's views, and is in detailed routing. Open items stand in `signoff/pending`; the RTL is not frozen, because design
-review R21 still calls for a change in the slice.
+scan lockups and its clock tree, built against the routed slice's views, and is routed globally but not
+in detail. Open items stand in `signoff/pending`. The routed slice and its sign-off are of the RTL before
+the fix of design review R21 (RTL and bench of commit 99607f4, flow of aeec786); the fix is in the RTL now
+and passes the bench, and its physical pass at both levels is next. The RTL is not frozen until that pass
+calls for no further change.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
@@ -41,20 +44,20 @@ review R21 still calls for a change in the slice.
 | top GDS and sign-off | SIGNOFF PASS | in detailed routing, no GDS yet (open) | | |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 35,076 a slice at GDS; 35,443 at the top (placed, slices apart) | 2026-12-21-slice-eco, 2026-12-21-top-tree | aeec786, 3a24b33 |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
-| bench | every run passes | 11 of 12; `cover_order` fails (R21, open) | 2026-12-21-bench | 3a24b33 |
-| ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench | 3a24b33 |
-| ingress and egress, power virus | at least 102.0 Gb/s a slice | 97.48 and 97.38 Gb/s (open) | 2026-12-21-bench | 3a24b33 |
-| verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench | 3a24b33 |
-| coverage | 90% of lines and of branches | 99.27% and 98.96% (top); 99.23% and 99.15% (slice) | 2026-12-21-bench | 3a24b33 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 24 of 30 (open) and passed; slice 27 of 30 and 18 of 20 | 2026-12-21-bench-stale-fill, 2026-12-21-slice-eco | 99607f4, aeec786 |
+| bench | every run passes | 12 of 12, `cover_order` included (R21 fixed) | 2026-12-21-bench-r21 | b538f24 |
+| ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench-r21 | b538f24 |
+| ingress and egress, power virus | at least 102.0 Gb/s a slice | 97.48 and 97.38 Gb/s (open) | 2026-12-21-bench-r21 | b538f24 |
+| verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench-r21 | b538f24 |
+| coverage | 90% of lines and of branches | 99.58% and 99.35% (top); 99.77% and 99.74% (slice) | 2026-12-21-bench-r21 | b538f24 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 16 of 20; slice 28 of 30 and 17 of 20 | 2026-12-21-bench-r21 | b538f24 |
 | landing checks (`.ci/run`) | pass, about 20 minutes | 8 passed, 1 failed (slice mutants, now in `signoff/pending`), 46 minutes beside other jobs | 2026-12-21-ci | 58eaa63 |
 
 Open items beyond `signoff/pending`:
 
-- Design review R21: a verdict that waits in a slice's verdict FIFO also releases packets that join the
-  chain after it. The bench run `+test=cover_order` fails on it and is left out of sign-off's bench list,
-  since sign-off's coverage and mutant checks need every listed run to pass. A fix decides coverage when
-  the verdict arrives and changes the slice pipeline, so it needs its own review.
+- Design review R21 is fixed in the slice RTL (coverage by the arrival order of answers and verdicts,
+  about 1,270 more generic cells), but the routed slice, its views and the top's run are of the RTL before
+  it. A placement and tree run of the fixed slice (178.09 x 177.12 um, 2.16 um taller) met setup by
+  +1.6 ps at global route; its routing was stopped, and the whole physical pass waits for the next run.
 - The power virus stops short of line rate because the top serves one verdict slot a cycle over its four
   directory banks, less the timeout scanner's slot in 49 on each bank.
 - The top is built against the routed slice's views from before the slice's hold ECO, which changes only
