@@ -1153,7 +1153,10 @@ Their notes follow.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. The sizes and budgets above are the planned ones. The RTL is at eight banks,
-and the first synthesis at that value gave 26,735 slice cells with the 11 SRAMs, 11% above the estimate.
+The RTL is not frozen yet. The last change, the fix of design review R21 in the slice's verdict FIFO and
+control, passes the bench, but the routed slice and the top's runs are of the RTL before it, so its
+physical pass at both levels comes before freeze. The sizes and budgets above are the planned ones. The
+RTL is at eight banks, and the first synthesis at that value gave 26,735 slice cells with the 11 SRAMs,
+11% above the estimate.
 Four banks have not been synthesized, so the choice of ``NUM_BANKS`` is still open. At RTL freeze the
-outline joins the specification's limits and coverage joins the checks run on every landing.
+outline joins the specification's limits. Coverage is already among the checks run on every landing.

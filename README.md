@@ -50,7 +50,7 @@ calls for no further change.
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench-r21 | b538f24 |
 | coverage | 90% of lines and of branches | 99.58% and 99.35% (top); 99.77% and 99.74% (slice) | 2026-12-21-bench-r21 | b538f24 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 16 of 20; slice 28 of 30 and 17 of 20 | 2026-12-21-bench-r21 | b538f24 |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 8 passed, 1 failed (slice mutants, now in `signoff/pending`), 46 minutes beside other jobs | 2026-12-21-ci | 58eaa63 |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, 48 minutes on a clean clone beside other jobs | 2026-12-21-ci-landing | a3d8362 |
 
 Open items beyond `signoff/pending`:
 
@@ -96,7 +96,7 @@ changes. `build/` is never committed.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `rtl/wrappers/` holds the SRAM, clock-gate and synchronizer wrappers |
-| `macros/` | behavioural models of the three SRAM macros |
+| `macros/` | behavioural models of the three SRAM macros, each with one cell fault that the bench can set for its BIST cases (none by default) |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `model/` | Murphi models of the directory protocol and the slice's flow-table pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
