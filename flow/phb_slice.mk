@@ -33,8 +33,8 @@ FLOORPLAN_INPUTS = $(SLICE)/floorplan.tcl $(SLICE)/pdn.tcl $(SHARED)/scan_swap.t
 PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(SHARED)/check_sdc.tcl $(SDC)/shift.sdc $(SDC)/mbist.sdc
 REPORT_INPUTS    = $(SHARED)/report_stage.tcl $(SDC)/func.sdc
 CTS_INPUTS       = $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl
-ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl
-ECO_INPUTS       = $(SLICE)/eco_check.tcl $(SLICE)/eco.tcl
+ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(SLICE)/grt_port_hold.tcl $(SLICE)/port_hold.tcl $(SDC)/func.sdc
+ECO_INPUTS       = $(SLICE)/eco_check.tcl $(SLICE)/eco.tcl $(SLICE)/port_hold.tcl
 FINAL_INPUTS     =
 VIEW_INPUTS      = $(SLICE)/views.tcl $(SDC)/func.sdc
 

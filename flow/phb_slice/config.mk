@@ -88,17 +88,26 @@ export HOLD_SLACK_MARGIN      = 10
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # ROUTING
+# After global routing the SDC is read again on its parasitics and port
+# paths below 18 ps of hold get buffers before detailed routing, so that the
+# ECO's margin of 12 ps still holds on the extracted database.
 export CLOCK_ROUTING_LAYERS         = M4-M6
 export PRE_GLOBAL_ROUTE_TCL         = $(SHARED_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(SLICE_FLOW)/grt_port_hold.tcl
+export SLICE_FLOW_DIR               = $(SLICE_FLOW)
+export GRT_HOLD_MARGIN              = 18
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# BUFx2_R adds about 12 ps at the fast corner (10 is counted). An endpoint
+# keeps 20 ps of setup at the slow corner, where a buffer costs about three
+# times that.
+export ECO_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
+export ECO_HOLD_STAGE_DELAY   = 10
+export ECO_HOLD_SETUP_RESERVE = 20
+
 # ECO
 export ECO_CLOCK_GATE_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_GATE_STAGES = 2
 # Port paths keep 12 ps of hold at either corner on the routed parasitics,
 # because inside the top the slice's hold read 4 to 6 ps worse than alone.
-# BUFx2_R adds about 12 ps at the fast corner (10 is counted).
-export ECO_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
 export ECO_HOLD_MARGIN        = 12
-export ECO_HOLD_STAGE_DELAY   = 10
-export ECO_HOLD_SETUP_RESERVE = 20

@@ -41,15 +41,8 @@ foreach inst $gates {
 
 # Hold buffers go ahead of each listed endpoint of a port path, so they delay
 # that endpoint alone.
-set count 0
-foreach line $holds {
-  lassign $line pin stages
-  for { set stage 0 } { $stage < $stages } { incr stage } {
-    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [sta::find_pin $pin] \
-      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-    incr count
-  }
-}
+source $::env(SLICE_FLOW_DIR)/port_hold.tcl
+set count [port_hold_insert $holds $::env(ECO_HOLD_BUFFER) eco_hold]
 puts "[llength $gates] clock gates and [llength $holds] port endpoints edited, $count hold buffers"
 
 # LEGALIZE AND ROUTE

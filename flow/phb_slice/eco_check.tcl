@@ -42,37 +42,10 @@ close $file
 puts "[llength $gates] clock gates listed for the ECO"
 
 # HOLD AT THE INPUT PORTS
-# An endpoint of a port path below the hold margin at either corner gets
-# buffers ahead of it, as many as the margin needs at the fast corner's
-# delay a buffer. The buffers cost about three times that delay at the slow
-# corner, so an endpoint keeps at least the setup reserve there.
-set margin $::env(ECO_HOLD_MARGIN)
-set stage_delay $::env(ECO_HOLD_STAGE_DELAY)
-set reserve $::env(ECO_HOLD_SETUP_RESERVE)
-set misses {}
-foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $margin] {
-  lappend misses [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
-}
-
-# The path ends are freed by the next timing query, so the setup slacks are
-# read once the list is copied.
-set endpoints {}
-foreach miss $misses {
-  lassign $miss pin hold
-  set setup [get_property $pin slack_max]
-  set stages [expr { int(ceil(($margin - $hold) / $stage_delay)) }]
-  while { $stages > 0 && $setup - 3 * $stages * $stage_delay < $reserve } {
-    incr stages -1
-  }
-  set name [get_full_name $pin]
-  puts "$name hold [format %.1f $hold] ps, setup [format %.1f $setup] ps, $stages buffers"
-  if { $stages > 0 } {
-    lappend endpoints [list $name $stages]
-  }
-}
-
+# Endpoints of port paths below the ECO's margin at either corner, by the
+# rule in port_hold.tcl.
+source $::env(SLICE_FLOW_DIR)/port_hold.tcl
+set endpoints [port_hold_list $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_STAGE_DELAY) $::env(ECO_HOLD_SETUP_RESERVE)]
 set file [open $::env(ECO_HOLD_LIST) w]
 puts $file [join $endpoints \n]
 close $file
-puts "[llength $endpoints] port endpoints listed for hold buffers"
