@@ -914,8 +914,10 @@ that carries the tree's long branches, in place of the platform's default.
 
 The top's own sinks are balanced to the slices' sinks, and the insertion of the four slices must spread no
 more than 100 ps. The slices are one abstract placed four times, so their inner insertion is equal, and
-the spread comes from the top's four branches. The top is built against the routed slice's abstract,
-never a pre-route one. The SRAMs are balanced with the flops around them, not on a tree of their own.
+the spread comes from the top's four branches. The top is synthesized and placed against an abstract of
+the placed slice, whose outline and pins are those of the routed slice (the flow checks that the two LEF
+views are equal before the tree), and its clock tree and every stage after it are built against the routed
+slice's timing views, never a pre-route one. The SRAMs are balanced with the flops around them, not on a tree of their own.
 
 ``clk_reg`` reaches only the register bridge. It is asynchronous to ``clk_core`` in ``func`` and
 ``mbist``. Every crossing goes through a two-flop synchronizer and is bounded to one ``clk_core`` period

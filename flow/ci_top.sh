@@ -10,5 +10,5 @@ mkdir -p "$slice_work/results/asap7/phb_slice/base"
 cp build/flow/phb_slice/results/asap7/phb_slice/ci/3_3_place_gp.odb \
   "$slice_work/results/asap7/phb_slice/base/3_place.odb"
 
-make -f flow/lilypad_phb.mk abstract synth SLICE_VIEWS_FROM=placed SLICE_WORK="$PWD/$slice_work" \
+make -f flow/lilypad_phb.mk abstract synth SLICE_WORK="$PWD/$slice_work" \
   TOP_WORK="$PWD/build/ci/lilypad_phb"

@@ -2,34 +2,41 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME   ?= /opt/orfs/flow
 TOP_WORK    ?= $(PROJECT_DIR)/build/flow/lilypad_phb
 TOP_CONFIG   = $(PROJECT_DIR)/flow/lilypad_phb/config.mk
-NUM_CORES   ?= 4
+NUM_CORES   ?= 8
 
 RESULTS = $(TOP_WORK)/results/asap7/lilypad_phb/base
 REPORTS = $(TOP_WORK)/reports/asap7/lilypad_phb/base
 LOGS    = $(TOP_WORK)/logs/asap7/lilypad_phb/base
 STAMPS  = $(TOP_WORK)/stamps
 
-# SLICE ABSTRACT
-# The slice's LEF and Liberty views are copied here from the routed slice's
-# results (its ECO variant), or from the files that ROUTED_VIEWS names. With
-# SLICE_VIEWS_FROM = placed they are written from the slice's placed
-# database instead, with an ideal clock inside. SLICE_ABSTRACT may name
-# another folder that holds phb_slice.lef, phb_slice_slow.lib and
-# phb_slice_fast.lib.
-SLICE_VIEWS_FROM ?= routed
-SLICE_WORK     ?= $(PROJECT_DIR)/build/flow/phb_slice
-SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/phb_slice/base
-SLICE_ABSTRACT ?= $(TOP_WORK)/abstract
-SLICE_VIEWS     = $(SLICE_ABSTRACT)/phb_slice.lef $(SLICE_ABSTRACT)/phb_slice_slow.lib \
-                  $(SLICE_ABSTRACT)/phb_slice_fast.lib
+# SLICE VIEWS
+# Synthesis, floorplan and placement read an abstract of the placed slice,
+# written here from its 3_place.odb with an ideal clock inside, so the top
+# can be placed while the slice is routed. From the clock tree on, the top
+# reads the routed slice's Liberty views (its ECO variant, or the files that
+# ROUTED_VIEWS names), since the tree is balanced to the slice's own
+# insertion. The floorplan took the placed abstract's LEF into the database,
+# so the tree stage first checks that it equals the routed slice's LEF.
+SLICE_WORK      ?= $(PROJECT_DIR)/build/flow/phb_slice
+SLICE_RESULTS    = $(SLICE_WORK)/results/asap7/phb_slice/base
+SLICE_ROUTED     = $(SLICE_WORK)/results/asap7/phb_slice/eco
+PLACED_ABSTRACT  = $(TOP_WORK)/abstract_placed
+ROUTED_ABSTRACT  = $(TOP_WORK)/abstract
+PLACED_VIEWS     = $(PLACED_ABSTRACT)/phb_slice.lef $(PLACED_ABSTRACT)/phb_slice_slow.lib \
+                   $(PLACED_ABSTRACT)/phb_slice_fast.lib
+ROUTED_VIEWS    ?= $(SLICE_ROUTED)/phb_slice.lef $(SLICE_ROUTED)/phb_slice_slow.lib $(SLICE_ROUTED)/phb_slice_fast.lib
+ROUTED_COPIES    = $(ROUTED_ABSTRACT)/phb_slice.lef $(ROUTED_ABSTRACT)/phb_slice_slow.lib \
+                   $(ROUTED_ABSTRACT)/phb_slice_fast.lib
 
 # The platform sets DONT_USE_CELLS with '=', so the list only holds when it
 # comes from the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
-       SLICE_ABSTRACT=$(SLICE_ABSTRACT) DONT_USE_CELLS='$(DONT_USE)' $(TOP_ARGS)
+ORFS_ANY = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
+           DONT_USE_CELLS='$(DONT_USE)' $(TOP_ARGS)
+ORFS_PLACED = $(ORFS_ANY) SLICE_ABSTRACT=$(PLACED_ABSTRACT)
+ORFS        = $(ORFS_ANY) SLICE_ABSTRACT=$(ROUTED_ABSTRACT)
 
 SHARED = $(PROJECT_DIR)/flow/scripts
 TOP    = $(PROJECT_DIR)/flow/lilypad_phb
@@ -42,17 +49,18 @@ TOP_RTL ?= $(PROJECT_DIR)/rtl/phb_pkg.sv \
            $(PROJECT_DIR)/rtl/lilypad_phb.sv
 export TOP_RTL
 
-SYNTH_INPUTS     = $(TOP_RTL) $(SDC)/func.sdc $(SLICE_VIEWS)
+SYNTH_INPUTS     = $(TOP_RTL) $(SDC)/func.sdc $(PLACED_VIEWS)
 FLOORPLAN_INPUTS = $(SDC)/shift.sdc $(SDC)/mbist.sdc $(TOP)/outline.tcl $(TOP)/floorplan.tcl $(TOP)/pdn.tcl \
                    $(SHARED)/scan_swap.tcl $(SHARED)/check_sdc.tcl $(SHARED)/check_grid.tcl
 PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(TOP)/scan_lockup.tcl $(TOP)/pre_global_place.tcl $(SHARED)/report_stage.tcl
-CTS_INPUTS       = $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(SDC)/func.sdc
-ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl
+CTS_INPUTS       = $(ROUTED_COPIES) $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(SDC)/func.sdc
+ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(TOP)/pre_global_route.tcl $(TOP)/post_global_route.tcl
 FINAL_INPUTS     = $(TOP)/layer_rc.tcl
 
-.PHONY: abstract synth floorplan global_place place cts grt route final handoff FORCE
+.PHONY: abstract abstract_routed synth floorplan global_place place cts grt route final handoff FORCE
 
-abstract:     $(SLICE_VIEWS)
+abstract:        $(PLACED_VIEWS)
+abstract_routed: $(ROUTED_COPIES)
 synth:        $(RESULTS)/1_synth.odb
 floorplan:    $(RESULTS)/2_floorplan.odb
 global_place: $(RESULTS)/3_3_place_gp.odb
@@ -71,21 +79,16 @@ stage_key = { cat $(STAMPS)/$(1).key 2>/dev/null; \
               cat $(3); echo '$(4)'; } | sha256sum | cut -c1-64 > $@.new; \
             if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SLICE_ROUTED  = $(SLICE_WORK)/results/asap7/phb_slice/eco
-ROUTED_VIEWS ?= $(SLICE_ROUTED)/phb_slice.lef $(SLICE_ROUTED)/phb_slice_slow.lib $(SLICE_ROUTED)/phb_slice_fast.lib
-
-ifeq ($(SLICE_VIEWS_FROM),routed)
-$(STAMPS)/abstract.key: FORCE
-	@mkdir -p $(STAMPS)
-	@$(call stage_key,none,,$(ROUTED_VIEWS),routed)
-else
 $(STAMPS)/abstract.key: FORCE
 	@mkdir -p $(STAMPS)
 	@$(call stage_key,none,MACROS,$(TOP)/slice_abstract.tcl $(PROJECT_DIR)/constraints/phb_slice/func.sdc \
 	  $(wildcard $(SLICE_RESULTS)/3_place.odb),)
-endif
 
-$(STAMPS)/synth.key: $(SLICE_VIEWS) FORCE
+$(STAMPS)/abstract_routed.key: FORCE
+	@mkdir -p $(STAMPS)
+	@$(call stage_key,none,,$(ROUTED_VIEWS),routed)
+
+$(STAMPS)/synth.key: $(PLACED_VIEWS) FORCE
 	@mkdir -p $(STAMPS)
 	@$(call stage_key,none,SOURCES|MACROS|CORNERS|SYNTHESIS,$(SYNTH_INPUTS),$(DONT_USE) $(TOP_ARGS))
 
@@ -95,7 +98,7 @@ $(STAMPS)/floorplan.key: $(STAMPS)/synth.key FORCE
 $(STAMPS)/place.key: $(STAMPS)/floorplan.key FORCE
 	@$(call stage_key,floorplan,PLACEMENT,$(PLACE_INPUTS),)
 
-$(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
+$(STAMPS)/cts.key: $(STAMPS)/place.key $(ROUTED_COPIES) FORCE
 	@$(call stage_key,place,CLOCK TREE,$(CTS_INPUTS),)
 
 $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
@@ -106,35 +109,36 @@ $(STAMPS)/final.key: $(STAMPS)/route.key FORCE
 
 # STAGES
 # One openroad session a corner, so each view gets its own corner's delays.
-$(TOP_WORK)/abstract/phb_slice.lef $(TOP_WORK)/abstract/phb_slice_slow.lib $(TOP_WORK)/abstract/phb_slice_fast.lib &: \
-    $(STAMPS)/abstract.key
-	@mkdir -p $(TOP_WORK)/abstract
-ifeq ($(SLICE_VIEWS_FROM),routed)
-	cp $(ROUTED_VIEWS) $(TOP_WORK)/abstract/
-else
+$(PLACED_VIEWS) &: $(STAMPS)/abstract.key
+	@mkdir -p $(PLACED_ABSTRACT)
 	for corner in slow fast; do \
-	  $(ORFS) SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_SDC=$(PROJECT_DIR)/constraints/phb_slice/func.sdc \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_WORK)/abstract \
+	  $(ORFS_PLACED) SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_SDC=$(PROJECT_DIR)/constraints/phb_slice/func.sdc \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(PLACED_ABSTRACT) \
 	    RUN_SCRIPT=$(TOP)/slice_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
-endif
+
+$(ROUTED_COPIES) &: $(STAMPS)/abstract_routed.key
+	@mkdir -p $(ROUTED_ABSTRACT)
+	cp $(ROUTED_VIEWS) $(ROUTED_ABSTRACT)/
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.key
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS_PLACED) do-yosys-canonicalize do-yosys do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key $(RESULTS)/1_synth.odb
-	$(ORFS) do-floorplan
+	$(ORFS_PLACED) do-floorplan
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.key $(RESULTS)/2_floorplan.odb
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_PLACED) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_PLACED) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(REPORTS)/3_place_summary.txt: $(RESULTS)/3_place.odb
-	$(ORFS) RUN_SCRIPT=$(SHARED)/report_stage.tcl REPORT_STAGE=3_place run
+	$(ORFS_PLACED) RUN_SCRIPT=$(SHARED)/report_stage.tcl REPORT_STAGE=3_place run
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.key $(RESULTS)/3_place.odb $(REPORTS)/3_place_summary.txt
+	@cmp $(PLACED_ABSTRACT)/phb_slice.lef $(ROUTED_ABSTRACT)/phb_slice.lef || \
+	  { echo "The placed slice's LEF differs from the routed slice's: place the top again."; exit 1; }
 	$(ORFS) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb

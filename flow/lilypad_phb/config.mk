@@ -109,6 +109,9 @@ export FLOW_SDC                = $(PROJECT_DIR)/constraints/lilypad_phb/func.sdc
 # The top's own paths are timed whole here, so its hold margin is small. At
 # 20 ps, repair at the tree put 6,891 hold buffers on the scan paths alone.
 export HOLD_SLACK_MARGIN       = 5
+# Global routing read internal paths 46 and 32 ps worse than the tree's
+# repair on placement parasitics, and the stage after it may only resize.
+export CTS_SETUP_SLACK_MARGIN  = 20
 export TOP_TRUNK_BUFFER        = BUFx16f_ASAP7_75t_L
 export TOP_DELAY_BUFFER        = BUFx2_ASAP7_75t_R
 export TOP_BALANCE_TOLERANCE   = 10
@@ -122,12 +125,17 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Trunk and tree nets between buffers keep to M6 and M7, and leaves take the
 # signal layers.
 export CLOCK_ROUTING_LAYERS         = M6-M7
-export PRE_GLOBAL_ROUTE_TCL         = $(SHARED_FLOW)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW)/pre_global_route.tcl
+export SHARED_PRE_GLOBAL_ROUTE_TCL  = $(SHARED_FLOW)/pre_global_route.tcl
 # No repair after global routing. Its repair legalizes after every move
 # with the placer's default reach of 27 um, and buffers that it put on the
 # nets crossing a slice on M7 can sit 90 um from a row: twice it ran for
 # 80 minutes and stopped there (DPL-0036). Timing is repaired on the tree.
 export SKIP_INCREMENTAL_REPAIR      = 1
+# Setup is repaired after global routing by resizing and swaps alone, with
+# 10 ps to spare for the extracted parasitics.
+export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW)/post_global_route.tcl
+export TOP_GRT_SETUP_MARGIN         = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

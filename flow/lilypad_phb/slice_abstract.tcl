@@ -26,9 +26,13 @@ foreach library $libraries {
 }
 
 # write_timing_model counts the clock port's driving cell into every arc, so
-# the slice's SDC is read without its driving cells.
+# the slice's SDC is read without its driving cells. The view is of func
+# mode with its case analysis, as the routed slice's views are: with the
+# mode pins free, the scan inputs kept setup arcs at 800 MHz that the routed
+# views don't have, and the top's tree repair chased them (-92 ps).
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell { args } { }
+unset -nocomplain ::env(FLOW_MODE_PINS_FREE)
 read_sdc $::env(SLICE_SDC)
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell

@@ -103,6 +103,11 @@ estimate_parasitics -placement
 report_clock_min_period
 
 # REPAIR AND LEGALIZE
+# A level may ask for setup margin on the tree alone (CTS_SETUP_SLACK_MARGIN),
+# since the floorplan's repair reads SETUP_SLACK_MARGIN too.
+if { [env_var_exists_and_non_empty CTS_SETUP_SLACK_MARGIN] } {
+  set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
