@@ -36,7 +36,7 @@ CTS_INPUTS       = $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl
 ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(SLICE)/grt_port_hold.tcl $(SLICE)/port_hold.tcl $(SDC)/func.sdc
 ECO_INPUTS       = $(SLICE)/eco_check.tcl $(SLICE)/eco.tcl $(SLICE)/port_hold.tcl
 FINAL_INPUTS     =
-VIEW_INPUTS      = $(SLICE)/views.tcl $(SDC)/func.sdc
+VIEW_INPUTS      = $(SLICE)/views.tcl $(SHARED)/block_lef.tcl $(SDC)/func.sdc
 
 SLICE_RTL ?= $(PROJECT_DIR)/rtl/phb_pkg.sv \
              $(sort $(wildcard $(PROJECT_DIR)/rtl/wrappers/*.sv)) \
@@ -123,9 +123,9 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
-	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt \
+	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt \
 	  RUN_SCRIPT=$(SLICE)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check run
-	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt \
+	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt \
 	  RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 $(FINAL)/6_final.odb: $(STAMPS)/final.key $(FINAL)/5_route.odb

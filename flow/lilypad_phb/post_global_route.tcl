@@ -3,12 +3,17 @@
 # buffers nets that cross a slice, and the legalizer can't reach a row from
 # over the slice. Here repair_timing works on the global-route parasitics
 # with resizing and swaps only, so each move stays on its own row, and the
-# changed nets are routed again.
+# changed nets are routed again. Hold is repaired after it.
 estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
+
+# Hold buffers go beside the endpoint, in the spine or a channel, so they
+# may be inserted here. A trial on the tree-database views lost 20 ps of
+# hold from the tree to global routing.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt

@@ -66,7 +66,8 @@ set_clock_latency -source 0 [all_clocks]
 set view $::env(ABSTRACT_DIR)/phb_slice_$corner.lib
 write_timing_model -library_name phb_slice_$corner $view
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/phb_slice.lef
+  source $::env(BLOCK_LEF_TCL)
+  write_block_lef $::env(ABSTRACT_DIR)/phb_slice.lef
 }
 
 # A placed slice has no clock tree yet. Its clock net is one unbuffered net,

@@ -15,13 +15,32 @@ proc read_list { path } {
 }
 set names [read_list $::env(ECO_GATE_LIST)]
 set holds [read_list $::env(ECO_HOLD_LIST)]
-if { [llength $names] == 0 && [llength $holds] == 0 } {
-  puts "Every clock gate enable meets setup and every port path hold; the routed database is kept."
+set swaps [read_list $::env(ECO_SWAP_LIST)]
+if { [llength $names] == 0 && [llength $holds] == 0 && [llength $swaps] == 0 } {
+  puts "Every clock gate enable meets setup, every port path hold and every net its slew limit; the routed database is kept."
   exit
 }
 
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
+
+# VT SWAPS
+# Same footprint and pins, so the routing stands. With no other edit the
+# database is written as it is.
+foreach line $swaps {
+  lassign $line name master
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL" } {
+    error "Cannot swap $name to $master."
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+puts "[llength $swaps] Vt swaps"
+if { [llength $names] == 0 && [llength $holds] == 0 } {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
 set gates {}
 foreach name $names {
   lappend gates [$block findInst $name]

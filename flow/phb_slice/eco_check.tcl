@@ -21,6 +21,10 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# As on the tree: the mode pins' setup belongs to the shift and mbist modes.
+if { [env_var_exists_and_non_empty FLOW_STATIC_PINS] } {
+  set_false_path -setup -from [get_ports $::env(FLOW_STATIC_PINS)]
+}
 
 # CLOCK GATES ON PORT ENABLES
 # Each clock gate whose enable misses setup is listed for the ECO.
@@ -49,3 +53,98 @@ set endpoints [port_hold_list $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_STAGE_DELA
 set file [open $::env(ECO_HOLD_LIST) w]
 puts $file [join $endpoints \n]
 close $file
+
+# SLEW AND REGISTER HOLD BY VT SWAP
+# A swap between Vt flavors keeps the cell's footprint and pins, so it needs
+# no placement or routing. Each net over its slew limit gets its driver one
+# Vt faster, then the fastest, until the net meets the limit. A register path
+# below zero hold gets its launching register one Vt slower, where the
+# register keeps the setup reserve. Each swap is made here and timed before
+# it is listed.
+proc vt_name { master flavor } {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$flavor" name
+  return $name
+}
+
+# Database names escape the brackets that the timer's names carry bare.
+proc db_inst { name } {
+  return [sta::sta_to_db_inst [sta::find_instance $name]]
+}
+
+proc slew_violators { } {
+  set path $::env(RESULTS_DIR)/5_4_eco_slew.rpt
+  report_check_types -max_slew -violators > $path
+  set file [open $path]
+  set report [read $file]
+  close $file
+  set pins {}
+  foreach line [split $report \n] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin] } {
+      lappend pins $pin
+    } elseif { [string match *VIOLATED* $line] } {
+      error "Unparsed slew line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set reserve $::env(ECO_HOLD_SETUP_RESERVE)
+set swaps {}
+for { set round 0 } { $round < 2 } { incr round } {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [sta::find_pin $name]
+    if { [get_property $pin direction] ne "output" } {
+      set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    }
+    lappend drivers [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [db_inst $name]
+    set master [[$inst getMaster] getName]
+    set faster [vt_name $master [expr { [string match *_R $master] ? "L" : "SL" }]]
+    if { $faster eq $master || [[ord::get_db] findMaster $faster] eq "NULL" } {
+      puts "$name ($master) over its slew limit, no faster Vt"
+      continue
+    }
+    replace_cell $name $faster
+    dict set swaps [$inst getName] $faster
+    puts "$name $master to $faster for slew"
+  }
+}
+puts "[llength [slew_violators]] pins over their slew limit after the swaps"
+
+set launches {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  lappend launches [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
+}
+foreach name [lsort -unique $launches] {
+  set inst [db_inst $name]
+  set master [[$inst getMaster] getName]
+  set slower [vt_name $master [expr { [string match *_SL $master] ? "L" : "R" }]]
+  if { $slower eq $master } {
+    puts "$name ($master) misses hold, no slower Vt"
+    continue
+  }
+  replace_cell $name $slower
+  set worst_setup 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set worst_setup [expr { min($worst_setup, [get_property $pin slack_max]) }]
+  }
+  if { $worst_setup < $reserve } {
+    replace_cell $name $master
+    puts "$name stays $master: [format %.1f $worst_setup] ps of setup as $slower"
+    continue
+  }
+  dict set swaps [$inst getName] $slower
+  puts "$name $master to $slower for hold, setup [format %.1f $worst_setup] ps"
+}
+puts "worst hold after the swaps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd "min"]]] ps"
+puts "worst setup after the swaps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd "max"]]] ps"
+
+set file [open $::env(ECO_SWAP_LIST) w]
+dict for { name master } $swaps {
+  puts $file [list $name $master]
+}
+close $file
+puts "[dict size $swaps] Vt swaps listed for the ECO"

@@ -41,5 +41,6 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $folder
 write_timing_model -library_name phb_slice_$corner $folder/phb_slice_$corner.lib
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $folder/phb_slice.lef
+  source $::env(BLOCK_LEF_TCL)
+  write_block_lef $folder/phb_slice.lef
 }
