@@ -2416,14 +2416,14 @@ module lilypad_phb_tb;
     end
   endtask
 
-  // A forward of tag A waits in slice 0's FIFO with egress held, behind two forwards that fill the
+  // A forward of tag A waits in the slice's FIFO with egress held, behind two forwards that fill the
   // stream walker and its next job. P2 of A arrives while the forward waits, and a drop of A follows.
   // The forward covers only P1, and P2 belongs to the drop. In rounds 0 to 15 a third forward waits at
   // the FIFO head and the forward of A behind it, and each round takes two FIFO entries, so the forward
   // meets every entry. From round 16 on the forward of A is the head itself. Each round takes five
   // reception slots, so P2 meets every slot. In rounds 4 to 7, 12 to 15 and 20 to 23 P2 is still in
   // reception when the forward is taken, and in the others it joins while the forward waits.
-  task automatic waiting_verdict_case();
+  task automatic waiting_verdict_case(input int slice);
     int tags[4];
     int sizes[3] = '{1500, 300, 100};
     bit joined;
@@ -2436,12 +2436,12 @@ module lilypad_phb_tb;
 
     for (int round = 0; round < 24; round++) begin
       joined = (round / 4) % 2 == 0;
-      set_ready(0, READY_HOLD);
+      set_ready(slice, READY_HOLD);
       for (int i = 0; i < 4; i++)
         take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
       for (int i = 0; i < 3; i++)
-        blockers[i] = queue_packet(0, tags[i + 1], sizes[i]);
-      first = queue_packet(0, tags[0], 200);
+        blockers[i] = queue_packet(slice, tags[i + 1], sizes[i]);
+      first = queue_packet(slice, tags[0], 200);
       wait_finished(first);
       step(40);
       queue_verdict(tags[1], ACTION_FORWARD);
@@ -2453,17 +2453,17 @@ module lilypad_phb_tb;
         queue_verdict(tags[3], ACTION_FORWARD);
       wait_verdicts_sent();
       step(20);
-      second = queue_packet(0, tags[0], joined ? 500 : 9000);
+      second = queue_packet(slice, tags[0], joined ? 500 : 9000);
       if (joined)
         wait_finished(second);
       else
         wait_started(second);
       step(40);
-      read_counter(REG_SLICE_EVENT + EVENT_PACKET_DROP, drops_before);
+      read_counter(REG_SLICE_EVENT + 8 * slice + EVENT_PACKET_DROP, drops_before);
       queue_verdict(tags[0], ACTION_DROP);
       wait_verdicts_sent();
       step(20);
-      set_ready(0, READY_ALWAYS);
+      set_ready(slice, READY_ALWAYS);
       start = cycle;
       while (first.fate == FATE_WAITING && cycle - start < 4000)
         step(1);
@@ -2477,9 +2477,9 @@ module lilypad_phb_tb;
         fail($sformatf("packet %0d, ruled forward, was not released", first.id));
       if (second.fate != FATE_WAITING)
         fail($sformatf("packet %0d, which arrived after a waiting forward, left with it", second.id));
-      read_counter(REG_SLICE_EVENT + EVENT_PACKET_DROP, drops_after);
+      read_counter(REG_SLICE_EVENT + 8 * slice + EVENT_PACKET_DROP, drops_after);
       if (drops_after != drops_before + 1)
-        fail($sformatf("slice 0 packet_drop rose by %0d for the packet that arrived after a waiting forward",
+        fail($sformatf("slice %0d packet_drop rose by %0d for the packet that arrived after a waiting forward", slice,
                        drops_after - drops_before));
       for (int i = 0; i < 4; i++)
         give_tag(tags[i]);
@@ -2886,9 +2886,68 @@ module lilypad_phb_tb;
       give_tag(tags[i]);
   endtask
 
+  // Forwards of tag D fill all 15 FIFO entries behind a head that waits for the stream walker, and
+  // drain once egress is let go. No context opens on the slice after that, so every entry keeps an
+  // unmarked verdict of D's flow. A hit of tag E then finds no verdict queued and must give its
+  // candidate back at once, which leaves E's flow the only one in use.
+  task automatic kept_candidate_fill_case(input int slice);
+    localparam int FORWARDS = 15;
+    int tag_d;
+    int tag_e;
+    int blockers[3];
+    packet_record blocker_packets[3];
+    packet_record first_d;
+    packet_record first_e;
+    packet_record long_packet;
+    logic [31:0] value;
+
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag_d);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag_e);
+    for (int i = 0; i < 3; i++)
+      take_tag_wait(0, NUM_TAGS - 1, 1, blockers[i]);
+    set_ready(slice, READY_HOLD);
+    for (int i = 0; i < 3; i++)
+      blocker_packets[i] = queue_packet(slice, blockers[i], (i == 0) ? 4000 : 300);
+    first_d = queue_packet(slice, tag_d, 64);
+    first_e = queue_packet(slice, tag_e, 64);
+    wait_finished(first_e);
+    step(40);
+    for (int i = 0; i < 3; i++)
+      queue_verdict(blockers[i], ACTION_FORWARD);
+    for (int i = 0; i < FORWARDS; i++)
+      queue_verdict(tag_d, ACTION_FORWARD);
+    wait_verdicts_sent();
+    step(40);
+    set_ready(slice, READY_ALWAYS);
+    wait_egress_quiet(200, 8000);
+    if (first_d.fate != FATE_RELEASED)
+      fail($sformatf("slice %0d: packet %0d, ruled forward 15 times, was not released", slice, first_d.id));
+
+    long_packet = queue_packet(slice, tag_e, 9000);
+    wait_started(long_packet);
+    step(60);
+    reg_read(REG_OCCUPANCY + slice, value);
+    if (long_packet.finished)
+      fail("bench: the long packet was received before OCCUPANCY was read");
+    if (value[24:16] != 1)
+      fail($sformatf("slice %0d has %0d flows in use with one context open and its verdicts drained", slice,
+                     value[24:16]));
+    queue_verdict(tag_e, ACTION_FORWARD);
+    wait_verdicts_sent();
+    wait_finished(long_packet);
+    wait_egress_quiet(200, 8000);
+    give_tag(tag_d);
+    give_tag(tag_e);
+    for (int i = 0; i < 3; i++)
+      give_tag(blockers[i]);
+  endtask
+
   task automatic test_cover_order();
-    waiting_verdict_case();
+    for (int s = 0; s < 4; s++)
+      waiting_verdict_case(s);
     kept_candidate_case();
+    for (int s = 0; s < 4; s++)
+      kept_candidate_fill_case(s);
     finish_phase("cover_order");
   endtask
 
