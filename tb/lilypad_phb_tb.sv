@@ -1344,6 +1344,81 @@ module lilypad_phb_tb;
       give_tag(tags[i]);
   endtask
 
+  // DROP QUEUE ENTRIES
+
+  // A drop of tag A takes P1 and arms P2, which is in reception, and P2's run keeps A open because P3
+  // has started behind it. Both runs hold A's flow and are soon done. Drops of X1 (72 cells) and X2
+  // follow, and 15 cycles later a forward of A covers P3 while X1 is walked and X2 waits. Neither holds
+  // A's flow, so the forward must leave within the verdict latency of 12 cycles. Round r starts with r
+  // one-cell drops, so P2's run meets every entry of the drop queue over four rounds.
+  task automatic drop_queue_case(input int slice);
+    int tag_a;
+    int tag_x1;
+    int tag_x2;
+    int filler;
+    packet_record first;
+    packet_record held;
+    packet_record third;
+    packet_record walked;
+    packet_record waiting;
+    packet_record packet;
+    longint latency;
+
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < round; i++) begin
+        take_tag_wait(0, NUM_TAGS - 1, 1, filler);
+        packet = queue_packet(slice, filler, 64);
+        plan_verdict(packet, 40, filler, ACTION_DROP);
+        give_tag_after(packet, filler);
+      end
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_a);
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_x1);
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_x2);
+      walked = queue_packet(slice, tag_x1, 9216);
+      waiting = queue_packet(slice, tag_x2, 64);
+      first = queue_packet(slice, tag_a, 64);
+      wait_finished(first);
+      wait_verdicts_sent();
+      step(40);
+
+      // P2 stops in reception, and P3 follows it once ingress resumes
+      held = queue_packet(slice, tag_a, 1024);
+      third = queue_packet(slice, tag_a, 64);
+      wait_started(held);
+      step(20);
+      tx_valid_percent[slice] = 0;
+      step(4);
+      if (held.finished)
+        fail($sformatf("bench: packet %0d finished before ingress was held", held.id));
+      queue_verdict(tag_a, ACTION_DROP);
+      wait_verdicts_sent();
+      step(30);
+      tx_valid_percent[slice] = 100;
+      wait_finished(third);
+      step(60);
+
+      probe_packet = third;
+      probe_accept_cycle = -1;
+      probe_release_cycle = -1;
+      queue_verdict(tag_x1, ACTION_DROP);
+      queue_verdict(tag_x2, ACTION_DROP);
+      wait_verdicts_sent();
+      vd_queue.push_back('{tag_a, ACTION_FORWARD, 0, 0, cycle + 15, 1'b1});
+      wait_verdicts_sent();
+      while (probe_release_cycle < 0 && cycle - probe_accept_cycle < 2000)
+        step(1);
+      latency = (probe_release_cycle < 0) ? 9999 : probe_release_cycle - probe_accept_cycle;
+      probe_packet = null;
+      if (latency > 12)
+        fail($sformatf("slice %0d: a forward of tag %0d waited %0d cycles behind drops of other flows (round %0d)", slice,
+                       tag_a, latency, round));
+      wait_egress_quiet(200, 20000);
+      give_tag(tag_a);
+      give_tag(tag_x1);
+      give_tag(tag_x2);
+    end
+  endtask
+
   task automatic test_actions();
     int tags[8];
     packet_record enable_first[4];
@@ -1358,6 +1433,8 @@ module lilypad_phb_tb;
     held_walk_case();
     drop_hold_case();
     oversize_armed_case();
+    for (int s = 0; s < 4; s++)
+      drop_queue_case(s);
 
     // Forward, truncate and drop, ruled out of arrival order on slice 0
     for (int i = 0; i < 8; i++)
