@@ -2563,6 +2563,80 @@ module lilypad_phb_tb;
     end
   endtask
 
+  // Port verdicts and timeout issues compete for the last credits of one slice. Its egress lets a
+  // beat through now and then, so forwards wait in its FIFO and credits come back one or two at a
+  // time. The timed contexts are 400 ticks old when TIMEOUT is set to 300, and the ruled ones get
+  // their forwards long before they could expire. Every verdict must reach the slice and take effect.
+  task automatic credit_race_case(input int slice);
+    localparam int TIMED = 32;
+    localparam int RULED = 24;
+    int timed_tags[TIMED];
+    int ruled_tags[RULED];
+    packet_record timed[TIMED];
+    packet_record ruled[RULED];
+    longint timeouts_before;
+    longint timeouts;
+    longint set_cycle;
+    longint start;
+
+    reg_write_ok(REG_PRESCALE, 15);
+    reg_write_ok(REG_DEFAULT_ACTION, 32'hAA);
+    reg_write_ok(REG_TIMEOUT, 0);
+    for (int i = 0; i < TIMED; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, timed_tags[i]);
+      timed[i] = queue_packet(slice, timed_tags[i], 64);
+    end
+    wait_finished(timed[TIMED - 1]);
+    while (cycle < timed[0].first_cycle + 16 * 400)
+      step(16);
+
+    // Three forwards fill the stream walker, its next job and the FIFO head
+    set_ready(slice, READY_HOLD);
+    for (int i = 0; i < RULED; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, ruled_tags[i]);
+      ruled[i] = queue_packet(slice, ruled_tags[i], 64);
+    end
+    wait_finished(ruled[RULED - 1]);
+    step(40);
+    for (int i = 0; i < 3; i++)
+      queue_verdict(ruled_tags[i], ACTION_FORWARD);
+    wait_verdicts_sent();
+    step(20);
+
+    // The race
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts_before);
+    set_ready(slice, READY_RANDOM, 8);
+    vd_valid_percent = 50;
+    reg_write_ok(REG_TIMEOUT, 300);
+    set_cycle = reg_ack_cycle;
+    for (int i = 3; i < RULED; i++)
+      queue_verdict(ruled_tags[i], ACTION_FORWARD);
+    start = cycle;
+    do begin
+      step(100);
+      read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts);
+    end while ((timeouts < timeouts_before + TIMED || vd_queue.size() != 0) && cycle - start < 4000);
+    reg_write_ok(REG_TIMEOUT, 0);
+    if (timeouts != timeouts_before + TIMED || vd_queue.size() != 0)
+      fail($sformatf("slice %0d: %0d of %0d timeouts issued and %0d forwards still at the port %0d cycles into the credit race",
+                     slice, timeouts - timeouts_before, TIMED, vd_queue.size(), cycle - start));
+    for (int i = 0; i < TIMED; i++)
+      void'(model.scanner_verdict(timed_tags[i], ACTION_DROP, 0, set_cycle - 60, cycle, 1'b0));
+
+    vd_valid_percent = 100;
+    set_ready(slice, READY_ALWAYS);
+    wait_verdicts_sent();
+    wait_egress_quiet(200, 8000);
+    for (int i = 0; i < RULED; i++) begin
+      if (ruled[i].fate != FATE_RELEASED)
+        fail($sformatf("slice %0d: packet %0d, ruled forward during the credit race, was not released", slice,
+                       ruled[i].id));
+      give_tag(ruled_tags[i]);
+    end
+    for (int i = 0; i < TIMED; i++)
+      give_tag(timed_tags[i]);
+  endtask
+
   task automatic test_backpressure();
     int tags[160];
     packet_record packet;
@@ -2608,6 +2682,10 @@ module lilypad_phb_tb;
     wait_verdicts_sent();
     for (int i = 0; i < 160; i++)
       give_tag(tags[i]);
+    wait_egress_quiet(200, 8000);
+
+    for (int s = 0; s < 4; s++)
+      credit_race_case(s);
     finish_phase("backpressure");
   endtask
 
