@@ -35,3 +35,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-top-route,lilypad_phb,route,,,,,18357,,,aeec786,first detailed-routing pass 61 min at 8 threads; 7260 M2 end-of-line keep-out; no cell padding at the top; stopped
 2026-12-21-bench-r21,both,function,,,,,,,,b538f24,R21 fixed and BIST fault cases; make sim 12 of 12; slice mutants 28/30 and 17/20; top 27/30 and 16/20; coverage slice 99.77%/99.74% top 99.58%/99.35%
 2026-12-21-ci-landing,both,ci,,,,,,,,a3d8362,9 passed 0 failed on a clean clone in about 48 min; function group at both levels passes with the R21 fix and BIST faults
+2026-12-21-bench-mutants,both,function,,,,,,,,d930242,bench cases for surviving mutants; make sim 12 of 12; top mutants 28/30 and 19/20 (6 9 94 not visible or equivalent); slice 29/30 and 17/20 (18 equivalent); coverage unchanged
