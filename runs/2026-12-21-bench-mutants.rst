@@ -103,9 +103,11 @@ and were not taken up here:
 - 96 enables bank 6 in every BIST cycle. A BIST write left on the access register could then write
   its pattern again between elements, which a retention fault in bank 6 would show. The bench's fault
   cases put no fault in that bank.
-- 101 rewrites the head's late mark for reception slot 1 in every cycle, so the mark is lost one cycle
-  after it is set. That should let a head verdict take or arm a late packet in slot 1. Why the head
-  rounds of ``cover_order`` pass with it was not found in this pass.
+- 101 selects the head's late mark for reception slot 1 in the update. A copy that drops that mark in
+  every cycle without a slot-1 answer fails ``cover_order`` at once, so the mutant is most likely
+  the narrower one, in which every answer rewrites the slot-1 mark with its own hit. It would then show
+  only when another packet is answered while a late packet in slot 1 waits behind the head verdict,
+  and no case does that yet.
 
 Results
 -------
