@@ -1344,6 +1344,81 @@ module lilypad_phb_tb;
       give_tag(tags[i]);
   endtask
 
+  // DROP QUEUE ENTRIES
+
+  // A drop of tag A takes P1 and arms P2, which is in reception, and P2's run keeps A open because P3
+  // has started behind it. Both runs hold A's flow and are soon done. Drops of X1 (72 cells) and X2
+  // follow, and 15 cycles later a forward of A covers P3 while X1 is walked and X2 waits. Neither holds
+  // A's flow, so the forward must leave within the verdict latency of 12 cycles. Round r starts with r
+  // one-cell drops, so P2's run meets every entry of the drop queue over four rounds.
+  task automatic drop_queue_case(input int slice);
+    int tag_a;
+    int tag_x1;
+    int tag_x2;
+    int filler;
+    packet_record first;
+    packet_record held;
+    packet_record third;
+    packet_record walked;
+    packet_record waiting;
+    packet_record packet;
+    longint latency;
+
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < round; i++) begin
+        take_tag_wait(0, NUM_TAGS - 1, 1, filler);
+        packet = queue_packet(slice, filler, 64);
+        plan_verdict(packet, 40, filler, ACTION_DROP);
+        give_tag_after(packet, filler);
+      end
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_a);
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_x1);
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_x2);
+      walked = queue_packet(slice, tag_x1, 9216);
+      waiting = queue_packet(slice, tag_x2, 64);
+      first = queue_packet(slice, tag_a, 64);
+      wait_finished(first);
+      wait_verdicts_sent();
+      step(40);
+
+      // P2 stops in reception, and P3 follows it once ingress resumes
+      held = queue_packet(slice, tag_a, 1024);
+      third = queue_packet(slice, tag_a, 64);
+      wait_started(held);
+      step(20);
+      tx_valid_percent[slice] = 0;
+      step(4);
+      if (held.finished)
+        fail($sformatf("bench: packet %0d finished before ingress was held", held.id));
+      queue_verdict(tag_a, ACTION_DROP);
+      wait_verdicts_sent();
+      step(30);
+      tx_valid_percent[slice] = 100;
+      wait_finished(third);
+      step(60);
+
+      probe_packet = third;
+      probe_accept_cycle = -1;
+      probe_release_cycle = -1;
+      queue_verdict(tag_x1, ACTION_DROP);
+      queue_verdict(tag_x2, ACTION_DROP);
+      wait_verdicts_sent();
+      vd_queue.push_back('{tag_a, ACTION_FORWARD, 0, 0, cycle + 15, 1'b1});
+      wait_verdicts_sent();
+      while (probe_release_cycle < 0 && cycle - probe_accept_cycle < 2000)
+        step(1);
+      latency = (probe_release_cycle < 0) ? 9999 : probe_release_cycle - probe_accept_cycle;
+      probe_packet = null;
+      if (latency > 12)
+        fail($sformatf("slice %0d: a forward of tag %0d waited %0d cycles behind drops of other flows (round %0d)", slice,
+                       tag_a, latency, round));
+      wait_egress_quiet(200, 20000);
+      give_tag(tag_a);
+      give_tag(tag_x1);
+      give_tag(tag_x2);
+    end
+  endtask
+
   task automatic test_actions();
     int tags[8];
     packet_record enable_first[4];
@@ -1358,6 +1433,8 @@ module lilypad_phb_tb;
     held_walk_case();
     drop_hold_case();
     oversize_armed_case();
+    for (int s = 0; s < 4; s++)
+      drop_queue_case(s);
 
     // Forward, truncate and drop, ruled out of arrival order on slice 0
     for (int i = 0; i < 8; i++)
@@ -2416,14 +2493,14 @@ module lilypad_phb_tb;
     end
   endtask
 
-  // A forward of tag A waits in slice 0's FIFO with egress held, behind two forwards that fill the
+  // A forward of tag A waits in the slice's FIFO with egress held, behind two forwards that fill the
   // stream walker and its next job. P2 of A arrives while the forward waits, and a drop of A follows.
   // The forward covers only P1, and P2 belongs to the drop. In rounds 0 to 15 a third forward waits at
   // the FIFO head and the forward of A behind it, and each round takes two FIFO entries, so the forward
   // meets every entry. From round 16 on the forward of A is the head itself. Each round takes five
   // reception slots, so P2 meets every slot. In rounds 4 to 7, 12 to 15 and 20 to 23 P2 is still in
   // reception when the forward is taken, and in the others it joins while the forward waits.
-  task automatic waiting_verdict_case();
+  task automatic waiting_verdict_case(input int slice);
     int tags[4];
     int sizes[3] = '{1500, 300, 100};
     bit joined;
@@ -2436,12 +2513,12 @@ module lilypad_phb_tb;
 
     for (int round = 0; round < 24; round++) begin
       joined = (round / 4) % 2 == 0;
-      set_ready(0, READY_HOLD);
+      set_ready(slice, READY_HOLD);
       for (int i = 0; i < 4; i++)
         take_tag_wait(0, NUM_TAGS - 1, 1, tags[i]);
       for (int i = 0; i < 3; i++)
-        blockers[i] = queue_packet(0, tags[i + 1], sizes[i]);
-      first = queue_packet(0, tags[0], 200);
+        blockers[i] = queue_packet(slice, tags[i + 1], sizes[i]);
+      first = queue_packet(slice, tags[0], 200);
       wait_finished(first);
       step(40);
       queue_verdict(tags[1], ACTION_FORWARD);
@@ -2453,17 +2530,17 @@ module lilypad_phb_tb;
         queue_verdict(tags[3], ACTION_FORWARD);
       wait_verdicts_sent();
       step(20);
-      second = queue_packet(0, tags[0], joined ? 500 : 9000);
+      second = queue_packet(slice, tags[0], joined ? 500 : 9000);
       if (joined)
         wait_finished(second);
       else
         wait_started(second);
       step(40);
-      read_counter(REG_SLICE_EVENT + EVENT_PACKET_DROP, drops_before);
+      read_counter(REG_SLICE_EVENT + 8 * slice + EVENT_PACKET_DROP, drops_before);
       queue_verdict(tags[0], ACTION_DROP);
       wait_verdicts_sent();
       step(20);
-      set_ready(0, READY_ALWAYS);
+      set_ready(slice, READY_ALWAYS);
       start = cycle;
       while (first.fate == FATE_WAITING && cycle - start < 4000)
         step(1);
@@ -2477,13 +2554,87 @@ module lilypad_phb_tb;
         fail($sformatf("packet %0d, ruled forward, was not released", first.id));
       if (second.fate != FATE_WAITING)
         fail($sformatf("packet %0d, which arrived after a waiting forward, left with it", second.id));
-      read_counter(REG_SLICE_EVENT + EVENT_PACKET_DROP, drops_after);
+      read_counter(REG_SLICE_EVENT + 8 * slice + EVENT_PACKET_DROP, drops_after);
       if (drops_after != drops_before + 1)
-        fail($sformatf("slice 0 packet_drop rose by %0d for the packet that arrived after a waiting forward",
+        fail($sformatf("slice %0d packet_drop rose by %0d for the packet that arrived after a waiting forward", slice,
                        drops_after - drops_before));
       for (int i = 0; i < 4; i++)
         give_tag(tags[i]);
     end
+  endtask
+
+  // Port verdicts and timeout issues compete for the last credits of one slice. Its egress lets a
+  // beat through now and then, so forwards wait in its FIFO and credits come back one or two at a
+  // time. The timed contexts are 400 ticks old when TIMEOUT is set to 300, and the ruled ones get
+  // their forwards long before they could expire. Every verdict must reach the slice and take effect.
+  task automatic credit_race_case(input int slice);
+    localparam int TIMED = 32;
+    localparam int RULED = 24;
+    int timed_tags[TIMED];
+    int ruled_tags[RULED];
+    packet_record timed[TIMED];
+    packet_record ruled[RULED];
+    longint timeouts_before;
+    longint timeouts;
+    longint set_cycle;
+    longint start;
+
+    reg_write_ok(REG_PRESCALE, 15);
+    reg_write_ok(REG_DEFAULT_ACTION, 32'hAA);
+    reg_write_ok(REG_TIMEOUT, 0);
+    for (int i = 0; i < TIMED; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, timed_tags[i]);
+      timed[i] = queue_packet(slice, timed_tags[i], 64);
+    end
+    wait_finished(timed[TIMED - 1]);
+    while (cycle < timed[0].first_cycle + 16 * 400)
+      step(16);
+
+    // Three forwards fill the stream walker, its next job and the FIFO head
+    set_ready(slice, READY_HOLD);
+    for (int i = 0; i < RULED; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, ruled_tags[i]);
+      ruled[i] = queue_packet(slice, ruled_tags[i], 64);
+    end
+    wait_finished(ruled[RULED - 1]);
+    step(40);
+    for (int i = 0; i < 3; i++)
+      queue_verdict(ruled_tags[i], ACTION_FORWARD);
+    wait_verdicts_sent();
+    step(20);
+
+    // The race
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts_before);
+    set_ready(slice, READY_RANDOM, 8);
+    vd_valid_percent = 50;
+    reg_write_ok(REG_TIMEOUT, 300);
+    set_cycle = reg_ack_cycle;
+    for (int i = 3; i < RULED; i++)
+      queue_verdict(ruled_tags[i], ACTION_FORWARD);
+    start = cycle;
+    do begin
+      step(100);
+      read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts);
+    end while ((timeouts < timeouts_before + TIMED || vd_queue.size() != 0) && cycle - start < 4000);
+    reg_write_ok(REG_TIMEOUT, 0);
+    if (timeouts != timeouts_before + TIMED || vd_queue.size() != 0)
+      fail($sformatf("slice %0d: %0d of %0d timeouts issued and %0d forwards still at the port %0d cycles into the credit race",
+                     slice, timeouts - timeouts_before, TIMED, vd_queue.size(), cycle - start));
+    for (int i = 0; i < TIMED; i++)
+      void'(model.scanner_verdict(timed_tags[i], ACTION_DROP, 0, set_cycle - 60, cycle, 1'b0));
+
+    vd_valid_percent = 100;
+    set_ready(slice, READY_ALWAYS);
+    wait_verdicts_sent();
+    wait_egress_quiet(200, 8000);
+    for (int i = 0; i < RULED; i++) begin
+      if (ruled[i].fate != FATE_RELEASED)
+        fail($sformatf("slice %0d: packet %0d, ruled forward during the credit race, was not released", slice,
+                       ruled[i].id));
+      give_tag(ruled_tags[i]);
+    end
+    for (int i = 0; i < TIMED; i++)
+      give_tag(timed_tags[i]);
   endtask
 
   task automatic test_backpressure();
@@ -2531,6 +2682,10 @@ module lilypad_phb_tb;
     wait_verdicts_sent();
     for (int i = 0; i < 160; i++)
       give_tag(tags[i]);
+    wait_egress_quiet(200, 8000);
+
+    for (int s = 0; s < 4; s++)
+      credit_race_case(s);
     finish_phase("backpressure");
   endtask
 
@@ -2886,9 +3041,68 @@ module lilypad_phb_tb;
       give_tag(tags[i]);
   endtask
 
+  // Forwards of tag D fill all 15 FIFO entries behind a head that waits for the stream walker, and
+  // drain once egress is let go. No context opens on the slice after that, so every entry keeps an
+  // unmarked verdict of D's flow. A hit of tag E then finds no verdict queued and must give its
+  // candidate back at once, which leaves E's flow the only one in use.
+  task automatic kept_candidate_fill_case(input int slice);
+    localparam int FORWARDS = 15;
+    int tag_d;
+    int tag_e;
+    int blockers[3];
+    packet_record blocker_packets[3];
+    packet_record first_d;
+    packet_record first_e;
+    packet_record long_packet;
+    logic [31:0] value;
+
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag_d);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag_e);
+    for (int i = 0; i < 3; i++)
+      take_tag_wait(0, NUM_TAGS - 1, 1, blockers[i]);
+    set_ready(slice, READY_HOLD);
+    for (int i = 0; i < 3; i++)
+      blocker_packets[i] = queue_packet(slice, blockers[i], (i == 0) ? 4000 : 300);
+    first_d = queue_packet(slice, tag_d, 64);
+    first_e = queue_packet(slice, tag_e, 64);
+    wait_finished(first_e);
+    step(40);
+    for (int i = 0; i < 3; i++)
+      queue_verdict(blockers[i], ACTION_FORWARD);
+    for (int i = 0; i < FORWARDS; i++)
+      queue_verdict(tag_d, ACTION_FORWARD);
+    wait_verdicts_sent();
+    step(40);
+    set_ready(slice, READY_ALWAYS);
+    wait_egress_quiet(200, 8000);
+    if (first_d.fate != FATE_RELEASED)
+      fail($sformatf("slice %0d: packet %0d, ruled forward 15 times, was not released", slice, first_d.id));
+
+    long_packet = queue_packet(slice, tag_e, 9000);
+    wait_started(long_packet);
+    step(60);
+    reg_read(REG_OCCUPANCY + slice, value);
+    if (long_packet.finished)
+      fail("bench: the long packet was received before OCCUPANCY was read");
+    if (value[24:16] != 1)
+      fail($sformatf("slice %0d has %0d flows in use with one context open and its verdicts drained", slice,
+                     value[24:16]));
+    queue_verdict(tag_e, ACTION_FORWARD);
+    wait_verdicts_sent();
+    wait_finished(long_packet);
+    wait_egress_quiet(200, 8000);
+    give_tag(tag_d);
+    give_tag(tag_e);
+    for (int i = 0; i < 3; i++)
+      give_tag(blockers[i]);
+  endtask
+
   task automatic test_cover_order();
-    waiting_verdict_case();
+    for (int s = 0; s < 4; s++)
+      waiting_verdict_case(s);
     kept_candidate_case();
+    for (int s = 0; s < 4; s++)
+      kept_candidate_fill_case(s);
     finish_phase("cover_order");
   endtask
 
