@@ -244,7 +244,8 @@ cells and zero flows, and with ``packet_in`` equal to the packets forwarded plus
   and packet A2 of tag A (64 bytes) has its first beat at cycle 0, 1, 2 or 3, one case each. A1 must
   leave and A2 must not. A second forward verdict for A, 100 cycles later, releases A2.
   ``verdict_empty`` stays 0.
-- **A verdict that waits covers no later packet** (``+test=cover_order``). ``out_tready[0]`` is held low.
+- **A verdict that waits covers no later packet** (``+test=cover_order``). The rounds run on each slice in
+  turn, and the slice's ``out_tready`` is held low.
   A 1,500-byte packet of tag B and a forward verdict for B start the stream walker, which stalls, and a
   300-byte packet of tag C with a forward verdict for C fills its next job. P1 of tag A (200 bytes) has
   joined, and a forward verdict for A waits, behind a forward for a 100-byte packet of tag D in rounds
@@ -253,6 +254,16 @@ cells and zero flows, and with ``packet_in`` equal to the packets forwarded plus
   500 bytes, so it joins while the forward waits, or 9,000 bytes, so it is still in reception when the
   forward is taken, in alternate groups of four rounds. Over the 24 rounds the forward meets every FIFO
   entry and P2 every reception slot.
+- **A hit behind drained verdicts keeps one flow** (``+test=cover_order``). All 15 verdict FIFO entries of
+  each slice are filled with forwards of one tag and drained. A later hit of that tag, with one context
+  open, must show exactly one flow in use in ``OCCUPANCY``.
+- **A forward is not held by finished drops** (``+test=actions``). On each slice, drops of other flows
+  keep the drop walker busy while a forward waits, and over four rounds a finished drop run that held
+  the forward's flow stands in each drop run queue entry. The forward's first beat must leave within
+  12 cycles.
+- **Port and timeout verdicts race for the last credits** (``+test=backpressure``). On each slice in turn,
+  port verdicts and timeout issues compete for the slice's last credits while its egress takes a beat
+  only now and then. Every verdict must take effect.
 - **Answers of one tag in order** (``+test=contexts``). Two 16-byte packets of one new tag on slice 0, with
   first beats one cycle apart, while slices 1 to 3 send a new context on tags of banks 1 to 3 every
   cycle to load the return paths. Both must join (``packet_in`` up by two, ``lookup_new`` by one,

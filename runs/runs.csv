@@ -36,3 +36,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-bench-r21,both,function,,,,,,,,b538f24,R21 fixed and BIST fault cases; make sim 12 of 12; slice mutants 28/30 and 17/20; top 27/30 and 16/20; coverage slice 99.77%/99.74% top 99.58%/99.35%
 2026-12-21-ci-landing,both,ci,,,,,,,,a3d8362,9 passed 0 failed on a clean clone in about 48 min; function group at both levels passes with the R21 fix and BIST faults
 2026-12-21-bench-mutants,both,function,,,,,,,,d930242,bench cases for surviving mutants; make sim 12 of 12; top mutants 28/30 and 19/20 (6 9 94 not visible or equivalent); slice 29/30 and 17/20 (18 equivalent); coverage unchanged
+2026-12-21-r21-slice,phb_slice,grt,-3.4,,7.8,0,,,,de4fc8f,R21 RTL; 4647 hold buffers on the tree; port hold pass at global route: 11 endpoints under 18 ps, 11 BUFx2_R; die 178.09 x 177.12 um
+2026-12-21-r21-slice,phb_slice,final,19.7,0.0,,0,0,17160.0,,d444ba2,DRT 7 passes to 0 (14876 after the first) in about 2 h 10 min beside other runs; ECO check found no port path under 12 ps; flow report setup at SS
+2026-12-21-r21-slice,phb_slice,signoff,21.3,0.0,-1.1,0,0,,37625,d444ba2,SIGNOFF FAIL: 24 passed; hold on 2 scan hookups; 29 pins over the slew limit; clock slew 78.3 ps at TT on 2 sinks; --record; IR 0.56%/0.87%; power 93.38 mW (estimate)
+2026-12-21-r21-slice-eco,phb_slice,signoff,21.3,0.0,1.7,,,,,e55677e,--only slack electrical clocks after 11 Vt swaps: slack and electrical pass; clocks fail (same 2 sinks)
+2026-12-21-top-m7,lilypad_phb,grt,-335.3,,-14.7,0,,,,b341d81,trial on the slice tree-database views; M8 in range with no room: wires cross the slices on M7; timing not comparable with routed views
+2026-12-21-top-r21,lilypad_phb,place,-63.2,-1446.6,-3.2,,,133063.5,35336,e55677e,placed R21 slice abstract; ideal clocks; util 64.8%; SLVT 5.6%
+2026-12-21-top-r21,lilypad_phb,cts,20.0,,5.0,,,,,e55677e,routed R21 slice views before the swaps; slice pins 253.5 ps; top registers 489-559 ps; 1019 hold buffers; 20 ps setup margin
+2026-12-21-top-r21,lilypad_phb,grt,,,,2246,,,,e55677e,GRT-0116 overflow on M6 and M7 over the slices (scan_out and reg_rdata steps) with the whole-slice obstruction; stopped

@@ -11,57 +11,59 @@ Gb/s each way.
 
 ![Routed slice](doc/images/phb_slice_route.png)
 
-The routed slice: eight data banks in mirrored pairs along the north edge, the link and flow-table
-macros above the I/O edge on the south (run `2026-12-21-slice-route`). The static IR maps of the
+The routed slice with the R21 fix: eight data banks in mirrored pairs along the north edge, the link and
+flow-table macros above the I/O edge on the south (run `2026-12-21-r21-slice`). The static IR maps of the
 slice at the power-virus load are in `doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_vss.png`,
 written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results of sign-off run
-`2026-12-21-slice-eco` (estimates: given macro powers).
+`2026-12-21-r21-slice` (estimates: given macro powers).
 
 ## Status
 
-The design is not signed off. The slice passes sign-off (`SIGNOFF PASS phb_slice`, every check, mode
-and corner, recorded in `runs/signoff.csv`) on its routed database with its hold ECO. The top has its
-scan lockups and its clock tree, built against the routed slice's views, and is routed globally but not
-in detail. Open items stand in `signoff/pending`. The routed slice and its sign-off are of the RTL before
-the fix of design review R21 (RTL and bench of commit 99607f4, flow of aeec786); the fix is in the RTL now
-and passes the bench, and its physical pass at both levels is next. The RTL is not frozen until that pass
-calls for no further change.
+The design is not signed off. The slice with the fix of design review R21 is routed clean, with its
+port hold buffered before detailed routing, and its sign-off run fails three checks by small amounts:
+hold by 1.1 ps on two scan hookups, signal slew on 29 pins, and clock slew on two sinks of one leaf. A
+Vt-swap ECO on the routed database mends the first two; the clock leaf needs another tree. The top is
+placed and its tree built against this slice, and its global route overflows over the slices. The slice
+before R21 passed sign-off (run `2026-12-21-slice-eco`). Open items stand in `signoff/pending`. The RTL
+is not frozen until both levels pass their physical runs with no further RTL change.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, 7 not applicable | 2026-12-21-slice-eco | aeec786 |
-| slice setup, every mode, SS/TT/FF | slack not negative | +27.9 ps worst (SS) | 2026-12-21-slice-eco | aeec786 |
-| slice hold, every mode, SS/TT/FF | slack not negative | +4.1 ps worst (FF), after 511 hold buffers at the input ports by ECO | 2026-12-21-slice-eco | aeec786 |
-| slice routing, LVS, equivalence, crossings | clean | router 0 violations; LVS, equivalence, crossings and structure pass | 2026-12-21-slice-eco | aeec786 |
-| slice DRC | the kit's deck clean | pass, no violation | 2026-12-21-slice-eco | aeec786 |
-| slice static IR drop, virus load | at most 1.0% a rail inside a slice | 0.56% VDD, 0.87% VSS (estimate: given macro powers) | 2026-12-21-slice-eco | aeec786 |
-| slice clock insertion | at most 330 ps inside a slice (595 ps from the top's pin) | 299 to 326 ps at SS (slow view, estimate: typical SRAM views) | 2026-12-21-slice-route | b448396 |
-| slice utilization and outline | 54%, near square | 56.7% at GDS (54% at the floorplan), 178.09 x 174.96 um (open) | 2026-12-21-slice-eco | aeec786 |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, electrical and clocks fail (R21 slice, before its Vt-swap ECO) | 2026-12-21-r21-slice | d444ba2 |
+| slice setup, every mode, SS/TT/FF | slack not negative | +21.3 ps worst (SS) | 2026-12-21-r21-slice | d444ba2 |
+| slice hold, every mode, SS/TT/FF | slack not negative | -1.1 ps (FF, 2 scan hookups); 11 port buffers put in at global route, none needed by the ECO check | 2026-12-21-r21-slice | d444ba2 |
+| slice routing, LVS, equivalence, crossings | clean | router 0 violations; LVS, equivalence, crossings and structure pass | 2026-12-21-r21-slice | d444ba2 |
+| slice DRC | the kit's deck clean | pass, no violation | 2026-12-21-r21-slice | d444ba2 |
+| slice static IR drop, virus load | at most 1.0% a rail inside a slice | 0.56% VDD, 0.87% VSS (estimate: given macro powers) | 2026-12-21-r21-slice | d444ba2 |
+| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 277 ps at SS, skew 81 ps; 78.3 ps slew at TT on 2 sinks of one leaf (open) | 2026-12-21-r21-slice | d444ba2 |
+| slice utilization and outline | 54%, near square | 57.1% at GDS (54% at the floorplan), 178.09 x 177.12 um (open) | 2026-12-21-r21-slice | d444ba2 |
 | SLVT share, slice | at most 28% | 5.8% | 2026-12-21-slice-route | b448396 |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 of 599 or 600 flops, all shift (`make scan-shift-slice`) | 2026-12-21-slice-route | b448396 |
-| top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 253.9 to 254.3 ps, top registers 466.9 to 534.6 ps, SRAMs 457.9 to 464.0 ps (estimate: placement parasitics) | 2026-12-21-top-route | aeec786 |
-| top timing after the tree, SS | slack not negative | +2.9 ps on the tree (placement parasitics); -178.4 ps at global route (a lower slice's scan output routed round the slice, open) | 2026-12-21-top-route | aeec786 |
-| top GDS and sign-off | SIGNOFF PASS | in detailed routing, no GDS yet (open) | | |
-| cells | 24,000 a slice and 15,000 at the top, estimated | 35,076 a slice at GDS; 35,443 at the top (placed, slices apart) | 2026-12-21-slice-eco, 2026-12-21-top-tree | aeec786, 3a24b33 |
+| top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 253.3 to 253.7 ps, top registers 488.8 to 559.0 ps, SRAMs 478.5 to 482.2 ps (estimate: placement parasitics) | 2026-12-21-top-r21 | e55677e |
+| top timing after the tree, SS | slack not negative | +20.0 ps on the tree (placement parasitics); global routing overflows over the slices (open) | 2026-12-21-top-r21 | e55677e |
+| top GDS and sign-off | SIGNOFF PASS | not routed, no GDS yet (open) | 2026-12-21-top-r21 | e55677e |
+| cells | 24,000 a slice and 15,000 at the top, estimated | 37,625 placed in a slice at GDS (26,701 logic cells); 35,336 at the top (placed, slices apart) | 2026-12-21-r21-slice, 2026-12-21-top-r21 | d444ba2, e55677e |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | bench | every run passes | 12 of 12, `cover_order` included (R21 fixed) | 2026-12-21-bench-r21 | b538f24 |
 | ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench-r21 | b538f24 |
 | ingress and egress, power virus | at least 102.0 Gb/s a slice | 97.48 and 97.38 Gb/s (open) | 2026-12-21-bench-r21 | b538f24 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench-r21 | b538f24 |
-| coverage | 90% of lines and of branches | 99.58% and 99.35% (top); 99.77% and 99.74% (slice) | 2026-12-21-bench-r21 | b538f24 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 16 of 20; slice 28 of 30 and 17 of 20 | 2026-12-21-bench-r21 | b538f24 |
+| coverage | 90% of lines and of branches | 99.58% and 99.35% (top); 99.77% and 99.74% (slice) | 2026-12-21-bench-mutants | d930242 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 17 of 20 | 2026-12-21-bench-mutants | d930242 |
 | landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, 48 minutes on a clean clone beside other jobs | 2026-12-21-ci-landing | a3d8362 |
 
 Open items beyond `signoff/pending`:
 
-- Design review R21 is fixed in the slice RTL (coverage by the arrival order of answers and verdicts,
-  about 1,270 more generic cells), but the routed slice, its views and the top's run are of the RTL before
-  it. A placement and tree run of the fixed slice (178.09 x 177.12 um, 2.16 um taller) met setup by
-  +1.6 ps at global route; its routing was stopped, and the whole physical pass waits for the next run.
+- The R21 slice's Vt-swap ECO (11 swaps) is on its routed database, and the slack, electrical and clock
+  checks of sign-off were run on it alone (run `2026-12-21-r21-slice-eco`). A whole sign-off run with
+  `--record` on that database is next. The clock leaf of `hold_clk` with 78 ps of slew needs smaller
+  leaf clusters in the slice's tree, and so another route.
+- The top is placed against the R21 slice and its tree built against the routed views from before the
+  swaps. Global routing now crosses the slices on M7 (run `2026-12-21-top-m7`), but with the slice
+  abstract that blocks the whole slice it overflows on M6 and M7 over the slices (run
+  `2026-12-21-top-r21`). Detailed routing, GDS and the top's sign-off run wait for that.
 - The power virus stops short of line rate because the top serves one verdict slot a cycle over its four
   directory banks, less the timeout scanner's slot in 49 on each bank.
-- The top is built against the routed slice's views from before the slice's hold ECO, which changes only
-  the input ports' hold and setup arcs. Sign-off reads the views after it.
 
 ## Tools
 
