@@ -37,6 +37,22 @@ north or south pin has to move sideways from the pin's M7 track to its load's co
 the slice there is no horizontal layer: global routing put those steps over the slices and could not
 move them out in 30 rounds.
 
-Next: give the abstract the same obstruction at both stages without covering the outer strip (for
-example the slice's core area extended to its I/O edge, checked against the routed wires), or put the
-north and south pins on the columns of their loads' M7 tracks.
+Fix, checked at global route only. We took the tree's database, swapped the slices to an abstract whose
+obstructions stop 1 um short of the outer edge (0 to 176.12 um of 177.12), and ran global routing
+with the stage's layer settings: no overflow on any layer after 14 extra rounds.
+
+.. code-block:: text
+
+   M6             1335816         33664            2.52%             0 /  0 /  0
+   M7             2323054         31159            1.34%             0 /  0 /  0
+
+``flow/scripts/block_lef.tcl`` now writes that obstruction at both stages and stops with an error when
+the slice's own bloated obstruction reaches into the strip. The routed slice's reaches 175.595 um, so a
+strip of 2 um fails as it must:
+
+.. code-block:: text
+
+   An obstruction of /tmp/strip_bad.lef reaches y = 175.595 um, into the free strip above 175.120 um.
+
+The placed abstract and the routed view written with it are equal (``cmp``). The top's stages from
+synthesis on were not run again with it in this session.

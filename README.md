@@ -59,9 +59,11 @@ Open items beyond `signoff/pending`:
   `--record` on that database is next. The clock leaf of `hold_clk` with 78 ps of slew needs smaller
   leaf clusters in the slice's tree, and so another route.
 - The top is placed against the R21 slice and its tree built against the routed views from before the
-  swaps. Global routing now crosses the slices on M7 (run `2026-12-21-top-m7`), but with the slice
-  abstract that blocks the whole slice it overflows on M6 and M7 over the slices (run
-  `2026-12-21-top-r21`). Detailed routing, GDS and the top's sign-off run wait for that.
+  swaps. Global routing now crosses the slices on M7 (run `2026-12-21-top-m7`), but with an abstract
+  that blocks the whole slice it overflowed on M6 and M7. The abstract now leaves 1 um free along the
+  slice's outer edge, with which global routing of the tree's database had no overflow (run
+  `2026-12-21-top-r21`). The top's run from synthesis with it, detailed routing, GDS and the top's
+  sign-off run are next.
 - The power virus stops short of line rate because the top serves one verdict slot a cycle over its four
   directory banks, less the timeout scanner's slot in 49 on each bank.
 
