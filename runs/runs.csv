@@ -44,3 +44,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-top-r21,lilypad_phb,place,-63.2,-1446.6,-3.2,,,133063.5,35336,e55677e,placed R21 slice abstract; ideal clocks; util 64.8%; SLVT 5.6%
 2026-12-21-top-r21,lilypad_phb,cts,20.0,,5.0,,,,,e55677e,routed R21 slice views before the swaps; slice pins 253.5 ps; top registers 489-559 ps; 1019 hold buffers; 20 ps setup margin
 2026-12-21-top-r21,lilypad_phb,grt,,,,2246,,,,e55677e,GRT-0116 overflow on M6 and M7 over the slices (scan_out and reg_rdata steps) with the whole-slice obstruction; stopped
+2026-12-21-top-r21,lilypad_phb,grt,,,,0,,,,91ce7b8,trial: the tree database with the slices swapped to an abstract 1 um short of their outer edge; global route only; no overflow after 14 extra rounds
