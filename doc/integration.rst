@@ -186,7 +186,8 @@ Hand-off views
    * - LEF abstract
      - yes
      - yes
-     - from the routed database
+     - from the routed database; the slice's obstructions cover M1 to M6 over the whole slice but a 1 um
+       strip along the edge opposite its pins, where the top may route
    * - Liberty timing model
      - slow and fast
      - slow and fast
