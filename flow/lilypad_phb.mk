@@ -53,7 +53,7 @@ SYNTH_INPUTS     = $(TOP_RTL) $(SDC)/func.sdc $(PLACED_VIEWS)
 FLOORPLAN_INPUTS = $(SDC)/shift.sdc $(SDC)/mbist.sdc $(TOP)/outline.tcl $(TOP)/floorplan.tcl $(TOP)/pdn.tcl \
                    $(SHARED)/scan_swap.tcl $(SHARED)/check_sdc.tcl $(SHARED)/check_grid.tcl
 PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(TOP)/scan_lockup.tcl $(TOP)/pre_global_place.tcl $(SHARED)/report_stage.tcl
-CTS_INPUTS       = $(ROUTED_COPIES) $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(SDC)/func.sdc
+CTS_INPUTS       = $(ROUTED_COPIES) $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl $(SHARED)/flow_sdc.tcl $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(SDC)/func.sdc
 ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(TOP)/pre_global_route.tcl $(TOP)/post_global_route.tcl
 FINAL_INPUTS     = $(TOP)/layer_rc.tcl
 

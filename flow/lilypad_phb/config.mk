@@ -6,6 +6,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW    := $(PROJECT_DIR)/flow/lilypad_phb
 SHARED_FLOW := $(PROJECT_DIR)/flow/scripts
 export BLOCK_LEF_TCL = $(SHARED_FLOW)/block_lef.tcl
+export FLOW_SDC_TCL  = $(SHARED_FLOW)/flow_sdc.tcl
 
 # SOURCES
 # The slice is a hard macro: its module comes from its Liberty view, so its

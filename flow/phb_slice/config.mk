@@ -6,6 +6,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SLICE_FLOW  := $(PROJECT_DIR)/flow/phb_slice
 SHARED_FLOW := $(PROJECT_DIR)/flow/scripts
 export BLOCK_LEF_TCL = $(SHARED_FLOW)/block_lef.tcl
+export FLOW_SDC_TCL  = $(SHARED_FLOW)/flow_sdc.tcl
 
 # SOURCES
 # The slice makefile gives the RTL list (SLICE_RTL), since it hashes it too.

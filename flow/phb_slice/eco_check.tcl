@@ -18,13 +18,8 @@ foreach corner $::env(CORNERS) {
 # CONSTRAINTS
 # The port budgets count from the register nearest the mean clock arrival,
 # which is chosen again here on the extracted clock tree, as sign-off does.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-# As on the tree: the mode pins' setup belongs to the shift and mbist modes.
-if { [env_var_exists_and_non_empty FLOW_STATIC_PINS] } {
-  set_false_path -setup -from [get_ports $::env(FLOW_STATIC_PINS)]
-}
+source $::env(FLOW_SDC_TCL)
+read_flow_sdc
 
 # CLOCK GATES ON PORT ENABLES
 # Each clock gate whose enable misses setup is listed for the ECO.

@@ -7,13 +7,8 @@
 # wider than the ECO's get their hold buffers before detailed routing.
 source $::env(SLICE_FLOW_DIR)/port_hold.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-# As on the tree: the mode pins' setup belongs to the shift and mbist modes.
-if { [env_var_exists_and_non_empty FLOW_STATIC_PINS] } {
-  set_false_path -setup -from [get_ports $::env(FLOW_STATIC_PINS)]
-}
+source $::env(FLOW_SDC_TCL)
+read_flow_sdc
 estimate_parasitics -global_routing
 
 set endpoints [port_hold_list $::env(GRT_HOLD_MARGIN) $::env(ECO_HOLD_STAGE_DELAY) $::env(ECO_HOLD_SETUP_RESERVE)]
