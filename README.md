@@ -23,7 +23,7 @@ The design is not signed off. The slice with the fix of design review R21 is rou
 port hold buffered before detailed routing, and its sign-off run fails three checks by small amounts:
 hold by 1.1 ps on two scan hookups, signal slew on 29 pins, and clock slew on two sinks of one leaf. A
 Vt-swap ECO on the routed database mends the first two; the clock leaf needs another tree. The top is
-placed and its tree built against this slice, and its global route overflows over the slices. The slice
+placed and its tree built against this slice, and it is not routed in detail. The slice
 before R21 passed sign-off (run `2026-12-21-slice-eco`). Open items stand in `signoff/pending`. The RTL
 is not frozen until both levels pass their physical runs with no further RTL change.
 
