@@ -2563,6 +2563,97 @@ module lilypad_phb_tb;
     end
   endtask
 
+  // A forward of tag A waits at the FIFO head with egress held while two armed runs fill the stream
+  // run queue, so no packet can join. P2 of A is answered behind the forward and waits to join, and a
+  // packet of a new tag Y is answered after it. The forward covers only P1, and P2 belongs to the drop
+  // of A that follows. Each round takes seven reception slots, so four rounds put P2 in every slot.
+  task automatic late_mark_case(input int slice);
+    int tag_a;
+    int tag_y;
+    int blockers[2];
+    int armed_tags[2];
+    int sizes[2] = '{1500, 300};
+    packet_record first;
+    packet_record second;
+    packet_record other;
+    packet_record armed[2];
+    longint drops_before;
+    longint drops_after;
+    longint start;
+
+    for (int round = 0; round < 4; round++) begin
+      set_ready(slice, READY_HOLD);
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_a);
+      take_tag_wait(0, NUM_TAGS - 1, 1, tag_y);
+      for (int i = 0; i < 2; i++) begin
+        take_tag_wait(0, NUM_TAGS - 1, 1, blockers[i]);
+        take_tag_wait(0, NUM_TAGS - 1, 1, armed_tags[i]);
+      end
+
+      // Walk and next job
+      for (int i = 0; i < 2; i++)
+        void'(queue_packet(slice, blockers[i], sizes[i]));
+      first = queue_packet(slice, tag_a, 200);
+      wait_finished(first);
+      step(40);
+      for (int i = 0; i < 2; i++)
+        queue_verdict(blockers[i], ACTION_FORWARD);
+      wait_verdicts_sent();
+      step(20);
+
+      // Armed runs
+      for (int i = 0; i < 2; i++) begin
+        armed[i] = queue_packet(slice, armed_tags[i], 2000);
+        wait_started(armed[i]);
+        step(30);
+        queue_verdict(armed_tags[i], ACTION_FORWARD);
+        wait_finished(armed[i]);
+        step(20);
+      end
+      queue_verdict(tag_a, ACTION_FORWARD);
+      wait_verdicts_sent();
+      step(20);
+
+      // Late packet and the answer behind it
+      second = queue_packet(slice, tag_a, 500);
+      other = queue_packet(slice, tag_y, 64);
+      wait_finished(other);
+      step(60);
+      read_counter(REG_SLICE_EVENT + 8 * slice + EVENT_PACKET_DROP, drops_before);
+      queue_verdict(tag_a, ACTION_DROP);
+      wait_verdicts_sent();
+      step(20);
+
+      // Release
+      set_ready(slice, READY_ALWAYS);
+      start = cycle;
+      while (first.fate == FATE_WAITING && cycle - start < 4000)
+        step(1);
+      wait_egress_quiet(200, 8000);
+      step(200);
+      if (first.fate != FATE_RELEASED)
+        fail($sformatf("slice %0d: packet %0d, ruled forward behind two armed runs, was not released", slice, first.id));
+      if (second.fate != FATE_WAITING)
+        fail($sformatf("slice %0d: packet %0d, answered behind a waiting forward, left with it (round %0d)", slice,
+                       second.id, round));
+      read_counter(REG_SLICE_EVENT + 8 * slice + EVENT_PACKET_DROP, drops_after);
+      if (drops_after != drops_before + 1)
+        fail($sformatf("slice %0d packet_drop rose by %0d for the packet answered behind a waiting forward (round %0d)",
+                       slice, drops_after - drops_before, round));
+      queue_verdict(tag_y, ACTION_FORWARD);
+      wait_verdicts_sent();
+      wait_egress_quiet(200, 8000);
+      if (other.fate != FATE_RELEASED)
+        fail($sformatf("slice %0d: packet %0d of tag %0d was not released", slice, other.id, tag_y));
+      give_tag(tag_a);
+      give_tag(tag_y);
+      for (int i = 0; i < 2; i++) begin
+        give_tag(blockers[i]);
+        give_tag(armed_tags[i]);
+      end
+    end
+  endtask
+
   // Port verdicts and timeout issues compete for the last credits of one slice. Its egress lets a
   // beat through now and then, so forwards wait in its FIFO and credits come back one or two at a
   // time. The timed contexts are 400 ticks old when TIMEOUT is set to 300, and the ruled ones get
@@ -3100,6 +3191,8 @@ module lilypad_phb_tb;
   task automatic test_cover_order();
     for (int s = 0; s < 4; s++)
       waiting_verdict_case(s);
+    for (int s = 0; s < 4; s++)
+      late_mark_case(s);
     kept_candidate_case();
     for (int s = 0; s < 4; s++)
       kept_candidate_fill_case(s);
