@@ -254,6 +254,13 @@ cells and zero flows, and with ``packet_in`` equal to the packets forwarded plus
   500 bytes, so it joins while the forward waits, or 9,000 bytes, so it is still in reception when the
   forward is taken, in alternate groups of four rounds. Over the 24 rounds the forward meets every FIFO
   entry and P2 every reception slot.
+- **A late mark outlasts other answers** (``+test=cover_order``). On each slice with egress held, forwards
+  of B and C fill the stream walker and its next job, and two packets armed in reception fill the stream
+  run queue, so no packet can join. P1 of tag A has joined, and a forward for A waits at the FIFO head.
+  P2 of A (500 bytes) is answered behind it and waits to join, a 64-byte packet of a new tag is answered
+  after P2, and a drop verdict for A follows. Once egress is let go, P1 must leave with the forward and
+  the drop must free P2 (``packet_drop`` up by one). Each round takes seven reception slots, so over
+  four rounds P2 waits in every slot.
 - **A hit behind drained verdicts keeps one flow** (``+test=cover_order``). All 15 verdict FIFO entries of
   each slice are filled with forwards of one tag and drained. A later hit of that tag, with one context
   open, must show exactly one flow in use in ``OCCUPANCY``.
