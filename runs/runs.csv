@@ -46,3 +46,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-top-r21,lilypad_phb,grt,,,,2246,,,,e55677e,GRT-0116 overflow on M6 and M7 over the slices (scan_out and reg_rdata steps) with the whole-slice obstruction; stopped
 2026-12-21-top-r21,lilypad_phb,grt,,,,0,,,,91ce7b8,trial: the tree database with the slices swapped to an abstract 1 um short of their outer edge; global route only; no overflow after 14 extra rounds
 2026-12-21-ci-landing,both,ci,,,,,,,,88f6b16,9 passed 0 failed on a clean clone in about 61 min beside other runs; ci_top and top early sign-off passed again on 91ce7b8
+2026-12-21-bench-survivors,phb_slice,function,,,,,,,,d1cc224,late-mark case in cover_order; make sim 12 of 12; slice mutant 101 fails cover_order on a hand copy and on +signoff_mutant=101; 96 and 93 not visible at the ports; mutant check not repeated
