@@ -74,19 +74,17 @@ export PLACE_DENSITY                 = 0.62
 # the SDC to be read again on the built tree.
 export CLOCK_WIRE_LAYER       = M5
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# The gated hold_clk tree's 128 registers lie unevenly over the slice. With
-# the tree builder's default cap of 60% of a region's sinks on one branch, it
-# hung a register 83 um from its leaf buffer, and that leaf missed the clock
-# slew limit at TT (78 ps against 60). A cap of 80% gives a worst hold_clk
-# leaf of 35 um, 4,614 hold buffers against 4,647, and +3.8 ps setup after
-# the tree's repair against +9.7. CTS_ARGS replaces the flow's own flags, so
-# they are repeated.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-                                -clustering_unbalance_ratio 0.8
 export PRE_CTS_TCL            = $(SHARED_FLOW)/pre_cts.tcl
 export SRAM_CLOCK_LEVELS_UP   = 3
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(SHARED_FLOW)/post_cts.tcl
+export POST_CTS_TCL           = $(SLICE_FLOW)/post_cts.tcl
+export SHARED_FLOW_DIR        = $(SHARED_FLOW)
+# Estimated at the slow corner after the tree, leaves read up to 43 ps where
+# they routed at 50 ps or less at TT, and 57 and 107 ps where they routed at
+# 70 and 78 ps. The limit at TT is 60 ps. The two registers of the 107 ps
+# leaf lay 79 and 82 um from its buffer, the next furthest 48 um.
+export CTS_LEAF_SLEW          = 45
+export CTS_LEAF_REACH         = 40
 export FLOW_SDC               = $(PROJECT_DIR)/constraints/phb_slice/func.sdc
 export FLOW_STATIC_PINS       = scan_en test_mode bist_mode
 # Hold inside a block reads a few ps worse in flat timing than alone, which
