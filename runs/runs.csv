@@ -47,3 +47,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-top-r21,lilypad_phb,grt,,,,0,,,,91ce7b8,trial: the tree database with the slices swapped to an abstract 1 um short of their outer edge; global route only; no overflow after 14 extra rounds
 2026-12-21-ci-landing,both,ci,,,,,,,,88f6b16,9 passed 0 failed on a clean clone in about 61 min beside other runs; ci_top and top early sign-off passed again on 91ce7b8
 2026-12-21-bench-survivors,phb_slice,function,,,,,,,,d1cc224,late-mark case in cover_order; make sim 12 of 12; slice mutant 101 fails cover_order on a hand copy and on +signoff_mutant=101; 96 and 93 not visible at the ports; mutant check not repeated
+2026-12-21-slice-tree,phb_slice,cts,3.8,,10.0,,,,,26544ac,branch cap 80%: every hold_clk register within 35 um of its leaf buffer; 4614 hold buffers
+2026-12-21-slice-tree,phb_slice,route,,,,,0,,,26544ac,branch cap 80%: 5 router passes to 0; 34 port-hold buffers at global route; ECO check 3 Vt swaps and hold -0.5 ps left; own TT reading 69.7 ps clock slew on a 22-register leaf; sign-off run stopped
+2026-12-21-slice-tree,phb_slice,cts,9.7,,10.0,,,,,ddfcb3e,default cap; 2 halfway buffers for registers 79 and 82 um from their leaf; worst leaf estimate 42.2 ps (was 107.3); 4647 hold buffers; not routed
+2026-12-21-slice-tree,phb_slice,signoff,21.25,,1.66,,0,,,cd150ec,R21 slice with 11 Vt swaps (flow d444ba2 e55677e); SIGNOFF OPEN 26 passed; clocks open (78.3 ps at TT on 2 sinks); mutants 29/30 and 19/20

@@ -10,9 +10,9 @@ phb_slice,core_area_um2,30027.8
 phb_slice,die_area_um2,31543.7
 phb_slice,excepted_endpoints,0
 phb_slice,exceptions,8
-phb_slice,hold_slack_ns,-0.001058
+phb_slice,hold_slack_ns,0.001656
 phb_slice,period_ns,1.25
-phb_slice,power_mw,93.3843
+phb_slice,power_mw,93.3844
 phb_slice,setup_slack_ns,0.02125
 phb_slice,synth_cells,29718
 phb_slice,timed_endpoints,35097
