@@ -108,7 +108,8 @@ commits d444ba2 and e55677e, views written again with the LEF of commit 91ce7b8)
      - 93.38 mW
      - 93.38 mW
 
-Also run on commit cd150ec: ``make sim-banks4`` (the bench with slices built at ``NUM_BANKS = 4``),
+``make scan-shift-slice`` on the swapped database's final netlist shifted all 8 chains of 632 flops
+(1,337 samples each match). Also run on commit cd150ec: ``make sim-banks4`` (the bench with slices built at ``NUM_BANKS = 4``),
 12 of 12 runs passed in 24 minutes on one thread.
 
 Not done: the route and sign-off of the slice with the second fix, and with it the top's tree against

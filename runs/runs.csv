@@ -51,3 +51,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-slice-tree,phb_slice,route,,,,,0,,,26544ac,branch cap 80%: 5 router passes to 0; 34 port-hold buffers at global route; ECO check 3 Vt swaps and hold -0.5 ps left; own TT reading 69.7 ps clock slew on a 22-register leaf; sign-off run stopped
 2026-12-21-slice-tree,phb_slice,cts,9.7,,10.0,,,,,ddfcb3e,default cap; 2 halfway buffers for registers 79 and 82 um from their leaf; worst leaf estimate 42.2 ps (was 107.3); 4647 hold buffers; not routed
 2026-12-21-slice-tree,phb_slice,signoff,21.25,,1.66,,0,,,cd150ec,R21 slice with 11 Vt swaps (flow d444ba2 e55677e); SIGNOFF OPEN 26 passed; clocks open (78.3 ps at TT on 2 sinks); mutants 29/30 and 19/20
+2026-12-21-ci-landing-2,both,ci,,,,,,,,cd150ec,9 passed 0 failed on a clean clone in 59 min beside the routers; top mutants 28/30 and 19/20; slice 29/30 and 18/20; coverage top 99.58/99.35% slice 99.77/99.74%
+2026-12-21-top-strip,lilypad_phb,place,-63.2,-1446.6,-3.2,,,133063.5,35336,1ad5b3b,placed R21 slice abstract 1 um short of its outer edge; same placement as 2026-12-21-top-r21
+2026-12-21-top-strip,lilypad_phb,cts,20.0,,5.0,,,,,1ad5b3b,routed views of the swapped R21 slice; 1019 hold buffers
+2026-12-21-top-strip,lilypad_phb,grt,10.4,,2.8,0,,,,1ad5b3b,no overflow after 42 extra rounds; resize-only setup repair from -86.4 ps; 173 hold buffers; 14 two-pin detours (reg_rdata 3.5x)
+2026-12-21-top-strip,lilypad_phb,route,,,,,3766,,,1ad5b3b,router passes 17719 then 3766 (M2 end-of-line keep-out most); pass 3 running at landing; no GDS

@@ -19,26 +19,28 @@ written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results 
 
 ## Status
 
-The design is not signed off. The slice with the fix of design review R21 is routed clean, with its
-port hold buffered before detailed routing, and its sign-off run fails three checks by small amounts:
-hold by 1.1 ps on two scan hookups, signal slew on 29 pins, and clock slew on two sinks of one leaf. A
-Vt-swap ECO on the routed database mends the first two; the clock leaf needs another tree. The top is
-placed and its tree built against this slice, and it is not routed in detail. The slice
-before R21 passed sign-off (run `2026-12-21-slice-eco`). Open items stand in `signoff/pending`. The RTL
+The design is not signed off. The slice with the fix of design review R21 is routed clean and
+mended by a Vt-swap ECO on its routed database. Its whole sign-off run passes 26 checks and leaves one
+open: clock slew at TT on two registers of one leaf, 79 and 82 um from their buffer. The tree stage
+now gives such registers a buffer halfway, which is checked at the tree only and needs another route.
+The top is placed and its tree built and globally routed against the swapped slice, without
+overflow, and its detailed route is the step under way. The slice before R21 passed sign-off (run
+`2026-12-21-slice-eco`). Open items stand in `signoff/pending`. The RTL
 is not frozen until both levels pass their physical runs with no further RTL change.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, electrical and clocks fail (R21 slice, before its Vt-swap ECO) | 2026-12-21-r21-slice | d444ba2 |
-| slice setup, every mode, SS/TT/FF | slack not negative | +21.3 ps worst (SS) | 2026-12-21-r21-slice | d444ba2 |
-| slice hold, every mode, SS/TT/FF | slack not negative | -1.1 ps (FF, 2 scan hookups); 11 port buffers put in at global route, none needed by the ECO check | 2026-12-21-r21-slice | d444ba2 |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks open (R21 slice with 11 Vt swaps) | 2026-12-21-slice-tree | e55677e |
+| slice setup, every mode, SS/TT/FF | slack not negative | +21.3 ps worst (SS) | 2026-12-21-slice-tree | e55677e |
+| slice hold, every mode, SS/TT/FF | slack not negative | +1.7 ps worst (FF); 11 port buffers put in at global route, none needed by the ECO check | 2026-12-21-slice-tree | e55677e |
+| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass, after 9 Vt swaps of slew drivers | 2026-12-21-slice-tree | e55677e |
 | slice routing, LVS, equivalence, crossings | clean | router 0 violations; LVS, equivalence, crossings and structure pass | 2026-12-21-r21-slice | d444ba2 |
 | slice DRC | the kit's deck clean | pass, no violation | 2026-12-21-r21-slice | d444ba2 |
 | slice static IR drop, virus load | at most 1.0% a rail inside a slice | 0.56% VDD, 0.87% VSS (estimate: given macro powers) | 2026-12-21-r21-slice | d444ba2 |
-| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 277 ps at SS, skew 81 ps; 78.3 ps slew at TT on 2 sinks of one leaf (open) | 2026-12-21-r21-slice | d444ba2 |
+| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 277 ps at SS, skew 81 ps; 78.3 ps slew at TT on 2 sinks of one leaf (open; fix at the tree stage not yet routed) | 2026-12-21-slice-tree | e55677e |
 | slice utilization and outline | 54%, near square | 57.1% at GDS (54% at the floorplan), 178.09 x 177.12 um (open) | 2026-12-21-r21-slice | d444ba2 |
 | SLVT share, slice | at most 28% | 5.8% | 2026-12-21-slice-route | b448396 |
-| scan chains, slice | 8, balanced, shifted on the netlist | 8 of 599 or 600 flops, all shift (`make scan-shift-slice`) | 2026-12-21-slice-route | b448396 |
+| scan chains, slice | 8, balanced, shifted on the netlist | 8 of 632 flops, all shift on the swapped R21 slice's final netlist (`make scan-shift-slice`) | 2026-12-21-slice-tree | e55677e |
 | top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 253.3 to 253.7 ps, top registers 488.8 to 559.0 ps, SRAMs 478.5 to 482.2 ps (estimate: placement parasitics) | 2026-12-21-top-r21 | e55677e |
 | top timing after the tree, SS | slack not negative | +20.0 ps on the tree (placement parasitics); global routing overflows over the slices (open) | 2026-12-21-top-r21 | e55677e |
 | top GDS and sign-off | SIGNOFF PASS | not routed, no GDS yet (open) | 2026-12-21-top-r21 | e55677e |
@@ -49,8 +51,8 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | ingress and egress, power virus | at least 102.0 Gb/s a slice | 97.48 and 97.38 Gb/s (open) | 2026-12-21-bench-r21 | b538f24 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench-r21 | b538f24 |
 | coverage | 90% of lines and of branches | 99.58% and 99.35% (top); 99.77% and 99.74% (slice) | 2026-12-21-bench-mutants | d930242 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 17 of 20 | 2026-12-21-bench-mutants | d930242 |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, 48 minutes on a clean clone beside other jobs | 2026-12-21-ci-landing | a3d8362 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 18 of 20 (19 of 20 in the whole sign-off run, which proved one survivor equivalent) | 2026-12-21-ci-landing-2, 2026-12-21-slice-tree | cd150ec |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, 59 minutes on a clean clone beside other jobs | 2026-12-21-ci-landing-2 | cd150ec |
 
 Open items beyond `signoff/pending`:
 
