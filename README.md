@@ -15,7 +15,9 @@ The routed slice with the R21 fix: eight data banks in mirrored pairs along the 
 flow-table macros above the I/O edge on the south (run `2026-12-21-r21-slice`). The static IR maps of the
 slice at the power-virus load are in `doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_vss.png`,
 written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results of sign-off run
-`2026-12-21-r21-slice` (estimates: given macro powers).
+`2026-12-21-r21-slice` (estimates: given macro powers). The top's placement density after global routing,
+with the four slices and the four directory banks between them, is in `doc/images/lilypad_phb_grt.png`
+(run `2026-12-21-top-strip`).
 
 ## Status
 
@@ -41,9 +43,9 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | slice utilization and outline | 54%, near square | 57.1% at GDS (54% at the floorplan), 178.09 x 177.12 um (open) | 2026-12-21-r21-slice | d444ba2 |
 | SLVT share, slice | at most 28% | 5.8% | 2026-12-21-slice-route | b448396 |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 of 632 flops, all shift on the swapped R21 slice's final netlist (`make scan-shift-slice`) | 2026-12-21-slice-tree | e55677e |
-| top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 253.3 to 253.7 ps, top registers 488.8 to 559.0 ps, SRAMs 478.5 to 482.2 ps (estimate: placement parasitics) | 2026-12-21-top-r21 | e55677e |
-| top timing after the tree, SS | slack not negative | +20.0 ps on the tree (placement parasitics); global routing overflows over the slices (open) | 2026-12-21-top-r21 | e55677e |
-| top GDS and sign-off | SIGNOFF PASS | not routed, no GDS yet (open) | 2026-12-21-top-r21 | e55677e |
+| top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 253.3 to 253.7 ps, top registers 488.8 to 559.0 ps, SRAMs 478.5 to 482.2 ps (estimate: placement parasitics, run 2026-12-21-top-r21; the same repair against the swapped slice) | 2026-12-21-top-r21 | e55677e |
+| top timing after global routing, SS | slack not negative | +10.4 ps setup, +2.8 ps hold (global-route parasitics), no overflow | 2026-12-21-top-strip | 1ad5b3b |
+| top GDS and sign-off | SIGNOFF PASS | detailed route not finished, no GDS yet (open) | 2026-12-21-top-strip | 1ad5b3b |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 37,625 placed in a slice at GDS (26,701 logic cells); 35,336 at the top (placed, slices apart) | 2026-12-21-r21-slice, 2026-12-21-top-r21 | d444ba2, e55677e |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | bench | every run passes | 12 of 12, `cover_order` included (R21 fixed) | 2026-12-21-bench-r21 | b538f24 |
@@ -56,16 +58,14 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 
 Open items beyond `signoff/pending`:
 
-- The R21 slice's Vt-swap ECO (11 swaps) is on its routed database, and the slack, electrical and clock
-  checks of sign-off were run on it alone (run `2026-12-21-r21-slice-eco`). A whole sign-off run with
-  `--record` on that database is next. The clock leaf of `hold_clk` with 78 ps of slew needs smaller
-  leaf clusters in the slice's tree, and so another route.
-- The top is placed against the R21 slice and its tree built against the routed views from before the
-  swaps. Global routing now crosses the slices on M7 (run `2026-12-21-top-m7`), but with an abstract
-  that blocks the whole slice it overflowed on M6 and M7. The abstract now leaves 1 um free along the
-  slice's outer edge, with which global routing of the tree's database had no overflow (run
-  `2026-12-21-top-r21`). The top's run from synthesis with it, detailed routing, GDS and the top's
-  sign-off run are next.
+- The slice's tree stage now buffers registers far from their leaf (commit ddfcb3e), checked at the tree
+  only (run `2026-12-21-slice-tree`). The slice's route, ECO and sign-off with it are next, and then the
+  top's tree and route against that slice.
+- The top is globally routed against the swapped R21 slice without overflow, at +10.4 ps setup and
+  +2.8 ps hold on global-route parasitics (run `2026-12-21-top-strip`). Its detailed route had 3,766
+  violations after two passes, most of them on M2 in the logic packed around the directory banks, and
+  was still running. The top has no GDS, sign-off run, flat timing, clock-tree, whole-hierarchy
+  scan-shift, four-state or IR-map result yet.
 - The power virus stops short of line rate because the top serves one verdict slot a cycle over its four
   directory banks, less the timeout scanner's slot in 49 on each bank.
 
