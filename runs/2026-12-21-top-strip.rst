@@ -1,5 +1,5 @@
 =======================================================
-Top against the swapped slice: global and detailed route
+Top against the swapped slice: routed clean
 =======================================================
 
 We ran the top from the slice abstract on, with the abstract 1 um short of the slice's outer edge
@@ -45,7 +45,8 @@ data inputs (``u_slice*/in_tdata``) as its worst endpoints:
 The longest detours are four ``reg_rdata`` outputs (about 720 um for a 210 um box). They meet timing,
 and we have not traced them yet. The scan_out detour of the earlier run is gone.
 
-Detailed route. The router's first passes, beside the slice's runs:
+Detailed route. The router reached 0 violations after seven passes (17,719, 3,766, 3,194, 89, 17, 17,
+0) in 3 h 57 min, beside the slice's route and sign-off runs for its first two passes:
 
 .. list-table::
    :header-rows: 1
@@ -60,13 +61,17 @@ Detailed route. The router's first passes, beside the slice's runs:
      - 3,766
      - 86 min
    * - 3
-     - 3,450 at 60%
-     - running
+     - 3,194
+     - 41 min
+   * - 4 to 7
+     - 89, 17, 17, 0
+     - about 40 min
 
-After pass 2, 2,590 of the violations are on M2 (1,842 of them end-of-line keep-out) and 798 on M3, in
-the top's logic between the slices, which the layout picture (``doc/images/lilypad_phb_grt.png``,
-placement density) shows packed around the four directory banks. The run was not finished in this
-session, so there is no GDS, no sign-off run of the top and none of the whole-hierarchy checks.
+After pass 2, 2,590 of the violations were on M2 (1,842 of them end-of-line keep-out) and 798 on M3,
+in the top's logic between the slices, which the layout picture (``doc/images/lilypad_phb_grt.png``,
+placement density after global routing) shows packed around the four directory banks. The final
+stage and GDS were started at the end of the session. The top has no sign-off run and none of the
+whole-hierarchy checks yet.
 
 The top was routed against the swapped R21 slice, whose views the sign-off configuration reads. The
 slice's next tree (commit ddfcb3e) changes two of its clock leaves, so the top's tree will be built

@@ -55,4 +55,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-top-strip,lilypad_phb,place,-63.2,-1446.6,-3.2,,,133063.5,35336,1ad5b3b,placed R21 slice abstract 1 um short of its outer edge; same placement as 2026-12-21-top-r21
 2026-12-21-top-strip,lilypad_phb,cts,20.0,,5.0,,,,,1ad5b3b,routed views of the swapped R21 slice; 1019 hold buffers
 2026-12-21-top-strip,lilypad_phb,grt,10.4,,2.8,0,,,,1ad5b3b,no overflow after 42 extra rounds; resize-only setup repair from -86.4 ps; 173 hold buffers; 14 two-pin detours (reg_rdata 3.5x)
-2026-12-21-top-strip,lilypad_phb,route,,,,,3766,,,1ad5b3b,router passes 17719 then 3766 (M2 end-of-line keep-out most); pass 3 running at landing; no GDS
+2026-12-21-top-strip,lilypad_phb,route,,,,,0,,,1ad5b3b,router passes 17719 3766 3194 89 17 17 0 in 3 h 57 min (M2 end-of-line keep-out most after pass 2); no sign-off run yet
+2026-12-21-ci-landing-3,both,ci,,,,,,,,dbb1d82,9 passed 0 failed on a clean clone in 52 min beside the top's router

@@ -25,8 +25,7 @@ The design is not signed off. The slice with the fix of design review R21 is rou
 mended by a Vt-swap ECO on its routed database. Its whole sign-off run passes 26 checks and leaves one
 open: clock slew at TT on two registers of one leaf, 79 and 82 um from their buffer. The tree stage
 now gives such registers a buffer halfway, which is checked at the tree only and needs another route.
-The top is placed and its tree built and globally routed against the swapped slice, without
-overflow, and its detailed route is the step under way. The slice before R21 passed sign-off (run
+The top is routed clean against the swapped slice, and its sign-off run is next. The slice before R21 passed sign-off (run
 `2026-12-21-slice-eco`). Open items stand in `signoff/pending`. The RTL
 is not frozen until both levels pass their physical runs with no further RTL change.
 
@@ -45,7 +44,7 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 of 632 flops, all shift on the swapped R21 slice's final netlist (`make scan-shift-slice`) | 2026-12-21-slice-tree | e55677e |
 | top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 253.3 to 253.7 ps, top registers 488.8 to 559.0 ps, SRAMs 478.5 to 482.2 ps (estimate: placement parasitics, run 2026-12-21-top-r21; the same repair against the swapped slice) | 2026-12-21-top-r21 | e55677e |
 | top timing after global routing, SS | slack not negative | +10.4 ps setup, +2.8 ps hold (global-route parasitics), no overflow | 2026-12-21-top-strip | 1ad5b3b |
-| top GDS and sign-off | SIGNOFF PASS | detailed route not finished, no GDS yet (open) | 2026-12-21-top-strip | 1ad5b3b |
+| top routing, GDS and sign-off | SIGNOFF PASS | router 0 violations after 7 passes; no sign-off run yet (open) | 2026-12-21-top-strip | 1ad5b3b |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 37,625 placed in a slice at GDS (26,701 logic cells); 35,336 at the top (placed, slices apart) | 2026-12-21-r21-slice, 2026-12-21-top-r21 | d444ba2, e55677e |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | bench | every run passes | 12 of 12, `cover_order` included (R21 fixed) | 2026-12-21-bench-r21 | b538f24 |
@@ -54,7 +53,7 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench-r21 | b538f24 |
 | coverage | 90% of lines and of branches | 99.58% and 99.35% (top); 99.77% and 99.74% (slice) | 2026-12-21-bench-mutants | d930242 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 18 of 20 (19 of 20 in the whole sign-off run, which proved one survivor equivalent) | 2026-12-21-ci-landing-2, 2026-12-21-slice-tree | cd150ec |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, 59 minutes on a clean clone beside other jobs | 2026-12-21-ci-landing-2 | cd150ec |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, 52 minutes on a clean clone beside the top's router | 2026-12-21-ci-landing-3 | dbb1d82 |
 
 Open items beyond `signoff/pending`:
 
@@ -62,10 +61,9 @@ Open items beyond `signoff/pending`:
   only (run `2026-12-21-slice-tree`). The slice's route, ECO and sign-off with it are next, and then the
   top's tree and route against that slice.
 - The top is globally routed against the swapped R21 slice without overflow, at +10.4 ps setup and
-  +2.8 ps hold on global-route parasitics (run `2026-12-21-top-strip`). Its detailed route had 3,766
-  violations after two passes, most of them on M2 in the logic packed around the directory banks, and
-  was still running. The top has no GDS, sign-off run, flat timing, clock-tree, whole-hierarchy
-  scan-shift, four-state or IR-map result yet.
+  +2.8 ps hold on global-route parasitics (run `2026-12-21-top-strip`). Its detailed route reached 0
+  violations after seven passes in about four hours. The top has no sign-off run, flat timing,
+  clock-tree, whole-hierarchy scan-shift, four-state or IR-map result yet.
 - The power virus stops short of line rate because the top serves one verdict slot a cycle over its four
   directory banks, less the timeout scanner's slot in 49 on each bank.
 
