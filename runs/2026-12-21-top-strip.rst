@@ -71,7 +71,7 @@ After pass 2, 2,590 of the violations were on M2 (1,842 of them end-of-line keep
 in the top's logic between the slices, which the layout picture (``doc/images/lilypad_phb_grt.png``,
 placement density after global routing) shows packed around the four directory banks. The flow's
 own final report, which reads one extraction for both corners, gave setup +2.73 ps at SS. The routed
-top is in ``doc/images/lilypad_phb_route.png``. The GDS merge was started at the end of the session.
+top is in ``doc/images/lilypad_phb_route.png``. The GDS merged with the slices' layouts and no orphan cells.
 The top has no sign-off run and none of the whole-hierarchy checks yet.
 
 The top was routed against the swapped R21 slice, whose views the sign-off configuration reads. The

@@ -25,7 +25,7 @@ The design is not signed off. The slice with the fix of design review R21 is rou
 mended by a Vt-swap ECO on its routed database. Its whole sign-off run passes 26 checks and leaves one
 open: clock slew at TT on two registers of one leaf, 79 and 82 um from their buffer. The tree stage
 now gives such registers a buffer halfway, which is checked at the tree only and needs another route.
-The top is routed clean against the swapped slice, and its sign-off run is next. The slice before R21 passed sign-off (run
+The top is routed clean against the swapped slice, with its GDS, and its sign-off run is next. The slice before R21 passed sign-off (run
 `2026-12-21-slice-eco`). Open items stand in `signoff/pending`. The RTL
 is not frozen until both levels pass their physical runs with no further RTL change.
 
@@ -44,7 +44,7 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 of 632 flops, all shift on the swapped R21 slice's final netlist (`make scan-shift-slice`) | 2026-12-21-slice-tree | e55677e |
 | top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 253.3 to 253.7 ps, top registers 488.8 to 559.0 ps, SRAMs 478.5 to 482.2 ps (estimate: placement parasitics, run 2026-12-21-top-r21; the same repair against the swapped slice) | 2026-12-21-top-r21 | e55677e |
 | top timing after global routing, SS | slack not negative | +10.4 ps setup, +2.8 ps hold (global-route parasitics), no overflow | 2026-12-21-top-strip | 1ad5b3b |
-| top routing, GDS and sign-off | SIGNOFF PASS | router 0 violations after 7 passes; the flow's final report +2.73 ps setup at SS; no sign-off run yet (open) | 2026-12-21-top-strip | 1ad5b3b |
+| top routing, GDS and sign-off | SIGNOFF PASS | router 0 violations after 7 passes, GDS written; the flow's final report +2.73 ps setup at SS; no sign-off run yet (open) | 2026-12-21-top-strip | 1ad5b3b |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 37,625 placed in a slice at GDS (26,701 logic cells); 35,336 at the top (placed, slices apart) | 2026-12-21-r21-slice, 2026-12-21-top-r21 | d444ba2, e55677e |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | bench | every run passes | 12 of 12, `cover_order` included (R21 fixed) | 2026-12-21-bench-r21 | b538f24 |
