@@ -15,6 +15,7 @@ CHECKS_SCAN_TOP_NETLIST   ?= $(CHECKS_SCAN_BUILD)/netlists/lilypad_phb.v
 SCAN_SHIFT_TB             := scripts/scan_shift/scan_shift_tb.sv
 FOUR_STATE_TB             := scripts/four_state/four_state_tb.sv
 CHECKS_SCAN_MACROS        := $(sort $(wildcard macros/*.v))
+CHECKS_SCAN_MACRO_LIBS     = $(foreach macro,$(basename $(notdir $(CHECKS_SCAN_MACROS))),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 CHECKS_SCAN_CELLS         := $(CHECKS_SCAN_BUILD)/cells/cells.v
 CHECKS_SCAN_GATES         := $(CHECKS_SCAN_BUILD)/cells/clock_gates.v
 CHECKS_SCAN_MODELS        := $(CHECKS_SCAN_CELLS) $(CHECKS_SCAN_GATES) $(CHECKS_SCAN_MACROS)
@@ -197,7 +198,7 @@ define scan_port_proof
 	@mkdir -p $(2)
 	@rm -f $(2)/proof.log $(2)/endpoints.txt
 	@start=$$(date +%s); \
-	 PROOF_DESIGN=$(1) PROOF_DIR=$(2) PROOF_NETLIST=$(3) PROOF_SCAN_BITS=$(4) PROOF_BLACKBOXES='$(CHECKS_SCAN_MACROS) $(5)' \
+	 PROOF_DESIGN=$(1) PROOF_DIR=$(2) PROOF_NETLIST=$(3) PROOF_SCAN_BITS=$(4) PROOF_MACRO_LIBS='$(CHECKS_SCAN_MACRO_LIBS)' PROOF_BLACKBOXES='$(5)' \
 	 PROOF_CHAIN_BLOCKS='$(6)' CELL_MODELS=$(CHECKS_SCAN_CELLS) CLOCK_GATE_MODELS=$(CHECKS_SCAN_GATES) \
 	   timeout 1200 yosys -l $(2)/proof.log -c scripts/scan_shift/scan_port_proof.tcl > /dev/null 2>&1; \
 	 status=$$?; \

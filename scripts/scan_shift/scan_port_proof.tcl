@@ -5,6 +5,15 @@ set design $::env(PROOF_DESIGN)
 set log_dir $::env(PROOF_DIR)
 yosys read_verilog $::env(CELL_MODELS)
 yosys read_verilog -lib $::env(CLOCK_GATE_MODELS)
+
+# The SRAM models pull in a SystemVerilog fault package that this reader
+# can't parse, so the macros' Liberty views give their black boxes.
+foreach library $::env(PROOF_MACRO_LIBS) {
+  if {![file exists $library]} {
+    error "no Liberty view $library"
+  }
+  yosys read_liberty -lib $library
+}
 foreach blackbox $::env(PROOF_BLACKBOXES) {
   yosys read_verilog -lib $blackbox
 }
