@@ -17,7 +17,9 @@ proc clock_buffer { master name x y input } {
   $inst setLocation [expr { round($x) }] [expr { round($y) }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [clock_net $name]
+  # A net may not share its instance's name: a Verilog module holds both in
+  # one name space, and a netlist reader refuses the second.
+  set output [clock_net ${name}_out]
   [$inst findITerm Y] connect $output
   return $output
 }
