@@ -57,6 +57,44 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a top scan chain passes from clk_core to clk_reg flops"
 
+[[allow]]
+what = "unread_input"
+names = ["vd_data[26]", "vd_data[27]", "vd_data[28]", "vd_data[29]", "vd_data[30]", "vd_data[31]"]
+reason = "bits 31:26 of the verdict word are reserved and ignored, as the interface's verdict word table gives them"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_toggle", "u_bridge.answer_toggle"]
+reason = "toggle handshake of the register bridge, a two-stage synchroniser each way"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "asynchronous assertion, synchronous release through the clk_core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+reason = "asynchronous assertion, synchronous release through one synchroniser on clk_reg and one on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bridge.access_wdata"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "three top chains end on access_wdata flops of clk_reg, and scan_out is timed against clk_core; outside shift the port carries no data that anything reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.access_write", "u_bridge.access_addr", "u_bridge.access_wdata"]
+reason = "the access is held on clk_reg from the request toggle until the answer returns, and clk_core takes it only when the synchronised toggle differs from the one last seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_rdata", "u_bridge.answer_err"]
+reason = "the answer is held on clk_core from its toggle until the next access, and clk_reg takes it only when the synchronised answer toggle equals the request toggle"
+
 # POWER
 [power]
 workload = "test=virus"
