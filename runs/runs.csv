@@ -57,3 +57,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-top-strip,lilypad_phb,grt,10.4,,2.8,0,,,,1ad5b3b,no overflow after 42 extra rounds; resize-only setup repair from -86.4 ps; 173 hold buffers; 14 two-pin detours (reg_rdata 3.5x)
 2026-12-21-top-strip,lilypad_phb,route,,,,,0,,,1ad5b3b,router passes 17719 3766 3194 89 17 17 0 in 3 h 57 min (M2 end-of-line keep-out most after pass 2); no sign-off run yet
 2026-12-21-ci-landing-3,both,ci,,,,,,,,dbb1d82,9 passed 0 failed on a clean clone in 52 min beside the top's router
+2026-12-22-bench-virus,lilypad_phb,bench,,,,,,,,f4377f0,make sim and sim-banks4 12 of 12; virus 97.48/97.38 Gb/s: 972 port verdicts and 20 timeout issues in the 1000-cycle window on one dispatch a cycle; TIMEOUT after the window 102.40/102.40 and two-packet contexts 102.40/102.09 (bench copies); no RTL change
