@@ -64,8 +64,10 @@ Open items beyond `signoff/pending`:
   +2.8 ps hold on global-route parasitics (run `2026-12-21-top-strip`). Its detailed route reached 0
   violations after seven passes in about four hours. The top has no sign-off run, flat timing,
   clock-tree, whole-hierarchy scan-shift, four-state or IR-map result yet.
-- The power virus stops short of line rate because the top serves one verdict slot a cycle over its four
-  directory banks, less the timeout scanner's slot in 49 on each bank.
+- The power virus stops short of line rate because its single-packet forwards take the directory's one
+  verdict dispatch a cycle, and the backlog's timeout issues in the measurement window push port verdicts
+  back. With those timeouts after the window, every slice runs at 102.40 Gb/s both ways (run
+  `2026-12-22-bench-virus`).
 
 ## Tools
 
