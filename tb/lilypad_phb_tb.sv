@@ -1008,16 +1008,19 @@ module lilypad_phb_tb;
     end
   endtask
 
-  // Back-to-back single-packet contexts of 64 bytes with toggling data, each forwarded
-  task automatic single_packet_slice(input int slice, input longint end_cycle, input int first_tag,
-                                     input int last_tag, input int stride, input int delay);
+  // Back-to-back contexts of 64-byte packets with toggling data, each forwarded
+  task automatic minimum_packet_slice(input int slice, input longint end_cycle, input int first_tag,
+                                      input int last_tag, input int stride, input int delay,
+                                      input int context_packets = 1);
     int tag;
     packet_record packet;
     while (cycle < end_cycle) begin
       take_tag_wait(first_tag, last_tag, stride, tag);
-      while (tx_queue[slice].size() >= 2)
-        step(1);
-      packet = queue_packet(slice, tag, 64, 1'b1);
+      for (int i = 0; i < context_packets; i++) begin
+        while (tx_queue[slice].size() >= 2)
+          step(1);
+        packet = queue_packet(slice, tag, 64, 1'b1);
+      end
       plan_verdict(packet, delay, tag, ACTION_FORWARD);
       give_tag_after(packet, tag);
     end
@@ -1074,58 +1077,75 @@ module lilypad_phb_tb;
     check_counters();
   endtask
 
-  // Drops come from the timeout scanner on a backlog of old contexts while the port forwards new ones,
-  // so every slice writes, reads and frees at once. The backlog contexts hold 16 packets each, so
-  // their timeouts take few verdict slots from the port's one a cycle, and 96 cells a slice leave
-  // room in a four-bank slice too.
+  // Forwards come in contexts of 16 packets, since one context a packet needs a verdict dispatch in
+  // every cycle, and in long chains nearly every join rewrites a tail and the stream walker reads a
+  // link word for nearly every cell. The backlog fills each slice but for 32 cells and is dropped as
+  // the window opens, so the drop walker takes the link cycles that are left until it is gone.
   task automatic test_virus();
-    localparam int BACKLOG = 96;
-    localparam int BACKLOG_CONTEXT = 16;
+    localparam int CONTEXT_PACKETS = 16;
+    localparam int BACKLOG_BYTES = 1024;
+    localparam int SPARE_CELLS = 32;
+    int cells;
+    int backlog_count;
     packet_record backlog[4][$];
     longint end_cycle;
+    longint verdicts_before;
+    logic [31:0] occupancy;
     real ingress;
     real egress;
     real total;
-    longint early;
+    if (!$value$plusargs("slice_cells=%d", cells))
+      cells = 256;
+    backlog_count = (cells - SPARE_CELLS) / cells_of(BACKLOG_BYTES);
     model.cover_margin = 16;
-    reg_write_ok(REG_PRESCALE, 15);
-    reg_write_ok(REG_DEFAULT_ACTION, 32'hAA);
-    reg_write_ok(REG_TIMEOUT, 40);
-    for (int i = 0; i < BACKLOG; i++)
+
+    // BACKLOG
+    // One tag a slice, each in its own directory bank
+    for (int i = 0; i < backlog_count; i++)
       for (int s = 0; s < 4; s++)
-        backlog[s].push_back(queue_packet(s, 256 * s + i / BACKLOG_CONTEXT, 64, 1'b1));
+        backlog[s].push_back(queue_packet(s, 256 * s + s, BACKLOG_BYTES, 1'b1));
     for (int s = 0; s < 4; s++)
-      wait_started(backlog[s][BACKLOG - 1]);
+      wait_finished(backlog[s][backlog_count - 1]);
+
+    // LINE-RATE FORWARDS
     end_cycle = cycle + 1400;
     for (int s = 0; s < 4; s++) begin
       automatic int slice = s;
       running[0]++;
       fork
         begin
-          single_packet_slice(slice, end_cycle, 256 * slice + 16, 256 * slice + 255, 1, 16);
+          minimum_packet_slice(slice, end_cycle, 256 * slice + 16, 256 * slice + 255, 1, 16, CONTEXT_PACKETS);
           running[0]--;
         end
       join_none
     end
     step(150);
+
+    // WINDOW
     open_window();
+    verdicts_before = verdicts_accepted;
+    for (int s = 0; s < 4; s++)
+      queue_verdict(256 * s + s, ACTION_DROP);
     step(1000);
     close_window(ingress, egress, total);
     $display("FIGURE ingress_gbps %0.2f", ingress);
     $display("FIGURE egress_gbps %0.2f", egress);
+    $display("NOTE window: %0d verdicts accepted, 4 of them drops of %0d backlog cells a slice",
+             verdicts_accepted - verdicts_before, backlog_count * cells_of(BACKLOG_BYTES));
+
+    // BACKLOG GONE
+    // The forwards alone hold fewer than 32 cells, so more in use just after the window means that
+    // the backlog's drop overran it.
+    for (int s = 0; s < 4; s++) begin
+      reg_read(REG_OCCUPANCY + s, occupancy);
+      $display("NOTE slice %0d cells in use after the window %0d", s, occupancy[8:0]);
+      if (occupancy[8:0] >= SPARE_CELLS)
+        fail($sformatf("slice %0d: %0d cells in use after the window, the backlog was not dropped in it", s,
+                       occupancy[8:0]));
+    end
     wait_group(0);
     wait_ingress_idle();
     wait_verdicts_sent();
-
-    // Each backlog context times out between 40 ticks after its open and the end of the run
-    for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < BACKLOG; i += BACKLOG_CONTEXT) begin
-        early = backlog[s][i].first_cycle + 16 * 40 - 16;
-        void'(model.scanner_verdict(backlog[s][i].tag, ACTION_DROP, 0, early, cycle, 1'b0));
-      end
-    end
-    step(3000);
-    reg_write_ok(REG_TIMEOUT, 0);
     drain();
     report_latency();
     drain();
@@ -2811,7 +2831,7 @@ module lilypad_phb_tb;
         running[0]++;
         fork
           begin
-            single_packet_slice(slice, end_cycle, first_tag, first_tag + 248, 4, 100);
+            minimum_packet_slice(slice, end_cycle, first_tag, first_tag + 248, 4, 100);
             running[0]--;
           end
         join_none
@@ -3292,7 +3312,7 @@ module lilypad_phb_tb;
       running[0]++;
       fork
         begin
-          single_packet_slice(slice, end_cycle, 256 * slice, 256 * slice + 252, 4, 100);
+          minimum_packet_slice(slice, end_cycle, 256 * slice, 256 * slice + 252, 4, 100);
           running[0]--;
         end
       join_none
