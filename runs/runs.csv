@@ -58,3 +58,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-top-strip,lilypad_phb,route,,,,,0,,,1ad5b3b,router passes 17719 3766 3194 89 17 17 0 in 3 h 57 min (M2 end-of-line keep-out most after pass 2); no sign-off run yet
 2026-12-21-ci-landing-3,both,ci,,,,,,,,dbb1d82,9 passed 0 failed on a clean clone in 52 min beside the top's router
 2026-12-22-bench-virus,lilypad_phb,bench,,,,,,,,f4377f0,make sim and sim-banks4 12 of 12; virus 97.48/97.38 Gb/s: 972 port verdicts and 20 timeout issues in the 1000-cycle window on one dispatch a cycle; TIMEOUT after the window 102.40/102.40 and two-packet contexts 102.40/102.09 (bench copies); no RTL change
+2026-12-22-bench-virus,lilypad_phb,bench,,,,,,,,cceb8b3,virus rewritten: contexts of 16 packets of 64 B and a 224-cell backlog a slice dropped in the window; 102.40/102.40 Gb/s on every slice at 8 and 4 banks; link memory busy 92.9% (8 banks) and 80.1% (4 banks) in a bench copy; make sim and sim-banks4 12 of 12; no RTL change
