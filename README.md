@@ -13,7 +13,7 @@ Gb/s each way.
 
 The routed slice with the R21 fix: eight data banks in mirrored pairs along the north edge, the link and
 flow-table macros above the I/O edge on the south (run `2026-12-21-r21-slice`). The static IR maps of the
-slice at the power-virus load are in `doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_vss.png`,
+slice at the earlier power-virus load (before run `2026-12-22-bench-virus`) are in `doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_vss.png`,
 written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results of sign-off run
 `2026-12-21-r21-slice` (estimates: given macro powers). The routed top, with the four slices and the four directory banks
 between them, is in `doc/images/lilypad_phb_route.png`, and its placement density after global routing
@@ -37,7 +37,7 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass, after 9 Vt swaps of slew drivers | 2026-12-21-slice-tree | e55677e |
 | slice routing, LVS, equivalence, crossings | clean | router 0 violations; LVS, equivalence, crossings and structure pass | 2026-12-21-r21-slice | d444ba2 |
 | slice DRC | the kit's deck clean | pass, no violation | 2026-12-21-r21-slice | d444ba2 |
-| slice static IR drop, virus load | at most 1.0% a rail inside a slice | 0.56% VDD, 0.87% VSS (estimate: given macro powers) | 2026-12-21-r21-slice | d444ba2 |
+| slice static IR drop, virus load | at most 1.0% a rail inside a slice | 0.56% VDD, 0.87% VSS (estimate: given macro powers; on the virus before run 2026-12-22-bench-virus, to be redone) | 2026-12-21-r21-slice | d444ba2 |
 | slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 277 ps at SS, skew 81 ps; 78.3 ps slew at TT on 2 sinks of one leaf (open; fix at the tree stage not yet routed) | 2026-12-21-slice-tree | e55677e |
 | slice utilization and outline | 54%, near square | 57.1% at GDS (54% at the floorplan), 178.09 x 177.12 um (open) | 2026-12-21-r21-slice | d444ba2 |
 | SLVT share, slice | at most 28% | 5.8% | 2026-12-21-slice-route | b448396 |
@@ -47,9 +47,10 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | top routing, GDS and sign-off | SIGNOFF PASS | router 0 violations after 7 passes, GDS written; the flow's final report +2.73 ps setup at SS; no sign-off run yet (open) | 2026-12-21-top-strip | 1ad5b3b |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 37,625 placed in a slice at GDS (26,701 logic cells); 35,336 at the top (placed, slices apart) | 2026-12-21-r21-slice, 2026-12-21-top-r21 | d444ba2, e55677e |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
-| bench | every run passes | 12 of 12, `cover_order` included (R21 fixed) | 2026-12-21-bench-r21 | b538f24 |
+| bench | every run passes | 12 of 12 at eight and at four banks | 2026-12-22-bench-virus | cceb8b3 |
 | ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench-r21 | b538f24 |
-| ingress and egress, power virus | at least 102.0 Gb/s a slice | 97.48 and 97.38 Gb/s (open) | 2026-12-21-bench-r21 | b538f24 |
+| ingress and egress, power virus | at least 102.0 Gb/s a slice | 102.40 and 102.40 Gb/s on every slice, at eight and at four banks | 2026-12-22-bench-virus | cceb8b3 |
+| link memory, power virus | busy every cycle | busy in 92.9% of the window at eight banks and 80.1% at four (bench copy); a slice has too few cells for a backlog that drops through the whole window | 2026-12-22-bench-virus | cceb8b3 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench-r21 | b538f24 |
 | coverage | 90% of lines and of branches | 99.58% and 99.35% (top); 99.77% and 99.74% (slice) | 2026-12-21-bench-mutants | d930242 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 18 of 20 (19 of 20 in the whole sign-off run, which proved one survivor equivalent) | 2026-12-21-ci-landing-2, 2026-12-21-slice-tree | cd150ec |
@@ -64,10 +65,9 @@ Open items beyond `signoff/pending`:
   +2.8 ps hold on global-route parasitics (run `2026-12-21-top-strip`). Its detailed route reached 0
   violations after seven passes in about four hours. The top has no sign-off run, flat timing,
   clock-tree, whole-hierarchy scan-shift, four-state or IR-map result yet.
-- The power virus stops short of line rate because its single-packet forwards take the directory's one
-  verdict dispatch a cycle, and the backlog's timeout issues in the measurement window push port verdicts
-  back. With those timeouts after the window, every slice runs at 102.40 Gb/s both ways (run
-  `2026-12-22-bench-virus`).
+- The power virus now forwards contexts of 16 packets and drops a stored backlog in its window (run
+  `2026-12-22-bench-virus`). The slice's power and IR results were computed on the earlier virus and
+  must be redone, and its recorded bench and power figures in `runs/signoff.csv` recorded again.
 
 ## Tools
 
