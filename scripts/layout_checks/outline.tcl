@@ -149,14 +149,12 @@ proc shape_layers {net} {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via ne "NULL"} {
-          lappend layers [$via getTopLayer]
-        }
-      } else {
-        lappend layers [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL"} {
+        lappend layers $layer
       }
     }
   }
