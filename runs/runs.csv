@@ -59,3 +59,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-21-ci-landing-3,both,ci,,,,,,,,dbb1d82,9 passed 0 failed on a clean clone in 52 min beside the top's router
 2026-12-22-bench-virus,lilypad_phb,bench,,,,,,,,f4377f0,make sim and sim-banks4 12 of 12; virus 97.48/97.38 Gb/s: 972 port verdicts and 20 timeout issues in the 1000-cycle window on one dispatch a cycle; TIMEOUT after the window 102.40/102.40 and two-packet contexts 102.40/102.09 (bench copies); no RTL change
 2026-12-22-bench-virus,lilypad_phb,bench,,,,,,,,cceb8b3,virus rewritten: contexts of 16 packets of 64 B and a 224-cell backlog a slice dropped in the window; 102.40/102.40 Gb/s on every slice at 8 and 4 banks; link memory busy 92.9% (8 banks) and 80.1% (4 banks) in a bench copy; make sim and sim-banks4 12 of 12; no RTL change
+2026-12-22-top-signoff,lilypad_phb,signoff,-16.4,,-292.9,,0,208091.9,37876,afd8f38,SIGNOFF FAIL: 22 pass; structure and crossings (unlisted; fixed in 66cd040) slack electrical ir fail; levels goals open; 24 slews to 0.620 ns; IR 11.47/7.45% (slice current at strap centres)
+2026-12-22-top-signoff,lilypad_phb,timing,-16.4,,-30.8,,,,,1d1ee67,partial run (slack electrical exceptions sdc constrained) after the shift crossing exceptions: the 47 bridge hold misses gone; scan_out[1..3] -30.8 ps shift hold and 24 slews remain
+2026-12-22-top-signoff,both,flat,-108.7,-8700.2,-57.3,,,,,afd8f38,make flat-timing: bist_mode from the top's BIST controller to slice SRAM inputs (no arc in the slice's views); insertion 436.4 to 560.3 ps; slice skew 3.1 ps; SLVT 6.4/5.9%
+2026-12-22-top-signoff,lilypad_phb,eco,,,,,,,,d70383a,ECO check listed scan_out hold (-29.9 -20.3 -14.9 ps); repair added 46 slew and 69 hold buffers on 233 nets; detailed route redid the whole top (21670 violations at 10%) and was stopped

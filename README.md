@@ -17,7 +17,9 @@ slice at the earlier power-virus load (before run `2026-12-22-bench-virus`) are 
 written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results of sign-off run
 `2026-12-21-r21-slice` (estimates: given macro powers). The routed top, with the four slices and the four directory banks
 between them, is in `doc/images/lilypad_phb_route.png`, and its placement density after global routing
-in `doc/images/lilypad_phb_grt.png` (run `2026-12-21-top-strip`).
+in `doc/images/lilypad_phb_grt.png` (run `2026-12-21-top-strip`). The top's IR maps from its sign-off run are in
+`doc/images/lilypad_phb_ir_vdd.png` and `lilypad_phb_ir_vss.png` (`make ir-maps IR_MAPS_LEVELS=lilypad_phb`,
+run `2026-12-22-top-signoff`; estimates: given macro powers).
 
 ## Status
 
@@ -25,7 +27,9 @@ The design is not signed off. The slice with the fix of design review R21 is rou
 mended by a Vt-swap ECO on its routed database. Its whole sign-off run passes 26 checks and leaves one
 open: clock slew at TT on two registers of one leaf, 79 and 82 um from their buffer. The tree stage
 now gives such registers a buffer halfway, which is checked at the tree only and needs another route.
-The top is routed clean against the swapped slice, with its GDS, and its sign-off run is next. The slice before R21 passed sign-off (run
+The top is routed clean against the swapped slice, with its GDS and hand-off set. Its whole sign-off run
+fails on slews, a few timing misses and IR drop, and the project's flat timing finds a BIST path into
+the slices that their views leave out (run `2026-12-22-top-signoff`). The slice before R21 passed sign-off (run
 `2026-12-21-slice-eco`). Open items stand in `signoff/pending`. The RTL
 is not frozen until both levels pass their physical runs with no further RTL change.
 
@@ -42,9 +46,17 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | slice utilization and outline | 54%, near square | 57.1% at GDS (54% at the floorplan), 178.09 x 177.12 um (open) | 2026-12-21-r21-slice | d444ba2 |
 | SLVT share, slice | at most 28% | 5.8% | 2026-12-21-slice-route | b448396 |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 of 632 flops, all shift on the swapped R21 slice's final netlist (`make scan-shift-slice`) | 2026-12-21-slice-tree | e55677e |
-| top clock tree | slice pins within 265 ps of the clock pin; every sink within 595 ps | slice pins 253.3 to 253.7 ps, top registers 488.8 to 559.0 ps, SRAMs 478.5 to 482.2 ps (estimate: placement parasitics, run 2026-12-21-top-r21; the same repair against the swapped slice) | 2026-12-21-top-r21 | e55677e |
+| clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 436.4 to 560.3 ps at SS, 268.4 to 386.2 ps at FF; slice means 3.1 ps apart at SS | 2026-12-22-top-signoff | afd8f38 |
 | top timing after global routing, SS | slack not negative | +10.4 ps setup, +2.8 ps hold (global-route parasitics), no overflow | 2026-12-21-top-strip | 1ad5b3b |
-| top routing, GDS and sign-off | SIGNOFF PASS | router 0 violations after 7 passes, GDS written; the flow's final report +2.73 ps setup at SS; no sign-off run yet (open) | 2026-12-21-top-strip | 1ad5b3b |
+| top routing and GDS | clean | router 0 violations after 7 passes; GDS with the slices merged; DRC, LVS, routing and equivalence pass in sign-off | 2026-12-21-top-strip, 2026-12-22-top-signoff | 1ad5b3b, afd8f38 |
+| top sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; structure and crossings failed on unlisted entries (since listed, both pass in a partial run); slack, electrical and IR fail; levels and goals open | 2026-12-22-top-signoff | afd8f38 |
+| top timing, every mode, SS/TT/FF | slack not negative | setup -16.4 ps (scan_out[24], 2 endpoints), hold -0.24 ps at FF (one scan input), shift output hold -30.8 ps on scan_out[1..3]; 24 pins over the 0.32 ns slew limit, worst 0.620 ns (open) | 2026-12-22-top-signoff | 1d1ee67 |
+| flat timing of the hierarchy (`make flat-timing`) | slack not negative in every mode at SS and FF | setup -108.7 ps at SS in func and mbist on 272 endpoints (bist_mode into the slices' SRAMs, which the slice's views leave out); shift hold -57.3 ps; FF hold -0.2 ps (open) | 2026-12-22-top-signoff | afd8f38 |
+| top static IR drop, virus load | at most 1.4% a rail at the top | sign-off 11.47% VDD, 7.45% VSS, at the slices' centres where the solver draws their current; `make ir-top` with the slices' straps cut 2.70% VDD, 2.85% VSS (open; estimates: given macro powers) | 2026-12-22-top-signoff | afd8f38, fec1157 |
+| scan shift, whole hierarchy (`make scan-shift`) | every chain shifts on the final netlists | 36 chains pass: 4 top chains of 1,350 and 1,351 flops with 3 lockup latches, 32 slice chains of 632 | 2026-12-22-top-signoff | afd8f38 |
+| four-state run after reset (`make four-state`) | no control output unknown | pass | 2026-12-22-top-signoff | afd8f38 |
+| top outline | 1.5:1, channels at most 12 um, signals on M1 to M7 | 372.50 x 558.63 um (1.500:1), channels 11.988 um, no signal net above M7, utilization 64.9% | 2026-12-22-top-signoff | ab829ad |
+| SLVT share, top | at most 28% | 5.9% | 2026-12-22-top-signoff | afd8f38 |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 37,625 placed in a slice at GDS (26,701 logic cells); 35,336 at the top (placed, slices apart) | 2026-12-21-r21-slice, 2026-12-21-top-r21 | d444ba2, e55677e |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | bench | every run passes | 12 of 12 at eight and at four banks | 2026-12-22-bench-virus | cceb8b3 |
@@ -61,10 +73,14 @@ Open items beyond `signoff/pending`:
 - The slice's tree stage now buffers registers far from their leaf (commit ddfcb3e), checked at the tree
   only (run `2026-12-21-slice-tree`). The slice's route, ECO and sign-off with it are next, and then the
   top's tree and route against that slice.
-- The top is globally routed against the swapped R21 slice without overflow, at +10.4 ps setup and
-  +2.8 ps hold on global-route parasitics (run `2026-12-21-top-strip`). Its detailed route reached 0
-  violations after seven passes in about four hours. The top has no sign-off run, flat timing,
-  clock-tree, whole-hierarchy scan-shift, four-state or IR-map result yet.
+- The top's timing misses wait for an ECO stage on its routed database. A first version is on branch
+  `top-eco`, but its detailed route redid the whole top, so it is not in the flow (run
+  `2026-12-22-top-signoff`).
+- `bist_mode` from the top's BIST controller misses setup into every slice's SRAMs by 108.7 ps in flat
+  timing. The slice's views hold the pin constant, so sign-off at the top does not see the path. It
+  needs a register inside the slice or a multicycle with a proof, and views that keep the arc.
+- The top's IR drop needs more grid in the spine, and the solver's model of a slice's supply pins
+  overstates it at the slices' centres (`make ir-top` stands beside sign-off's figure).
 - The power virus now forwards contexts of 16 packets and drops a stored backlog in its window (run
   `2026-12-22-bench-virus`). The slice's power and IR results were computed on the earlier virus and
   must be redone, and its recorded bench and power figures in `runs/signoff.csv` recorded again.
@@ -87,7 +103,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 | `make slice-views`, `slice-handoff` | the slice's LEF and one Liberty view a corner, each written in a session of its own; the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/phb_slice/` |
 | `make top-synth`, ... `top-final`, `top-handoff` | the top flow by stage, and its hand-off set |
 | `make scan-shift`, `scan-shift-slice`, `four-state`, `scan-port-proof` | the project's own gate-level checks: a shift through every chain, a four-state run after reset, and the proof that nothing samples `scan_in` outside shift |
-| `make flat-timing`, `clock-tree`, `vt-share`, `outline`, `ir-maps` | the project's own checks on the final databases: flat timing of the hierarchy in every mode at SS and FF, clock insertion and skew across slices, the SLVT share, the outline targets, and the IR maps from the sign-off run |
+| `make flat-timing`, `clock-tree`, `vt-share`, `outline`, `ir-maps`, `ir-top` | the project's own checks on the final databases: flat timing of the hierarchy in every mode at SS and FF, clock insertion and skew across slices, the SLVT share, the outline targets, the IR maps from the sign-off run, and the top's IR drop with each slice drawing its current along its supply straps |
 | `make check-function` | sign-off's function group at both levels |
 | `make signoff` | both levels to GDS and their hand-off views, `signoff run` at each level, and the project's own checks |
 
