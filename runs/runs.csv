@@ -63,3 +63,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-22-top-signoff,lilypad_phb,timing,-16.4,,-30.8,,,,,1d1ee67,partial run (slack electrical exceptions sdc constrained) after the shift crossing exceptions: the 47 bridge hold misses gone; scan_out[1..3] -30.8 ps shift hold and 24 slews remain
 2026-12-22-top-signoff,both,flat,-108.7,-8700.2,-57.3,,,,,afd8f38,make flat-timing: bist_mode from the top's BIST controller to slice SRAM inputs (no arc in the slice's views); insertion 436.4 to 560.3 ps; slice skew 3.1 ps; SLVT 6.4/5.9%
 2026-12-22-top-signoff,lilypad_phb,eco,,,,,,,,d70383a,ECO check listed scan_out hold (-29.9 -20.3 -14.9 ps); repair added 46 slew and 69 hold buffers on 233 nets; detailed route redid the whole top (21670 violations at 10%) and was stopped
+2026-12-22-slice-tree-route,phb_slice,route,,,,0,0,,37466,ddfcb3e,tree with 2 halfway buffers; 4647 hold buffers; GRT -4.8/+7.5 ps; first detailed route killed for memory at pass 4 (1625); second 0 violations after 7 passes in 87 min; ECO 5 Vt swaps; hold +3.4 setup +18.5 on extracted parasitics; LEF unchanged
+2026-12-22-ci-landing,both,ci,,,,,,,,ab829ad,9 passed 0 failed on a clean clone in about 55 min; coverage top 99.44/99.02 slice 99.77/99.74; mutants top 28/30 19/20 slice 29/30 19/20

@@ -36,16 +36,16 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
 | slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks open (R21 slice with 11 Vt swaps) | 2026-12-21-slice-tree | e55677e |
-| slice setup, every mode, SS/TT/FF | slack not negative | +21.3 ps worst (SS) | 2026-12-21-slice-tree | e55677e |
-| slice hold, every mode, SS/TT/FF | slack not negative | +1.7 ps worst (FF); 11 port buffers put in at global route, none needed by the ECO check | 2026-12-21-slice-tree | e55677e |
-| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass, after 9 Vt swaps of slew drivers | 2026-12-21-slice-tree | e55677e |
-| slice routing, LVS, equivalence, crossings | clean | router 0 violations; LVS, equivalence, crossings and structure pass | 2026-12-21-r21-slice | d444ba2 |
-| slice DRC | the kit's deck clean | pass, no violation | 2026-12-21-r21-slice | d444ba2 |
-| slice static IR drop, virus load | at most 1.0% a rail inside a slice | 0.56% VDD, 0.87% VSS (estimate: given macro powers; on the virus before run 2026-12-22-bench-virus, to be redone) | 2026-12-21-r21-slice | d444ba2 |
-| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 277 ps at SS, skew 81 ps; 78.3 ps slew at TT on 2 sinks of one leaf (open; fix at the tree stage not yet routed) | 2026-12-21-slice-tree | e55677e |
-| slice utilization and outline | 54%, near square | 57.1% at GDS (54% at the floorplan), 178.09 x 177.12 um (open) | 2026-12-21-r21-slice | d444ba2 |
-| SLVT share, slice | at most 28% | 5.8% | 2026-12-21-slice-route | b448396 |
-| scan chains, slice | 8, balanced, shifted on the netlist | 8 of 632 flops, all shift on the swapped R21 slice's final netlist (`make scan-shift-slice`) | 2026-12-21-slice-tree | e55677e |
+| slice setup, every mode, SS/TT/FF | slack not negative | +17.6 ps worst (SS) | 2026-12-22-slice-tree-route | 32543f6 |
+| slice hold, every mode, SS/TT/FF | slack not negative | +3.4 ps worst (FF); 20 port buffers put in at global route, none needed by the ECO check | 2026-12-22-slice-tree-route | 32543f6 |
+| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass, after 5 Vt swaps of slew drivers | 2026-12-22-slice-tree-route | 32543f6 |
+| slice routing, LVS, equivalence, crossings | clean | router 0 violations after 7 passes; LVS, equivalence, crossings and structure pass | 2026-12-22-slice-tree-route | 32543f6 |
+| slice DRC | the kit's deck clean | pass | 2026-12-22-slice-tree-route | 32543f6 |
+| slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 95.59 mW; 0.56% VDD, 0.87% VSS (estimates: given macro powers) | 2026-12-22-slice-tree-route | 32543f6 |
+| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 276 ps at SS, skew 84 ps; slew 40.4 ps at TT | 2026-12-22-slice-tree-route | 32543f6 |
+| slice utilization and outline | 54%, near square | 57.1% at GDS (54% at the floorplan), 178.09 x 177.12 um (open) | 2026-12-22-slice-tree-route | 32543f6 |
+| SLVT share, slice | at most 28% | 6.5% (`make vt-share`) | 2026-12-22-slice-tree-route | 32543f6 |
+| scan chains, slice | 8, balanced, shifted on the netlist | 8 of 632 flops, all shift on the final netlist (`make scan-shift-slice`) | 2026-12-22-slice-tree-route | 32543f6 |
 | clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 436.4 to 560.3 ps at SS, 268.4 to 386.2 ps at FF; slice means 3.1 ps apart at SS | 2026-12-22-top-signoff | afd8f38 |
 | top timing after global routing, SS | slack not negative | +10.4 ps setup, +2.8 ps hold (global-route parasitics), no overflow | 2026-12-21-top-strip | 1ad5b3b |
 | top routing and GDS | clean | router 0 violations after 7 passes; GDS with the slices merged; DRC, LVS, routing and equivalence pass in sign-off | 2026-12-21-top-strip, 2026-12-22-top-signoff | 1ad5b3b, afd8f38 |
@@ -64,9 +64,9 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | ingress and egress, power virus | at least 102.0 Gb/s a slice | 102.40 and 102.40 Gb/s on every slice, at eight and at four banks | 2026-12-22-bench-virus | cceb8b3 |
 | link memory, power virus | busy every cycle | busy in 92.9% of the window at eight banks and 80.1% at four (bench copy); a slice has too few cells for a backlog that drops through the whole window | 2026-12-22-bench-virus | cceb8b3 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench-r21 | b538f24 |
-| coverage | 90% of lines and of branches | 99.58% and 99.35% (top); 99.77% and 99.74% (slice) | 2026-12-21-bench-mutants | d930242 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 18 of 20 (19 of 20 in the whole sign-off run, which proved one survivor equivalent) | 2026-12-21-ci-landing-2, 2026-12-21-slice-tree | cd150ec |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, 52 minutes on a clean clone beside the top's router | 2026-12-21-ci-landing-3 | dbb1d82 |
+| coverage | 90% of lines and of branches | 99.44% and 99.02% (top); 99.77% and 99.74% (slice) | 2026-12-22-ci-landing | ab829ad |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20, one survivor of each proved equivalent | 2026-12-22-ci-landing | ab829ad |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, about 55 minutes on a clean clone beside the slice's router and the top's sign-off run | 2026-12-22-ci-landing | ab829ad |
 
 Open items beyond `signoff/pending`:
 
