@@ -50,7 +50,14 @@ that nothing failed under any more:
    fail pending/slew/func/TT: nothing fails under the pending row phb_slice:clocks:slew/func/TT: remove the row
    SIGNOFF FAIL phb_slice (not signed off): 26 passed; failed: clocks
 
-We removed the rows and ran the whole sign-off again.
+We removed the rows and ran the whole sign-off again (commit 1e01e33):
+
+.. code-block:: text
+
+   PASS  clocks       15 of 15 items passed, 360 s
+   SIGNOFF PASS phb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal the first run's:
 
 .. list-table::
    :header-rows: 1

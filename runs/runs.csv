@@ -65,3 +65,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-22-top-signoff,lilypad_phb,eco,,,,,,,,d70383a,ECO check listed scan_out hold (-29.9 -20.3 -14.9 ps); repair added 46 slew and 69 hold buffers on 233 nets; detailed route redid the whole top (21670 violations at 10%) and was stopped
 2026-12-22-slice-tree-route,phb_slice,route,,,,0,0,,37466,ddfcb3e,tree with 2 halfway buffers; 4647 hold buffers; GRT -4.8/+7.5 ps; first detailed route killed for memory at pass 4 (1625); second 0 violations after 7 passes in 87 min; ECO 5 Vt swaps; hold +3.4 setup +18.5 on extracted parasitics; LEF unchanged
 2026-12-22-ci-landing,both,ci,,,,,,,,ab829ad,9 passed 0 failed on a clean clone in about 55 min; coverage top 99.44/99.02 slice 99.77/99.74; mutants top 28/30 19/20 slice 29/30 19/20
+2026-12-22-slice-tree-route,phb_slice,signoff,17.6,0,3.4,,0,,37466,1e01e33,SIGNOFF PASS: 27 checks; clock slew 40.4 ps TT; power 95.59 mW; IR 0.56/0.87% (estimates)

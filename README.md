@@ -11,11 +11,11 @@ Gb/s each way.
 
 ![Routed slice](doc/images/phb_slice_route.png)
 
-The routed slice with the R21 fix: eight data banks in mirrored pairs along the north edge, the link and
-flow-table macros above the I/O edge on the south (run `2026-12-21-r21-slice`). The static IR maps of the
-slice at the earlier power-virus load (before run `2026-12-22-bench-virus`) are in `doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_vss.png`,
-written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results of sign-off run
-`2026-12-21-r21-slice` (estimates: given macro powers). The routed top, with the four slices and the four directory banks
+The routed slice: eight data banks in mirrored pairs along the north edge, the link and flow-table
+macros above the I/O edge on the south (run `2026-12-22-slice-tree-route`). The static IR maps of the
+slice at the power-virus load are in `doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_vss.png`,
+written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results of that run's sign-off
+(estimates: given macro powers). The routed top, with the four slices and the four directory banks
 between them, is in `doc/images/lilypad_phb_route.png`, and its placement density after global routing
 in `doc/images/lilypad_phb_grt.png` (run `2026-12-21-top-strip`). The top's IR maps from its sign-off run are in
 `doc/images/lilypad_phb_ir_vdd.png` and `lilypad_phb_ir_vss.png` (`make ir-maps IR_MAPS_LEVELS=lilypad_phb`,
@@ -23,19 +23,18 @@ run `2026-12-22-top-signoff`; estimates: given macro powers).
 
 ## Status
 
-The design is not signed off. The slice with the fix of design review R21 is routed clean and
-mended by a Vt-swap ECO on its routed database. Its whole sign-off run passes 26 checks and leaves one
-open: clock slew at TT on two registers of one leaf, 79 and 82 um from their buffer. The tree stage
-now gives such registers a buffer halfway, which is checked at the tree only and needs another route.
+The design is not signed off. The slice passes sign-off: its whole run on the rerouted database gives SIGNOFF PASS, with clock slew
+at 40.4 ps now that the tree stage buffers registers far from their leaf (run
+`2026-12-22-slice-tree-route`).
 The top is routed clean against the swapped slice, with its GDS and hand-off set. Its whole sign-off run
 fails on slews, a few timing misses and IR drop, and the project's flat timing finds a BIST path into
-the slices that their views leave out (run `2026-12-22-top-signoff`). The slice before R21 passed sign-off (run
-`2026-12-21-slice-eco`). Open items stand in `signoff/pending`. The RTL
+the slices that their views leave out (run `2026-12-22-top-signoff`). The top was built against the
+earlier slice, whose LEF is the same, and its next run starts from the tree against this one. Open items stand in `signoff/pending`. The RTL
 is not frozen until both levels pass their physical runs with no further RTL change.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks open (R21 slice with 11 Vt swaps) | 2026-12-21-slice-tree | e55677e |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | 2026-12-22-slice-tree-route | 1e01e33 |
 | slice setup, every mode, SS/TT/FF | slack not negative | +17.6 ps worst (SS) | 2026-12-22-slice-tree-route | 32543f6 |
 | slice hold, every mode, SS/TT/FF | slack not negative | +3.4 ps worst (FF); 20 port buffers put in at global route, none needed by the ECO check | 2026-12-22-slice-tree-route | 32543f6 |
 | slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass, after 5 Vt swaps of slew drivers | 2026-12-22-slice-tree-route | 32543f6 |
@@ -70,9 +69,7 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 
 Open items beyond `signoff/pending`:
 
-- The slice's tree stage now buffers registers far from their leaf (commit ddfcb3e), checked at the tree
-  only (run `2026-12-21-slice-tree`). The slice's route, ECO and sign-off with it are next, and then the
-  top's tree and route against that slice.
+- The top's tree, route and sign-off against the slice that passes are next.
 - The top's timing misses wait for an ECO stage on its routed database. A first version is on branch
   `top-eco`, but its detailed route redid the whole top, so it is not in the flow (run
   `2026-12-22-top-signoff`).
