@@ -262,7 +262,7 @@ Slice ports (``phb_slice``)
 
 All slice ports lie on its south (I/O) edge in R0. Every slice output comes from a flop, except
 ``in_tready`` and ``out_tvalid``, which are also gated by the slice's registered reset. Every input is
-registered inside the slice, except ``clk_core``, the static ``scan_en``, ``test_mode`` and ``bist_mode``,
+registered inside the slice, except ``clk_core``, the static ``scan_en`` and ``test_mode``,
 and the handshake inputs ``in_tvalid``, ``out_tready`` and ``ctx_lookup_ready``, which pass through a few
 gates into registers. Top-side timing budgets are in the
 specification.
@@ -417,7 +417,7 @@ specification.
    * - ``bist_mode``
      - in
      - 1
-     - static select of the collars' BIST side
+     - selects the collars' BIST side from the next cycle
    * - ``bist_clear``
      - in
      - 1

@@ -529,9 +529,13 @@ low, and beats already read drain.
 BIST collars
 ------------
 
-Each of the 11 SRAMs has a collar in front of it. The functional side is a plain 2:1 mux selected by
-the static ``bist_mode``, and the BIST side is registered. So the collar adds no register stage to a
-functional path, and the drop-walk loop and the verdict latency are unchanged. Each collar compares its
+Each of the 11 SRAMs has a collar in front of it. The functional side is a plain 2:1 mux, and the BIST
+side is registered. So the collar adds no register stage to a functional path, and the drop-walk loop
+and the verdict latency are unchanged. The mux select is a register in the collar that follows
+``bist_mode`` one cycle late. From the top's BIST controller, ``bist_mode`` fans out to every macro pin
+of a slice, and flat timing found it 108.7 ps late at the slow corner when it drove the muxes directly.
+The registered select still rises before the first BIST access and falls before the slice's functional
+logic leaves its held reset (two register stages behind the controller). Each collar compares its
 macro's read data with the pattern one cycle after the read and sets a sticky fail bit, which
 ``bist_clear`` clears and the functional reset does not. The collars of the two flow-table macros take
 only rows with bit 7 low.
@@ -733,8 +737,9 @@ all zeros and all ones, as the collars compare. The same row address goes to eve
 flow-table macros skip rows with bit 7 high, so they are idle for half of each element. A run starts on
 a rising ``mbist_mode`` or a write of ``BIST_CONTROL.start``. From its start to ``mbist_done`` the
 functional logic of both levels is held in reset with its ports idle, and ``bist_mode`` is raised before
-the first access and lowered after the last, so the collars' select never changes in a cycle that
-accesses an SRAM. The register file and the bridge stay live, so ``BIST_STATUS`` can be polled. The fail
+the first access and lowered after the last, so no collar's select changes in a cycle that accesses an
+SRAM. The directory's collars use ``bist_mode`` itself as their select, since the top's functional
+logic leaves its held reset in the cycle that ``bist_mode`` falls. The register file and the bridge stay live, so ``BIST_STATUS`` can be polled. The fail
 bits and ``mbist_done`` are kept in flops that the held reset does not clear. ``mbist_fail`` is the OR of
 the 48 fail bits.
 

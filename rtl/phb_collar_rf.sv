@@ -36,6 +36,7 @@ module phb_collar_rf #(
   logic       compare_valid;
   logic       compare_pattern;
   logic       mismatch;
+  logic       select;
 
   // BIST ACCESS REGISTER
   // Rows with bit 7 set do not exist in a 128-row macro and are skipped.
@@ -51,12 +52,21 @@ module phb_collar_rf #(
     access_pattern <= bist_pattern;
   end
 
+  // MACRO INPUT SELECT
+  // bist_mode comes from the top's BIST controller and is registered here, so that the mux
+  // select drives the macro pins from a flop beside them. It rises one cycle before the first
+  // BIST access and falls one cycle after bist_mode, a cycle before the slice's functional
+  // logic leaves its held reset.
+  always_ff @(posedge clk) begin
+    select <= bist_mode;
+  end
+
   // MACRO INPUT MUX
-  assign mem_read  = bist_mode ? access_read : func_read;
-  assign mem_raddr = bist_mode ? access_row : func_raddr;
-  assign mem_write = bist_mode ? access_write : func_write;
-  assign mem_waddr = bist_mode ? access_row : func_waddr;
-  assign mem_wdata = bist_mode ? {DATA_W{access_pattern}} : func_wdata;
+  assign mem_read  = select ? access_read : func_read;
+  assign mem_raddr = select ? access_row : func_raddr;
+  assign mem_write = select ? access_write : func_write;
+  assign mem_waddr = select ? access_row : func_waddr;
+  assign mem_wdata = select ? {DATA_W{access_pattern}} : func_wdata;
 
   // READ COMPARE
   always_ff @(posedge clk) begin

@@ -1,7 +1,9 @@
 // BIST collar in front of one single-port SRAM.
 module phb_collar_sp #(
-  parameter int ADDR_W = 8,
-  parameter int DATA_W = 128
+  parameter int ADDR_W     = 8,
+  parameter int DATA_W     = 128,
+  // 1: the macro input mux follows bist_mode one cycle late, from a register of its own (slices)
+  parameter bit SELECT_REG = 1'b1
 ) (
   input  logic              clk,
 
@@ -35,6 +37,7 @@ module phb_collar_sp #(
   logic              compare_valid;
   logic              compare_pattern;
   logic              mismatch;
+  logic              select;
 
   // BIST ACCESS REGISTER
   always_ff @(posedge clk) begin
@@ -48,12 +51,25 @@ module phb_collar_sp #(
     access_pattern <= bist_pattern;
   end
 
+  // MACRO INPUT SELECT
+  // In a slice bist_mode comes from the top's BIST controller and is registered here, so
+  // that the mux select drives the macro pins from a flop beside them. It then rises one
+  // cycle before the first BIST access and falls one cycle after bist_mode, a cycle before
+  // the slice's functional logic leaves its held reset.
+  if (SELECT_REG) begin : g_select_reg
+    always_ff @(posedge clk) begin
+      select <= bist_mode;
+    end
+  end else begin : g_select_pin
+    assign select = bist_mode;
+  end
+
   // MACRO INPUT MUX
-  // Select is the static bist_mode, so the functional side adds only this mux.
-  assign mem_enable = bist_mode ? access_valid : func_enable;
-  assign mem_write  = bist_mode ? access_write : func_write;
-  assign mem_addr   = bist_mode ? access_addr : func_addr;
-  assign mem_wdata  = bist_mode ? {DATA_W{access_pattern}} : func_wdata;
+  // The select is static while the macro is accessed, so the functional side adds only this mux.
+  assign mem_enable = select ? access_valid : func_enable;
+  assign mem_write  = select ? access_write : func_write;
+  assign mem_addr   = select ? access_addr : func_addr;
+  assign mem_wdata  = select ? {DATA_W{access_pattern}} : func_wdata;
 
   // READ COMPARE
   always_ff @(posedge clk) begin

@@ -22,9 +22,12 @@ module phb_top_bank (
   logic [7:0]  mem_addr;
   logic [31:0] mem_wdata;
 
+  // The top's own collars take bist_mode from the controller beside them unregistered, so
+  // that their select falls in the cycle the top's functional logic leaves its held reset.
   phb_collar_sp #(
-    .ADDR_W (8),
-    .DATA_W (32)
+    .ADDR_W     (8),
+    .DATA_W     (32),
+    .SELECT_REG (1'b0)
   ) u_collar (
     .clk          (clk),
     .bist_mode    (bist_mode),

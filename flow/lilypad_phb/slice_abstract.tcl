@@ -36,6 +36,9 @@ unset -nocomplain ::env(FLOW_MODE_PINS_FREE)
 read_sdc $::env(SLICE_SDC)
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
+# bist_mode only reaches registers in the collars, so the view keeps its setup
+# and hold checks: the top's BIST controller drives it in every mode.
+unset_case_analysis [get_ports bist_mode]
 
 # A placed slice has no clock tree yet, and its clock port would carry the
 # whole unbuffered net (about 1.4 pF) into the view. The tree's root buffer

@@ -34,6 +34,9 @@ unset -nocomplain ::env(FLOW_MODE_PINS_FREE)
 read_sdc $::env(FLOW_SDC)
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
+# bist_mode only reaches registers in the collars, so the view keeps its setup
+# and hold checks: the top's BIST controller drives it in every mode.
+unset_case_analysis [get_ports bist_mode]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
