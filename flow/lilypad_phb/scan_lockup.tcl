@@ -89,6 +89,29 @@ for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
   if { ![llength [dict get $domains clk_core]] } {
     dict unset domains clk_core
   }
+  set groups {}
+  dict for {domain flops} $domains {
+    lappend groups [list $domain $flops]
+  }
+
+  # CLK_CORE TAIL
+  # scan_out is timed on clk_core, and a chain that ended on a clk_reg flop
+  # missed hold there by 31 ps, since the two trees are not balanced. The
+  # clk_core unit nearest the pins moves behind the other clocks, through a
+  # second lockup latch.
+  set core_units {}
+  if { [llength $groups] > 1 && [lindex $groups 0 0] eq "clk_core" } {
+    foreach entry [lreverse $units] {
+      if { [lindex $entry 0] eq "clk_core" } {
+        lappend core_units [lindex $entry 1]
+      }
+    }
+  }
+  if { [llength $core_units] > 1 } {
+    set tail [lindex $core_units end]
+    set head [lrange [lindex $groups 0 1] 0 end-[llength $tail]]
+    set groups [concat [list [list clk_core $head]] [lrange $groups 1 end] [list [list clk_core $tail]]]
+  }
 
   # RESTITCH
   # A lockup latch, open while the launching clock is low, takes the chain
@@ -97,7 +120,8 @@ for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
   set source $scan_in
   set previous ""
   set members {}
-  dict for {domain flops} $domains {
+  foreach group $groups {
+    lassign $group domain flops
     if { $previous ne "" } {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$latch_count]
       [$latch findITerm D] connect $source
@@ -116,13 +140,13 @@ for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
   }
   [$driver findITerm A] connect $source
 
-  set flop_count [expr { [llength $members] - [dict size $domains] + 1 }]
+  set flop_count [expr { [llength $members] - [llength $groups] + 1 }]
   set ending [expr { [string match INV* [[$driver getMaster] getName]] ? "inverter" : "buffer" }]
   puts $record "chain $chain scan_in\[$chain\] scan_out\[$chain\] $flop_count $ending"
   foreach member $members {
     puts $record "  $member"
   }
-  utl::info FLW 954 "scan chain $chain: $flop_count flops, clocks [join [dict keys $domains] { then }]"
+  utl::info FLW 954 "scan chain $chain: $flop_count flops, clocks [join [lmap group $groups { lindex $group 0 }] { then }]"
 }
 close $record
 utl::info FLW 955 "$latch_count lockup latches"
