@@ -123,9 +123,9 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
-	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt \
+	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt ECO_SIZE_LIST=$(FINAL)/eco_sizes.txt \
 	  RUN_SCRIPT=$(SLICE)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check run
-	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt \
+	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt ECO_SIZE_LIST=$(FINAL)/eco_sizes.txt \
 	  RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 $(FINAL)/6_final.odb: $(STAMPS)/final.key $(FINAL)/5_route.odb

@@ -16,7 +16,8 @@ proc read_list { path } {
 set names [read_list $::env(ECO_GATE_LIST)]
 set holds [read_list $::env(ECO_HOLD_LIST)]
 set swaps [read_list $::env(ECO_SWAP_LIST)]
-if { [llength $names] == 0 && [llength $holds] == 0 && [llength $swaps] == 0 } {
+set sizes [read_list $::env(ECO_SIZE_LIST)]
+if { [llength $names] == 0 && [llength $holds] == 0 && [llength $swaps] == 0 && [llength $sizes] == 0 } {
   puts "Every clock gate enable meets setup, every port path hold and every net its slew limit; the routed database is kept."
   exit
 }
@@ -36,7 +37,7 @@ foreach line $swaps {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 puts "[llength $swaps] Vt swaps"
-if { [llength $names] == 0 && [llength $holds] == 0 } {
+if { [llength $names] == 0 && [llength $holds] == 0 && [llength $sizes] == 0 } {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -64,11 +65,24 @@ source $::env(SLICE_FLOW_DIR)/port_hold.tcl
 set count [port_hold_insert $holds $::env(ECO_HOLD_BUFFER) eco_hold]
 puts "[llength $gates] clock gates and [llength $holds] port endpoints edited, $count hold buffers"
 
+# A stronger drive is wider, so these cells are legalized with the new buffers.
+set resized {}
+foreach line $sizes {
+  lassign $line name master
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL" } {
+    error "Cannot size $name to $master."
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  lappend resized $name
+}
+puts "[llength $resized] drivers given a stronger drive"
+
 # LEGALIZE AND ROUTE
 # Only the new buffers move.
 set held {}
 foreach inst [$block getInsts] {
-  if { [string match eco_* [$inst getName]] } {
+  if { [string match eco_* [$inst getName]] || [$inst getName] in $resized } {
     continue
   }
   if { [$inst getPlacementStatus] eq "PLACED" } {

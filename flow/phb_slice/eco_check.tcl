@@ -85,6 +85,7 @@ proc slew_violators { } {
 
 set reserve $::env(ECO_HOLD_SETUP_RESERVE)
 set swaps {}
+set sizes {}
 for { set round 0 } { $round < 2 } { incr round } {
   set drivers {}
   foreach name [slew_violators] {
@@ -99,7 +100,25 @@ for { set round 0 } { $round < 2 } { incr round } {
     set master [[$inst getMaster] getName]
     set faster [vt_name $master [expr { [string match *_R $master] ? "L" : "SL" }]]
     if { $faster eq $master || [[ord::get_db] findMaster $faster] eq "NULL" } {
-      puts "$name ($master) over its slew limit, no faster Vt"
+      # An inverter or buffer already at the fastest Vt takes the next drive
+      # strength, which needs legalization and routing in the ECO.
+      if { [regexp {^(INV|BUF)x(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> kind strength suffix flavor_name] } {
+        set stronger ""
+        foreach candidate [list ${kind}x[expr { $strength + 1 }]$flavor_name ${kind}x[expr { $strength + 1 }]f$flavor_name \
+                             ${kind}x[expr { $strength + 2 }]$flavor_name ${kind}x[expr { $strength + 2 }]f$flavor_name] {
+          if { [[ord::get_db] findMaster $candidate] ne "NULL" } {
+            set stronger $candidate
+            break
+          }
+        }
+        if { $stronger ne "" } {
+          replace_cell $name $stronger
+          dict set sizes [$inst getName] $stronger
+          puts "$name $master to $stronger for slew"
+          continue
+        }
+      }
+      puts "$name ($master) over its slew limit, no faster Vt or size"
       continue
     }
     replace_cell $name $faster
@@ -143,3 +162,10 @@ dict for { name master } $swaps {
 }
 close $file
 puts "[dict size $swaps] Vt swaps listed for the ECO"
+
+set file [open $::env(ECO_SIZE_LIST) w]
+dict for { name master } $sizes {
+  puts $file [list $name $master]
+}
+close $file
+puts "[dict size $sizes] drive strength changes listed for the ECO"
