@@ -3,6 +3,9 @@ FLOW_HOME   ?= /opt/orfs/flow
 TOP_WORK    ?= $(PROJECT_DIR)/build/flow/lilypad_phb
 TOP_CONFIG   = $(PROJECT_DIR)/flow/lilypad_phb/config.mk
 NUM_CORES   ?= 8
+# Detailed routing runs alone, so it takes all but one core. Its result
+# depends on the thread count, which is pinned here.
+ROUTE_CORES ?= 14
 
 RESULTS = $(TOP_WORK)/results/asap7/lilypad_phb/base
 REPORTS = $(TOP_WORK)/reports/asap7/lilypad_phb/base
@@ -145,7 +148,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.key $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
