@@ -19,13 +19,19 @@ set m7_width $::env(TOP_M7_STRAP_WIDTH)
 set m7_pitch $::env(TOP_M7_STRAP_PITCH)
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr { $m7_pitch / 2.0 - $m7_width }] -offset $::env(TOP_M7_STRAP_OFFSET)
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -spacing 9.2 -offset 4.6
+
+# Above the slices, M8 is the only layer that carries current sideways from
+# the bump columns, up to 50 um, so it is filled: straps of the layer's 2 um
+# maximum width at its 1 um spacing, rails alternating. At 1.6 um on a 21.6 um
+# pitch the top's own drop was twice its share.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 6.0 -spacing 1.0 -offset 4.6
 
 # Bumps stand 50 um apart, a column a rail, VDD first at 25 um from the west
-# edge. Each column gets three M9 straps under its 20 um opening. A stripe's
-# offset places its centre line from the core's west edge.
+# edge. Each column gets three M9 straps under its 20 um opening, at the
+# layer's 2 um maximum width. A stripe's offset places its centre line from
+# the core's west edge.
 set bump_pitch 50.0
-set m9_width 1.6
+set m9_width 2.0
 set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 foreach shift {-7.2 0.0 7.2} {
   add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch [expr { 2 * $bump_pitch }] \
