@@ -3469,6 +3469,99 @@ module lilypad_phb_tb;
     finish_phase("random");
   endtask
 
+`ifdef PHB_RTL_PROBES
+  // COLLAR SELECT CHECKS
+  // These probes reach inside the design, so they are built only by the RTL targets of tb.mk, which
+  // define PHB_RTL_PROBES. Sign-off builds the bench without them, for netlists as for RTL.
+  // Collar k of slice s is number 11s + k (data banks, flow-table halves, link memory), and the
+  // directory banks are 44 to 47.
+  localparam int COLLARS = 48;
+
+  logic collar_select_before[COLLARS];
+  bit   collar_seen[COLLARS];
+  int   collar_changes[COLLARS];
+
+  function automatic string collar_name(int number);
+    if (number >= 44)
+      return $sformatf("directory bank %0d collar", number - 44);
+    if (number % 11 < 8)
+      return $sformatf("slice %0d bank %0d collar", number / 11, number % 11);
+    if (number % 11 < 10)
+      return $sformatf("slice %0d flow-table half %0d collar", number / 11, number % 11 - 8);
+    return $sformatf("slice %0d link memory collar", number / 11);
+  endfunction
+
+  // access: the macro's enable, or its read or write; live: the collar's level is out of reset
+  task automatic collar_check(input int number, input logic select, input logic access, input logic bist_access,
+                              input logic live, input logic bist_mode);
+    collar_seen[number] = 1'b1;
+    if (checks_on) begin
+      if (select !== collar_select_before[number]) begin
+        collar_changes[number]++;
+        if (access !== 1'b0)
+          fail($sformatf("%s: select changed to %b in a cycle that accesses its SRAM", collar_name(number), select));
+      end
+      if (select !== 1'b1 && bist_access !== 1'b0)
+        fail($sformatf("%s: BIST access with the functional side selected", collar_name(number)));
+      if (select !== 1'b0 && live !== 1'b0 && bist_mode !== 1'b1)
+        fail($sformatf("%s: BIST side selected after its functional logic left reset", collar_name(number)));
+    end
+    collar_select_before[number] = select;
+  endtask
+
+`define PHB_SLICE_COLLARS(S) \
+  for (genvar bank = 0; bank < 8; bank++) begin : g_slice``S``_bank_collar \
+    if (bank < dut.u_slice``S.NUM_BANKS) begin : g_present \
+      always @(posedge clk_core) \
+        collar_check(11 * S + bank, dut.u_slice``S.u_banks.g_bank[bank].u_collar.select, \
+                     dut.u_slice``S.u_banks.g_bank[bank].u_collar.mem_enable, \
+                     dut.u_slice``S.u_banks.g_bank[bank].u_collar.access_valid, dut.u_slice``S.rst_n, dut.bist_mode); \
+    end \
+  end \
+  for (genvar half = 0; half < 2; half++) begin : g_slice``S``_table_collar \
+    always @(posedge clk_core) \
+      collar_check(11 * S + 8 + half, dut.u_slice``S.u_control.u_table.g_half[half].u_collar.select, \
+                   dut.u_slice``S.u_control.u_table.g_half[half].u_collar.mem_read \
+                   | dut.u_slice``S.u_control.u_table.g_half[half].u_collar.mem_write, \
+                   dut.u_slice``S.u_control.u_table.g_half[half].u_collar.access_read \
+                   | dut.u_slice``S.u_control.u_table.g_half[half].u_collar.access_write, \
+                   dut.u_slice``S.rst_n, dut.bist_mode); \
+  end \
+  always @(posedge clk_core) \
+    collar_check(11 * S + 10, dut.u_slice``S.u_control.u_link.u_collar.select, \
+                 dut.u_slice``S.u_control.u_link.u_collar.mem_enable, \
+                 dut.u_slice``S.u_control.u_link.u_collar.access_valid, dut.u_slice``S.rst_n, dut.bist_mode);
+
+  `PHB_SLICE_COLLARS(0)
+  `PHB_SLICE_COLLARS(1)
+  `PHB_SLICE_COLLARS(2)
+  `PHB_SLICE_COLLARS(3)
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_directory_collar
+    always @(posedge clk_core)
+      collar_check(44 + bank, dut.u_directory.gen_bank[bank].u_bank.u_collar.select,
+                   dut.u_directory.gen_bank[bank].u_bank.u_collar.mem_enable,
+                   dut.u_directory.gen_bank[bank].u_bank.u_collar.access_valid, dut.func_rst_n, dut.bist_mode);
+  end
+
+  // Every collar present must have seen its select rise and fall in the BIST runs.
+  task automatic collar_coverage();
+    int present;
+    int expected;
+    present = 0;
+    expected = 4 * (dut.u_slice0.NUM_BANKS + 3) + 4;
+    for (int number = 0; number < COLLARS; number++) begin
+      if (!collar_seen[number])
+        continue;
+      present++;
+      if (test_name == "bist" && collar_changes[number] < 2)
+        fail($sformatf("%s: select changed %0d times in the BIST runs", collar_name(number), collar_changes[number]));
+    end
+    if (present != expected)
+      fail($sformatf("collar select checks watched %0d collars, expected %0d", present, expected));
+  endtask
+`endif
+
   // SEQUENCE
   // WATCHDOG
   initial begin
@@ -3579,6 +3672,9 @@ module lilypad_phb_tb;
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+`ifdef PHB_RTL_PROBES
+    collar_coverage();
+`endif
 
     $display("NOTE %s: %0d cycles, %0d beats in, %0d packets released, %0d verdicts", test_name, cycle, in_beats_total,
              released_count, verdicts_accepted);

@@ -14,8 +14,9 @@ TB_FILES  := tb/phb_ref_model.sv tb/lilypad_phb_tb.sv
 # The clock-gate cell model comes from the platform's own Verilog, found when make runs
 ICG_MODEL = $(shell grep -l "^module ICGx1_ASAP7_75t_R" $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v | head -1)
 
+# The bench's probes inside the design (collar select checks) are built here and left out by sign-off.
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(TB_JOBS) \
-                   --top-module lilypad_phb_tb
+                   --top-module lilypad_phb_tb +define+PHB_RTL_PROBES
 
 TB_RUNS := test=workload test=virus test=actions test=timeout test=errors test=reset_core test=reset_reg \
            test=bist test=backpressure test=contexts test=random,seed=1 test=cover_order
