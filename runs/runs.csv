@@ -66,3 +66,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-22-slice-tree-route,phb_slice,route,,,,0,0,,37466,ddfcb3e,tree with 2 halfway buffers; 4647 hold buffers; GRT -4.8/+7.5 ps; first detailed route killed for memory at pass 4 (1625); second 0 violations after 7 passes in 87 min; ECO 5 Vt swaps; hold +3.4 setup +18.5 on extracted parasitics; LEF unchanged
 2026-12-22-ci-landing,both,ci,,,,,,,,ab829ad,9 passed 0 failed on a clean clone in about 55 min; coverage top 99.44/99.02 slice 99.77/99.74; mutants top 28/30 19/20 slice 29/30 19/20
 2026-12-22-slice-tree-route,phb_slice,signoff,17.6,0,3.4,,0,,37466,1e01e33,SIGNOFF PASS: 27 checks; clock slew 40.4 ps TT; power 95.59 mW; IR 0.56/0.87% (estimates)
+2026-12-22-bist-select,phb_slice,route,,,,0,0,,36211,6b3b5a3,rebuilt from synthesis with the collars' registered select (merged to one flop); 4877 hold buffers; router 0 after 7 passes in 35 min; ECO sized two SLVT INVx1 slew drivers to INVx2 and routed again to 0
+2026-12-22-bist-select,phb_slice,signoff,18.1,,1.5,,0,,36211,6b3b5a3,SIGNOFF PASS: 27 checks (lock n/a in a worktree); slew worst 319.6 ps; clock slew 39.6 ps TT; power 95.41 mW; IR 0.68/0.57% (estimates); util 56.8%; mutants 29/30 20/20
+2026-12-22-top-grid,lilypad_phb,place,-47.7,-246.2,-4.2,,,133101.7,36274,aa68a58,new M8/M9 grid; chains end on clk_core with 6 lockup latches; util 64.8%; SLVT 9.6%
+2026-12-22-top-grid,lilypad_phb,grt,10.0,,5.0,0,,,,2918680,M2/M3 adjustment 0.5/0.4 overflowed (258) and was dropped; slew sizing 294+108 drivers; 17 two-pin detours
+2026-12-22-top-grid,lilypad_phb,route,,,,,,,,2918680,router passes 16322 2891 2442 in about 50 min at 14 threads; stopped for the landing
+2026-12-22-ci-landing-2,both,ci,,,,,,,,2918680,9 passed 0 failed on a clean clone in 31 min beside the top's router; make sim (collar probes) 12 of 12 on a clean clone of 84deac6

@@ -12,7 +12,8 @@ Gb/s each way.
 ![Routed slice](doc/images/phb_slice_route.png)
 
 The routed slice: eight data banks in mirrored pairs along the north edge, the link and flow-table
-macros above the I/O edge on the south (run `2026-12-22-slice-tree-route`). The static IR maps of the
+macros above the I/O edge on the south (run `2026-12-22-slice-tree-route`; the slice of run
+`2026-12-22-bist-select` keeps the same floorplan). The static IR maps of the
 slice at the power-virus load are in `doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_vss.png`,
 written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results of that run's sign-off
 (estimates: given macro powers). The routed top, with the four slices and the four directory banks
@@ -23,28 +24,28 @@ run `2026-12-22-top-signoff`; estimates: given macro powers).
 
 ## Status
 
-The design is not signed off. The slice passes sign-off: its whole run on the rerouted database gives SIGNOFF PASS, with clock slew
-at 40.4 ps now that the tree stage buffers registers far from their leaf (run
-`2026-12-22-slice-tree-route`).
-The top is routed clean against the swapped slice, with its GDS and hand-off set. Its whole sign-off run
-fails on slews, a few timing misses and IR drop, and the project's flat timing finds a BIST path into
-the slices that their views leave out (run `2026-12-22-top-signoff`). The top was built against the
-earlier slice, whose LEF is the same, and its next run starts from the tree against this one. Open items stand in `signoff/pending`. The RTL
-is not frozen until both levels pass their physical runs with no further RTL change.
+The design is not signed off. The slice passes sign-off with the collars' registered select: its
+whole run on the database rebuilt from synthesis gives SIGNOFF PASS (run `2026-12-22-bist-select`).
+The top's last whole sign-off run (`2026-12-22-top-signoff`) was of the earlier slice and RTL. It failed
+on slews, a few timing misses and IR drop, and flat timing found `bist_mode` late into the slices, which
+the registered select removes. The top is being rebuilt against the new slice with a filled M8 and M9
+grid, scan chains that end on `clk_core` and slew sizing after global routing (run
+`2026-12-22-top-grid`); its route, sign-off and the own checks on it are next. Open items stand in
+`signoff/pending`. The RTL is not frozen until the top's runs on this RTL call for no further change.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | 2026-12-22-slice-tree-route | 1e01e33 |
-| slice setup, every mode, SS/TT/FF | slack not negative | +17.6 ps worst (SS) | 2026-12-22-slice-tree-route | 32543f6 |
-| slice hold, every mode, SS/TT/FF | slack not negative | +3.4 ps worst (FF); 20 port buffers put in at global route, none needed by the ECO check | 2026-12-22-slice-tree-route | 32543f6 |
-| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass, after 5 Vt swaps of slew drivers | 2026-12-22-slice-tree-route | 32543f6 |
-| slice routing, LVS, equivalence, crossings | clean | router 0 violations after 7 passes; LVS, equivalence, crossings and structure pass | 2026-12-22-slice-tree-route | 32543f6 |
-| slice DRC | the kit's deck clean | pass | 2026-12-22-slice-tree-route | 32543f6 |
-| slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 95.59 mW; 0.56% VDD, 0.87% VSS (estimates: given macro powers) | 2026-12-22-slice-tree-route | 32543f6 |
-| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 276 ps at SS, skew 84 ps; slew 40.4 ps at TT | 2026-12-22-slice-tree-route | 32543f6 |
-| slice utilization and outline | 54%, near square | 57.1% at GDS (54% at the floorplan), 178.09 x 177.12 um (open) | 2026-12-22-slice-tree-route | 32543f6 |
-| SLVT share, slice | at most 28% | 6.5% (`make vt-share`) | 2026-12-22-slice-tree-route | 32543f6 |
-| scan chains, slice | 8, balanced, shifted on the netlist | 8 of 632 flops, all shift on the final netlist (`make scan-shift-slice`) | 2026-12-22-slice-tree-route | 32543f6 |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass (lock compared by the landing checks) | 2026-12-22-bist-select | 6b3b5a3 |
+| slice setup, every mode, SS/TT/FF | slack not negative | +18.1 ps worst (SS) | 2026-12-22-bist-select | 6b3b5a3 |
+| slice hold, every mode, SS/TT/FF | slack not negative | +1.5 ps worst (FF); 17 port buffers put in at global route, none needed by the ECO check | 2026-12-22-bist-select | 6b3b5a3 |
+| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass (worst slew 319.6 ps at SS), after the ECO gave two inverters the next drive strength | 2026-12-22-bist-select | 6b3b5a3 |
+| slice routing, LVS, equivalence, crossings | clean | router 0 violations after 7 passes, again after the ECO; LVS, equivalence, crossings and structure pass | 2026-12-22-bist-select | 6b3b5a3 |
+| slice DRC | the kit's deck clean | pass | 2026-12-22-bist-select | 6b3b5a3 |
+| slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 95.41 mW; 0.68% VDD, 0.57% VSS (estimates: given macro powers) | 2026-12-22-bist-select | 6b3b5a3 |
+| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 281 ps at SS, skew 67 ps; slew 39.6 ps at TT | 2026-12-22-bist-select | 6b3b5a3 |
+| slice utilization and outline | 54%, near square | 56.8% at GDS (54% at the floorplan), 178.09 x 177.12 um (open) | 2026-12-22-bist-select | 6b3b5a3 |
+| SLVT share, slice | at most 28% | 6.5% (`make vt-share`; not run on this slice yet) | 2026-12-22-slice-tree-route | 32543f6 |
+| scan chains, slice | 8, balanced, shifted on the netlist | 8 chains of 633 and 632 flops, all shift on the final netlist (`make scan-shift-slice`) | 2026-12-22-bist-select | 6b3b5a3 |
 | clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 436.4 to 560.3 ps at SS, 268.4 to 386.2 ps at FF; slice means 3.1 ps apart at SS | 2026-12-22-top-signoff | afd8f38 |
 | top timing after global routing, SS | slack not negative | +10.4 ps setup, +2.8 ps hold (global-route parasitics), no overflow | 2026-12-21-top-strip | 1ad5b3b |
 | top routing and GDS | clean | router 0 violations after 7 passes; GDS with the slices merged; DRC, LVS, routing and equivalence pass in sign-off | 2026-12-21-top-strip, 2026-12-22-top-signoff | 1ad5b3b, afd8f38 |
@@ -58,29 +59,25 @@ is not frozen until both levels pass their physical runs with no further RTL cha
 | SLVT share, top | at most 28% | 5.9% | 2026-12-22-top-signoff | afd8f38 |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 37,625 placed in a slice at GDS (26,701 logic cells); 35,336 at the top (placed, slices apart) | 2026-12-21-r21-slice, 2026-12-21-top-r21 | d444ba2, e55677e |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
-| bench | every run passes | 12 of 12 at eight and at four banks | 2026-12-22-bench-virus | cceb8b3 |
+| bench | every run passes | 12 of 12 at eight and at four banks, with the collar select probes | 2026-12-22-bist-select | 84deac6 |
 | ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench-r21 | b538f24 |
 | ingress and egress, power virus | at least 102.0 Gb/s a slice | 102.40 and 102.40 Gb/s on every slice, at eight and at four banks | 2026-12-22-bench-virus | cceb8b3 |
 | link memory, power virus | busy every cycle | busy in 92.9% of the window at eight banks and 80.1% at four (bench copy); a slice has too few cells for a backlog that drops through the whole window | 2026-12-22-bench-virus | cceb8b3 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench-r21 | b538f24 |
-| coverage | 90% of lines and of branches | 99.44% and 99.02% (top); 99.77% and 99.74% (slice) | 2026-12-22-ci-landing | ab829ad |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20, one survivor of each proved equivalent | 2026-12-22-ci-landing | ab829ad |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, about 55 minutes on a clean clone beside the slice's router and the top's sign-off run | 2026-12-22-ci-landing | ab829ad |
+| coverage | 90% of lines and of branches | 99.45% and 99.02% (top); 99.77% and 99.74% (slice) | 2026-12-22-bist-select | 6b3b5a3 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one survivor of the slice proved equivalent | 2026-12-22-bist-select | 6b3b5a3 |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 9 passed, 0 failed, 31 minutes on a clean clone of 2918680 beside the top's router; the added `make sim` step passed alone on 84deac6 | 2026-12-22-ci-landing-2 | 2918680, 84deac6 |
 
 Open items beyond `signoff/pending`:
 
-- The top's tree, route and sign-off against the slice that passes are next.
-- The top's timing misses wait for an ECO stage on its routed database. A first version is on branch
-  `top-eco`, but its detailed route redid the whole top, so it is not in the flow (run
-  `2026-12-22-top-signoff`).
-- `bist_mode` from the top's BIST controller misses setup into every slice's SRAMs by 108.7 ps in flat
-  timing. The slice's views hold the pin constant, so sign-off at the top does not see the path. It
-  needs a register inside the slice or a multicycle with a proof, and views that keep the arc.
-- The top's IR drop needs more grid in the spine, and the solver's model of a slice's supply pins
-  overstates it at the slices' centres (`make ir-top` stands beside sign-off's figure).
-- The power virus now forwards contexts of 16 packets and drops a stored backlog in its window (run
-  `2026-12-22-bench-virus`). The slice's power and IR results were computed on the earlier virus and
-  must be redone, and its recorded bench and power figures in `runs/signoff.csv` recorded again.
+- The top's route, sign-off and own checks against the slice of run `2026-12-22-bist-select` are
+  next. The flat timing of `bist_mode` into the slices must be read again there.
+- The top's timing misses wait for an ECO stage on its routed database.
+- The top's grid now fills M8 and widens M9 (estimates in run `2026-12-22-top-grid`). Sign-off's IR
+  solver still draws a slice's current at the middle of each supply pin; writing the slice's LEF
+  supply pins in pieces would let it spread the current as `make ir-top` does.
+- The slice's recorded figures in `runs/signoff.csv` come from a run in a worktree whose lock check
+  read no lock; the lock was compared by the landing checks.
 
 ## Tools
 
