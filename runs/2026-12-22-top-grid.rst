@@ -65,6 +65,25 @@ estimates are not trusted yet:
    Total         12900933       1050537            8.14%             0 /  0 /  0
 
 Detailed route, at 14 threads. The first passes left 16,322, 2,891 and 2,442 violations (the last
-route had 17,719, 3,766 and 3,194), in about 50 minutes. The run was still routing when we stopped
-for the landing, so the top has no new GDS and no sign-off run on this RTL. Flat timing, the clock
-tree check and the IR checks on the routed top are next.
+route had 17,719, 3,766 and 3,194), in about 50 minutes.
+
+Routed top. The router reached 0 violations after its passes in 56 minutes at 14 threads (peak 27
+GB), and the finish, GDS and hand-off stages followed (commit 2918680 in a worktree). Checks on it
+before the landing:
+
+- ``signoff run signoff/lilypad_phb.toml --only lock,power,ir,slack,electrical,clocks,routing``:
+  lock, power, routing and clocks pass. Slack fails on a new setup miss inside the top and a hold
+  miss of 0.3 ps, and the five pending rows of ``scan_out`` setup and shift hold no longer fail, so
+  they were removed. Electrical and IR had not ended when we stopped.
+
+  .. code-block:: text
+
+     fail setup/func/SS: -0.017664 ns, u_registers.op_addr[8]$_DFFE_PP_/QN to u_counters.gen_counter[24].high_count[23]$_DFF_P_/D; 42 of 12018 endpoints miss
+     fail hold/func/FF: -0.000306 ns, u_verdict.dispatch_tag[14]$_DFF_P_/QN to u_verdict.dispatch_valid[1]$_SDFF_PN0_/SI; 1 of 12009 endpoints miss
+
+- ``make flat-timing``: the ``bist_mode`` path is gone (the slices' ``bist_mode`` pin has 484.8 ps of
+  setup slack at SS). Shift passes both corners (hold +2.3 ps at FF, was -57.3). It fails on the same
+  top-internal setup miss (-17.7 ps at SS in func and mbist) and the 0.3 ps FF hold. Its func summary
+  files were not written, though the logs give the verdict.
+- ``make clock-tree``: passes, 473.5 to 576.0 ps at SS from the clk_core pin, slice means 8.1 ps apart.
+- ``make scan-shift``: 36 chains pass on the final netlists, 6 lockup latches in the top's chains.

@@ -70,5 +70,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-22-bist-select,phb_slice,signoff,18.1,,1.5,,0,,36211,6b3b5a3,SIGNOFF PASS: 27 checks (lock n/a in a worktree); slew worst 319.6 ps; clock slew 39.6 ps TT; power 95.41 mW; IR 0.68/0.57% (estimates); util 56.8%; mutants 29/30 20/20
 2026-12-22-top-grid,lilypad_phb,place,-47.7,-246.2,-4.2,,,133101.7,36274,aa68a58,new M8/M9 grid; chains end on clk_core with 6 lockup latches; util 64.8%; SLVT 9.6%
 2026-12-22-top-grid,lilypad_phb,grt,10.0,,5.0,0,,,,2918680,M2/M3 adjustment 0.5/0.4 overflowed (258) and was dropped; slew sizing 294+108 drivers; 17 two-pin detours
-2026-12-22-top-grid,lilypad_phb,route,,,,,,,,2918680,router passes 16322 2891 2442 in about 50 min at 14 threads; stopped for the landing
+2026-12-22-top-grid,lilypad_phb,route,-17.7,-266.5,-0.3,,0,,,2918680,router 0 violations in 56 min at 14 threads (16322 2891 2442 ... 3 0); partial sign-off: scan_out misses gone, setup -17.7 ps op_addr to counters, hold -0.3 ps; flat timing bist_mode fixed; clock-tree pass 576.0 ps; scan-shift 36 chains
 2026-12-22-ci-landing-2,both,ci,,,,,,,,2918680,9 passed 0 failed on a clean clone in 31 min beside the top's router; make sim (collar probes) 12 of 12 on a clean clone of 84deac6

@@ -30,7 +30,9 @@ The top's last whole sign-off run (`2026-12-22-top-signoff`) was of the earlier 
 on slews, a few timing misses and IR drop, and flat timing found `bist_mode` late into the slices, which
 the registered select removes. The top is being rebuilt against the new slice with a filled M8 and M9
 grid, scan chains that end on `clk_core` and slew sizing after global routing (run
-`2026-12-22-top-grid`); its route, sign-off and the own checks on it are next. Open items stand in
+`2026-12-22-top-grid`). It routed clean. Flat timing no longer finds `bist_mode` late, shift timing
+passes, and a top-internal setup miss of 17.7 ps and a 0.3 ps hold miss remain; its whole sign-off run
+is next. Open items stand in
 `signoff/pending`. The RTL is not frozen until the top's runs on this RTL call for no further change.
 
 | target | requirement | measured | run (`runs/`) | commit |
