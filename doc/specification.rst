@@ -909,6 +909,11 @@ wire crosses exactly one slice, on M7, where no cell can stand. Each such pin ge
 first rows beside the slice, and the wire between pin and buffer is kept from every repair step. A
 repeater on that wire can only be legalized into a channel, and the detour runs on M2 and M3.
 
+Every other signal port whose nearest cell stands more than 20 um from its pin after global placement gets
+a buffer in the row at its pin, and the wire between the two is again kept from repair. Without it the
+placer's repair moved the port buffers of the north ports to their logic in the spine, and the ports drove
+180 um of channel wire (427 ps of slew at SS).
+
 Clocking
 ========
 

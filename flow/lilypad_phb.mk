@@ -56,7 +56,7 @@ export TOP_RTL
 SYNTH_INPUTS     = $(TOP_RTL) $(SDC)/func.sdc $(PLACED_VIEWS)
 FLOORPLAN_INPUTS = $(SDC)/shift.sdc $(SDC)/mbist.sdc $(TOP)/outline.tcl $(TOP)/floorplan.tcl $(TOP)/pdn.tcl \
                    $(SHARED)/scan_swap.tcl $(SHARED)/check_sdc.tcl $(SHARED)/check_grid.tcl $(TOP)/post_pdn.tcl
-PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(TOP)/scan_lockup.tcl $(TOP)/pre_global_place.tcl $(SHARED)/report_stage.tcl
+PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(TOP)/scan_lockup.tcl $(TOP)/pre_global_place.tcl $(SHARED)/report_stage.tcl $(TOP)/port_buffers.tcl
 CTS_INPUTS       = $(ROUTED_COPIES) $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl $(SHARED)/flow_sdc.tcl $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(SDC)/func.sdc
 ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(TOP)/pre_global_route.tcl $(TOP)/post_global_route.tcl
 ECO_INPUTS       = $(SHARED)/eco_extract.tcl $(TOP)/eco_check.tcl $(TOP)/eco.tcl $(SHARED)/flow_sdc.tcl

@@ -95,6 +95,14 @@ export TOP_CROSSING_BUFFER           = BUFx12f_ASAP7_75t_L
 export TOP_MODE_PORT_BUFFER          = BUFx4_ASAP7_75t_L
 export PLACE_DENSITY                 = 0.55
 export GPL_ROUTABILITY_DRIVEN        = 0
+# Before repair_design, a port whose nearest cell stands over 20 um away gets
+# a buffer at its pin (port_buffers.tcl).
+export PRE_RESIZE_TCL                = $(TOP_FLOW)/port_buffers.tcl
+export TOP_PORT_REACH                = 20
+export TOP_PORT_BUFFER               = BUFx4_ASAP7_75t_L
+# repair_design mends slews to 20% under the limit on placement parasitics:
+# a 93-load net of BUFx12f that it left at the limit read 375 ps routed.
+export SLEW_MARGIN                   = 20
 
 # CLOCK TREE
 # The tree builder clocks the top's registers. The trunk from the clk_core
@@ -144,7 +152,14 @@ export SKIP_INCREMENTAL_REPAIR      = 1
 # Setup is repaired after global routing by resizing and swaps alone, with
 # 10 ps to spare for the extracted parasitics.
 export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW)/post_global_route.tcl
-export TOP_GRT_SETUP_MARGIN         = 10
+# At 10 ps the routed top missed setup by 2.4 ps at a directory SRAM pin
+# that global routing had read at +10.4 ps.
+export TOP_GRT_SETUP_MARGIN         = 20
+# Hold repair after global routing keeps 25 ps more on paths into a slice
+# (post_global_route.tcl). The clock's own hold uncertainty, as the SDC sets
+# it, is restated here since a pin's uncertainty replaces it.
+export TOP_SLICE_HOLD_EXTRA         = 25
+export TOP_CLOCK_HOLD_UNCERTAINTY   = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -14,7 +14,15 @@ repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -skip_buffering 
 # Hold buffers go beside the endpoint, in the spine or a channel, so they
 # may be inserted here. A trial on the tree-database views lost 20 ps of
 # hold from the tree to global routing.
+# Paths into a slice get TOP_SLICE_HOLD_EXTRA more: the routed top missed
+# hold at u_slice2's ingress pins by 15.1 ps at FF where global routing had
+# read them at +9.7 ps, since the routed south branch brought the slice's
+# clock 12 ps later than its neighbours'. The uncertainty on the slice clock
+# pins replaces the clock's own for this repair and is then taken off.
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == phb_slice" *] -filter "name == clk_core"]
+set_clock_uncertainty -hold [expr { $::env(TOP_CLOCK_HOLD_UNCERTAINTY) + $::env(TOP_SLICE_HOLD_EXTRA) }] $slice_clock_pins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_clock_uncertainty -hold $slice_clock_pins
 
 # SLEW REPAIR BY SIZE
 # Repeaters placed on placement estimates drove global-route detours of up

@@ -123,9 +123,11 @@ export ECO_HOLD_STAGE_DELAY   = 10
 export ECO_HOLD_SETUP_RESERVE = 20
 
 # ECO
-# Slews are mended to 306 ps. At 312 ps, with vias at no resistance, the
-# check passed a 66-load net that sign-off read at 321.7 ps at FF.
-export ECO_SLEW_TARGET       = 306
+# Slews are mended to 290 ps. At 312 ps, with vias at no resistance, the
+# check passed a 66-load net that sign-off read at 321.7 ps at FF. At 306 ps
+# it passed a 41-load net at 303 ps whose wires the ECO's full reroute
+# changed: sign-off read 323.7 ps at SS.
+export ECO_SLEW_TARGET       = 290
 export ECO_CLOCK_GATE_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_GATE_STAGES = 2
 # Port paths keep 12 ps of hold at either corner on the routed parasitics,
