@@ -59,6 +59,7 @@ FLOORPLAN_INPUTS = $(SDC)/shift.sdc $(SDC)/mbist.sdc $(TOP)/outline.tcl $(TOP)/f
 PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(TOP)/scan_lockup.tcl $(TOP)/pre_global_place.tcl $(SHARED)/report_stage.tcl $(TOP)/port_buffers.tcl
 CTS_INPUTS       = $(ROUTED_COPIES) $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl $(SHARED)/flow_sdc.tcl $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(SDC)/func.sdc
 ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(TOP)/pre_global_route.tcl $(TOP)/post_global_route.tcl
+DETAIL_INPUTS    = $(TOP)/pre_detail_route.tcl
 ECO_INPUTS       = $(SHARED)/eco_extract.tcl $(TOP)/eco_check.tcl $(TOP)/eco.tcl $(SHARED)/flow_sdc.tcl
 FINAL_INPUTS     = $(TOP)/layer_rc.tcl
 
@@ -110,8 +111,11 @@ $(STAMPS)/cts.key: $(STAMPS)/place.key $(ROUTED_COPIES) FORCE
 $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
 	@$(call stage_key,cts,ROUTING,$(ROUTE_INPUTS),)
 
-$(STAMPS)/eco.key: $(STAMPS)/route.key FORCE
-	@$(call stage_key,route,ECO,$(ECO_INPUTS),)
+$(STAMPS)/detail.key: $(STAMPS)/route.key FORCE
+	@$(call stage_key,route,DETAILED ROUTING,$(DETAIL_INPUTS),)
+
+$(STAMPS)/eco.key: $(STAMPS)/detail.key FORCE
+	@$(call stage_key,detail,ECO,$(ECO_INPUTS),)
 
 $(STAMPS)/final.key: $(STAMPS)/eco.key FORCE
 	@$(call stage_key,eco,FINISH,$(FINAL_INPUTS),)
@@ -153,7 +157,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.key $(RESULTS)/3_place.odb $(REPORTS)/3_plac
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/detail.key $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -163,6 +163,9 @@ export TOP_CLOCK_HOLD_UNCERTAINTY   = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# DETAILED ROUTING
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
+
 # ECO
 export SHARED_FLOW_DIR  = $(SHARED_FLOW)
 # Vt swaps on the routed database, timed on its extracted parasitics, keep
