@@ -84,3 +84,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-23-top-crossings,lilypad_phb,route,-2.4,,-17.9,0,0,,,19f576e,router 0 in 66 min at 14 threads; slacks on the ECO check's extraction with resistive vias
 2026-12-23-top-crossings,lilypad_phb,signoff,-2.4,-2.4,-15.1,0,0,,39112,cb70793,173 Vt swaps; 22 groups pass; DRC passes alone; slack fails; 67 slew pins; IR 1.09/0.83% (estimates)
 2026-12-23-ci-landing,both,ci,,,,,,,,cb70793,10 passed 0 failed on a clean clone
+2026-12-23-port-buffers,phb_slice,signoff,20.5,,0.5,,0,,,96accb5,ECO slew target 290 ps; 9 drivers sized; SIGNOFF PASS 27 checks
+2026-12-23-port-buffers,lilypad_phb,eco_check,5.2,,3.8,0,0,,,96accb5,774 port buffers; GRT +19.7/+10.0 ps; 782 hold buffers; 118 Vt swaps; 101 drivers over slew limit on own extraction; sign-off not run at landing

@@ -24,15 +24,15 @@ phb_slice,bench_one_bank_gbps,200.7
 phb_slice,bench_verdict_latency_cycles,9
 phb_slice,bench_window_end_ns,3793
 phb_slice,bench_window_start_ns,2543
-phb_slice,cell_area_um2,4883.59
+phb_slice,cell_area_um2,4883.76
 phb_slice,core_area_um2,30970
 phb_slice,die_area_um2,32509.2
 phb_slice,excepted_endpoints,0
 phb_slice,exceptions,8
-phb_slice,hold_slack_ns,0.000293
+phb_slice,hold_slack_ns,0.000497
 phb_slice,period_ns,1.25
 phb_slice,power_mw,95.8258
-phb_slice,setup_slack_ns,0.020518
+phb_slice,setup_slack_ns,0.024686
 phb_slice,synth_cells,29205
 phb_slice,timed_endpoints,35114
-phb_slice,wire_length_um,434171
+phb_slice,wire_length_um,434141

@@ -23,25 +23,20 @@ routing in `doc/images/lilypad_phb_grt.png` and its IR maps in `doc/images/lilyp
 
 ## Status
 
-The design is not signed off. The slice's ECO check now gives vias their resistance, and the slice of
-run `2026-12-23-slice-eco` passes its FF slews, but its whole sign-off run fails on 8 pins of one
-41-load net at SS, 3.7 ps over the slew limit. The top was rebuilt against that slice (run
-`2026-12-23-top-crossings`) with one fixed buffer beside each slice for every scan wire that crosses a
-slice, a registered counter decode, an SLVT clock trunk and more M5 over the directory SRAMs. It
-routed clean, and a sign-off run without DRC shows the scan outputs, the clock slews and the top's IR
-drop passing, with 2.4 ps of setup missed at one SRAM pin, 15.1 ps of hold missed at FF on the ingress
-lane of one slice, and 67 pins over the slew limit. DRC passed in a run of its own. The clock insertion (574.0 ps), the Vt share, the
-outline, scan shift, the four-state run and `ir-top` pass. Flat timing fails on a verdict input at SS
-and on five verdict pins at FF. Open items stand in
-`signoff/pending`. The RTL is not frozen, because the runs still ask for placement changes that may
-reach the pin plan.
+The design is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, 27 checks, run
+`2026-12-23-port-buffers`) after its ECO mends slews to 290 ps. The top was placed again against that
+slice with a buffer at the pin of every port whose logic stands over 20 um away, and with more hold
+margin into the slices. It routed clean, and its ECO check reads +5.2 ps setup and +3.8 ps hold on its
+own extraction, with 101 drivers still over the slew limit. Its sign-off on this database had not ended
+at landing, so the top rows below still give run `2026-12-23-top-crossings`. Open items stand in
+`signoff/pending`. The RTL is not frozen.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on SS slew (open) | 2026-12-23-slice-eco | 10e1ed7 |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 2026-12-23-port-buffers | 96accb5 |
 | slice setup, every mode, SS/TT/FF | slack not negative | +20.5 ps worst (SS) | 2026-12-23-slice-eco | 10e1ed7 |
 | slice hold, every mode, SS/TT/FF | slack not negative | +0.3 ps worst (SS); one port hold buffer from the ECO | 2026-12-23-slice-eco | 10e1ed7 |
-| slice slew, capacitance, fanout | Liberty's and the SDC's limits | 8 pins of one 41-load BUFx2 net at up to 323.7 ps at SS (open); FF and TT pass | 2026-12-23-slice-eco | 10e1ed7 |
+| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass at SS, TT and FF | 2026-12-23-port-buffers | 96accb5 |
 | slice routing, LVS, equivalence, crossings | clean | router 0 violations after the ECO in 60.7 minutes at 8 threads; LVS, equivalence, crossings and structure pass | 2026-12-23-slice-eco | 10e1ed7 |
 | slice DRC | the kit's deck clean | pass | 2026-12-23-slice-eco | 10e1ed7 |
 | slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 95.83 mW; 0.57% worst rail (estimates: given macro powers) | 2026-12-23-slice-eco | 10e1ed7 |
@@ -68,27 +63,16 @@ reach the pin plan.
 | link memory, power virus | busy every cycle | busy in 92.9% of the window at eight banks and 80.1% at four (bench copy); a slice has too few cells for a backlog that drops through the whole window | 2026-12-22-bench-virus | cceb8b3 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-21-bench-r21 | b538f24 |
 | coverage | 90% of lines and of branches | 99.45% and 99.02% (top); 99.77% and 99.74% (slice) | 2026-12-23-top-crossings, 2026-12-23-slice-eco | 0c9dcbf, 10e1ed7 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one survivor of the slice proved equivalent | 2026-12-23-top-crossings, 2026-12-23-slice-eco | 0c9dcbf, 10e1ed7 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one survivor of the slice proved equivalent. The top's survivors (6, 9, 95) were each compared with the design by a formal run on their module and by port traces of 21 bench runs, and change no port value that the specification constrains (scratch models, not kept in the repository) | 2026-12-23-top-crossings, 2026-12-23-slice-eco | 0c9dcbf, 10e1ed7 |
 | landing checks (`.ci/run`) | pass, about 20 minutes | 10 passed, 0 failed on a clean clone of cb70793 (28 minutes, beside the top's sign-off) | 2026-12-23-ci-landing | cb70793 |
 
 Open items beyond `signoff/pending`:
 
-- The committed placement hook now ties the supply pins of the buffers it adds and keeps the mode
-  pins' port buffers. The top of run `2026-12-23-top-crossings` was placed before that change and had
-  its supply pins tied in the ECO stage, so `make` places the top again. The new hook ran on a placed
-  database but not through a whole placement yet.
-- The north ports in the channel reach the spine on M3 with no buffer at the port, which gives the
-  worst slews and the flat-timing setup miss. The ingress lanes to the east slices keep slews near the
-  limit at their BUFx24 drivers.
-- The slice's ECO needs a drive strength up for weak drivers of wide nets, and the top then needs a
-  rebuild from its tree.
-- The top's ECO lists no setup swaps, because the resizer's Vt swaps crash on the routed top. Its
-  hold swaps can only slow the input buffers by one Vt, and hold at the shortest ingress lane needs
-  buffers ahead of the slice pins.
-- The top's sign-off was run in three parts (DRC alone, the function group, and the rest), so no single
-  run with `--record` covers it. DRC ran on the GDS of the first ECO pass, whose geometry the second pass
-  did not change.
-- The slice's `runs/signoff.csv` figures come from a run that failed on electrical.
+- The top of run `2026-12-23-port-buffers` has not been through sign-off or the project's own checks.
+  Its ECO check leaves 101 drivers over the slew limit, and they were not yet read.
+- The top's ECO lists no setup swaps, because the resizer's Vt swaps crash on the routed top.
+- No single run with `--record` covers the top.
+- The pending rows of the top still give the figures of run `2026-12-23-top-crossings`.
 
 ## Tools
 
