@@ -914,6 +914,15 @@ a buffer in the row at its pin, and the wire between the two is again kept from 
 placer's repair moved the port buffers of the north ports to their logic in the spine, and the ports drove
 180 um of channel wire (427 ps of slew at SS).
 
+The slice's Liberty view sets no slew limit on its inputs, so neither the top's repair nor its timing
+judges the slew at a slice pin, while the slice's first cell inside receives it. After detailed routing,
+the top's ECO therefore lists every net with a load over 300 ps at the slow or the fast corner, slice pins
+included, on its own extraction of the layout. Those nets get repeaters at most 100 um apart and are
+routed again, in two rounds, and the rest of the layout stands. On the routed top of run
+``2026-12-23-port-buffers``, 134 nets read over 300 ps at SS, up to 531 ps at a slice pin: ingress lanes
+that a BUFx24 at the west edge drove over 200 to 280 um, mostly on M2, and outputs driven up the spine on
+178 um of M3.
+
 Clocking
 ========
 

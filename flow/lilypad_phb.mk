@@ -29,6 +29,8 @@ ROUTED_ABSTRACT  = $(TOP_WORK)/abstract
 PLACED_VIEWS     = $(PLACED_ABSTRACT)/phb_slice.lef $(PLACED_ABSTRACT)/phb_slice_slow.lib \
                    $(PLACED_ABSTRACT)/phb_slice_fast.lib
 ROUTED_VIEWS    ?= $(SLICE_ROUTED)/phb_slice.lef $(SLICE_ROUTED)/phb_slice_slow.lib $(SLICE_ROUTED)/phb_slice_fast.lib
+# The ECO judges clock pin slew at the typical corner, with this view.
+ROUTED_TYPICAL  ?= $(SLICE_ROUTED)/phb_slice_typical.lib
 ROUTED_COPIES    = $(ROUTED_ABSTRACT)/phb_slice.lef $(ROUTED_ABSTRACT)/phb_slice_slow.lib \
                    $(ROUTED_ABSTRACT)/phb_slice_fast.lib
 
@@ -60,10 +62,11 @@ PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(TOP)/scan_lockup.tcl $(TOP)/pre_g
 CTS_INPUTS       = $(ROUTED_COPIES) $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl $(SHARED)/flow_sdc.tcl $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(SDC)/func.sdc
 ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(TOP)/pre_global_route.tcl $(TOP)/post_global_route.tcl
 DETAIL_INPUTS    = $(TOP)/pre_detail_route.tcl
-ECO_INPUTS       = $(SHARED)/eco_extract.tcl $(TOP)/eco_check.tcl $(TOP)/eco.tcl $(SHARED)/flow_sdc.tcl
+ECO_INPUTS       = $(SHARED)/eco_extract.tcl $(TOP)/eco_check.tcl $(TOP)/eco.tcl $(SHARED)/flow_sdc.tcl \
+                   $(TOP)/eco_repeat_check.tcl $(TOP)/eco_repeat.tcl $(ROUTED_TYPICAL)
 FINAL_INPUTS     = $(TOP)/layer_rc.tcl
 
-.PHONY: abstract abstract_routed synth floorplan global_place place cts grt route eco final handoff check-grid-bad-input FORCE
+.PHONY: abstract abstract_routed synth floorplan global_place place cts grt route eco eco-round final handoff check-grid-bad-input FORCE
 
 abstract:        $(PLACED_VIEWS)
 abstract_routed: $(ROUTED_COPIES)
@@ -162,13 +165,32 @@ $(RESULTS)/5_route.odb: $(STAMPS)/detail.key $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO
-# The last timing and slew misses are mended on the routed database by Vt
-# swaps, in a flow variant of its own, which is finished from there.
+# The last slew, timing and clock pin misses are mended on the routed
+# database, in a flow variant of its own, which is finished from there. Each
+# round lists slow nets and clock pins one corner a session, adds repeaters
+# and moves clock pins, then swaps Vt for slew, hold and setup. The second
+# round mends what the first one's routing left, and may also split a net
+# with one buffer (eco_repeat.tcl).
+ECO_CORNERS = slow fast typical
+ECO_ROUNDS  = 1 2
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
-	$(ORFS) FLOW_VARIANT=eco ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt RUN_SCRIPT=$(TOP)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check run
-	$(ORFS) FLOW_VARIANT=eco ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt RUN_SCRIPT=$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	for round in $(ECO_ROUNDS); do \
+	  $(MAKE) -f $(PROJECT_DIR)/flow/lilypad_phb.mk eco-round ROUND=$$round || exit 1; \
+	done
+
+# One round of the ECO on the database in $(FINAL).
+eco-round:
+	for corner in $(ECO_CORNERS); do \
+	  $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner ECO_SLICE_TYPICAL_LIB=$(ROUTED_TYPICAL) \
+	    ECO_REPEAT_LIST=$(FINAL)/eco_repeat_$$corner.txt RUN_SCRIPT=$(TOP)/eco_repeat_check.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_repeat_check_$(ROUND)_$$corner run || exit 1; \
+	done
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco ECO_REPEAT_LISTS='$(foreach corner,$(ECO_CORNERS),$(FINAL)/eco_repeat_$(corner).txt)' \
+	  ECO_SPLIT=$(if $(filter 1,$(ROUND)),0,1) RUN_SCRIPT=$(TOP)/eco_repeat.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat_$(ROUND) run
+	$(ORFS) FLOW_VARIANT=eco ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt RUN_SCRIPT=$(TOP)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$(ROUND) run
+	$(ORFS) FLOW_VARIANT=eco ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt RUN_SCRIPT=$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ROUND) run
 
 $(FINAL)/6_final.odb: $(STAMPS)/final.key $(FINAL)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish

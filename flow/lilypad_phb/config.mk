@@ -173,6 +173,22 @@ export SHARED_FLOW_DIR  = $(SHARED_FLOW)
 export ECO_SETUP_MARGIN = 8
 export ECO_HOLD_MARGIN  = 3
 export ECO_SLEW_TARGET  = 312
+# Before the swaps, repeaters mend the nets with a load over 300 ps at the
+# slow or the fast corner (eco_repeat_check.tcl, eco_repeat.tcl). On the
+# routed top of run 2026-12-23-port-buffers, 134 nets read over 300 ps at
+# SS, up to 531 ps at a slice pin: ingress lanes that a BUFx24 at the west
+# edge drives over 200 to 280 um, mostly on M2, and outputs driven up the
+# spine on 178 um of M3. The tree's clock pins are judged at the typical
+# corner against 55 ps, 5 ps under the limit.
+export ECO_REPEAT_SLEW    = 300
+export ECO_CLOCK_SLEW     = 55
+export ECO_REPAIR_SLEW    = 260
+export ECO_REPEAT_LENGTH  = 100
+export ECO_WIRE_RES_SCALE = 2
+# The second round splits a net that repair_design left with this buffer.
+export ECO_SPLIT_BUFFER   = BUFx16f_ASAP7_75t_L
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                            $(ECO_SLICE_TYPICAL_LIB)
 
 # FINISH
 # M8 and M9 get their resistance before the final report, and the slices'
