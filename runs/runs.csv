@@ -86,3 +86,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-23-ci-landing,both,ci,,,,,,,,cb70793,10 passed 0 failed on a clean clone
 2026-12-23-port-buffers,phb_slice,signoff,20.5,,0.5,,0,,,96accb5,ECO slew target 290 ps; 9 drivers sized; SIGNOFF PASS 27 checks
 2026-12-23-port-buffers,lilypad_phb,eco_check,5.2,,3.8,0,0,,,96accb5,774 port buffers; GRT +19.7/+10.0 ps; 782 hold buffers; 118 Vt swaps; 101 drivers over slew limit on own extraction; sign-off not run at landing
+2026-12-23-top-repeaters,lilypad_phb,eco_check,5.5,,3.2,0,0,,,0720320,two repeater rounds: 274 then 19 repeaters and 2 split nets; 1 clock pin moved; router 0 violations; 0 drivers over slew limit
+2026-12-23-top-repeaters,lilypad_phb,signoff,5.5,,2.7,0,0,,,0720320,SIGNOFF PASS 29 checks (--record); flat-timing own check -26.1 ps setup at SS; IR 1.089/0.831% (estimates)

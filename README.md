@@ -17,19 +17,20 @@ the power-virus load are in `doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_
 `make ir-maps IR_MAPS_LEVELS=phb_slice` from the per-segment results of the sign-off of run
 `2026-12-22-slice-tree-route` (estimates: given macro powers). The routed top, with the four slices,
 the four directory banks between them and the scan wires crossing the slices on M7, is in
-`doc/images/lilypad_phb_route.png` (run `2026-12-23-top-crossings`). Its placement density after global
-routing in `doc/images/lilypad_phb_grt.png` and its IR maps in `doc/images/lilypad_phb_ir_vdd.png` and
-`lilypad_phb_ir_vss.png` are from earlier runs (`2026-12-21-top-strip` and `2026-12-22-top-signoff`).
+`doc/images/lilypad_phb_route.png` (run `2026-12-23-top-repeaters`). Its IR maps at the power-virus
+load, `doc/images/lilypad_phb_ir_vdd.png` and `lilypad_phb_ir_vss.png`, come from the sign-off of the
+same run by `make ir-maps` (estimates: given macro powers). Its placement density after global routing in
+`doc/images/lilypad_phb_grt.png` is from an earlier run (`2026-12-21-top-strip`).
 
 ## Status
 
-The design is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, 27 checks, run
-`2026-12-23-port-buffers`) after its ECO mends slews to 290 ps. The top was placed again against that
-slice with a buffer at the pin of every port whose logic stands over 20 um away, and with more hold
-margin into the slices. It routed clean, and its ECO check reads +5.2 ps setup and +3.8 ps hold on its
-own extraction, with 101 drivers still over the slew limit. Its sign-off on this database had not ended
-at landing, so the top rows below still give run `2026-12-23-top-crossings`. Open items stand in
-`signoff/pending`. The RTL is not frozen.
+The top is signed off: its whole sign-off run passes (SIGNOFF PASS, 29 checks, run
+`2026-12-23-top-repeaters`, `--record`), as does the slice's (SIGNOFF PASS, 27 checks, run
+`2026-12-23-port-buffers`). The top's ECO now gives repeaters to every net with a load over 300 ps,
+slice pins included, in two rounds, and moves a clock pin that the tree builder hung on a net between
+clock buffers. The project's own flat timing of the hierarchy still misses setup by 26.1 ps at SS on two
+verdict-port endpoints, which sign-off at the top passes; it stands in `signoff/pending`. The RTL is not
+frozen.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
@@ -42,19 +43,18 @@ at landing, so the top rows below still give run `2026-12-23-top-crossings`. Ope
 | slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 95.83 mW; 0.57% worst rail (estimates: given macro powers) | 2026-12-23-slice-eco | 10e1ed7 |
 | slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 307 ps mean at SS, skew 112 ps; slew 41.8 ps | 2026-12-23-slice-eco | 10e1ed7 |
 | slice utilization and outline | 54%, near square | 55.4% at GDS (52.4% at the floorplan), 181.33 x 179.28 um (`make outline`, slice level) | 2026-12-22-slice-outline | 8a511dd |
-| SLVT share, slice | at most 28% | 10.4% (`make vt-share`) | 2026-12-23-top-crossings | cb70793 |
+| SLVT share, slice | at most 28% | 10.4% (`make vt-share`) | 2026-12-23-top-repeaters | 0720320 |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 chains of 633 and 632 flops, all shift on the final netlist (`make scan-shift-slice`) | 2026-12-22-bist-select | 6b3b5a3 |
-| clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 344.8 to 574.0 ps at SS, 238.7 to 374.5 ps at FF; slice means 14.4 ps apart at SS (estimates: typical SRAM views) | 2026-12-23-top-crossings | cb70793 |
-| top timing after global routing, SS | slack not negative | +10.4 ps setup, +9.7 ps hold (global-route parasitics), no overflow; -2.4 ps setup and -17.9 ps hold at FF on the ECO check's extraction before its 173 Vt swaps, -14.8 ps after | 2026-12-23-top-crossings | 19f576e |
-| top routing and GDS | clean | router 0 violations in 66 minutes at 14 threads (peak 27.1 GB); routing, LVS, equivalence, gate-level simulation and the grid pass in sign-off; DRC not ended at landing | 2026-12-23-top-crossings | cb70793 |
-| top sign-off (every check, in three runs: DRC, the function group, the rest) | SIGNOFF PASS | not signed off: slack fails (setup -2.4 ps, hold -15.1 ps at FF), electrical and levels open; the other 22 checks of the main run, DRC, coverage and mutants pass | 2026-12-23-top-crossings | cb70793 |
-| top timing, every mode, SS/TT/FF | slack not negative | setup -2.4 ps at SS (one SRAM pin); hold -15.1 ps at FF on the ingress lane of u_slice2 (73 endpoints); scan outputs pass; 67 pins over the 0.32 ns slew limit, worst 0.427 ns (open) | 2026-12-23-top-crossings | cb70793 |
-| flat timing of the hierarchy (`make flat-timing`) | slack not negative in every mode at SS and FF | setup -32.0 ps at SS in func and mbist (a verdict input down the channel on M3, 4 endpoints); hold -4.4 ps at FF (5 verdict pins); shift passes (open) | 2026-12-23-top-crossings | cb70793 |
-| top static IR drop, virus load | at most 1.4% a rail at the top | sign-off 1.09% VDD at directory bank 1 and 0.83% VSS; `make ir-top` 1.04% and 0.79% (estimates: given macro powers) | 2026-12-23-top-crossings | cb70793 |
-| scan shift, whole hierarchy (`make scan-shift`) | every chain shifts on the final netlists | 36 chains pass: 4 top chains of 1,351 and 1,352 flops with 6 lockup latches in all, 32 slice chains of 632 and 633 | 2026-12-23-top-crossings | cb70793 |
-| four-state run after reset (`make four-state`) | no control output unknown | pass | 2026-12-23-top-crossings | cb70793 |
-| top outline | 1.5:1, channels at most 12 um, signals on M1 to M7 | 378.98 x 568.35 um (1.500:1), channels 11.964 um, spine 209.25 um, no signal net above M7, utilization 64.6% | 2026-12-23-top-crossings | cb70793 |
-| SLVT share, top | at most 28% | 6.6% | 2026-12-23-top-crossings | cb70793 |
+| clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 348.7 to 570.5 ps at SS, 241.9 to 370.8 ps at FF; slice means 6.3 ps apart at SS (estimates: typical SRAM views) | 2026-12-23-top-repeaters | 0720320 |
+| top routing and GDS | clean | router 0 violations in 61 minutes at 14 threads; the ECO's two rounds of repeaters routed again to 0 violations (35 and 50 minutes); DRC, LVS, routing, equivalence and gate-level simulation pass in sign-off | 2026-12-23-top-repeaters | 0720320 |
+| top sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 2026-12-23-top-repeaters | 0720320 |
+| top timing, every mode, SS/TT/FF | slack not negative | setup +5.5 ps, hold +2.7 ps worst; slew, capacitance and fanout pass; clock pin slew passes at TT | 2026-12-23-top-repeaters | 0720320 |
+| flat timing of the hierarchy (`make flat-timing`) | slack not negative in every mode at SS and FF | setup -26.1 ps at SS in func and mbist (vd_data[10] to u_verdict.vd_ready, 2 endpoints); hold +1.9 ps at FF; shift passes (open) | 2026-12-23-top-repeaters | 0720320 |
+| top static IR drop, virus load | at most 1.4% a rail at the top | sign-off passes; `make ir-maps` from its results 1.089% VDD at directory bank 1 and 0.831% VSS; `make ir-top` 1.036% and 0.790% (estimates: given macro powers) | 2026-12-23-top-repeaters | 0720320 |
+| scan shift, whole hierarchy (`make scan-shift`) | every chain shifts on the final netlists | 36 chains pass: 4 top chains of 1,351 and 1,352 flops with 6 lockup latches in all, 32 slice chains of 632 and 633 | 2026-12-23-top-repeaters | 0720320 |
+| four-state run after reset (`make four-state`) | no control output unknown | pass | 2026-12-23-top-repeaters | 0720320 |
+| top outline | 1.5:1, channels at most 12 um, signals on M1 to M7 | 378.98 x 568.35 um (1.500:1), channels 11.964 um, spine 209.25 um, no signal net above M7, utilization 64.6% | 2026-12-23-top-repeaters | 0720320 |
+| SLVT share, top | at most 28% | 6.1% | 2026-12-23-top-repeaters | 0720320 |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 37,625 placed in a slice at GDS (26,701 logic cells); 35,336 at the top (placed, slices apart) | 2026-12-21-r21-slice, 2026-12-21-top-r21 | d444ba2, e55677e |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | bench | every run passes | 12 of 12 at eight and at four banks, with the collar select probes | 2026-12-22-bist-select | 84deac6 |
@@ -68,11 +68,11 @@ at landing, so the top rows below still give run `2026-12-23-top-crossings`. Ope
 
 Open items beyond `signoff/pending`:
 
-- The top of run `2026-12-23-port-buffers` has not been through sign-off or the project's own checks.
-  Its ECO check leaves 101 drivers over the slew limit, and they were not yet read.
 - The top's ECO lists no setup swaps, because the resizer's Vt swaps crash on the routed top.
-- No single run with `--record` covers the top.
-- The pending rows of the top still give the figures of run `2026-12-23-top-crossings`.
+- The legalization and supply-pin steps of `flow/lilypad_phb/eco_repeat.tcl` repeat those of the slice's
+  and the top's `eco.tcl`; sharing them changes the ECO stages' inputs and waits for their next rebuild.
+- The ECO's first round ran before the make rule had rounds; the rule repeats it with the same scripts
+  and lists, but the top has not been rebuilt from a clean checkout since.
 
 ## Tools
 
@@ -90,7 +90,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 | `make model` | the two Murphi protocol models |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final` | the slice flow by stage; `slice-eco` mends the last timing misses on the routed database |
 | `make slice-views`, `slice-handoff` | the slice's LEF and one Liberty view a corner, each written in a session of its own; the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/phb_slice/` |
-| `make top-synth`, ... `top-route`, `top-eco`, `top-final`, `top-handoff` | the top flow by stage, and its hand-off set; `top-eco` mends the last timing and slew misses on the routed database by Vt swaps |
+| `make top-synth`, ... `top-route`, `top-eco`, `top-final`, `top-handoff` | the top flow by stage, and its hand-off set; `top-eco` mends the last slew, clock pin and timing misses on the routed database by repeaters, clock pin moves and Vt swaps |
 | `make -f flow/lilypad_phb.mk check-grid-bad-input` | the top floorplan's supply cut check on a slice pin cut laid under a strap, which it must stop on |
 | `make scan-shift`, `scan-shift-slice`, `four-state`, `scan-port-proof` | the project's own gate-level checks: a shift through every chain, a four-state run after reset, and the proof that nothing samples `scan_in` outside shift |
 | `make flat-timing`, `clock-tree`, `vt-share`, `outline`, `ir-maps`, `ir-top` | the project's own checks on the final databases: flat timing of the hierarchy in every mode at SS and FF, clock insertion and skew across slices, the SLVT share, the outline targets, the IR maps from the sign-off run, and the top's IR drop with each slice drawing its current along its supply straps |
