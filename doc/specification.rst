@@ -1181,10 +1181,11 @@ Their notes follow.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. The last change, the fix of design review R21 in the slice's verdict FIFO and
-control, passes the bench, but the routed slice and the top's runs are of the RTL before it, so its
-physical pass at both levels comes before freeze. The sizes and budgets above are the planned ones. The
-RTL is at eight banks, and the first synthesis at that value gave 26,735 slice cells with the 11 SRAMs,
-11% above the estimate.
-Four banks have not been synthesized, so the choice of ``NUM_BANKS`` is still open. At RTL freeze the
-outline joins the specification's limits. Coverage is already among the checks run on every landing.
+The RTL is frozen at commit 0c9dcbf, the last change to ``rtl/`` and ``macros/`` (the register port's
+counter decode at capture). Both levels built from it pass their whole sign-off runs: the slice in run
+``2026-12-23-port-buffers`` and the top in run ``2026-12-23-top-repeaters``, and their runs call for no
+further RTL change. The one miss left, flat timing's setup on two verdict-port endpoints, comes from the
+budget reference of the flat check and the channel wire, not from the logic. ``NUM_BANKS`` stays at eight;
+the bench passes at four banks too, but four banks were never synthesized. The outline of run
+``2026-12-23-top-repeaters`` is 378.98 x 568.35 um with 11.964 um channels. A later RTL change needs a
+reason from a report, a review or a failing test. Coverage is among the checks run on every landing.

@@ -29,8 +29,9 @@ The top is signed off: its whole sign-off run passes (SIGNOFF PASS, 29 checks, r
 `2026-12-23-port-buffers`). The top's ECO now gives repeaters to every net with a load over 300 ps,
 slice pins included, in two rounds, and moves a clock pin that the tree builder hung on a net between
 clock buffers. The project's own flat timing of the hierarchy still misses setup by 26.1 ps at SS on two
-verdict-port endpoints, which sign-off at the top passes; it stands in `signoff/pending`. The RTL is not
-frozen.
+verdict-port endpoints, which sign-off at the top passes; it stands in `signoff/pending`. The RTL is frozen at
+commit 0c9dcbf (the specification's RTL freeze section); a later RTL change needs a reason from a report,
+a review or a failing test.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
