@@ -143,10 +143,12 @@ flat-timing-bad-input:
 	  CHECKS_STA_CASE=$(CHECKS_STA_ROOT)/tests/cases/flat_hold_margin.sdc > $(CHECKS_STA_BAD)/flat_timing.log 2>&1
 	@grep -E '^(FAIL|FLAT TIMING)' $(CHECKS_STA_BAD)/flat_timing.log || true
 	@if grep -qx 'FLAT TIMING FAILED' $(CHECKS_STA_BAD)/flat_timing.log && \
-	    [ $$(grep -c '^FAIL hold/' $(CHECKS_STA_BAD)/flat_timing.log) -eq 6 ]; then \
-	  echo "flat timing failed hold in all six sessions, as it must"; \
+	    [ $$(grep -Ec '^FAIL hold/(func|shift|mbist)/(ss|ff) ' $(CHECKS_STA_BAD)/flat_timing.log) -eq 6 ] && \
+	    [ $$(grep -Eo '^FAIL hold/[^/ ]+/(func|shift|mbist)/(ss|ff) ' $(CHECKS_STA_BAD)/flat_timing.log | \
+	         sed 's|^FAIL hold/[^/]*/||' | sort -u | wc -l) -eq 6 ]; then \
+	  echo "flat timing failed hold in all six sessions and at an interface in each, as it must"; \
 	else \
-	  echo "flat timing did not fail hold in every session"; exit 1; \
+	  echo "flat timing did not fail hold in every session and at an interface in each"; exit 1; \
 	fi
 
 clock-tree-bad-input:
