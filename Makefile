@@ -13,6 +13,7 @@ help:
 	@echo "top stages:   make top-synth | top-floorplan | top-place | top-cts | top-route | top-final | top-handoff"
 	@echo "sign-off:     make check-function | signoff"
 	@echo "reports:      make synth-breakdown | synth-breakdown-slice [NUM_BANKS=4] | synth-breakdown-bad-input"
+	@echo "pin map:      make pin-map | pin-map-bad-input"
 
 # SIMULATION AND MODELS
 sim sim-banks4:
@@ -45,6 +46,7 @@ check-function:
 -include scripts/ir_maps.mk
 -include scripts/ir_top.mk
 -include scripts/mutant_proofs.mk
+-include scripts/pin_map.mk
 -include scripts/synth_breakdown.mk
 
 # FULL SIGN-OFF
