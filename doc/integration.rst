@@ -7,9 +7,24 @@ the power mesh M8 and M9. Ingress pins are on the west edge, egress pins on the 
 the register port, clocks and resets on the north edge, and the BIST and scan control pins on the south
 edge. Each slice's scan pins stand on the edge nearest that slice, straight across it from the slice's own
 scan pins (``scan_in``/``scan_out`` bits 4 to 19 north, 20 to 35 south), and the top's four chains are on the
-south edge beside the centre. The four
-slices are inside it and need nothing of their own from the chip. Ports and registers are given in
-*lilypad-phb interfaces*, and the design behind them in *lilypad-phb design specification*.
+south edge beside the centre. The four slices are inside it and need nothing of their own from the
+chip. Ports and registers are given in *lilypad-phb interfaces*, and the design behind them in
+*lilypad-phb design specification*.
+
+The slice was rebuilt and signed off in run ``2026-12-23-clean-rebuild``. The top of that run is routed,
+but its ECO, sign-off and our own checks have not run yet, so the top's figures below are those of run
+``2026-12-23-top-repeaters`` (RTL 0c9dcbf), the last top through sign-off. The release run replaces them.
+
+Pin map
+=======
+
+The tables below give the signal pins by edge. Each row is a run of neighbouring pins of one port on one
+layer, with its bits written from the first pin to the last. Positions are pin centres in um from the
+block's lower-left corner, along x on the north and south edges and along y on the east and west edges.
+``make pin-map`` wrote them from an abstract of the routed top of run ``2026-12-23-clean-rebuild``. The
+ECO scripts place no pin, and ``make pin-map`` writes the tables again from the hand-off LEF.
+
+.. include:: pin_map.rst
 
 Clocks
 ======
