@@ -29,20 +29,60 @@ ECO scripts place no pin, and ``make pin-map`` writes the tables again from the 
 Clocks
 ======
 
-- ``clk_core`` runs at 800 MHz. Its pin is at the centre of the north edge. The insertion delay from that
-  pin to any flop or macro inside is at most 595 ps, and the parser and the egress scheduler are balanced to
-  that figure, so their registers and ours see the edge at the same time.
-- The skew across the four slices is at most 100 ps. Our clock-tree check reports it as the distance
-  between the highest and the lowest slice mean of ``clk_core`` insertion, each mean taken over the
-  registers and SRAMs inside one slice, which was 6.3 ps at SS in run ``2026-12-23-top-repeaters``. The
-  insertion over every sink of the block spread from 348.7 to 570.5 ps at SS in that run, and inside one
-  slice by 112 ps at the typical corner (run ``2026-12-23-slice-eco``). Both spreads are to be refreshed
-  by the next sign-off run.
-- ``clk_reg`` runs at 100 MHz and is asynchronous to ``clk_core``. It clocks only the register port.
-- In scan shift both clocks come from the tester at 100 MHz, in phase.
-- In memory BIST ``clk_core`` runs at speed.
+.. list-table::
+   :header-rows: 1
 
-Both clocks must run during reset and while BIST runs.
+   * - clock
+     - frequency
+     - pin
+     - sinks
+   * - ``clk_core``
+     - 800 MHz
+     - centre of the north edge
+     - every register and SRAM of both levels, but the ``clk_reg`` half of the register bridge
+   * - ``clk_reg``
+     - 100 MHz, asynchronous to ``clk_core``
+     - north edge, beside ``clk_core``
+     - the register bridge
+
+In scan shift both clocks come from the tester at 100 MHz, in phase. In memory BIST ``clk_core`` runs at
+speed. Both clocks must run during reset and while BIST runs.
+
+The insertion delay from the ``clk_core`` pin to any register or SRAM is at most 595 ps. The parser and the
+egress scheduler are balanced to that figure, so their registers and ours see the edge at the same time.
+The skew across the four slices is at most 100 ps. We take it as the distance between the highest and the
+lowest slice mean of ``clk_core`` insertion, each mean over the registers and SRAMs inside one slice, so the
+spread inside a slice is left out. Insertion is the rising arrival at a sink's clock pin less the time of
+the edge at the block's pin, without OCV derates.
+
+.. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-23-top-repeaters``)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core``, every register and SRAM (ps)
+     - spread over every sink (ps)
+     - skew across slices (ps)
+     - ``clk_reg`` (ps)
+   * - SS
+     - 348.7 to 570.5
+     - 221.8
+     - 6.3
+     - release run
+   * - TT
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - FF
+     - 241.9 to 370.8
+     - 128.9
+     - release run
+     - release run
+
+These figures are estimates, because the SRAMs' clock pin loads come from their typical views. We have no
+TT range yet, because the clock-tree check times SS and FF only. Inside one slice the mean insertion from
+the slice's clock pin to its registers is 307.3 ps at SS, 223.8 ps at TT and 177.3 ps at FF, and it
+spreads by 112.7 ps over those registers (slice sign-off, run ``2026-12-23-clean-rebuild``).
 
 Resets
 ======
