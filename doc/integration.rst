@@ -104,8 +104,9 @@ After scan shift, both resets must be applied before traffic.
 Port timing budgets
 ===================
 
-The chip's logic must meet these budgets outside the block, counted from the mean arrival of the clock at
-the block's registers. Each applies to both directions of its interface.
+The chip's logic must meet these budgets outside the block. A budget counts from the mean arrival of
+``clk_core`` at the block's registers, the slices' registers included, and for ``reg_*`` from the mean
+arrival of ``clk_reg`` at the register bridge. It applies to both directions of its interface.
 
 .. list-table::
    :header-rows: 1
@@ -115,35 +116,54 @@ the block's registers. Each applies to both directions of its interface.
      - clock
      - outside the block (ps)
      - earliest change (ps)
+     - setup margin (ps)
+     - hold margin (ps)
    * - ingress
      - ``in_*``
      - ``clk_core``
      - 500
      - 0
+     - release run
+     - release run
    * - egress
      - ``out_*``
      - ``clk_core``
      - 560
      - 0
+     - release run
+     - release run
    * - verdict
      - ``vd_valid``, ``vd_ready``, ``vd_data``
      - ``clk_core``
      - 680
      - 0
+     - -26.1 (run ``2026-12-23-top-repeaters``, RTL 0c9dcbf)
+     - release run
    * - register
      - ``reg_*``
      - ``clk_reg``
      - 5,000
      - 0
+     - release run
+     - release run
    * - test and other
      - ``scan_*``, ``test_mode``, ``mbist_*``
      - ``clk_core``
      - 625 in ``func`` and ``mbist``, 5,000 in ``shift``
      - 0
+     - release run
+     - release run
 
 Each budget is timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 10 fF on every output.
 The reset pins are asynchronous and have no budget. The verdict engines sit across the die, which is why
 their budget is the largest.
+
+A margin is the worst slack over the interface's ports in every mode at SS and FF, as ``make flat-timing``
+reports it with both levels timed flat. The only such figure on record is the verdict port's setup miss
+in run ``2026-12-23-top-repeaters``, from ``vd_data[10]`` to the ``vd_ready`` register in ``func`` and
+``mbist``. RTL 5406a24 took that path away by driving ``vd_ready`` from registers alone. In the same run
+the worst hold slack of the flat check was +1.9 ps at FF, and shift passed. The other cells are filled by
+the release run, which is the first flat run of the rebuilt top.
 
 Rates and back-pressure
 =======================
