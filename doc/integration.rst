@@ -84,23 +84,6 @@ TT range yet, because the clock-tree check times SS and FF only. Inside one slic
 the slice's clock pin to its registers is 307.3 ps at SS, 223.8 ps at TT and 177.3 ps at FF, and it
 spreads by 112.7 ps over those registers (slice sign-off, run ``2026-12-23-clean-rebuild``).
 
-Resets
-======
-
-``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted and released at any time, since each is
-synchronized inside on both edges. Hold each low for at least 4 cycles of its own clock with the clocks
-running. They may be applied together or alone, and neither needs the other.
-
-At power-up, start both clocks, hold both resets low, then release them. The first beat, verdict or register
-access can be taken in the first cycle in which the block shows ready after the release. While the core is
-in reset, ``in_tready``, ``vd_ready`` and ``out_tvalid`` are low and a register access waits without an
-acknowledge.
-
-A core reset loses every packet held and closes every context. The parser and the inspection engines must
-treat it as the end of all open contexts.
-
-After scan shift, both resets must be applied before traffic.
-
 Port timing budgets
 ===================
 
@@ -161,9 +144,29 @@ their budget is the largest.
 A margin is the worst slack over the interface's ports in every mode at SS and FF, as ``make flat-timing``
 reports it with both levels timed flat. The only such figure on record is the verdict port's setup miss
 in run ``2026-12-23-top-repeaters``, from ``vd_data[10]`` to the ``vd_ready`` register in ``func`` and
-``mbist``. RTL 5406a24 took that path away by driving ``vd_ready`` from registers alone. In the same run
+``mbist``, where the next state of ``vd_ready`` decoded ``vd_data[11:10]``. RTL 5406a24 drives ``vd_ready``
+from registers alone, so the decode is off that path. In the same run
 the worst hold slack of the flat check was +1.9 ps at FF, and shift passed. The other cells are filled by
 the release run, which is the first flat run of the rebuilt top.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous at the pins. Each is synchronized in its own
+domain on both edges, so it can be asserted and released at any time. Hold each low for at least 4 cycles
+of its own clock, with both clocks running. The two can be applied together or alone.
+
+At power-up, start both clocks, hold both resets low, then release them. The top enters and leaves core
+reset 3 cycles after each edge of ``rst_core_n``, and the slices 2 cycles after the top. While the logic
+behind them is in reset, ``in_tready``, ``vd_ready`` and ``out_tvalid`` are low, and the first beat or
+verdict can be taken in the first cycle in which its port shows ready. A register access waits without an
+acknowledge while the core is in reset, and completes once afterwards against the reset register values.
+A reset of ``clk_reg`` alone is covered under register access.
+
+A core reset loses every packet held and closes every context. The parser and the inspection engines must
+treat it as the end of all open contexts.
+
+Both resets must be applied after scan shift, before any traffic. A BIST run needs no reset after it.
 
 Rates and back-pressure
 =======================
