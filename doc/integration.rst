@@ -213,32 +213,132 @@ context). A typical start is:
 To stop traffic at a packet boundary, clear ``CONTROL.ingress_enable``. ``OCCUPANCY`` shows the cells and
 flows still in use on each slice.
 
-Memory BIST
-===========
-
-BIST runs March C- at speed over all 48 SRAMs at once and takes about 2,560 cycles of ``clk_core``,
-3.2 us at 800 MHz. It can be run in two ways:
-
-- On the tester, hold ``scan_en`` and ``test_mode`` low, run ``clk_core`` at speed and raise
-  ``mbist_mode``. Wait for ``mbist_done``, then read ``mbist_fail``. ``mbist_mode`` may fall at any time
-  after the start, and the run still goes to its end.
-- In the system, write ``BIST_CONTROL.start`` and poll ``BIST_STATUS`` until done. ``BIST_FAIL_SLICE``
-  and ``BIST_FAIL_TOP`` name the failing macros.
-
-While BIST runs, the block is held in reset with its ports idle, so every packet held at the start is lost.
-The register port stays live. When the run ends, the block resumes from its reset state. The result
-stays until the next run or a core reset.
-
 Scan
 ====
 
-The block has 36 scan chains: four at the top on ``scan_in[3:0]`` and eight in each slice. Shift with
-``scan_en`` and ``test_mode`` high and both clocks at 100 MHz. ``test_mode`` holds the clock gates under
-scan control. Chains that cross from one clock domain to the other do so through a lockup latch. The SRAMs
-are not in the chains. The chain lengths of the built design are recorded with its runs.
+The block has 36 scan chains, four at the top and eight in each slice. All of them shifted on the final
+netlists in run ``2026-12-23-top-repeaters`` (``make scan-shift``). The SRAMs are not in the chains, and
+memory BIST covers them.
+
+.. list-table:: Scan chains (run ``2026-12-23-top-repeaters``)
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - level
+     - pins
+     - clocks
+     - flops a chain
+   * - 0 to 3
+     - top
+     - south edge, centre
+     - ``clk_core``, and ``clk_reg`` in three chains
+     - 1,351 and 1,352
+   * - 4 to 11
+     - ``u_slice0``
+     - north edge
+     - ``clk_core``
+     - 633 on bit 4, 632 on the others
+   * - 12 to 19
+     - ``u_slice1``
+     - north edge
+     - ``clk_core``
+     - 633 on bit 12, 632 on the others
+   * - 20 to 27
+     - ``u_slice2``
+     - south edge
+     - ``clk_core``
+     - 633 on bit 20, 632 on the others
+   * - 28 to 35
+     - ``u_slice3``
+     - south edge
+     - ``clk_core``
+     - 633 on bit 28, 632 on the others
+
+A top chain that holds ``clk_reg`` flops passes to them from its ``clk_core`` flops through a lockup latch
+(``DLLx1_ASAP7_75t_L``). The latch is clocked by the clock of the flop before it and is open while that
+clock is low, so the next flop takes the data half a cycle later whatever the skew between the two trees.
+``scan_in`` and ``scan_out`` are timed on ``clk_core``, so such a chain starts on ``clk_core`` flops and
+ends on the ``clk_core`` flop nearest the ``scan_out`` pins, behind a second latch. In run ``2026-12-23-top-repeaters`` three top chains
+held ``clk_reg`` flops, which made 6 lockup latches in all. The slices' chains are on ``clk_core`` alone and
+have none. The rebuilt top of run ``2026-12-23-clean-rebuild`` was stitched with 1,351 flops in every top
+chain and ``clk_reg`` flops in chains 2 and 3 only (4 lockup latches), and it has not been shifted yet.
+
+To shift:
+
+- Hold ``scan_en`` and ``test_mode`` high, ``mbist_mode`` low and both resets high, and drive both clocks
+  from the tester at 100 MHz, in phase. Every port has a budget of 5,000 ps in shift.
+- A ``scan_out`` bit repeats its ``scan_in`` bit after as many shift cycles as its chain holds flops. Every
+  flop inverts, and a chain of odd length ends in an inverter, so the data comes out as it went in. A
+  lockup latch adds no cycle. The longest chain takes 1,352 cycles, 13.5 us.
+- The clock gates (``ICGx1_ASAP7_75t_R``) take their test enable from ``scan_en``, so every gated clock
+  runs in shift. ``test_mode`` drives no logic at either level. At the top it is buffered to the slices'
+  pins, where it ends. It selects the constraints the block was signed off with (high in ``shift``, low in
+  ``func`` and ``mbist``), so the tester must drive it the same way.
 
 During shift the block's outputs follow the chain contents, so the chip must not take them as transfers.
 Scan destroys all functional state, the register file included, so both resets must be applied after it.
+
+Memory BIST
+===========
+
+BIST runs March C- at speed over all 48 SRAMs at once. Its 2,560 accesses and a drain of 16 cycles put
+``mbist_done`` about 2,580 cycles of ``clk_core`` after the start, 3.2 us at 800 MHz. It can be run in two
+ways:
+
+- On the tester, start both clocks with ``clk_core`` at speed, hold ``scan_en`` and ``test_mode`` low,
+  apply and release both resets, then raise ``mbist_mode``. Wait for ``mbist_done``, then read
+  ``mbist_fail``. ``mbist_mode`` may fall at any time after the start, and the run still goes to its end.
+  A new run starts at the next rising edge of ``mbist_mode`` after the run has ended.
+- In the system, write 1 to ``BIST_CONTROL.start`` and poll ``BIST_STATUS`` until ``done`` is set. Then read
+  ``fail``, and ``BIST_FAIL_SLICE`` and ``BIST_FAIL_TOP`` for the failing macros. A start while a run is in
+  progress is ignored.
+
+Both ways set the same result, which the pins and the registers show alike.
+
+.. list-table:: BIST result bits
+   :header-rows: 1
+
+   * - pin or register
+     - bit
+     - set when
+   * - ``mbist_done``
+     - pin
+     - the run has ended
+   * - ``mbist_fail``
+     - pin
+     - the run found a fault; low while ``mbist_done`` is low
+   * - ``BIST_STATUS`` (0x003)
+     - 0
+     - the run is in progress
+   * - ``BIST_STATUS``
+     - 1
+     - the run has ended (done)
+   * - ``BIST_STATUS``
+     - 2
+     - the run found a fault in any of the 48 SRAMs (fail)
+   * - ``BIST_FAIL_SLICE`` (0x050 + s)
+     - 7:0
+     - bit b: data bank b of slice s failed
+   * - ``BIST_FAIL_SLICE``
+     - 8
+     - the link memory of slice s failed
+   * - ``BIST_FAIL_SLICE``
+     - 9
+     - the flow-table macro of flows 0 to 127 of slice s failed
+   * - ``BIST_FAIL_SLICE``
+     - 10
+     - the flow-table macro of flows 128 to 255 of slice s failed
+   * - ``BIST_FAIL_TOP`` (0x054)
+     - 3:0
+     - bit b: the directory bank of tags with ``tag[1:0]`` = b failed
+
+The fail bits are sticky during the run and hold the run's result once it has ended. Every result stays
+until the next start or a core reset.
+
+While BIST runs, the functional logic of both levels is held in reset with its ports idle, so every packet
+held at the start is lost and every context is closed. The register port stays live, the register file and
+the counters keep their values, and ``DIR_ENTRY`` and ``DIR_STATE`` read 0. When the run ends, the block
+resumes from its reset state with the registers as they were written.
 
 Power
 =====
