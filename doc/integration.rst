@@ -344,11 +344,67 @@ Power
 =====
 
 The block takes VDD and VSS only. The grid is fed from bumps at 50 um pitch, alternating VDD and VSS over
-the whole block, each taken as a 20 um opening on the M9 straps beneath it. The chip's bump array must
-match that pitch and pattern, or the static IR figures no longer hold. The IR limit is 3% per rail at 1.25
-times the power-virus power. It is shared as 1.4% for the top and 1.0% inside each slice at the virus's own
-power. The measured drop, the power and the IR maps for both rails come from sign-off and are given in the
-README and runs/. Figures that rest on the SRAM power estimates are marked as estimates there.
+the whole block, each taken as a 20 um opening on the M9 straps beneath it, since the requirements give no
+bump size. On the 379 x 568 um die that is a 7 x 11 array of 77 sites, 38 or 39 a rail. The abstract shows
+VDD on 12 and VSS on 11 M9 straps. The chip's bump array must match that pitch and pattern, or the static
+IR figures no longer hold.
+
+The IR limit is 3% a rail at 1.25 times the power-virus power, which is 2.4% at the virus's own power. It
+is shared as 1.4% for the top and 1.0% inside each slice. Sign-off computes the static drop at SS (0.63 V)
+on the testbench's power-virus run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - virus power
+     - VDD drop
+     - VSS drop
+     - limit a rail
+     - run
+   * - slice, each of four
+     - 103.29 mW
+     - 0.559%
+     - 0.568%
+     - 1.0%
+     - ``2026-12-23-clean-rebuild``
+   * - top, from the bumps to the slice pins
+     - 416.35 mW for the whole block
+     - 1.089%
+     - 0.831%
+     - 1.4%
+     - ``2026-12-23-top-repeaters``
+
+Added, the worst drops of the two levels in those runs come to 1.65% on VDD and 1.40% on VSS at the virus
+power, or 2.06% and 1.75% at 1.25 times it.
+
+- Every figure in the table is an estimate, because it rests on the given macro powers, 6 mW for each
+  256x128 data bank and 3 mW for each smaller macro at the virus load.
+- The slice's figures are taken over the virus window (601 ns). The top's run came before sign-off took
+  power and IR from that window and used the whole virus run, so the release run replaces its row. Its
+  drops are those that ``make ir-maps`` read from the run's sign-off results.
+- On the same top, ``make ir-top``, which draws each slice's current along its supply straps, read 1.036%
+  on VDD and 0.790% on VSS.
+- The activity comes from a simulation without cell delays, so glitch power is left out (a note of
+  sign-off's power check).
+
+The IR maps of both rails at both levels are listed in the README.
+
+Known limits
+============
+
+- The SRAM models have typical timing views only, which are used at SS and FF as well, with a derate of
+  10% (twice the OCV). Timing and clock figures that involve the SRAMs are estimates.
+- The kit has one RC extraction corner, so every corner is timed on the same parasitics.
+- The macro powers are given figures, so every power and IR figure is an estimate.
+- ``vd_ready`` falls for all four slices while one slice's egress is held, and the timeout scanner stops
+  with it (see Rates and back-pressure). A timeout can then come up to one stamp period late
+  (*lilypad-phb design specification*, section Stamp and prescaler).
+- Packets shorter than 64 bytes, contexts of one packet on all four slices, and tags that all fall in one
+  directory bank run below line rate (see Rates and back-pressure).
+- The insertion from the block's clock pin has not been measured at TT.
+- The rebuilt top (RTL 5406a24) has not been through its ECO, sign-off or our own checks. Until its flat
+  timing passes, the verdict port's miss of run ``2026-12-23-top-repeaters`` stays among the open items.
 
 Hand-off views
 ==============
