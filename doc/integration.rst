@@ -145,9 +145,9 @@ A margin is the worst slack over the interface's ports in every mode at SS and F
 reports it with both levels timed flat. The only such figure on record is the verdict port's setup miss
 in run ``2026-12-23-top-repeaters``, from ``vd_data[10]`` to the ``vd_ready`` register in ``func`` and
 ``mbist``, where the next state of ``vd_ready`` decoded ``vd_data[11:10]``. RTL 5406a24 drives ``vd_ready``
-from registers alone, so the decode is off that path. In the same run
-the worst hold slack of the flat check was +1.9 ps at FF, and shift passed. The other cells are filled by
-the release run, which is the first flat run of the rebuilt top.
+from registers alone, so the decode is off that path. In the same run the worst hold slack of the flat
+check was +1.9 ps at FF, and shift passed. The other cells are filled by the release run, which is the
+first flat run of the rebuilt top.
 
 Resets
 ======
@@ -159,9 +159,8 @@ of its own clock, with both clocks running. The two can be applied together or a
 At power-up, start both clocks, hold both resets low, then release them. The top enters and leaves core
 reset 3 cycles after each edge of ``rst_core_n``, and the slices 2 cycles after the top. While the logic
 behind them is in reset, ``in_tready``, ``vd_ready`` and ``out_tvalid`` are low, and the first beat or
-verdict can be taken in the first cycle in which its port shows ready. A register access waits without an
-acknowledge while the core is in reset, and completes once afterwards against the reset register values.
-A reset of ``clk_reg`` alone is covered under register access.
+verdict can be taken in the first cycle in which its port shows ready. What a reset does to a register
+access is given under register access.
 
 A core reset loses every packet held and closes every context. The parser and the inspection engines must
 treat it as the end of all open contexts.
@@ -258,10 +257,11 @@ A top chain that holds ``clk_reg`` flops passes to them from its ``clk_core`` fl
 (``DLLx1_ASAP7_75t_L``). The latch is clocked by the clock of the flop before it and is open while that
 clock is low, so the next flop takes the data half a cycle later whatever the skew between the two trees.
 ``scan_in`` and ``scan_out`` are timed on ``clk_core``, so such a chain starts on ``clk_core`` flops and
-ends on the ``clk_core`` flop nearest the ``scan_out`` pins, behind a second latch. In run ``2026-12-23-top-repeaters`` three top chains
-held ``clk_reg`` flops, which made 6 lockup latches in all. The slices' chains are on ``clk_core`` alone and
-have none. The rebuilt top of run ``2026-12-23-clean-rebuild`` was stitched with 1,351 flops in every top
-chain and ``clk_reg`` flops in chains 2 and 3 only (4 lockup latches), and it has not been shifted yet.
+ends on the ``clk_core`` flop nearest the ``scan_out`` pins, behind a second latch. In run
+``2026-12-23-top-repeaters`` three top chains held ``clk_reg`` flops, which made 6 lockup latches in all.
+The slices' chains are on ``clk_core`` alone and have none. The rebuilt top of run
+``2026-12-23-clean-rebuild`` was stitched with 1,351 flops in every top chain and ``clk_reg`` flops in
+chains 2 and 3 only (4 lockup latches), and it has not been shifted yet.
 
 To shift:
 
@@ -299,14 +299,14 @@ Both ways set the same result, which the pins and the registers show alike.
    :header-rows: 1
 
    * - pin or register
-     - bit
+     - bits
      - set when
    * - ``mbist_done``
      - pin
      - the run has ended
    * - ``mbist_fail``
      - pin
-     - the run found a fault; low while ``mbist_done`` is low
+     - the run found a fault (low while ``mbist_done`` is low)
    * - ``BIST_STATUS`` (0x003)
      - 0
      - the run is in progress
@@ -318,7 +318,7 @@ Both ways set the same result, which the pins and the registers show alike.
      - the run found a fault in any of the 48 SRAMs (fail)
    * - ``BIST_FAIL_SLICE`` (0x050 + s)
      - 7:0
-     - bit b: data bank b of slice s failed
+     - data bank b of slice s failed (bit b)
    * - ``BIST_FAIL_SLICE``
      - 8
      - the link memory of slice s failed
@@ -330,7 +330,7 @@ Both ways set the same result, which the pins and the registers show alike.
      - the flow-table macro of flows 128 to 255 of slice s failed
    * - ``BIST_FAIL_TOP`` (0x054)
      - 3:0
-     - bit b: the directory bank of tags with ``tag[1:0]`` = b failed
+     - the directory bank of tags with ``tag[1:0]`` = b failed (bit b)
 
 The fail bits are sticky during the run and hold the run's result once it has ended. Every result stays
 until the next start or a core reset.
