@@ -7,50 +7,89 @@ the power mesh M8 and M9. Ingress pins are on the west edge, egress pins on the 
 the register port, clocks and resets on the north edge, and the BIST and scan control pins on the south
 edge. Each slice's scan pins stand on the edge nearest that slice, straight across it from the slice's own
 scan pins (``scan_in``/``scan_out`` bits 4 to 19 north, 20 to 35 south), and the top's four chains are on the
-south edge beside the centre. The four
-slices are inside it and need nothing of their own from the chip. Ports and registers are given in
-*lilypad-phb interfaces*, and the design behind them in *lilypad-phb design specification*.
+south edge beside the centre. The four slices are inside it and need nothing of their own from the
+chip. Ports and registers are given in *lilypad-phb interfaces*, and the design behind them in
+*lilypad-phb design specification*.
+
+The slice was rebuilt and signed off in run ``2026-12-23-clean-rebuild``. The top of that run is routed,
+but its ECO, sign-off and our own checks have not run yet, so the top's figures below are those of run
+``2026-12-23-top-repeaters`` (RTL 0c9dcbf), the last top through sign-off. The release run replaces them.
+
+Pin map
+=======
+
+The tables below give the signal pins by edge. Each row is a run of neighbouring pins of one port on one
+layer, with its bits written from the first pin to the last. Positions are pin centres in um from the
+block's lower-left corner, along x on the north and south edges and along y on the east and west edges.
+``make pin-map`` wrote them from an abstract of the routed top of run ``2026-12-23-clean-rebuild``. The
+ECO scripts place no pin, and ``make pin-map`` writes the tables again from the hand-off LEF.
+
+.. include:: pin_map.rst
 
 Clocks
 ======
 
-- ``clk_core`` runs at 800 MHz. Its pin is at the centre of the north edge. The insertion delay from that
-  pin to any flop or macro inside is at most 595 ps, and the parser and the egress scheduler are balanced to
-  that figure, so their registers and ours see the edge at the same time.
-- The skew across the four slices is at most 100 ps. Our clock-tree check reports it as the distance
-  between the highest and the lowest slice mean of ``clk_core`` insertion, each mean taken over the
-  registers and SRAMs inside one slice, which was 6.3 ps at SS in run ``2026-12-23-top-repeaters``. The
-  insertion over every sink of the block spread from 348.7 to 570.5 ps at SS in that run, and inside one
-  slice by 112 ps at the typical corner (run ``2026-12-23-slice-eco``). Both spreads are to be refreshed
-  by the next sign-off run.
-- ``clk_reg`` runs at 100 MHz and is asynchronous to ``clk_core``. It clocks only the register port.
-- In scan shift both clocks come from the tester at 100 MHz, in phase.
-- In memory BIST ``clk_core`` runs at speed.
+.. list-table::
+   :header-rows: 1
 
-Both clocks must run during reset and while BIST runs.
+   * - clock
+     - frequency
+     - pin
+     - sinks
+   * - ``clk_core``
+     - 800 MHz
+     - centre of the north edge
+     - every register and SRAM of both levels, but the ``clk_reg`` half of the register bridge
+   * - ``clk_reg``
+     - 100 MHz, asynchronous to ``clk_core``
+     - north edge, beside ``clk_core``
+     - the register bridge
 
-Resets
-======
+In scan shift both clocks come from the tester at 100 MHz, in phase. In memory BIST ``clk_core`` runs at
+speed. Both clocks must run during reset and while BIST runs.
 
-``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted and released at any time, since each is
-synchronized inside on both edges. Hold each low for at least 4 cycles of its own clock with the clocks
-running. They may be applied together or alone, and neither needs the other.
+The insertion delay from the ``clk_core`` pin to any register or SRAM is at most 595 ps. The parser and the
+egress scheduler are balanced to that figure, so their registers and ours see the edge at the same time.
+The skew across the four slices is at most 100 ps. We take it as the distance between the highest and the
+lowest slice mean of ``clk_core`` insertion, each mean over the registers and SRAMs inside one slice, so the
+spread inside a slice is left out. Insertion is the rising arrival at a sink's clock pin less the time of
+the edge at the block's pin, without OCV derates.
 
-At power-up, start both clocks, hold both resets low, then release them. The first beat, verdict or register
-access can be taken in the first cycle in which the block shows ready after the release. While the core is
-in reset, ``in_tready``, ``vd_ready`` and ``out_tvalid`` are low and a register access waits without an
-acknowledge.
+.. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-23-top-repeaters``)
+   :header-rows: 1
 
-A core reset loses every packet held and closes every context. The parser and the inspection engines must
-treat it as the end of all open contexts.
+   * - corner
+     - ``clk_core``, every register and SRAM (ps)
+     - spread over every sink (ps)
+     - skew across slices (ps)
+     - ``clk_reg`` (ps)
+   * - SS
+     - 348.7 to 570.5
+     - 221.8
+     - 6.3
+     - release run
+   * - TT
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - FF
+     - 241.9 to 370.8
+     - 128.9
+     - release run
+     - release run
 
-After scan shift, both resets must be applied before traffic.
+These figures are estimates, because the SRAMs' clock pin loads come from their typical views. We have no
+TT range yet, because the clock-tree check times SS and FF only. Inside one slice the mean insertion from
+the slice's clock pin to its registers is 307.3 ps at SS, 223.8 ps at TT and 177.3 ps at FF, and it
+spreads by 112.7 ps over those registers (slice sign-off, run ``2026-12-23-clean-rebuild``).
 
 Port timing budgets
 ===================
 
-The chip's logic must meet these budgets outside the block, counted from the mean arrival of the clock at
-the block's registers. Each applies to both directions of its interface.
+The chip's logic must meet these budgets outside the block. A budget counts from the mean arrival of
+``clk_core`` at the block's registers, the slices' registers included, and for ``reg_*`` from the mean
+arrival of ``clk_reg`` at the register bridge. It applies to both directions of its interface.
 
 .. list-table::
    :header-rows: 1
@@ -60,35 +99,73 @@ the block's registers. Each applies to both directions of its interface.
      - clock
      - outside the block (ps)
      - earliest change (ps)
+     - setup margin (ps)
+     - hold margin (ps)
    * - ingress
      - ``in_*``
      - ``clk_core``
      - 500
      - 0
+     - release run
+     - release run
    * - egress
      - ``out_*``
      - ``clk_core``
      - 560
      - 0
+     - release run
+     - release run
    * - verdict
      - ``vd_valid``, ``vd_ready``, ``vd_data``
      - ``clk_core``
      - 680
      - 0
+     - -26.1 (run ``2026-12-23-top-repeaters``, RTL 0c9dcbf)
+     - release run
    * - register
      - ``reg_*``
      - ``clk_reg``
      - 5,000
      - 0
+     - release run
+     - release run
    * - test and other
      - ``scan_*``, ``test_mode``, ``mbist_*``
      - ``clk_core``
      - 625 in ``func`` and ``mbist``, 5,000 in ``shift``
      - 0
+     - release run
+     - release run
 
 Each budget is timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 10 fF on every output.
 The reset pins are asynchronous and have no budget. The verdict engines sit across the die, which is why
 their budget is the largest.
+
+A margin is the worst slack over the interface's ports in every mode at SS and FF, as ``make flat-timing``
+reports it with both levels timed flat. The only such figure on record is the verdict port's setup miss
+in run ``2026-12-23-top-repeaters``, from ``vd_data[10]`` to the ``vd_ready`` register in ``func`` and
+``mbist``, where the next state of ``vd_ready`` decoded ``vd_data[11:10]``. RTL 5406a24 drives ``vd_ready``
+from registers alone, so the decode is off that path. In the same run the worst hold slack of the flat
+check was +1.9 ps at FF, and shift passed. The other cells are filled by the release run, which is the
+first flat run of the rebuilt top.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous at the pins. Each is synchronized in its own
+domain on both edges, so it can be asserted and released at any time. Hold each low for at least 4 cycles
+of its own clock, with both clocks running. The two can be applied together or alone.
+
+At power-up, start both clocks, hold both resets low, then release them. The top enters and leaves core
+reset 3 cycles after each edge of ``rst_core_n``, and the slices 2 cycles after the top. While the logic
+behind them is in reset, ``in_tready``, ``vd_ready`` and ``out_tvalid`` are low, and the first beat or
+verdict can be taken in the first cycle in which its port shows ready. What a reset does to a register
+access is given under register access.
+
+A core reset loses every packet held and closes every context. The parser and the inspection engines must
+treat it as the end of all open contexts.
+
+Both resets must be applied after scan shift, before any traffic. A BIST run needs no reset after it.
 
 Rates and back-pressure
 =======================
@@ -135,42 +212,199 @@ context). A typical start is:
 To stop traffic at a packet boundary, clear ``CONTROL.ingress_enable``. ``OCCUPANCY`` shows the cells and
 flows still in use on each slice.
 
-Memory BIST
-===========
-
-BIST runs March C- at speed over all 48 SRAMs at once and takes about 2,560 cycles of ``clk_core``,
-3.2 us at 800 MHz. It can be run in two ways:
-
-- On the tester, hold ``scan_en`` and ``test_mode`` low, run ``clk_core`` at speed and raise
-  ``mbist_mode``. Wait for ``mbist_done``, then read ``mbist_fail``. ``mbist_mode`` may fall at any time
-  after the start, and the run still goes to its end.
-- In the system, write ``BIST_CONTROL.start`` and poll ``BIST_STATUS`` until done. ``BIST_FAIL_SLICE``
-  and ``BIST_FAIL_TOP`` name the failing macros.
-
-While BIST runs, the block is held in reset with its ports idle, so every packet held at the start is lost.
-The register port stays live. When the run ends, the block resumes from its reset state. The result
-stays until the next run or a core reset.
-
 Scan
 ====
 
-The block has 36 scan chains: four at the top on ``scan_in[3:0]`` and eight in each slice. Shift with
-``scan_en`` and ``test_mode`` high and both clocks at 100 MHz. ``test_mode`` holds the clock gates under
-scan control. Chains that cross from one clock domain to the other do so through a lockup latch. The SRAMs
-are not in the chains. The chain lengths of the built design are recorded with its runs.
+The block has 36 scan chains, four at the top and eight in each slice. All of them shifted on the final
+netlists in run ``2026-12-23-top-repeaters`` (``make scan-shift``). The SRAMs are not in the chains, and
+memory BIST covers them.
+
+.. list-table:: Scan chains (run ``2026-12-23-top-repeaters``)
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - level
+     - pins
+     - clocks
+     - flops a chain
+   * - 0 to 3
+     - top
+     - south edge, centre
+     - ``clk_core``, and ``clk_reg`` in three chains
+     - 1,351 and 1,352
+   * - 4 to 11
+     - ``u_slice0``
+     - north edge
+     - ``clk_core``
+     - 633 on bit 4, 632 on the others
+   * - 12 to 19
+     - ``u_slice1``
+     - north edge
+     - ``clk_core``
+     - 633 on bit 12, 632 on the others
+   * - 20 to 27
+     - ``u_slice2``
+     - south edge
+     - ``clk_core``
+     - 633 on bit 20, 632 on the others
+   * - 28 to 35
+     - ``u_slice3``
+     - south edge
+     - ``clk_core``
+     - 633 on bit 28, 632 on the others
+
+A top chain that holds ``clk_reg`` flops passes to them from its ``clk_core`` flops through a lockup latch
+(``DLLx1_ASAP7_75t_L``). The latch is clocked by the clock of the flop before it and is open while that
+clock is low, so the next flop takes the data half a cycle later whatever the skew between the two trees.
+``scan_in`` and ``scan_out`` are timed on ``clk_core``, so such a chain starts on ``clk_core`` flops and
+ends on the ``clk_core`` flop nearest the ``scan_out`` pins, behind a second latch. In run
+``2026-12-23-top-repeaters`` three top chains held ``clk_reg`` flops, which made 6 lockup latches in all.
+The slices' chains are on ``clk_core`` alone and have none. The rebuilt top of run
+``2026-12-23-clean-rebuild`` was stitched with 1,351 flops in every top chain and ``clk_reg`` flops in
+chains 2 and 3 only (4 lockup latches), and it has not been shifted yet.
+
+To shift:
+
+- Hold ``scan_en`` and ``test_mode`` high, ``mbist_mode`` low and both resets high, and drive both clocks
+  from the tester at 100 MHz, in phase. Every port has a budget of 5,000 ps in shift.
+- A ``scan_out`` bit repeats its ``scan_in`` bit after as many shift cycles as its chain holds flops. Every
+  flop inverts, and a chain of odd length ends in an inverter, so the data comes out as it went in. A
+  lockup latch adds no cycle. The longest chain takes 1,352 cycles, 13.5 us.
+- The clock gates (``ICGx1_ASAP7_75t_R``) take their test enable from ``scan_en``, so every gated clock
+  runs in shift. ``test_mode`` drives no logic at either level. At the top it is buffered to the slices'
+  pins, where it ends. It selects the constraints the block was signed off with (high in ``shift``, low in
+  ``func`` and ``mbist``), so the tester must drive it the same way.
 
 During shift the block's outputs follow the chain contents, so the chip must not take them as transfers.
 Scan destroys all functional state, the register file included, so both resets must be applied after it.
+
+Memory BIST
+===========
+
+BIST runs March C- at speed over all 48 SRAMs at once. Its 2,560 accesses and a drain of 16 cycles put
+``mbist_done`` about 2,580 cycles of ``clk_core`` after the start, 3.2 us at 800 MHz. It can be run in two
+ways:
+
+- On the tester, start both clocks with ``clk_core`` at speed, hold ``scan_en`` and ``test_mode`` low,
+  apply and release both resets, then raise ``mbist_mode``. Wait for ``mbist_done``, then read
+  ``mbist_fail``. ``mbist_mode`` may fall at any time after the start, and the run still goes to its end.
+  A new run starts at the next rising edge of ``mbist_mode`` after the run has ended.
+- In the system, write 1 to ``BIST_CONTROL.start`` and poll ``BIST_STATUS`` until ``done`` is set. Then read
+  ``fail``, and ``BIST_FAIL_SLICE`` and ``BIST_FAIL_TOP`` for the failing macros. A start while a run is in
+  progress is ignored.
+
+Both ways set the same result, which the pins and the registers show alike.
+
+.. list-table:: BIST result bits
+   :header-rows: 1
+
+   * - pin or register
+     - bits
+     - set when
+   * - ``mbist_done``
+     - pin
+     - the run has ended
+   * - ``mbist_fail``
+     - pin
+     - the run found a fault (low while ``mbist_done`` is low)
+   * - ``BIST_STATUS`` (0x003)
+     - 0
+     - the run is in progress
+   * - ``BIST_STATUS``
+     - 1
+     - the run has ended (done)
+   * - ``BIST_STATUS``
+     - 2
+     - the run found a fault in any of the 48 SRAMs (fail)
+   * - ``BIST_FAIL_SLICE`` (0x050 + s)
+     - 7:0
+     - data bank b of slice s failed (bit b)
+   * - ``BIST_FAIL_SLICE``
+     - 8
+     - the link memory of slice s failed
+   * - ``BIST_FAIL_SLICE``
+     - 9
+     - the flow-table macro of flows 0 to 127 of slice s failed
+   * - ``BIST_FAIL_SLICE``
+     - 10
+     - the flow-table macro of flows 128 to 255 of slice s failed
+   * - ``BIST_FAIL_TOP`` (0x054)
+     - 3:0
+     - the directory bank of tags with ``tag[1:0]`` = b failed (bit b)
+
+The fail bits are sticky during the run and hold the run's result once it has ended. Every result stays
+until the next start or a core reset.
+
+While BIST runs, the functional logic of both levels is held in reset with its ports idle, so every packet
+held at the start is lost and every context is closed. The register port stays live, the register file and
+the counters keep their values, and ``DIR_ENTRY`` and ``DIR_STATE`` read 0. When the run ends, the block
+resumes from its reset state with the registers as they were written.
 
 Power
 =====
 
 The block takes VDD and VSS only. The grid is fed from bumps at 50 um pitch, alternating VDD and VSS over
-the whole block, each taken as a 20 um opening on the M9 straps beneath it. The chip's bump array must
-match that pitch and pattern, or the static IR figures no longer hold. The IR limit is 3% per rail at 1.25
-times the power-virus power. It is shared as 1.4% for the top and 1.0% inside each slice at the virus's own
-power. The measured drop, the power and the IR maps for both rails come from sign-off and are given in the
-README and runs/. Figures that rest on the SRAM power estimates are marked as estimates there.
+the whole block, each taken as a 20 um opening on the M9 straps beneath it, since the requirements give no
+bump size. On the 379 x 568 um die that is a 7 x 11 array of 77 sites, 38 or 39 a rail. The abstract shows
+VDD on 12 and VSS on 11 M9 straps. The chip's bump array must match that pitch and pattern, or the static
+IR figures no longer hold.
+
+The IR limit is 3% a rail at 1.25 times the power-virus power, which is 2.4% at the virus's own power. It
+is shared as 1.4% for the top and 1.0% inside each slice. Sign-off computes the static drop at SS (0.63 V)
+on the testbench's power-virus run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - virus power
+     - VDD drop
+     - VSS drop
+     - limit a rail
+     - run
+   * - slice, each of four
+     - 103.29 mW
+     - 0.559%
+     - 0.568%
+     - 1.0%
+     - ``2026-12-23-clean-rebuild``
+   * - top, from the bumps to the slice pins
+     - 416.35 mW for the whole block
+     - 1.089%
+     - 0.831%
+     - 1.4%
+     - ``2026-12-23-top-repeaters``
+
+Added, the worst drops of the two levels in those runs come to 1.65% on VDD and 1.40% on VSS at the virus
+power, or 2.06% and 1.75% at 1.25 times it.
+
+- Every figure in the table is an estimate, because it rests on the given macro powers, 6 mW for each
+  256x128 data bank and 3 mW for each smaller macro at the virus load.
+- The slice's figures are taken over the virus window (601 ns). The top's run came before sign-off took
+  power and IR from that window and used the whole virus run, so the release run replaces its row. Its
+  drops are those that ``make ir-maps`` read from the run's sign-off results.
+- On the same top, ``make ir-top``, which draws each slice's current along its supply straps, read 1.036%
+  on VDD and 0.790% on VSS.
+- The activity comes from a simulation without cell delays, so glitch power is left out (a note of
+  sign-off's power check).
+
+The IR maps of both rails at both levels are listed in the README.
+
+Known limits
+============
+
+- The SRAM models have typical timing views only, which are used at SS and FF as well, with a derate of
+  10% (twice the OCV). Timing and clock figures that involve the SRAMs are estimates.
+- The kit has one RC extraction corner, so every corner is timed on the same parasitics.
+- The macro powers are given figures, so every power and IR figure is an estimate.
+- ``vd_ready`` falls for all four slices while one slice's egress is held, and the timeout scanner stops
+  with it (see Rates and back-pressure). A timeout can then come up to one stamp period late
+  (*lilypad-phb design specification*, section Stamp and prescaler).
+- Packets shorter than 64 bytes, contexts of one packet on all four slices, and tags that all fall in one
+  directory bank run below line rate (see Rates and back-pressure).
+- The insertion from the block's clock pin has not been measured at TT.
+- The rebuilt top (RTL 5406a24) has not been through its ECO, sign-off or our own checks. Until its flat
+  timing passes, the verdict port's miss of run ``2026-12-23-top-repeaters`` stays among the open items.
 
 Hand-off views
 ==============
