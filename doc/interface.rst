@@ -216,7 +216,7 @@ Clocks, resets and test (north and south edges)
    * - ``test_mode``
      - in
      - 1
-     - scan test mode; holds clock gates under scan control
+     - scan test mode, reserved for the tester: it reaches no logic, and the clock gates open on ``scan_en``
    * - ``scan_in``
      - in
      - 36
@@ -449,7 +449,7 @@ specification.
    * - ``test_mode``
      - in
      - 1
-     - scan test mode
+     - scan test mode, reserved: it reaches no cell of the slice
    * - ``scan_in``
      - in
      - 8
