@@ -2771,6 +2771,89 @@ module lilypad_phb_tb;
       give_tag(timed_tags[i]);
   endtask
 
+  // A slice's contexts time out while verdicts for the other slices hold every bank scanner off
+  // for more than 48 cycles, so the scanners issue at once. Forwards for the slice then follow
+  // back to back with its egress held, and its last credits go while the port takes a verdict
+  // every cycle and the scanners issue. No credit may be used twice.
+  task automatic credit_overrun_case(input int slice);
+    localparam int TIMED = 32;
+    localparam int RULED = 24;
+    localparam int OTHERS = 64;
+    int timed_tags[TIMED];
+    int ruled_tags[RULED];
+    int other_tags[3][OTHERS];
+    packet_record timed[TIMED];
+    packet_record ruled[RULED];
+    packet_record other[3][OTHERS];
+    longint timeouts_before;
+    longint timeouts;
+    longint set_cycle;
+    longint start;
+
+    reg_write_ok(REG_PRESCALE, 15);
+    reg_write_ok(REG_DEFAULT_ACTION, 32'hAA);
+    reg_write_ok(REG_TIMEOUT, 0);
+    for (int i = 0; i < TIMED; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, timed_tags[i]);
+      timed[i] = queue_packet(slice, timed_tags[i], 64);
+    end
+    wait_finished(timed[TIMED - 1]);
+    while (cycle < timed[0].first_cycle + 16 * 400)
+      step(16);
+
+    set_ready(slice, READY_HOLD);
+    for (int i = 0; i < RULED; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, ruled_tags[i]);
+      ruled[i] = queue_packet(slice, ruled_tags[i], 64);
+    end
+    for (int o = 0; o < 3; o++)
+      for (int i = 0; i < OTHERS; i++) begin
+        take_tag_wait(0, NUM_TAGS - 1, 1, other_tags[o][i]);
+        other[o][i] = queue_packet((slice + 1 + o) % 4, other_tags[o][i], 64);
+      end
+    wait_finished(ruled[RULED - 1]);
+    for (int o = 0; o < 3; o++)
+      wait_finished(other[o][OTHERS - 1]);
+    step(40);
+
+    // Scanners held off, then the slice's forwards
+    read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts_before);
+    for (int i = 0; i < OTHERS; i++)
+      for (int o = 0; o < 3; o++)
+        queue_verdict(other_tags[o][i], ACTION_FORWARD);
+    for (int i = 0; i < RULED; i++)
+      queue_verdict(ruled_tags[i], ACTION_FORWARD);
+    reg_write_ok(REG_TIMEOUT, 300);
+    set_cycle = reg_ack_cycle;
+    step(1000);
+
+    // Egress let go, so every forward and timeout completes
+    set_ready(slice, READY_ALWAYS);
+    wait_verdicts_sent();
+    start = cycle;
+    do begin
+      step(100);
+      read_counter(REG_TOP_EVENT + EVENT_TIMEOUT, timeouts);
+    end while (timeouts < timeouts_before + TIMED && cycle - start < 8000);
+    reg_write_ok(REG_TIMEOUT, 0);
+    for (int i = 0; i < TIMED; i++)
+      void'(model.scanner_verdict(timed_tags[i], ACTION_DROP, 0, set_cycle - 60, cycle, 1'b0));
+    wait_egress_quiet(200, 8000);
+    if (timeouts != timeouts_before + TIMED)
+      fail($sformatf("slice %0d: %0d of %0d timeouts issued in the credit overrun", slice, timeouts - timeouts_before, TIMED));
+    for (int i = 0; i < RULED; i++) begin
+      if (ruled[i].fate != FATE_RELEASED)
+        fail($sformatf("slice %0d: packet %0d, ruled forward in the credit overrun, was not released", slice,
+                       ruled[i].id));
+      give_tag(ruled_tags[i]);
+    end
+    for (int i = 0; i < TIMED; i++)
+      give_tag(timed_tags[i]);
+    for (int o = 0; o < 3; o++)
+      for (int i = 0; i < OTHERS; i++)
+        give_tag(other_tags[o][i]);
+  endtask
+
   task automatic test_backpressure();
     int tags[160];
     packet_record packet;
@@ -2820,6 +2903,8 @@ module lilypad_phb_tb;
 
     for (int s = 0; s < 4; s++)
       credit_race_case(s);
+    for (int s = 0; s < 4; s++)
+      credit_overrun_case(s);
     finish_phase("backpressure");
   endtask
 
