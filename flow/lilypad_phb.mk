@@ -214,14 +214,32 @@ check-grid-bad-input: $(RESULTS)/2_floorplan.odb
 
 # HAND-OFF
 # The top's layout, abstract, netlist and parasitics, with the constraints
-# of every mode.
-HANDOFF = $(PROJECT_DIR)/build/handoff/lilypad_phb
+# of every mode, and one Liberty view a corner. Each view is written in a
+# session of its own, with the slices' views of the same corner. The kit's
+# extraction rules hold one RC corner, so one SPEF serves all three.
+HANDOFF      = $(PROJECT_DIR)/build/handoff/lilypad_phb
+VIEW_CORNERS = slow fast typical
+VIEWS        = $(foreach corner,$(VIEW_CORNERS),$(FINAL)/lilypad_phb_$(corner).lib)
+VIEW_INPUTS  = $(TOP)/views.tcl $(SHARED)/view_limits.tcl $(SDC)/func.sdc $(ROUTED_COPIES) $(ROUTED_TYPICAL)
 
-handoff: $(FINAL)/6_final.odb $(FINAL)/6_final.gds
+.PHONY: views
+views: $(VIEWS)
+
+$(STAMPS)/views.key: $(STAMPS)/final.key FORCE
+	@$(call stage_key,final,,$(VIEW_INPUTS),)
+
+$(VIEWS) &: $(STAMPS)/views.key $(FINAL)/6_final.odb
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) FLOW_VARIANT=eco VIEW_CORNER=$$corner ECO_SLICE_TYPICAL_LIB=$(ROUTED_TYPICAL) \
+	    RUN_SCRIPT=$(TOP)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+handoff: $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(VIEWS)
 	@mkdir -p $(HANDOFF)
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP)/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef HANDOFF_DIR=$(HANDOFF) run
 	cp $(FINAL)/6_final.gds $(HANDOFF)/lilypad_phb.gds
 	cp $(FINAL)/6_final.v $(HANDOFF)/lilypad_phb.v
 	cp $(FINAL)/6_final.spef $(HANDOFF)/lilypad_phb.spef
+	cp $(VIEWS) $(HANDOFF)/
 	for mode in func shift mbist; do cp $(SDC)/$$mode.sdc $(HANDOFF)/lilypad_phb_$$mode.sdc || exit 1; done
 	ls -l $(HANDOFF)
