@@ -141,7 +141,8 @@ $(VIEWS) &: $(STAMPS)/views.key $(FINAL)/6_final.odb
 	done
 
 # HAND-OFF
-# GDS, LEF, Liberty, netlist, parasitics and each mode's constraints.
+# GDS, LEF, Liberty, netlist, parasitics and each mode's constraints. The
+# kit's extraction rules hold one RC corner, so one SPEF serves all three.
 
 $(HANDOFF)/phb_slice.gds: $(VIEWS)
 	mkdir -p $(HANDOFF)
@@ -149,7 +150,7 @@ $(HANDOFF)/phb_slice.gds: $(VIEWS)
 	cp $(FINAL)/6_final.v $(HANDOFF)/phb_slice.v
 	cp $(FINAL)/6_final.spef $(HANDOFF)/phb_slice.spef
 	cp $(VIEWS) $(HANDOFF)/
-	cp $(SDC)/func.sdc $(SDC)/shift.sdc $(SDC)/mbist.sdc $(HANDOFF)/
+	for mode in func shift mbist; do cp $(SDC)/$$mode.sdc $(HANDOFF)/phb_slice_$$mode.sdc || exit 1; done
 
 # CI PLACEMENT
 # CI places the same floorplan without the timing- and routability-driven
