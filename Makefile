@@ -46,6 +46,7 @@ check-function:
 -include scripts/ir_top.mk
 -include scripts/mutant_proofs.mk
 -include scripts/synth_breakdown.mk
+-include scripts/handoff_check.mk
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS and their hand-off views, the slice's
