@@ -175,42 +175,56 @@ README and runs/. Figures that rest on the SRAM power estimates are marked as es
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from a clean checkout and the installed tools, under
-``build/handoff/``, one folder a level. They are built files and are not committed.
+``make slice-handoff`` and ``make top-handoff`` write each level's views into ``build/handoff/LEVEL/``,
+where LEVEL is ``phb_slice`` or ``lilypad_phb``, from a clean checkout and the installed tools. They are
+built files and are not committed. Until the design is signed off at every level, the README says so, and
+the views come from the best routed database.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``lilypad_phb``
-     - ``phb_slice``
-     - note
-   * - GDS
-     - yes
-     - yes
-     - the top's GDS contains the slices
-   * - LEF abstract
-     - yes
-     - yes
-     - from the routed database; the slice's obstructions cover M1 to M6 over the whole slice but a 1 um
-       strip along the edge opposite its pins, where the top may route
-   * - Liberty timing model
-     - slow and fast
-     - slow and fast
-     - each corner written in a session of its own, from the ``func`` constraints
-   * - netlist
-     - yes
-     - yes
-     - final Verilog, with scan
-   * - SPEF
-     - slow and fast
-     - slow and fast
-     - extracted from the final layout
-   * - SDC
-     - ``func``, ``shift``, ``mbist``
-     - ``func``, ``shift``, ``mbist``
-     - the constraints the block was signed off with
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the final layout; the top's GDS contains the slices
+   * - ``LEVEL.lef``
+     - the abstract of the routed database; the slice's obstructions cover M1 to M6 over the whole slice
+       but a 1 um strip along the edge opposite its pins, where the top may route
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - the timing model at SS, TT and FF, written from the ``func`` constraints in a session of its own for
+       each corner; the top's model times the slices by their own view of the same corner
+   * - ``LEVEL.v``
+     - the final netlist, with scan
+   * - ``LEVEL.spef``
+     - the parasitics extracted from the final layout, for all three corners
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - the constraints of each mode, as the level was signed off with them
+   * - ``timing/LEVEL_MODE_CORNER.rpt``
+     - the timing report of each mode (``func``, ``shift``, ``mbist``) at each corner (``ss``, ``tt``,
+       ``ff``), written by ``make timing-reports``
+   * - ``timing/lilypad_phb_flat_MODE_CORNER.rpt``
+     - at the top only, the flat timing of the hierarchy, slices included, for each mode and corner
 
-Timing reports for every mode and corner, and the IR maps, are written by sign-off with each level's run.
-The design is being built, so no view has been produced yet. Until the design is signed off at every
-level, the README says so, and the views come from the best routed database.
+Every input of a timing model carries a ``max_transition`` and every output a ``max_capacitance``, so the
+chip's repair and sign-off judge the wires to the block's pins. An input gets the slew limit of its loads
+inside the level, less the slew that the wire to them adds. An output gets its driver's load limit, less
+the level's own wire and pins. An input that reaches no cell (``test_mode`` in the slice, the reserved
+``vd_data[31:26]`` at the top) gets the cells' own slew limit.
+
+``make handoff-check`` fails unless every file of the table is present and not empty at both levels, and
+the LEF macro, the Liberty cell at each corner and the netlist's module give the same pins, bit by bit,
+in name and direction. ``VDD`` and ``VSS`` are compared between the LEF and the Liberty views only, since
+the netlist has no supply ports.
+
+Known limits
+------------
+
+- The kit has one RC corner. Its OpenRCX extraction rules hold a single density model, and OpenRCX
+  skips extraction when a second process corner is defined on them (RCX-0222), so one SPEF serves SS,
+  TT and FF. The corners
+  differ in their cells alone, and no wire corner is covered.
+- The timing models are written from an ideal edge at every input. Their arcs vary with the output load
+  but not with the input slew, which the ``max_transition`` of each pin bounds.
+- The models are of ``func`` mode. ``shift`` and ``mbist`` are given by their SDC and timing reports.
+- Timing reports for every mode and corner, and the IR maps, are also written by sign-off with each
+  level's run.
