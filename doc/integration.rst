@@ -221,8 +221,7 @@ Known limits
 
 - The kit has one RC corner. Its OpenRCX extraction rules hold a single density model, and OpenRCX
   skips extraction when a second process corner is defined on them (RCX-0222), so one SPEF serves SS,
-  TT and FF. The corners
-  differ in their cells alone, and no wire corner is covered.
+  TT and FF. The corners differ in their cells alone, and no wire corner is covered.
 - The timing models are written from an ideal edge at every input. Their arcs vary with the output load
   but not with the input slew, which the ``max_transition`` of each pin bounds.
 - The models are of ``func`` mode. ``shift`` and ``mbist`` are given by their SDC and timing reports.
