@@ -54,7 +54,9 @@ module phb_top_verdict (
   // SKID REGISTER
   // Every word taken at the port is registered before it is decoded. A word
   // with the reserved action stays in the skid register for one cycle and goes
-  // no further.
+  // no further. The word is loaded in every cycle and only read while
+  // skid_valid is set, so vd_valid, at the end of the channel wire, steers
+  // three flops and no load enable.
   logic        take;
   logic        reserved;
   logic        skid_valid;
@@ -78,11 +80,9 @@ module phb_top_verdict (
       event_accepted <= take;
       event_reserved <= take & reserved;
     end
-    if (take) begin
-      skid_tag    <= vd_data[9:0];
-      skid_action <= vd_data[11:10];
-      skid_length <= vd_data[25:12];
-    end
+    skid_tag    <= vd_data[9:0];
+    skid_action <= vd_data[11:10];
+    skid_length <= vd_data[25:12];
   end
 
   // ARRIVAL ORDER AGAINST LOOKUPS
@@ -90,9 +90,7 @@ module phb_top_verdict (
   // slice s's register. A lookup taken in the same cycle goes after the verdict. The bit
   // is a don't-care while that register is empty.
   always_ff @(posedge clk) begin
-    if (take) begin
-      skid_before <= lookup_take | ~lookup_held;
-    end
+    skid_before <= lookup_take | ~lookup_held;
   end
 
   // BANK QUEUES
