@@ -13,6 +13,7 @@ help:
 	@echo "top stages:   make top-synth | top-floorplan | top-place | top-cts | top-route | top-final | top-handoff"
 	@echo "sign-off:     make check-function | signoff"
 	@echo "reports:      make synth-breakdown | synth-breakdown-slice [NUM_BANKS=4] | synth-breakdown-bad-input"
+	@echo "timing:       make timing-reports | timing-reports-record RUN=<name> | timing-reports-bad-input"
 
 # SIMULATION AND MODELS
 sim sim-banks4:
@@ -46,6 +47,7 @@ check-function:
 -include scripts/ir_top.mk
 -include scripts/mutant_proofs.mk
 -include scripts/synth_breakdown.mk
+-include scripts/timing_reports.mk
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS and their hand-off views, the slice's

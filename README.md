@@ -102,6 +102,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 | `make -f flow/lilypad_phb.mk check-grid-bad-input` | the top floorplan's supply cut check on a slice pin cut laid under a strap, which it must stop on |
 | `make scan-shift`, `scan-shift-slice`, `four-state`, `scan-port-proof` | the project's own gate-level checks: a shift through every chain, a four-state run after reset, and the proof that nothing samples `scan_in` outside shift |
 | `make flat-timing`, `clock-tree`, `vt-share`, `outline`, `ir-maps`, `ir-top` | the project's own checks on the final databases: flat timing of the hierarchy in every mode at SS and FF, clock insertion and skew across slices, the SLVT share, the outline targets, the IR maps from the sign-off run, and the top's IR drop with each slice drawing its current along its supply straps |
+| `make timing-reports`, `timing-reports-record RUN=<name>` | an OpenSTA report for each level (the slice alone, the top with the slices' Liberty views, the flat hierarchy), mode and corner, 27 in all, from the final netlists and SPEFs into `build/handoff/LEVEL/timing/`; the record copies them into `runs/<name>/timing/` |
 | `make check-function` | sign-off's function group at both levels |
 | `make signoff` | both levels to GDS and their hand-off views, `signoff run` at each level, and the project's own checks |
 
