@@ -212,5 +212,18 @@ Hand-off views
      - the constraints the block was signed off with
 
 Timing reports for every mode and corner, and the IR maps, are written by sign-off with each level's run.
+
+``make timing-reports`` writes a further OpenSTA report for each level, mode and corner (SS, TT and FF),
+27 in all, from the final netlists and SPEFs into ``build/handoff/phb_slice/timing/`` and
+``build/handoff/lilypad_phb/timing/``. The levels are the slice alone, the top with each slice by its
+Liberty view, and the flat hierarchy with each slice by its own netlist and SPEF. Each report names the
+files it read and gives, for each path group, the worst slack, the total negative slack and the failing
+endpoints, then the slew, capacitance and fanout violations, the endpoints left without a check, and the
+worst setup and hold path of each group with its clock paths. The SRAMs have typical views only, so every
+figure in these reports is an estimate.
+
+In scan shift these reports hold each clock gate's test enable unknown. With the enable at a constant 1,
+the kit's Liberty makes a conditional arc for the falling edge hold, and OpenSTA then drops the gate's
+arc for the rising edge, which left 3,077 endpoints of the slice without a check.
 The design is being built, so no view has been produced yet. Until the design is signed off at every
 level, the README says so, and the views come from the best routed database.

@@ -11,18 +11,21 @@ proc write_line {{text ""}} {
   close $file
 }
 
-# Paths under the build folder are written from build/, those of the
-# project from its root and those of the kit from $FLOW_HOME.
+# Files of the project and of its own build folder are named from the
+# project's root and those of the kit from $FLOW_HOME. A build folder read
+# from elsewhere keeps its absolute path.
 proc resolved {path} {
   file dirname [file normalize $path/x]
 }
 
 proc project_path {path} {
   set path [file normalize $path]
-  foreach {base shown} [list [resolved $::env(REPORT_BUILD)] build [resolved $::env(REPORT_ROOT)] {} \
-                             [resolved $::env(FLOW_HOME)] {$FLOW_HOME}] {
+  foreach {base shown} [list [resolved $::env(REPORT_ROOT)/build] build [resolved $::env(REPORT_ROOT)] {} \
+                             [resolved $::env(FLOW_HOME)] {$FLOW_HOME} \
+                             [resolved $::env(REPORT_BUILD)] $::env(REPORT_BUILD)] {
     if {[string first $base/ $path] == 0} {
-      return [string trimleft $shown/[string range $path [string length $base/] end] /]
+      set rest [string range $path [string length $base/] end]
+      return [expr {$shown eq "" ? $rest : "$shown/$rest"}]
     }
   }
   return $path
@@ -70,9 +73,6 @@ foreach spef $spefs {
 }
 foreach library $libraries {
   write_line [format "%-10s %s" liberty [project_path $library]]
-}
-if {[resolved $::env(REPORT_BUILD)] ne [resolved $::env(REPORT_ROOT)/build]} {
-  write_line [format "%-10s %s" build "read from $::env(REPORT_BUILD)"]
 }
 write_line "estimate   The SRAMs have typical views only, which are read at every corner, so every"
 write_line "           figure in this report is an estimate."
@@ -173,6 +173,29 @@ if {$level eq "lilypad_phb_flat"} {
 }
 set_propagated_clock [all_clocks]
 write_line [format "%-10s %s" clocks "[join [lmap clock [all_clocks] {get_full_name $clock}] {, }], propagated"]
+
+# CLOCK GATES IN SCAN SHIFT
+# With its test enable at a constant 1, a clock gate's conditional arc from
+# CLK to GCLK, which the kit's Liberty gives for the falling edge only,
+# holds, and OpenSTA then drops the unconditional arc that carries the
+# rising edge: every flop behind the gate loses its checks. Test enables
+# that read 1 are held unknown to keep both edges. Their own enable checks
+# are left without data and are not counted as unconstrained below. The
+# port budgets' reference register was chosen before this, by the SDC.
+set held {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set pin [get_pins -quiet [get_full_name $cell]/SE]
+  if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend held $pin
+  }
+}
+if {[llength $held]} {
+  suppress_msg 1521
+  set_logic_dc $held
+  write_line [format "%-10s %s" gates "[llength $held] clock gates with the test enable at 1, held unknown\
+    so that the rising clock edge passes (the port budgets' reference register is the SDC's)"]
+}
+set held_names [lmap pin $held {get_full_name $pin}]
 
 # SLACK BY PATH GROUP
 # The worst slack, the total of the negative slacks and the failing
@@ -287,9 +310,12 @@ foreach line $lines {
 if {[llength $names] != $unconstrained} {
   error "check_setup counts $unconstrained unconstrained endpoints and lists [llength $names]."
 }
+set names [lmap name $names {expr {$name in $held_names ? [continue] : $name}}]
+set left_out [expr {$unconstrained - [llength $names]}]
+set unconstrained [llength $names]
 write_line
 write_line "UNCONSTRAINED ENDPOINTS"
-write_line "$unconstrained endpoints without a setup or hold check"
+write_line "$unconstrained endpoints without a setup or hold check[expr {$left_out ? ", besides $left_out held test enables" : ""}]"
 foreach name [lrange $names 0 9] {
   write_line "  $name"
 }
