@@ -82,7 +82,8 @@ $(TIMING_REPORTS_SLICE_NETLIST) $(TIMING_REPORTS_SLICE_SPEF) &: $(TIMING_REPORTS
 endif
 ifneq ($(TIMING_REPORTS_TOP_STAGE),6_final)
 $(TIMING_REPORTS_TOP_NETLIST) $(TIMING_REPORTS_TOP_SPEF) &: $(TIMING_REPORTS_TOP_RESULTS)/$(TIMING_REPORTS_TOP_STAGE).odb $(TIMING_REPORTS_SCRIPTS)/extract_views.tcl
-	$(call TIMING_REPORTS_EXTRACT,$<,$(TIMING_REPORTS_TOP_NETLIST),$(TIMING_REPORTS_TOP_SPEF),$(call TIMING_REPORTS_LIBERTY,lilypad_phb,ss))
+	$(call TIMING_REPORTS_EXTRACT,$<,$(TIMING_REPORTS_TOP_NETLIST),$(TIMING_REPORTS_TOP_SPEF),$(call TIMING_REPORTS_SRAM,fakeram7_256x32) \
+	  $(TIMING_REPORTS_SLICE_VIEWS)/phb_slice_slow.lib)
 endif
 
 # Arguments: database, netlist, SPEF, macro Liberty.
@@ -159,8 +160,9 @@ timing-reports:
 
 # RECORD
 # The reports of a run, copied into its record.
-timing-reports-record: timing-reports
+timing-reports-record:
 	@test -n "$(RUN)" || { echo "name the run: make timing-reports-record RUN=<name>"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(TIMING_REPORTS_MK) timing-reports
 	@mkdir -p $(TIMING_REPORTS_ROOT)/runs/$(RUN)/timing
 	@cp $(TIMING_REPORTS_ALL) $(TIMING_REPORTS_ROOT)/runs/$(RUN)/timing/
 	@echo "$(words $(TIMING_REPORTS_ALL)) reports copied into runs/$(RUN)/timing"
