@@ -224,6 +224,7 @@ figure in these reports is an estimate.
 
 In scan shift these reports hold each clock gate's test enable unknown. With the enable at a constant 1,
 the kit's Liberty makes a conditional arc for the falling edge hold, and OpenSTA then drops the gate's
-arc for the rising edge, which left 3,077 endpoints of the slice without a check.
+arc for the rising edge. On the final slice of run ``2026-12-23-clean-rebuild`` that left 3,077 endpoints
+without a check, and none with the enables held.
 The design is being built, so no view has been produced yet. Until the design is signed off at every
 level, the README says so, and the views come from the best routed database.
