@@ -212,6 +212,8 @@ Hand-off views
      - the constraints the block was signed off with
 
 Timing reports for every mode and corner, and the IR maps, are written by sign-off with each level's run.
+The design is being built, so no view has been produced yet. Until the design is signed off at every
+level, the README says so, and the views come from the best routed database.
 
 ``make timing-reports`` writes a further OpenSTA report for each level, mode and corner (SS, TT and FF),
 27 in all, from the final netlists and SPEFs into ``build/handoff/phb_slice/timing/`` and
@@ -226,5 +228,3 @@ In scan shift these reports hold each clock gate's test enable unknown. With the
 the kit's Liberty makes a conditional arc for the falling edge hold, and OpenSTA then drops the gate's
 arc for the rising edge. On the final slice of run ``2026-12-23-clean-rebuild`` that left 3,077 endpoints
 without a check, and none with the enables held.
-The design is being built, so no view has been produced yet. Until the design is signed off at every
-level, the README says so, and the views come from the best routed database.
