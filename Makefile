@@ -14,6 +14,7 @@ help:
 	@echo "sign-off:     make check-function | signoff"
 	@echo "reports:      make synth-breakdown | synth-breakdown-slice [NUM_BANKS=4] | synth-breakdown-bad-input"
 	@echo "pin map:      make pin-map | pin-map-bad-input"
+	@echo "timing:       make timing-reports | timing-reports-record RUN=<name> | timing-reports-bad-input"
 
 # SIMULATION AND MODELS
 sim sim-banks4:
@@ -49,6 +50,7 @@ check-function:
 -include scripts/pin_map.mk
 -include scripts/synth_breakdown.mk
 -include scripts/handoff_check.mk
+-include scripts/timing_reports.mk
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS and their hand-off views, the slice's

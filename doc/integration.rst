@@ -450,6 +450,20 @@ the LEF macro, the Liberty cell at each corner and the netlist's module give the
 in name and direction. ``VDD`` and ``VSS`` are compared between the LEF and the Liberty views only, since
 the netlist has no supply ports.
 
+``make timing-reports`` writes a further OpenSTA report for each level, mode and corner (SS, TT and FF),
+27 in all, from the final netlists and SPEFs into ``build/handoff/phb_slice/timing/`` and
+``build/handoff/lilypad_phb/timing/``. The levels are the slice alone, the top with each slice by its
+Liberty view, and the flat hierarchy with each slice by its own netlist and SPEF. Each report names the
+files it read and gives, for each path group, the worst slack, the total negative slack and the failing
+endpoints, then the slew, capacitance and fanout violations, the endpoints left without a check, and the
+worst setup and hold path of each group with its clock paths. The SRAMs have typical views only, so every
+figure in these reports is an estimate.
+
+In scan shift these reports hold each clock gate's test enable unknown. With the enable at a constant 1,
+the kit's Liberty makes a conditional arc for the falling edge hold, and OpenSTA then drops the gate's
+arc for the rising edge. On the final slice of run ``2026-12-23-clean-rebuild`` that left 3,077 endpoints
+without a check, and none with the enables held.
+
 Known limits
 ------------
 
