@@ -1337,15 +1337,24 @@ Their notes follow.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 5406a24, the last change to ``rtl/`` and ``macros/``. The freeze before it,
-at 0c9dcbf, was reopened for one reason from a report. The flat timing report of run
-``2026-12-23-top-repeaters`` missed setup by 26.1 ps at SS in func and mbist, from ``vd_data[10]`` to the
-``vd_ready`` register in ``u_verdict``. The next state of ``vd_ready`` decoded the reserved action
-(``vd_data[11:10]``) at the end of the wire from the north pins down the channel. We count port budgets
-from the mean clock arrival at every register of the block, the slices' registers included, so the flat
-check judges the interface as it is handed over, and the miss was one of the design. In 5406a24 every word
-taken at the port goes into the skid register before it is decoded, and ``vd_ready`` is driven from
-registers alone. The uncontended verdict latency stays at 9 cycles in the bench. ``NUM_BANKS`` stays at eight;
+The RTL is frozen at commit ae8757b, the last change to ``rtl/`` and ``macros/``. The two freezes before
+it were each reopened for one reason from a report.
+
+- At 0c9dcbf, the flat timing report of run
+  ``2026-12-23-top-repeaters`` missed setup by 26.1 ps at SS in func and mbist, from ``vd_data[10]`` to the
+  ``vd_ready`` register in ``u_verdict``. The next state of ``vd_ready`` decoded the reserved action
+  (``vd_data[11:10]``) at the end of the wire from the north pins down the channel. We count port budgets
+  from the mean clock arrival at every register of the block, the slices' registers included, so the flat
+  check judges the interface as it is handed over, and the miss was one of the design. In 5406a24 every word
+  taken at the port goes into the skid register before it is decoded, and ``vd_ready`` is driven from
+  registers alone.
+- At 5406a24, the flat timing report of run ``2026-12-23-clean-rebuild`` missed setup by 5.1 ps at SS in
+  func and mbist, from ``vd_valid`` to ``u_verdict.skid_tag[4]`` (7 endpoints). ``vd_valid`` still gated
+  the load enable of the 26-bit skid word after the channel wire. In ae8757b the skid word and its arrival
+  bits are loaded in every cycle, because they are read only while ``skid_valid`` is set, so ``vd_valid``
+  reaches three flops through one gate.
+
+The uncontended verdict latency stays at 9 cycles in the bench. ``NUM_BANKS`` stays at eight;
 the bench passes at four banks too, and the slice's count at four banks is given under cell counts. The outline of run
 ``2026-12-23-top-repeaters`` is 378.98 x 568.35 um with 11.964 um channels. A later RTL change needs a
 reason from a report, a review or a failing test. Coverage is among the checks run on every landing.
