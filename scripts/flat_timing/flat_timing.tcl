@@ -93,6 +93,23 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK GATES IN SCAN SHIFT
+# A clock gate whose test enable is a constant 1 keeps only the kit's
+# conditional CLK to GCLK arc, which carries the falling edge, so every flop
+# behind it would lose its checks. Such test enables are held unknown.
+set held {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set pin [get_pins -quiet [get_full_name $cell]/SE]
+  if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend held $pin
+  }
+}
+if {[llength $held]} {
+  suppress_msg 1521
+  set_logic_dc $held
+  say "clock gates: [llength $held] test enables at 1 held unknown"
+}
+
 # SETUP AND HOLD
 say "clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 foreach {check side} {setup max hold min} {

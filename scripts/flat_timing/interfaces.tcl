@@ -1,6 +1,7 @@
-# The worst setup and hold slack over the ports of each interface of the
-# block, as the flat netlist times them from the port budgets. An interface
-# with no constrained path in this mode is reported as such and not judged.
+# The worst setup and hold slack of the paths from each interface's inputs
+# and to its outputs, as the flat netlist times them from the port budgets.
+# A port held constant in the mode starts or ends no path, and an interface
+# with no path in this mode is reported as such and not judged.
 set interfaces {
   in_*   {in_*}
   out_*  {out_*}
@@ -15,25 +16,35 @@ foreach {interface patterns} $interfaces {
   if {![llength $ports]} {
     error "No ports match $patterns."
   }
-  # A port that reaches no pin (the reserved verdict bits) carries a
-  # meaningless slack, so it is counted apart.
-  set connected {}
+  # The reserved verdict bits reach no pin, so they are counted apart.
+  set inputs {}
+  set outputs {}
+  set unconnected 0
   foreach port $ports {
-    if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]} {
-      lappend connected $port
+    if {![llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]} {
+      incr unconnected
+    } elseif {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
     }
   }
-  set line [format "     interface %-6s %3d ports, %2d unconnected" $interface [llength $connected] \
-    [expr {[llength $ports] - [llength $connected]}]]
+  set line [format "     interface %-6s %3d ports, %2d unconnected" $interface [expr {[llength $ports] - $unconnected}] $unconnected]
   foreach {check side} {setup max hold min} {
+    # Each path end is read before the next search, which frees it.
     set worst ""
-    foreach port $connected {
-      set slack [get_property $port slack_$side]
-      if {$slack eq "" || abs($slack) > 1e20} {
+    foreach {option group role} [list -from $inputs startpoint -to $outputs endpoint] {
+      if {![llength $group]} {
         continue
       }
-      if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name $port]]
+      foreach path_end [find_timing_paths $option $group -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$slack eq "" || abs($slack) > 1e20} {
+          continue
+        }
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path_end $role]]]
+        }
       }
     }
     if {$worst eq ""} {
