@@ -254,12 +254,15 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        mean clock arrival at every register of the block, slices included. ``vd_ready``'s next state
        decoded ``vd_data[11:10]`` after the wire down the channel, and the flat hierarchy missed setup by
        26.1 ps at SS (runs/ 2026-12-23-top-repeaters). Sign-off at the top times its own registers only
-       and passed the same path.
+       and passed the same path. With that fixed, ``vd_valid`` still gated the 26-bit skid word's load
+       enable after the same wire, 5.1 ps short at SS (runs/ 2026-12-23-clean-rebuild).
      - serious
      - Every taken word goes into the skid register before it is decoded. In-flight counting starts from
        the skid register, and the room check keeps one more credit while the port is ready, so
-       ``vd_ready`` comes from registers alone.
+       ``vd_ready`` comes from registers alone. The skid word loads in every cycle and is read only while
+       ``skid_valid`` is set, so ``vd_valid`` reaches three flops (RTL ae8757b).
      - ``make flat-timing`` at SS and FF in every mode, with the worst setup and hold slack of each
        interface (``in_*``, ``out_*``, ``vd_*``, ``reg_*``, scan, BIST, reset); ``+test=workload``
        (verdict latency)
-     - bench run passes (verdict latency 9 cycles); flat run planned on the rebuilt top
+     - bench run passes (verdict latency 9 cycles); flat run of 2026-12-23-clean-rebuild (RTL 5406a24)
+       passes every interface but ``vd_*`` at SS; flat run of the top rebuilt from ae8757b planned
