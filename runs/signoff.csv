@@ -3,21 +3,21 @@ lilypad_phb,bench_egress_gbps,102.4
 lilypad_phb,bench_ingress_gbps,102.4
 lilypad_phb,bench_one_bank_gbps,200.7
 lilypad_phb,bench_verdict_latency_cycles,9
-lilypad_phb,bench_window_end_ns,3793
-lilypad_phb,bench_window_start_ns,2543
-lilypad_phb,cell_area_um2,5726.62
+lilypad_phb,bench_window_end_ns,1998
+lilypad_phb,bench_window_start_ns,1396
+lilypad_phb,cell_area_um2,5760.46
 lilypad_phb,core_area_um2,212731
 lilypad_phb,die_area_um2,215396
-lilypad_phb,excepted_endpoints,456
+lilypad_phb,excepted_endpoints,448
 lilypad_phb,exceptions,23
-lilypad_phb,hold_slack_ns,0.002711
+lilypad_phb,hold_slack_ns,0.007165
 lilypad_phb,max_delays_ns,1.25
 lilypad_phb,period_ns,1.25
-lilypad_phb,power_mw,416.348
-lilypad_phb,setup_slack_ns,0.005503
-lilypad_phb,synth_cells,34246
-lilypad_phb,timed_endpoints,38177
-lilypad_phb,wire_length_um,601843
+lilypad_phb,power_mw,450.916
+lilypad_phb,setup_slack_ns,0.013575
+lilypad_phb,synth_cells,34502
+lilypad_phb,timed_endpoints,38165
+lilypad_phb,wire_length_um,598875
 phb_slice,bench_egress_gbps,102.4
 phb_slice,bench_ingress_gbps,102.4
 phb_slice,bench_one_bank_gbps,200.7
