@@ -170,27 +170,33 @@ $(RESULTS)/5_route.odb: $(STAMPS)/detail.key $(RESULTS)/5_1_grt.odb
 # round lists slow nets and clock pins one corner a session, adds repeaters
 # and moves clock pins, then swaps Vt for slew, hold and setup. The second
 # round mends what the first one's routing left, and may also split a net
-# with one buffer (eco_repeat.tcl).
+# with one buffer (eco_repeat.tcl). The rounds work in a variant of their own,
+# whose results are moved into $(FINAL) at the end, the database last, so a run
+# stopped midway leaves no database that make would take for a finished ECO.
 ECO_CORNERS = slow fast typical
 ECO_ROUNDS  = 1 2
+ECO_WORK    = $(TOP_WORK)/results/asap7/lilypad_phb/eco_work
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
-	mkdir -p $(FINAL)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK) $(FINAL)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_WORK)/
 	for round in $(ECO_ROUNDS); do \
 	  $(MAKE) -f $(PROJECT_DIR)/flow/lilypad_phb.mk eco-round ROUND=$$round || exit 1; \
 	done
+	cd $(ECO_WORK) && mv $$(ls | grep -vx 5_route.odb) $(FINAL)/
+	mv $(ECO_WORK)/5_route.odb $(FINAL)/5_route.odb
 
-# One round of the ECO on the database in $(FINAL).
+# One round of the ECO on the database in $(ECO_WORK).
 eco-round:
 	for corner in $(ECO_CORNERS); do \
-	  $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner ECO_SLICE_TYPICAL_LIB=$(ROUTED_TYPICAL) \
-	    ECO_REPEAT_LIST=$(FINAL)/eco_repeat_$$corner.txt RUN_SCRIPT=$(TOP)/eco_repeat_check.tcl \
+	  $(ORFS) FLOW_VARIANT=eco_work CORNERS=$$corner ECO_SLICE_TYPICAL_LIB=$(ROUTED_TYPICAL) \
+	    ECO_REPEAT_LIST=$(ECO_WORK)/eco_repeat_$$corner.txt RUN_SCRIPT=$(TOP)/eco_repeat_check.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_repeat_check_$(ROUND)_$$corner run || exit 1; \
 	done
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco ECO_REPEAT_LISTS='$(foreach corner,$(ECO_CORNERS),$(FINAL)/eco_repeat_$(corner).txt)' \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco_work ECO_REPEAT_LISTS='$(foreach corner,$(ECO_CORNERS),$(ECO_WORK)/eco_repeat_$(corner).txt)' \
 	  ECO_SPLIT=$(if $(filter 1,$(ROUND)),0,1) RUN_SCRIPT=$(TOP)/eco_repeat.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat_$(ROUND) run
-	$(ORFS) FLOW_VARIANT=eco ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt RUN_SCRIPT=$(TOP)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$(ROUND) run
-	$(ORFS) FLOW_VARIANT=eco ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt RUN_SCRIPT=$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ROUND) run
+	$(ORFS) FLOW_VARIANT=eco_work ECO_SWAP_LIST=$(ECO_WORK)/eco_swaps.txt RUN_SCRIPT=$(TOP)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$(ROUND) run
+	$(ORFS) FLOW_VARIANT=eco_work ECO_SWAP_LIST=$(ECO_WORK)/eco_swaps.txt RUN_SCRIPT=$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ROUND) run
 
 $(FINAL)/6_final.odb: $(STAMPS)/final.key $(FINAL)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish

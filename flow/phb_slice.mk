@@ -118,15 +118,21 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
 # ECO
-# The last timing misses are mended on the routed database, in a flow variant
-# of its own, and the variant is finished from there.
+# The last timing misses are mended on the routed database in a work variant,
+# whose results are moved into $(FINAL) at the end, the database last, so a
+# run stopped midway leaves no database that make would take for a finished
+# ECO. The eco variant is finished from there.
+ECO_WORK  = $(SLICE_WORK)/results/asap7/phb_slice/eco_work
+ECO_LISTS = ECO_GATE_LIST=$(ECO_WORK)/eco_gates.txt ECO_HOLD_LIST=$(ECO_WORK)/eco_hold.txt \
+            ECO_SWAP_LIST=$(ECO_WORK)/eco_swaps.txt ECO_SIZE_LIST=$(ECO_WORK)/eco_sizes.txt
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
-	mkdir -p $(FINAL)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
-	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt ECO_SIZE_LIST=$(FINAL)/eco_sizes.txt \
-	  RUN_SCRIPT=$(SLICE)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check run
-	$(ORFS) FLOW_VARIANT=eco ECO_GATE_LIST=$(FINAL)/eco_gates.txt ECO_HOLD_LIST=$(FINAL)/eco_hold.txt ECO_SWAP_LIST=$(FINAL)/eco_swaps.txt ECO_SIZE_LIST=$(FINAL)/eco_sizes.txt \
-	  RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK) $(FINAL)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_WORK)/
+	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) RUN_SCRIPT=$(SLICE)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check run
+	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cd $(ECO_WORK) && mv $$(ls | grep -vx 5_route.odb) $(FINAL)/
+	mv $(ECO_WORK)/5_route.odb $(FINAL)/5_route.odb
 
 $(FINAL)/6_final.odb: $(STAMPS)/final.key $(FINAL)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
