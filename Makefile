@@ -56,7 +56,8 @@ check-function:
 # Both levels from a clean checkout to GDS and their hand-off views, the slice's
 # sign-off run before the top's, then the project's own checks. Every step runs
 # and the summary fails when any did.
-OWN_CHECKS = scan-shift four-state scan-port-proof flat-timing clock-tree vt-share outline ir-maps ir-top mutant-proofs
+OWN_CHECKS = scan-shift four-state scan-port-proof flat-timing clock-tree vt-share outline ir-maps ir-top mutant-proofs \
+             timing-reports handoff-check
 
 signoff:
 	@failed=""; \
