@@ -92,3 +92,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-23-clean-rebuild,lilypad_phb,place,-66.8,-358.3,9.7,,,137084.5,37306,00d8fae,ideal clocks; 733 port buffers; 676 repeater stations on 675 nets; placement repair 265 buffers in 87 nets; worst u_verdict.queue_count to a directory SRAM enable
 2026-12-23-clean-rebuild,lilypad_phb,grt,20.1,,10.0,0,,,,00d8fae,before repair -68.5 ps; 133 cells resized (108 Vt); 2129 hold buffers at the tree and 860 at global route; resistance-aware layers left M4 to M7 at 6% or less
 2026-12-23-clean-rebuild,lilypad_phb,route,,,,0,0,,,00d8fae,router 0 violations after 5 passes (16224 3330 2711 104 0) in 57.7 min at 14 threads beside the function group and the mutant proofs; ECO not yet run
+2026-12-23-clean-rebuild,lilypad_phb,eco_check,13.6,,7.2,0,0,,,dbda944,two repeater rounds: 25 then 6 repeaters and 2 split nets; 4 Vt swaps; router 0 violations after each (51 and 55 min at 14 threads)
+2026-12-23-clean-rebuild,lilypad_phb,signoff,13.6,,7.2,0,0,215396,,72a4918,28 checks pass (--record); levels fails because RTL ae8757b changed the slice's bench during the run; 450.92 mW; IR 1.109/0.843% (estimates); flat-timing own check -5.1 ps setup at SS from vd_valid
