@@ -37,13 +37,14 @@ endif
 
 # LIBERTY
 # The platform's corner lists for the Vt flavours both levels map to, and the
-# SRAMs' typical views at both corners.
+# SRAMs' typical views at every corner.
 CHECKS_STA_PLATFORM_LIBS = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CHECKS_STA_ROOT)/flow/lilypad_phb/config.mk WORK_HOME=$(CHECKS_STA_DIR)/orfs \
   print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
 CHECKS_STA_SRAM_LIBS = $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64, \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 CHECKS_STA_LIBS_ss = $(call CHECKS_STA_PLATFORM_LIBS,WC) $(CHECKS_STA_SRAM_LIBS)
+CHECKS_STA_LIBS_tt = $(call CHECKS_STA_PLATFORM_LIBS,TC) $(CHECKS_STA_SRAM_LIBS)
 CHECKS_STA_LIBS_ff = $(call CHECKS_STA_PLATFORM_LIBS,BC) $(CHECKS_STA_SRAM_LIBS)
 
 .PHONY: flat-timing clock-tree vt-share outline checks-sta \
@@ -76,7 +77,7 @@ endif
 # Only the slice ports with a failing path are printed here; the summaries
 # list every port.
 CHECKS_STA_MODES    = func shift mbist
-CHECKS_STA_CORNERS  = ss ff
+CHECKS_STA_CORNERS  = ss tt ff
 CHECKS_STA_SESSIONS = $(foreach mode,$(CHECKS_STA_MODES),$(foreach corner,$(CHECKS_STA_CORNERS),$(CHECKS_STA_RUN)/flat/$(mode)_$(corner).summary))
 CHECKS_STA_FLAT_INPUTS = $(CHECKS_STA_SLICE_NETLIST) $(CHECKS_STA_SLICE_SPEF) $(CHECKS_STA_TOP_NETLIST) $(CHECKS_STA_TOP_SPEF) \
   $(foreach mode,$(CHECKS_STA_MODES),$(CHECKS_STA_ROOT)/constraints/lilypad_phb/$(mode).sdc) \
@@ -98,6 +99,8 @@ $(CHECKS_STA_RUN)/flat/%.summary: $(CHECKS_STA_FLAT_INPUTS)
 # and make deleted them afterwards as intermediate files.
 .SECONDARY: $(CHECKS_STA_SESSIONS)
 
+CHECKS_STA_CLOCK_TABLES = $(foreach corner,$(CHECKS_STA_CORNERS),$(CHECKS_STA_RUN)/flat/clock_$(corner).txt)
+
 $(CHECKS_STA_RUN)/flat/clock_%.txt: $(CHECKS_STA_RUN)/flat/func_%.summary
 	@test -f $@ || { echo "$@ was not written by the func session"; exit 1; }
 
@@ -112,8 +115,8 @@ flat-timing:
 
 # CLOCK TREE
 clock-tree:
-	@$(MAKE) --no-print-directory -f $(CHECKS_STA_MK) -j$(CHECKS_STA_JOBS) $(CHECKS_STA_RUN)/flat/clock_ss.txt $(CHECKS_STA_RUN)/flat/clock_ff.txt
-	@tclsh $(CHECKS_STA_ROOT)/scripts/clock_tree/check_clock_tree.tcl $(CHECKS_STA_RUN)/flat/clock_ss.txt $(CHECKS_STA_RUN)/flat/clock_ff.txt
+	@$(MAKE) --no-print-directory -f $(CHECKS_STA_MK) -j$(CHECKS_STA_JOBS) $(CHECKS_STA_CLOCK_TABLES)
+	@tclsh $(CHECKS_STA_ROOT)/scripts/clock_tree/check_clock_tree.tcl $(CHECKS_STA_CLOCK_TABLES)
 
 # VT MIX AND OUTLINE
 # The database of each level, read by openroad without Liberty.
@@ -143,10 +146,10 @@ flat-timing-bad-input:
 	  CHECKS_STA_CASE=$(CHECKS_STA_ROOT)/tests/cases/flat_hold_margin.sdc > $(CHECKS_STA_BAD)/flat_timing.log 2>&1
 	@grep -E '^(FAIL|FLAT TIMING)' $(CHECKS_STA_BAD)/flat_timing.log || true
 	@if grep -qx 'FLAT TIMING FAILED' $(CHECKS_STA_BAD)/flat_timing.log && \
-	    [ $$(grep -Ec '^FAIL hold/(func|shift|mbist)/(ss|ff) ' $(CHECKS_STA_BAD)/flat_timing.log) -eq 6 ] && \
-	    [ $$(grep -Eo '^FAIL hold/[^/ ]+/(func|shift|mbist)/(ss|ff) ' $(CHECKS_STA_BAD)/flat_timing.log | \
-	         sed 's|^FAIL hold/[^/]*/||' | sort -u | wc -l) -eq 6 ]; then \
-	  echo "flat timing failed hold in all six sessions and at an interface in each, as it must"; \
+	    [ $$(grep -Ec '^FAIL hold/(func|shift|mbist)/(ss|tt|ff) ' $(CHECKS_STA_BAD)/flat_timing.log) -eq 9 ] && \
+	    [ $$(grep -Eo '^FAIL hold/[^/ ]+/(func|shift|mbist)/(ss|tt|ff) ' $(CHECKS_STA_BAD)/flat_timing.log | \
+	         sed 's|^FAIL hold/[^/]*/||' | sort -u | wc -l) -eq 9 ]; then \
+	  echo "flat timing failed hold in all nine sessions and at an interface in each, as it must"; \
 	else \
 	  echo "flat timing did not fail hold in every session and at an interface in each"; exit 1; \
 	fi
@@ -157,10 +160,10 @@ clock-tree-bad-input:
 	  CHECKS_STA_CASE=$(CHECKS_STA_ROOT)/tests/cases/clock_slice_late.tcl > $(CHECKS_STA_BAD)/clock_tree.log 2>&1
 	@grep -E '^(FAIL|CLOCK TREE)' $(CHECKS_STA_BAD)/clock_tree.log || true
 	@if grep -q '^CLOCK TREE CHECK FAILED' $(CHECKS_STA_BAD)/clock_tree.log && \
-	    [ $$(grep -c '^FAIL clock/skew/' $(CHECKS_STA_BAD)/clock_tree.log) -eq 2 ]; then \
-	  echo "the clock tree check failed the skew at both corners, as it must"; \
+	    [ $$(grep -c '^FAIL clock/skew/' $(CHECKS_STA_BAD)/clock_tree.log) -eq 3 ]; then \
+	  echo "the clock tree check failed the skew at every corner, as it must"; \
 	else \
-	  echo "the clock tree check did not fail the skew at both corners"; exit 1; \
+	  echo "the clock tree check did not fail the skew at every corner"; exit 1; \
 	fi
 
 vt-share-bad-input:
