@@ -395,7 +395,6 @@ Known limits
 
 - The SRAM models have typical timing views only, which are used at SS and FF as well, with a derate of
   10% (twice the OCV). Timing and clock figures that involve the SRAMs are estimates.
-- The kit has one RC extraction corner, so every corner is timed on the same parasitics.
 - The macro powers are given figures, so every power and IR figure is an estimate.
 - ``vd_ready`` falls for all four slices while one slice's egress is held, and the timeout scanner stops
   with it (see Rates and back-pressure). A timeout can then come up to one stamp period late
@@ -403,8 +402,9 @@ Known limits
 - Packets shorter than 64 bytes, contexts of one packet on all four slices, and tags that all fall in one
   directory bank run below line rate (see Rates and back-pressure).
 - The insertion from the block's clock pin has not been measured at TT.
-- The rebuilt top (RTL 5406a24) has not been through its ECO, sign-off or our own checks. Until its flat
-  timing passes, the verdict port's miss of run ``2026-12-23-top-repeaters`` stays among the open items.
+- The top built from RTL 5406a24 misses setup by 5.1 ps at SS at ``vd_valid`` in the flat timing of run
+  ``2026-12-23-clean-rebuild``. RTL ae8757b removes the cause, and the figures here move to the top built
+  from it when its flat run passes.
 
 Hand-off views
 ==============
