@@ -106,48 +106,55 @@ arrival of ``clk_reg`` at the register bridge. It applies to both directions of 
      - ``clk_core``
      - 500
      - 0
-     - release run
-     - release run
+     - +73.1
+     - +50.9
    * - egress
      - ``out_*``
      - ``clk_core``
      - 560
      - 0
-     - release run
-     - release run
+     - +69.9
+     - +60.6
    * - verdict
      - ``vd_valid``, ``vd_ready``, ``vd_data``
      - ``clk_core``
      - 680
      - 0
-     - -26.1 (run ``2026-12-23-top-repeaters``, RTL 0c9dcbf)
-     - release run
+     - -5.1 (RTL 5406a24)
+     - +112.0
    * - register
      - ``reg_*``
      - ``clk_reg``
      - 5,000
      - 0
-     - release run
-     - release run
-   * - test and other
-     - ``scan_*``, ``test_mode``, ``mbist_*``
+     - +419.5
+     - +59.9
+   * - test
+     - ``scan_*``, ``test_mode``
      - ``clk_core``
      - 625 in ``func`` and ``mbist``, 5,000 in ``shift``
      - 0
-     - release run
-     - release run
+     - +129.8
+     - +54.4
+   * - BIST
+     - ``mbist_*``
+     - ``clk_core``
+     - 625 in ``func`` and ``mbist``, 5,000 in ``shift``
+     - 0
+     - +215.1
+     - +135.4
 
 Each budget is timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 10 fF on every output.
 The reset pins are asynchronous and have no budget. The verdict engines sit across the die, which is why
 their budget is the largest.
 
-A margin is the worst slack over the interface's ports in every mode at SS and FF, as ``make flat-timing``
-reports it with both levels timed flat. The only such figure on record is the verdict port's setup miss
-in run ``2026-12-23-top-repeaters``, from ``vd_data[10]`` to the ``vd_ready`` register in ``func`` and
-``mbist``, where the next state of ``vd_ready`` decoded ``vd_data[11:10]``. RTL 5406a24 drives ``vd_ready``
-from registers alone, so the decode is off that path. In the same run the worst hold slack of the flat
-check was +1.9 ps at FF, and shift passed. The other cells are filled by the release run, which is the
-first flat run of the rebuilt top.
+A margin is the worst slack of the paths from the interface's inputs and to its outputs in every mode at
+SS and FF, as ``make flat-timing`` reports it with both levels timed flat, on the top of run
+``2026-12-23-clean-rebuild`` (RTL 5406a24; estimates, since the SRAMs' timing views are typical only). A
+port that a mode holds constant is not judged in that mode. The verdict port missed setup there from
+``vd_valid`` to the skid register, whose 26-bit load enable it gated after the wire down the channel. RTL
+ae8757b loads the skid word in every cycle, so ``vd_valid`` reaches three flops, and the margins move to
+the top built from it.
 
 Resets
 ======
