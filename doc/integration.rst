@@ -55,34 +55,34 @@ lowest slice mean of ``clk_core`` insertion, each mean over the registers and SR
 spread inside a slice is left out. Insertion is the rising arrival at a sink's clock pin less the time of
 the edge at the block's pin, without OCV derates.
 
-.. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-23-top-repeaters``)
+.. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-23-clean-rebuild``)
    :header-rows: 1
 
    * - corner
      - ``clk_core``, every register and SRAM (ps)
-     - spread over every sink (ps)
+     - spread inside a slice (ps)
      - skew across slices (ps)
      - ``clk_reg`` (ps)
    * - SS
-     - 348.7 to 570.5
-     - 221.8
-     - 6.3
-     - release run
+     - 352.5 to 575.5
+     - 215.5
+     - 7.5
+     - 151.2 to 153.4
    * - TT
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 282.5 to 445.7
+     - 156.5
+     - 6.7
+     - 110.4 to 112.8
    * - FF
-     - 241.9 to 370.8
-     - 128.9
-     - release run
-     - release run
+     - 244.6 to 374.1
+     - 123.2
+     - 6.3
+     - 88.6 to 91.1
 
-These figures are estimates, because the SRAMs' clock pin loads come from their typical views. We have no
-TT range yet, because the clock-tree check times SS and FF only. Inside one slice the mean insertion from
-the slice's clock pin to its registers is 307.3 ps at SS, 223.8 ps at TT and 177.3 ps at FF, and it
-spreads by 112.7 ps over those registers (slice sign-off, run ``2026-12-23-clean-rebuild``).
+These figures are estimates, because the SRAMs' clock pin loads come from their typical views. The spread
+over every sink of the block is the width of the first range (223.0 ps at SS). The spread inside a slice
+is the widest of the four, over each slice's registers and SRAMs, its clock gates' outputs included. The
+top's own registers see the edge at 434.0 ps at SS on average, and the slices' at 512.2 to 519.7 ps.
 
 Port timing budgets
 ===================
