@@ -81,7 +81,8 @@ the edge at the block's pin, without OCV derates.
 
 These figures are estimates, because the SRAMs' clock pin loads come from their typical views. The spread
 over every sink of the block is the width of the first range (223.0 ps at SS). The spread inside a slice
-is the widest of the four, over each slice's registers and SRAMs. The top's own registers see the edge at 434.0 ps at SS on average, and the slices' at 512.2 to 519.7 ps.
+is the widest of the four, over each slice's registers and SRAMs. The top's own registers see the edge
+at 434.0 ps at SS on average, and the slices' at 512.2 to 519.7 ps.
 
 Port timing budgets
 ===================

@@ -46,7 +46,7 @@ from it. Until that build is signed off, the top's rows below are those of the 5
 | slice utilization and outline | 54%, near square; at most 33,300 um2 | 55.4% at GDS, 181.33 x 179.28 um, 32,509 um2 | 2026-12-23-clean-rebuild | 00d8fae |
 | SLVT share, slice | at most 28% | 10.4% (`make vt-share`) | 2026-12-23-clean-rebuild | dbda944 |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 chains of 633 and 632 flops, all shift on the final netlist (`make scan-shift`) | 2026-12-23-clean-rebuild | dbda944 |
-| clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 352.5 to 575.5 ps at SS, 244.6 to 374.1 ps at FF; slice means 7.5 ps apart at SS and 6.3 ps at FF (estimates: typical SRAM views) | 2026-12-23-clean-rebuild | dbda944 |
+| clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 352.5 to 575.5 ps at SS, 282.5 to 445.7 ps at TT, 244.6 to 374.1 ps at FF; slice means 7.5, 6.7 and 6.3 ps apart (estimates: typical SRAM views) | 2026-12-23-clean-rebuild | dbda944 |
 | top routing and GDS | clean | router 0 violations in 57.7 minutes at 14 threads; the ECO's two rounds (25 and 6 repeaters) routed again to 0 violations (51 and 55 minutes); DRC, LVS, routing, equivalence and gate-level simulation pass in sign-off | 2026-12-23-clean-rebuild | dbda944 |
 | top sign-off (`signoff run --record`, every check) | SIGNOFF PASS | 28 of 29 checks pass; levels fails, since RTL ae8757b changed the slice's bench during the run (open) | 2026-12-23-clean-rebuild | 72a4918 |
 | top timing, every mode, SS/TT/FF | slack not negative | setup +13.6 ps, hold +7.2 ps worst; slew, capacitance and fanout pass; clock pin slew passes at TT | 2026-12-23-clean-rebuild | 72a4918 |
