@@ -81,7 +81,7 @@ CHECKS_STA_CORNERS  = ss tt ff
 CHECKS_STA_SESSIONS = $(foreach mode,$(CHECKS_STA_MODES),$(foreach corner,$(CHECKS_STA_CORNERS),$(CHECKS_STA_RUN)/flat/$(mode)_$(corner).summary))
 CHECKS_STA_FLAT_INPUTS = $(CHECKS_STA_SLICE_NETLIST) $(CHECKS_STA_SLICE_SPEF) $(CHECKS_STA_TOP_NETLIST) $(CHECKS_STA_TOP_SPEF) \
   $(foreach mode,$(CHECKS_STA_MODES),$(CHECKS_STA_ROOT)/constraints/lilypad_phb/$(mode).sdc) \
-  $(wildcard $(CHECKS_STA_ROOT)/scripts/flat_timing/*.tcl) $(CHECKS_STA_CASE) /opt/signoff/sdc.tcl
+  $(wildcard $(CHECKS_STA_ROOT)/scripts/flat_timing/*.tcl) $(CHECKS_STA_ROOT)/scripts/sta/common.tcl $(CHECKS_STA_CASE) /opt/signoff/sdc.tcl
 
 $(CHECKS_STA_RUN)/flat/%.summary: $(CHECKS_STA_FLAT_INPUTS)
 	@mkdir -p $(@D)

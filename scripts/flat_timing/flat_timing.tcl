@@ -14,6 +14,8 @@ proc verdict {ok item text} {
   }
 }
 
+source [file join [file dirname [info script]] .. sta common.tcl]
+
 # LIBRARIES AND NETLISTS
 # Each slice copy is bound to the slice's own netlist, never to its timing
 # model, so the top's paths run through the slice's gates.
@@ -29,17 +31,7 @@ if {[llength $slices] != 4} {
   error "Expected four phb_slice instances in lilypad_phb, found [llength $slices]."
 }
 
-# Only tap, fill and decap cells may be left without a timing view.
-set unbound {}
-foreach inst [get_cells -hierarchical *] {
-  set cell [get_property $inst ref_name]
-  if {[$inst is_leaf] && [get_property $inst liberty_cell] eq "NULL" && ![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
-    dict incr unbound $cell
-  }
-}
-if {[dict size $unbound]} {
-  error "Cells without a Liberty view: [lrange $unbound 0 9]"
-}
+check_bound
 say "flat timing $mode $corner: [llength [get_cells -hierarchical *]] instances, [join $slices {, }] on the slice netlist"
 
 # PARASITICS
@@ -94,19 +86,8 @@ if {$::clock_tree_built} {
 }
 
 # CLOCK GATES IN SCAN SHIFT
-# A clock gate whose test enable is a constant 1 keeps only the kit's
-# conditional CLK to GCLK arc, which carries the falling edge, so every flop
-# behind it would lose its checks. Such test enables are held unknown.
-set held {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set pin [get_pins -quiet [get_full_name $cell]/SE]
-  if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "1"} {
-    lappend held $pin
-  }
-}
+set held [hold_test_enables]
 if {[llength $held]} {
-  suppress_msg 1521
-  set_logic_dc $held
   say "clock gates: [llength $held] test enables at 1 held unknown"
 }
 

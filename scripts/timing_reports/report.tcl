@@ -77,6 +77,8 @@ foreach library $libraries {
 write_line "estimate   The SRAMs have typical views only, which are read at every corner, so every"
 write_line "           figure in this report is an estimate."
 
+source [file join [file dirname [info script]] .. sta common.tcl]
+
 # LIBRARIES AND NETLISTS
 suppress_msg 1212
 foreach library $libraries {
@@ -96,19 +98,9 @@ if {$top eq "lilypad_phb"} {
   }
 }
 
-# Only tap, fill and decap cells may be left without a timing view. At the
-# top each slice must be bound to its Liberty view, and in the flat level to
-# its netlist.
-set unbound {}
-foreach inst [get_cells -hierarchical *] {
-  set cell [get_property $inst ref_name]
-  if {[$inst is_leaf] && [get_property $inst liberty_cell] eq "NULL" && ![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
-    dict incr unbound $cell
-  }
-}
-if {[dict size $unbound]} {
-  error "Cells without a Liberty view: [lrange $unbound 0 9]"
-}
+# At the top each slice must be bound to its Liberty view, and in the flat
+# level to its netlist.
+check_bound
 foreach slice $slices {
   set leaf [[get_cells $slice] is_leaf]
   if {$leaf != ($level eq "lilypad_phb")} {
@@ -175,23 +167,11 @@ set_propagated_clock [all_clocks]
 write_line [format "%-10s %s" clocks "[join [lmap clock [all_clocks] {get_full_name $clock}] {, }], propagated"]
 
 # CLOCK GATES IN SCAN SHIFT
-# With its test enable at a constant 1, a clock gate's conditional arc from
-# CLK to GCLK, which the kit's Liberty gives for the falling edge only,
-# holds, and OpenSTA then drops the unconditional arc that carries the
-# rising edge: every flop behind the gate loses its checks. Test enables
-# that read 1 are held unknown to keep both edges. Their own enable checks
-# are left without data and are not counted as unconstrained below. The
-# port budgets' reference register was chosen before this, by the SDC.
-set held {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set pin [get_pins -quiet [get_full_name $cell]/SE]
-  if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "1"} {
-    lappend held $pin
-  }
-}
+# The held test enables' own checks are left without data and are not
+# counted as unconstrained below. The port budgets' reference register was
+# chosen before this, by the SDC.
+set held [hold_test_enables]
 if {[llength $held]} {
-  suppress_msg 1521
-  set_logic_dc $held
   write_line [format "%-10s %s" gates "[llength $held] clock gates with the test enable at 1, held unknown\
     so that the rising clock edge passes (the port budgets' reference register is the SDC's)"]
 }
