@@ -39,32 +39,7 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
-report_parasitic_annotation -report_unannotated > $prefix.annotation
-set file [open $prefix.annotation]
-set annotation [read $file]
-close $file
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "No driver counts in report_parasitic_annotation."
-}
-
-# A driver whose net has no load (a spare tie cell, an unused input port)
-# gets no parasitics from either extraction or estimation.
-set missing {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-  if {[regexp {^Found \d+ partially} $line]} {
-    break
-  }
-  set name [string trim $line]
-  if {$name eq ""} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] > ($pin ne "")} {
-    lappend missing $name
-  }
-}
+lassign [unannotated_drivers $prefix.annotation] unannotated partial missing
 verdict [expr {![llength $missing] && $partial == 0}] parasitics/annotated \
   [string trim "[llength $missing] drivers with loads and $partial partly without parasitics\
     [lrange $missing 0 2]"]

@@ -32,3 +32,37 @@ proc hold_test_enables {} {
   }
   return $held
 }
+
+# Drivers left without parasitics, from report_parasitic_annotation written
+# to a file: {unannotated partial missing}. A driver without a net (the
+# tree's dummy loads) or whose net has no load (a spare tie cell, an unused
+# input port) gets none from extraction and is not in missing.
+proc unannotated_drivers {file_name} {
+  report_parasitic_annotation -report_unannotated > $file_name
+  set file [open $file_name]
+  set annotation [read $file]
+  close $file
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "No driver counts in report_parasitic_annotation."
+  }
+  set missing {}
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    if {[regexp {^Found \d+ partially} $line]} {
+      break
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] > ($pin ne "")} {
+      lappend missing $name
+    }
+  }
+  return [list $unannotated $partial $missing]
+}

@@ -118,35 +118,8 @@ if {$level eq "lilypad_phb_flat"} {
   read_spef [lindex $spefs 0]
 }
 
-# A driver whose net has no load (a spare tie cell, an unused input port)
-# gets no parasitics from extraction, and is not counted.
-report_parasitic_annotation -report_unannotated > $partial.annotation
-set file [open $partial.annotation]
-set annotation [read $file]
-close $file
+lassign [unannotated_drivers $partial.annotation] unannotated partly missing
 file delete $partial.annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]} {
-  error "No driver counts in report_parasitic_annotation."
-}
-set missing {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-  if {[regexp {^Found \d+ partially} $line]} {
-    break
-  }
-  set name [string trim $line]
-  if {$name eq ""} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-  if {$net in {"" NULL}} {
-    continue
-  }
-  if {[llength [get_pins -quiet -of_objects $net]] > ($pin ne "")} {
-    lappend missing $name
-  }
-}
 if {[llength $missing] || $partly} {
   error "[llength $missing] drivers with loads and $partly partly without parasitics: [lrange $missing 0 4]"
 }
