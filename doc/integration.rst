@@ -223,10 +223,10 @@ Scan
 ====
 
 The block has 36 scan chains, four at the top and eight in each slice. All of them shifted on the final
-netlists in run ``2026-12-23-top-repeaters`` (``make scan-shift``). The SRAMs are not in the chains, and
+netlists in run ``2026-12-23-clean-rebuild`` (``make scan-shift``). The SRAMs are not in the chains, and
 memory BIST covers them.
 
-.. list-table:: Scan chains (run ``2026-12-23-top-repeaters``)
+.. list-table:: Scan chains (run ``2026-12-23-clean-rebuild``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -237,8 +237,8 @@ memory BIST covers them.
    * - 0 to 3
      - top
      - south edge, centre
-     - ``clk_core``, and ``clk_reg`` in three chains
-     - 1,351 and 1,352
+     - ``clk_core``, and ``clk_reg`` in bits 2 and 3
+     - 1,351
    * - 4 to 11
      - ``u_slice0``
      - north edge
@@ -264,11 +264,10 @@ A top chain that holds ``clk_reg`` flops passes to them from its ``clk_core`` fl
 (``DLLx1_ASAP7_75t_L``). The latch is clocked by the clock of the flop before it and is open while that
 clock is low, so the next flop takes the data half a cycle later whatever the skew between the two trees.
 ``scan_in`` and ``scan_out`` are timed on ``clk_core``, so such a chain starts on ``clk_core`` flops and
-ends on the ``clk_core`` flop nearest the ``scan_out`` pins, behind a second latch. In run
-``2026-12-23-top-repeaters`` three top chains held ``clk_reg`` flops, which made 6 lockup latches in all.
-The slices' chains are on ``clk_core`` alone and have none. The rebuilt top of run
-``2026-12-23-clean-rebuild`` was stitched with 1,351 flops in every top chain and ``clk_reg`` flops in
-chains 2 and 3 only (4 lockup latches), and it has not been shifted yet.
+ends on the ``clk_core`` flop nearest the ``scan_out`` pins, behind a second latch. Top chains 2 and 3
+hold ``clk_reg`` flops, which makes 4 lockup latches in all. The slices' chains are on ``clk_core`` alone
+and have none. The stitch places the chains after placement, so their lengths and latches can change with
+a new build, and the chain list is written with each build (``scan_chains.txt`` in the flow's results).
 
 To shift:
 
@@ -276,7 +275,7 @@ To shift:
   from the tester at 100 MHz, in phase. Every port has a budget of 5,000 ps in shift.
 - A ``scan_out`` bit repeats its ``scan_in`` bit after as many shift cycles as its chain holds flops. Every
   flop inverts, and a chain of odd length ends in an inverter, so the data comes out as it went in. A
-  lockup latch adds no cycle. The longest chain takes 1,352 cycles, 13.5 us.
+  lockup latch adds no cycle. The longest chain takes 1,351 cycles, 13.5 us.
 - The clock gates (``ICGx1_ASAP7_75t_R``) take their test enable from ``scan_en``, so every gated clock
   runs in shift. ``test_mode`` drives no logic at either level. At the top it is buffered to the slices'
   pins, where it ends. It selects the constraints the block was signed off with (high in ``shift``, low in
