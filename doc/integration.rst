@@ -375,22 +375,22 @@ on the testbench's power-virus run.
      - 1.0%
      - ``2026-12-23-clean-rebuild``
    * - top, from the bumps to the slice pins
-     - 416.35 mW for the whole block
-     - 1.089%
-     - 0.831%
+     - 450.92 mW for the whole block
+     - 1.109%
+     - 0.843%
      - 1.4%
-     - ``2026-12-23-top-repeaters``
+     - ``2026-12-23-clean-rebuild``
 
-Added, the worst drops of the two levels in those runs come to 1.65% on VDD and 1.40% on VSS at the virus
-power, or 2.06% and 1.75% at 1.25 times it.
+Added, the worst drops of the two levels come to 1.67% on VDD and 1.41% on VSS at the virus power, or
+2.08% and 1.76% at 1.25 times it.
 
 - Every figure in the table is an estimate, because it rests on the given macro powers, 6 mW for each
   256x128 data bank and 3 mW for each smaller macro at the virus load.
-- The slice's figures are taken over the virus window (601 ns). The top's run came before sign-off took
-  power and IR from that window and used the whole virus run, so the release run replaces its row. Its
-  drops are those that ``make ir-maps`` read from the run's sign-off results.
-- On the same top, ``make ir-top``, which draws each slice's current along its supply straps, read 1.036%
-  on VDD and 0.790% on VSS.
+- Both levels' figures are taken over the virus window (601 ns). The top's power is 37.77 mW of its own
+  and 103.29 mW in each slice. Its drops are those that ``make ir-maps`` read from its sign-off results,
+  on the top built from RTL 5406a24.
+- On the same top, ``make ir-top``, which draws each slice's current along its supply straps, read 1.046%
+  on VDD and 0.800% on VSS.
 - The activity comes from a simulation without cell delays, so glitch power is left out (a note of
   sign-off's power check).
 

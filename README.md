@@ -51,7 +51,7 @@ from it. Until that build is signed off, the top's rows below are those of the 5
 | top sign-off (`signoff run --record`, every check) | SIGNOFF PASS | 28 of 29 checks pass; levels fails, since RTL ae8757b changed the slice's bench during the run (open) | 2026-12-23-clean-rebuild | 72a4918 |
 | top timing, every mode, SS/TT/FF | slack not negative | setup +13.6 ps, hold +7.2 ps worst; slew, capacitance and fanout pass; clock pin slew passes at TT | 2026-12-23-clean-rebuild | 72a4918 |
 | flat timing of the hierarchy (`make flat-timing`) | slack not negative in every mode at SS and FF | setup -5.1 ps at SS in func and mbist (vd_valid to u_verdict.skid_tag[4], 7 endpoints; fixed in RTL ae8757b, not yet built); hold +1.9 ps at FF; shift passes; margins by interface below (open) | 2026-12-23-clean-rebuild | b2cc74f |
-| top static IR drop, virus load | at most 1.4% a rail at the top | sign-off passes; `make ir-maps` from its results 1.109% VDD at directory bank 1 and 0.843% VSS; `make ir-top` 1.046% VDD; power 450.92 mW over the virus window (estimates: given macro powers) | 2026-12-23-clean-rebuild | 72a4918 |
+| top static IR drop, virus load | at most 1.4% a rail at the top | sign-off passes; `make ir-maps` from its results 1.109% VDD at directory bank 1 and 0.843% VSS; `make ir-top` 1.046% VDD and 0.800% VSS; power 450.92 mW over the virus window (estimates: given macro powers) | 2026-12-23-clean-rebuild | 72a4918 |
 | scan shift, whole hierarchy (`make scan-shift`) | every chain shifts on the final netlists | 36 chains pass: 4 top chains of 1,351 flops with 2 lockup latches in each of chains 2 and 3, 32 slice chains of 632 and 633 | 2026-12-23-clean-rebuild | dbda944 |
 | four-state run after reset (`make four-state`) | no control output unknown | pass | 2026-12-23-clean-rebuild | dbda944 |
 | top outline | 1.5:1, channels at most 12 um, signals on M1 to M7; at most 215,500 um2 | 378.98 x 568.35 um (1.500:1, 215,396 um2), channels 11.964 um, spine 209.25 um, no signal net above M7 | 2026-12-23-clean-rebuild | dbda944 |
