@@ -4,11 +4,11 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
-.PHONY: help sim sim-banks4 model check-function signoff
+.PHONY: help sim sim-banks4 model model-bad-input check-function signoff
 
 help:
 	@echo "simulation:   make sim | sim-banks4"
-	@echo "models:       make model"
+	@echo "models:       make model | model-bad-input"
 	@echo "slice stages: make slice-synth | slice-floorplan | slice-place | slice-cts | slice-route | slice-final | slice-views | slice-handoff"
 	@echo "top stages:   make top-synth | top-floorplan | top-place | top-cts | top-route | top-final | top-handoff"
 	@echo "sign-off:     make check-function | signoff"
@@ -20,7 +20,7 @@ help:
 sim sim-banks4:
 	$(MAKE) -f tb/tb.mk $@
 
-model:
+model model-bad-input:
 	$(MAKE) -f model/model.mk $@
 
 # FLOW STAGES

@@ -49,3 +49,50 @@ $(MODEL_RUNS:%=model-%): model-%: model-tool
 	else \
 	  echo "model $*: pass, $$states states, $$seconds s"; \
 	fi
+
+# BROKEN COPIES
+# Each copy is a committed model with one fix of the design review taken out by its patch, and it
+# must stop the verifier on the error named here. The copies run on one thread, so the search order,
+# and with it the first error met, is the same in every run.
+MODEL_BAD      := $(MODEL_BUILD)/bad_input
+MODEL_BAD_RUNS := directory_candidate directory_stale slice_pipeline_bypass
+
+MODEL_BAD_SOURCE_directory_candidate   := model/directory.m
+MODEL_BAD_SOURCE_directory_stale       := model/directory.m
+MODEL_BAD_SOURCE_slice_pipeline_bypass := model/slice_pipeline.m
+
+MODEL_BAD_ERROR_directory_candidate   := candidate flow not held while its lookup is outstanding
+MODEL_BAD_ERROR_directory_stale       := verdict covers a packet that arrived after it
+MODEL_BAD_ERROR_slice_pipeline_bypass := walk ends before the cut of its chain
+
+.PHONY: model-bad-input $(MODEL_BAD_RUNS:%=model-bad-input-%)
+
+.NOTPARALLEL: model-bad-input
+model-bad-input: $(MODEL_BAD_RUNS:%=model-bad-input-%)
+
+# Only exit status 1 with the expected error and its trace passes. A time-out (124), a crash or a
+# pass of the broken copy fails, and so does a patch that no longer applies or changes nothing.
+$(MODEL_BAD_RUNS:%=model-bad-input-%): model-bad-input-%: model-tool
+	@command -v patch >/dev/null 2>&1 || { echo "make model-bad-input: patch not found" >&2; exit 1; }
+	@rm -rf $(MODEL_BAD)/$* && mkdir -p $(MODEL_BAD)/$*/model
+	@cp $(MODEL_BAD_SOURCE_$*) $(MODEL_BAD)/$*/model/
+	@patch -d $(MODEL_BAD)/$* -p1 --fuzz=0 --batch --no-backup-if-mismatch --quiet < tests/cases/model_$*.patch \
+	  || { echo "model-bad-input $*: FAIL, tests/cases/model_$*.patch does not apply to $(MODEL_BAD_SOURCE_$*)" >&2; exit 1; }
+	@! cmp -s $(MODEL_BAD_SOURCE_$*) $(MODEL_BAD)/$*/$(MODEL_BAD_SOURCE_$*) \
+	  || { echo "model-bad-input $*: FAIL, the patch leaves $(MODEL_BAD_SOURCE_$*) as it is" >&2; exit 1; }
+	@rumur --quiet --threads 1 --output $(MODEL_BAD)/$*/$*.c $(MODEL_BAD)/$*/$(MODEL_BAD_SOURCE_$*)
+	@gcc -std=c11 -O2 -mcx16 -o $(MODEL_BAD)/$*/$* $(MODEL_BAD)/$*/$*.c -lpthread
+	@log=$(MODEL_BAD)/$*/$*.log; \
+	start=$$(date +%s); \
+	timeout $(MODEL_LIMIT) $(MODEL_BAD)/$*/$* > $$log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $$log); \
+	error=$$(sed -n '/error trace for the error/,/^Startstate/p' $$log | sed -n 3p | sed 's/^[[:space:]]*//'); \
+	rule=$$(sed -n '/^Rule .* fired\.$$/h; /^End of the error trace/{x;p;q;}' $$log); \
+	if [ $$status -eq 1 ] && [ "$$error" = "$(MODEL_BAD_ERROR_$*)" ] && [ -n "$$rule" ]; then \
+	  echo "model-bad-input $*: fails as it must, \"$$error\", $$states states, $$seconds s"; \
+	  echo "  last step: $$rule"; \
+	else \
+	  echo "model-bad-input $*: FAIL, expected \"$(MODEL_BAD_ERROR_$*)\", got exit $$status and \"$$error\", log $$log" >&2; \
+	  exit 1; \
+	fi
