@@ -43,7 +43,8 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
      - serious
      - The candidate is marked in use when the lookup leaves and returned on any answer but new.
      - ``+test=contexts`` (back-to-back new contexts of 64-byte packets on one slice), directory model
-     - bench run passes; directory model planned
+     - bench run passes; directory model passes (1,605,037 states) and stops on its copy without the
+       candidate mark (runs/ 2026-12-24-models)
    * - R3
      - A forward reads flow F (count 1) in cycle 5, packet P2 joins in cycle 13, and the walker writes
        count 0 from its old copy in cycle 21, closing the context and losing P2.
@@ -52,7 +53,8 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        decided verdict takes the whole chain off the flow, so a later join starts a new chain and the
        walker writes nothing back.
      - slice pipeline model, ``+test=actions`` (a packet of the same flow joins during a walk)
-     - bench run passes; slice pipeline model planned
+     - bench run passes; slice pipeline model passes (237,817 states) and stops on its copy without
+       the same-flow bypass (runs/ 2026-12-24-models)
    * - R4
      - F is empty and P is in reception. Forward V1 arms F and drop V2 follows. Overwriting drops P
        against its first ruling, and waiting at the FIFO head can deadlock with ingress stalled for cells.
@@ -61,7 +63,8 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        chain, is counted if it covers nothing, and never waits. An armed packet never enters the chain
        and is queued for its walker at its join.
      - ``+test=actions`` (forward then drop while P is in reception), slice pipeline model
-     - bench run passes; slice pipeline model planned
+     - bench run passes; slice pipeline model passes (237,817 states, runs/ 2026-12-24-models), but it
+       also passes with a later verdict allowed to re-arm P, so it does not show this fault
    * - R5
      - A 96-cell drop while another flow forwards 64-byte packets at line rate needs 1.75 link accesses
        a cycle. A grant inside the drop-walk loop would break its single cycle.
@@ -84,7 +87,8 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
      - serious
      - The close is never held. It is applied ahead of any later lookup of the tag.
      - directory model, ``+test=contexts`` (a close racing a new packet of the same tag)
-     - bench run passes; directory model planned
+     - bench run passes; directory model passes (1,605,037 states, runs/ 2026-12-24-models) with each
+       close applied in the step that decides it, and has no copy with the close held
    * - R8
      - Forward V1 and a timeout drop V2 for one tag are both dispatched. V1 empties F, the tag closes, a
        new tag takes F, and V2 drops a packet that no engine ruled on.
@@ -93,7 +97,8 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        candidate is cancelled by a verdict for its tag that passes the directory stage first.
      - directory model, ``+test=timeout`` (a timeout meeting a verdict), ``+test=errors`` (a verdict
        after its context closed and its flow was reused)
-     - bench runs pass; directory model planned
+     - bench runs pass; directory model passes (1,605,037 states) and stops on its copy without the
+       tag and epoch compare (runs/ 2026-12-24-models)
    * - R9
      - ``vd_ready`` must come from a register (1.25 - 0.68 - 0.035 ns leaves no room for logic), and the
        target slice is known only after the bank read, so up to six verdicts reach a full FIFO.
