@@ -106,7 +106,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 | `.ci/run` | the landing checks: sign-off's function group (lock, design, bench, mutants, coverage) at both levels, the slice flow through global placement with its own checks, early sign-off at both levels, and the floorplan and constraint checks with their expected failures |
 | `make sim` | the top-level testbench, all twelve runs, on the RTL |
 | `make sim-banks4` | the same bench with the slices built at `NUM_BANKS = 4` (outside sign-off) |
-| `make model` | the two Murphi protocol models |
+| `make model`, `model-bad-input` | the two Murphi protocol models (three runs, all passing in run `2026-12-24-models`), and three broken copies of them, each of which the verifier must stop on its assertion |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final` | the slice flow by stage; `slice-eco` mends the last timing misses on the routed database |
 | `make slice-views`, `slice-handoff` | the slice's LEF and one Liberty view a corner, each written in a session of its own; the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/phb_slice/` |
 | `make top-synth`, ... `top-route`, `top-eco`, `top-final`, `top-handoff` | the top flow by stage, and its hand-off set; `top-eco` mends the last slew, clock pin and timing misses on the routed database by repeaters, clock pin moves and Vt swaps |
