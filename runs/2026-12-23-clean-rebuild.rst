@@ -98,6 +98,9 @@ the slice's sign-off no longer matched the tree. Every check of the top's own la
 powers). ``make ir-maps`` read 1.109% on VDD at directory bank 1 and 0.843% on VSS from the run's
 results, and ``make ir-top`` 1.046% on VDD with the slice pins cut along their straps.
 
+The slice's sign-off was run again with ``--record`` on the bench and RTL of ae8757b, since its bench
+builds the top's RTL: SIGNOFF PASS, 28 checks, with the same figures as recorded.
+
 Own checks
 ----------
 
@@ -143,7 +146,6 @@ Not run
 -------
 
 - The flat timing of a top built from ae8757b, and the top's sign-off on it.
-- The slice's sign-off after ae8757b (its layout is unchanged, but its bench builds the top's RTL).
 - A dry run, ``make -n signoff``, executed the recipe's ``signoff run`` lines, since the recipe calls
   ``$(MAKE)``, and emptied both levels' sign-off folders after the top's run. ``make ir-top`` had already
   read its inputs, and the IR maps and figures above were taken before.

@@ -35,7 +35,7 @@ from it. Until that build is signed off, the top's rows below are those of the 5
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 2026-12-23-clean-rebuild | 00d8fae |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the layout built at 00d8fae and again with the bench and RTL of ae8757b | 2026-12-23-clean-rebuild | 00d8fae, 69f8eea |
 | slice setup, every mode, SS/TT/FF | slack not negative | +24.7 ps worst (SS) | 2026-12-23-clean-rebuild | 00d8fae |
 | slice hold, every mode, SS/TT/FF | slack not negative | +0.5 ps worst (SS); one port hold buffer from the ECO | 2026-12-23-clean-rebuild | 00d8fae |
 | slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass at SS, TT and FF; the views give every pin its limit for the top | 2026-12-23-clean-rebuild | 00d8fae |
@@ -83,8 +83,8 @@ arrival at every register of the block (estimates: typical SRAM views):
 
 Open items beyond `signoff/pending`:
 
-- The top is being rebuilt from RTL ae8757b. Its flat timing, its sign-off and the slice's sign-off on the
-  new bench are still to run, and the rows above move to that run when they do.
+- The top is being rebuilt from RTL ae8757b. Its flat timing and sign-off are still to run, and the rows
+  above move to that run when they do.
 - The proofs of top 9 and slice 18 assume that a BIST run starts inside a held reset, which the RTL does
   not give in the first cycles of a BIST run started in traffic.
 - The top's ECO lists no setup swaps, because the resizer's Vt swaps crash on the routed top. Its two
