@@ -32,12 +32,12 @@ physical plan.
      - ``lilypad_phb``
      - once
      - 15,000 of its own
-     - 34,502 of its own
+     - 35,284 of its own
      - 4 x fakeram7_256x32 (context directory)
 
-The block has 4 x 29,205 + 34,502 = 151,322 cells after synthesis, 63,707 of them unique, against the
+The block has 4 x 29,205 + 35,284 = 152,104 cells after synthesis, 64,489 of them unique, against the
 estimate of 111,000 and 39,000, and 4 x 11 + 4 = 48 SRAMs. The counts are standard cells only, as the flow
-synthesizes each level at commit 5406a24, and placement adds buffers, the clock tree and hold cells to them.
+synthesizes each level at commit ae8757b, and placement adds buffers, the clock tree and hold cells to them.
 The top's estimate is passed by its context directory alone (see cell counts). SRAMs, clock gates and
 synchronizers are always instantiated through wrappers.
 
@@ -238,10 +238,12 @@ files, cells kept out and ABC settings, with the slice a black box as in the flo
 the flow does it, and one with each unit below kept as its own module. ``make synth-breakdown-slice``
 synthesizes the slice the same way. Both repeat the flow exactly. At commit 0c9dcbf the flat top has
 34,246 cells and the slice 29,205, the figures of the flow's runs ``2026-12-23-top-repeaters`` and
-``2026-12-23-port-buffers``. The verdict port's change in 5406a24 adds 256 cells at the top and leaves the
-slice as it was.
+``2026-12-23-port-buffers``. The verdict port's change in 5406a24 added 256 cells at the top, and the flow
+synthesized 34,502 there. At ae8757b the flat top has 35,284 cells, the count of the flow's own synthesis
+in the rebuild, although ``u_verdict`` kept apart has 100 cells fewer: the flat mapping of the whole top
+moves by about 2% with small changes. The slice is as it was.
 
-The top by unit at 5406a24 follows. Macros are not counted: each bank holds one 256x32 SRAM, and the four
+The top by unit at ae8757b follows. Macros are not counted: each bank holds one 256x32 SRAM, and the four
 slices are black boxes.
 
 .. list-table::
@@ -270,13 +272,13 @@ slices are black boxes.
    * - ``u_verdict``
      - 711
      - 20
-     - 2,343
-     - 3,074
+     - 2,243
+     - 2,974
    * - ``u_directory`` without its banks and scanners
      - 2,691
      - 0
-     - 20,911
-     - 23,602
+     - 18,825
+     - 21,516
    * - ``u_directory.gen_bank[b].u_bank``, each of 4
      - 14
      - 0
@@ -295,45 +297,46 @@ slices are black boxes.
    * - ``u_registers``
      - 220
      - 0
-     - 968
-     - 1,188
+     - 936
+     - 1,156
    * - ``u_counters``
      - 1,376
      - 40
-     - 5,526
-     - 6,942
+     - 5,454
+     - 6,870
    * - ``u_mbist``
      - 73
      - 0
-     - 159
-     - 232
+     - 161
+     - 234
    * - units kept, in all
      - 5,443
      - 60
-     - 32,471
-     - 37,974
+     - 30,183
+     - 35,686
    * - flat, as the flow
      - 5,404
      - 60
-     - 29,038
-     - 34,502
+     - 29,820
+     - 35,284
 
-The kept units add up to 3,472 cells (10%) more than the flat run. Of these, 39 are flops: the collars of
+The kept units add up to 402 cells (1.1%) more than the flat run. Of these, 39 are flops: the collars of
 the four directory banks register the same BIST inputs, and the flat run merges them into one set. The rest
-comes from mapping each unit on its own, with nothing optimized across its ports. The table gives each
+comes from mapping each unit on its own, with nothing optimized across its ports. At 5406a24 the same
+difference was 3,472 cells, from a kept directory 2,086 cells larger. The table gives each
 unit's share, and the flat run the size.
 
-The top's estimate of 15,000 cells is passed by the context directory alone, which holds 25,778 of the
-37,974 kept cells with its banks and scanners:
+The top's estimate of 15,000 cells is passed by the context directory alone, which holds 23,692 of the
+35,686 kept cells with its banks and scanners:
 
 - The valid and ruled maps of the 1,024 contexts are flops, 2 x 4 x 256 = 2,048 of the directory's 2,691.
   Every bit has its own set, clear and reset logic, every bank decodes the closes of all four slices and
   the row of its pending write into 256 selects, and every slot reads both maps of its bank through a
-  256-to-1 multiplexer. This logic makes up most of the directory's 20,911 logic cells.
-- The event counters come next with 6,942 cells. Each of the 40 counters holds a low byte, a carry flag
+  256-to-1 multiplexer. This logic makes up most of the directory's 18,825 logic cells.
+- The event counters come next with 6,870 cells. Each of the 40 counters holds a low byte, a carry flag
   and 24 upper bits (1,320 flops in all) and has its own low-byte adder and write path, and the read port
   selects one of the 40 words.
-- The verdict port's queues and credit counts take 3,074 cells, and the other units 2,180 together.
+- The verdict port's queues and credit counts take 2,974 cells, and the other units 2,150 together.
 
 At four banks the slice synthesizes to 24,326 cells and 7 SRAMs (``make synth-breakdown-slice NUM_BANKS=4``
 at 5406a24), against 29,205 cells and 11 SRAMs at eight.

@@ -56,7 +56,7 @@ from it. Until that build is signed off, the top's rows below are those of the 5
 | four-state run after reset (`make four-state`) | no control output unknown | pass | 2026-12-23-clean-rebuild | dbda944 |
 | top outline | 1.5:1, channels at most 12 um, signals on M1 to M7; at most 215,500 um2 | 378.98 x 568.35 um (1.500:1, 215,396 um2), channels 11.964 um, spine 209.25 um, no signal net above M7 | 2026-12-23-clean-rebuild | dbda944 |
 | SLVT share, top | at most 28% | 5.7% | 2026-12-23-clean-rebuild | dbda944 |
-| cells | 24,000 a slice and 15,000 at the top, estimated | 29,205 synthesized a slice and 34,502 at the top, 151,322 in all (`make synth-breakdown`, `doc/reports/top_synth_breakdown.txt`); 36,739 placed in a slice at GDS | 2026-12-23-clean-rebuild | c1a0ece, 00d8fae |
+| cells | 24,000 a slice and 15,000 at the top, estimated | 29,205 synthesized a slice and 35,284 at the top at RTL ae8757b (34,502 at 5406a24), 152,104 in all (`make synth-breakdown`, `doc/reports/top_synth_breakdown.txt`, and the top's synthesis in the rebuild); 36,739 placed in a slice at GDS | 2026-12-23-clean-rebuild | 298619d, 00d8fae |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | bench | every run passes | 12 of 12, with the collar select probes, and the credit overrun case in `+test=backpressure` | 2026-12-23-clean-rebuild | ae8757b |
 | ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench-r21 | b538f24 |
