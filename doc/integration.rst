@@ -11,9 +11,9 @@ south edge beside the centre. The four slices are inside it and need nothing of 
 chip. Ports and registers are given in *lilypad-phb interfaces*, and the design behind them in
 *lilypad-phb design specification*.
 
-The slice was rebuilt and signed off in run ``2026-12-23-clean-rebuild``. The top of that run is routed,
-but its ECO, sign-off and our own checks have not run yet, so the top's figures below are those of run
-``2026-12-23-top-repeaters`` (RTL 0c9dcbf), the last top through sign-off. The release run replaces them.
+The figures below come from run ``2026-12-23-clean-rebuild``, in which both levels were rebuilt and
+signed off, the top from RTL 5406a24. Its flat timing missed setup at ``vd_valid`` (see Port timing
+budgets), the top is being built again from RTL ae8757b, and the release run replaces the top's figures.
 
 Pin map
 =======
