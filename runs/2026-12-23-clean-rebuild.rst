@@ -140,7 +140,15 @@ The miss::
 ``vd_valid`` gated the load enable of the 26-bit skid word after the channel wire. RTL ae8757b loads the
 skid word in every cycle, since it is read only while ``skid_valid`` is set. ``make sim`` passes 12 of 12
 with the verdict latency at 9 cycles, and sign-off's function group of the top passes with 28 of 30 and
-19 of 20 mutants and 99.31% and 98.71% coverage. The top is being rebuilt from it.
+19 of 20 mutants and 99.31% and 98.71% coverage. The top is being rebuilt from it in a clean clone. Its
+synthesis has 35,284 cells, its placement read -49.3 ps with ideal clocks (-66.8 ps before), and one flat
+func session at SS on its clock tree database, with placement parasitics and the final slice, read::
+
+    interface vd_*    28 ports,  6 unconnected  setup     37.7 ps vd_valid          hold    164.0 ps vd_data[22]
+
+with setup +6.4 ps over the whole block and one hold miss of 6.3 ps, which global routing's repair is
+there to mend. The slice of the clean clone came out identical to this run's (the same LEF, Liberty and
+netlist).
 
 Not run
 -------
