@@ -31,7 +31,8 @@ levels, found the slice's sign-off older than RTL ae8757b, which was committed d
 the slice's bench builds. Every own check passes on it but flat timing, which misses setup by 5.1 ps at SS
 in func and mbist, from `vd_valid` to the skid register of the verdict port (`signoff/pending`). RTL
 ae8757b removes the cause (see the specification's RTL freeze section), and the top is being built again
-from it. Until that build is signed off, the top's rows below are those of the 5406a24 build.
+from it. On its clock tree database, with placement parasitics, a flat session at SS reads +37.7 ps at
+`vd_valid`. Until that build is signed off, the top's rows below are those of the 5406a24 build.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
