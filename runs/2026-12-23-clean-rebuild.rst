@@ -119,7 +119,8 @@ scan-port-proof   passes
 mutant-proofs     passes, and its bad input fails as it must
 handoff-check     passes: 484 slice pins and 1,451 top pins agree in LEF, Liberty and
                   netlist; 28 files a level
-timing-reports    27 of 27 written; the flat func and mbist reports at SS show -5.1 ps
+timing-reports    27 of 27 written, kept in timing/ beside this record; the flat func and
+                  mbist reports at SS show -5.1 ps
 ================  ========================================================================
 
 The flat check now reads each interface's margin from its worst path, and in shift it holds the clock
