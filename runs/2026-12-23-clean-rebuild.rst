@@ -148,7 +148,8 @@ func session at SS on its clock tree database, with placement parasitics and the
     interface vd_*    28 ports,  6 unconnected  setup     37.7 ps vd_valid          hold    164.0 ps vd_data[22]
 
 with setup +6.4 ps over the whole block and one hold miss of 6.3 ps, which global routing's repair is
-there to mend. The slice of the clean clone came out identical to this run's: the same LEF, Liberty and
+there to mend. Its global routing then ended with no overflow at +20.8 ps setup and +10.0 ps hold (2,100
+hold buffers at the tree, 645 at global route), and its detailed routing was started. The slice of the clean clone came out identical to this run's: the same LEF, Liberty and
 netlist, and the same SPEF but for its date line.
 
 Not run
