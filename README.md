@@ -66,7 +66,7 @@ from it. On its clock tree database, with placement parasitics, a flat session a
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-23-clean-rebuild | ae8757b |
 | coverage | 90% of lines and of branches | 99.31% and 98.71% (top, function group); 99.77% and 99.74% (slice, function group) | 2026-12-23-clean-rebuild | ae8757b, 3ed9247 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure` | 2026-12-23-clean-rebuild | ae8757b |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 10 passed, 0 failed on a clean clone of cb70793 (28 minutes, beside the top's sign-off) | 2026-12-23-ci-landing | cb70793 |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 12 passed, 0 failed on a clean clone of f058392 (about 40 minutes, beside a routing run) | 2026-12-23-clean-rebuild | f058392 |
 
 Interface margins from `make flat-timing` on the top of run `2026-12-23-clean-rebuild` (RTL 5406a24), the
 smallest over func, shift and mbist at SS and FF, counted from the port budgets against the mean clock
