@@ -90,8 +90,12 @@ module phb_slice_stream_walker (
   logic        fetch_need;
   logic        fetch_head;
   logic [7:0]  fetch_addr;
+  logic [7:0]  grant_cell;
+  logic        grant_head;
+  logic        grant_unused;
   logic [7:0]  flight_cell;
   logic        flight_head;
+  logic        flight_unused;
   logic        cut_ready;
 
   // REQUEST REGISTER
@@ -238,7 +242,8 @@ module phb_slice_stream_walker (
   assign skip_end         = cell_live & cell_skip & ~cell_done;
   assign cell_end         = beat_end | skip_end | cell_live & cell_done;
   assign walk_end         = cell_end & cell_is_cut & load;
-  assign word_cell        = link_word_valid & ~flight_head;
+  assign word_valid       = link_word_valid & ~flight_unused;
+  assign word_cell        = word_valid & ~flight_head;
   assign next_from_queue  = queue_count != 2'd0;
   assign next_from_word   = ~next_from_queue & word_cell;
   assign next_is_cut_cell = ~next_from_queue & ~word_cell & cut_ready;
@@ -250,8 +255,15 @@ module phb_slice_stream_walker (
   // FETCH OF LINK WORDS
   // A cell whose word arrives while the cell before it waits is taken straight from the
   // link memory, to shorten the gap between packets of a chain.
+  //
+  // The first link read of a job is asked for in the job's first cycle, on the early select
+  // alone, so its word arrives by the third beat of the head cell. A read for a job that is
+  // not taken, or that needs no read, is marked unused and its word is ignored.
   logic [7:0] next_cell;
   logic       next_is_cut;
+  logic       first_request;
+  logic [7:0] first_addr;
+  logic       word_valid;
   logic       job_fetch;
   logic       job_next_known;
   logic       job_next_is_cut;
@@ -266,10 +278,12 @@ module phb_slice_stream_walker (
   assign job_fetch        = job_start & job_head != job_cut & ~job_next_is_cut;
   assign push             = word_cell & ~(advance & next_from_word);
   assign queue_count_next = queue_count + {1'b0, push} - {1'b0, pop};
-  assign fetch_continue   = link_word_valid & ~next_is_cut
+  assign fetch_continue   = word_valid & ~next_is_cut
                           & (queue_count == 2'd0 | queue_count == 2'd1 & flight_head);
-  assign link_request     = fetch_need & queue_count <= 2'd1 | fetch_continue;
-  assign link_addr        = fetch_need ? fetch_addr : next_cell;
+  assign first_request    = begin_job;
+  assign first_addr       = job_head_last ? job_head_next : job_head;
+  assign link_request     = first_request | fetch_need & queue_count <= 2'd1 | fetch_continue;
+  assign link_addr        = first_request ? first_addr : fetch_need ? fetch_addr : next_cell;
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
@@ -281,24 +295,30 @@ module phb_slice_stream_walker (
       queue_count   <= 2'd0;
       fetch_need    <= 1'b0;
       fetch_head    <= 1'b0;
+      grant_head    <= 1'b0;
+      grant_unused  <= 1'b0;
       flight_head   <= 1'b0;
+      flight_unused <= 1'b0;
       cut_ready     <= 1'b0;
     end else begin
+      grant_head    <= first_request ? ~job_next_known : fetch_need & fetch_head;
+      grant_unused  <= link_grant & first_request & ~(job_start & job_fetch);
+      flight_head   <= grant_head;
+      flight_unused <= grant_unused;
       if (job_start) begin
         active     <= ~walk_end;
-        fetch_need <= job_fetch;
-        fetch_head <= ~job_next_known;
+        fetch_need <= job_fetch & ~link_grant;
+        fetch_head <= ~job_next_known & ~link_grant;
         cut_ready  <= job_next_is_cut;
       end else begin
         if (walk_end) begin
           active <= 1'b0;
         end
         if (link_grant) begin
-          fetch_need  <= 1'b0;
-          fetch_head  <= 1'b0;
-          flight_head <= fetch_need & fetch_head;
+          fetch_need <= 1'b0;
+          fetch_head <= 1'b0;
         end
-        if (link_word_valid) begin
+        if (word_valid) begin
           if (next_is_cut) begin
             cut_ready <= 1'b1;
           end else if (!(fetch_continue && link_grant)) begin
@@ -382,12 +402,13 @@ module phb_slice_stream_walker (
 
     if (begin_job) begin
       fetch_addr <= job_next_known ? job_head_next : job_head;
-    end else if (link_word_valid && !next_is_cut && !(fetch_continue && link_grant)) begin
+    end else if (word_valid && !next_is_cut && !(fetch_continue && link_grant)) begin
       fetch_addr <= next_cell;
     end
     if (link_grant) begin
-      flight_cell <= link_addr;
+      grant_cell <= link_addr;
     end
+    flight_cell <= grant_cell;
   end
 
   // QUEUE OF CELLS AHEAD
