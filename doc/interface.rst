@@ -140,6 +140,9 @@ Verdict port (north edge)
      - reserved
      - ignored
 
+A verdict is taken only at an edge where ``vd_valid`` and ``vd_ready`` are both high. ``vd_valid`` may
+fall again without a transfer.
+
 Register port (north edge, ``clk_reg``)
 ---------------------------------------
 
@@ -181,7 +184,8 @@ Register port (north edge, ``clk_reg``)
 
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds
 them until ``reg_ack`` rises. It then drops ``reg_req``, and the block drops ``reg_ack``. A new access
-starts only after ``reg_ack`` has fallen. All outputs of the port change on ``clk_reg``.
+starts only after ``reg_ack`` has fallen. All outputs of the port change on ``clk_reg``. A write has
+taken effect in the core and in every slice when ``reg_ack`` rises.
 
 Clocks, resets and test (north and south edges)
 -----------------------------------------------
@@ -244,12 +248,32 @@ Resets
 Each reset pin is synchronized in its own domain on both edges, so every flop sees assertion and release
 on a clock edge. The clocks must run during reset. A reset lasts at least 4 cycles of its clock.
 
-The core is in reset from the cycle the synchronized ``rst_core_n`` falls to the cycle it rises
-(3 cycles after each pin edge at the top, two more inside each slice). Throughout that time
-``in_tready``, ``vd_ready`` and ``out_tvalid`` are low. A core reset clears every slice, the directory
-valid and ruled maps, the counters, the register file and the BIST state and result. SRAM contents are not
-cleared and are never read before they are written. The first beat or verdict can be accepted in the first
-cycle in which the ports show ready after the release.
+Reset timing is counted in rising edges of ``clk_core``, from the first edge after a pin edge of
+``rst_core_n``. The top's logic takes the reset at the third edge after the pin falls and leaves it at the
+third edge after the pin rises. Each slice's logic does both two edges later, at the fifth. Each port is
+low while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - low from the edge after ``rst_core_n`` falls
+     - first high at the edge after ``rst_core_n`` rises
+   * - ``vd_ready``
+     - 3
+     - 4
+   * - ``in_tready``
+     - 5
+     - 7
+   * - ``out_tvalid``
+     - 5
+     - once a beat is released
+
+A core reset clears every slice, the directory valid and ruled maps, the counters, the register file and
+the BIST state and result. SRAM contents are not cleared and are never read before they are written. The
+first beat or verdict can be accepted in the first cycle in which the ports show ready after the release.
+After a core reset or a BIST run, the next beat accepted on a slice starts a packet, so the rest of a
+packet that was cut is taken as a packet of its own, with the tag of its first beat.
 
 A reset of ``clk_reg`` alone clears the register bridge. An access that it interrupts completes once in
 the core or not at all, and is never acknowledged. A reset of ``clk_core`` alone leaves a register
@@ -369,7 +393,7 @@ specification.
    * - ``evt_packet_in``
      - out
      - 1
-     - pulse: a packet joined its flow
+     - pulse: a packet joined its flow (not one answered mismatch)
    * - ``evt_packet_forward``
      - out
      - 1
@@ -413,7 +437,7 @@ specification.
    * - ``cfg_egress_enable``
      - in
      - 1
-     - from ``CONTROL``; low stops new bank reads for egress, beats already read drain
+     - from ``CONTROL``; low stops new bank reads for egress, and at most five more beats leave
    * - ``bist_mode``
      - in
      - 1
@@ -563,7 +587,8 @@ and changes nothing. Reserved bits read as zero and ignore writes.
      - ``CONTROL``
      - RW
      - 0x0000_0003
-     - [0] ingress_enable, [1] egress_enable
+     - [0] ingress_enable, [1] egress_enable. Once egress_enable is written 0, at most five more beats
+       leave each slice
    * - 0x002
      - ``BIST_CONTROL``
      - RW
@@ -596,7 +621,7 @@ and changes nothing. Reserved bits read as zero and ignore writes.
      - ``DEFAULT_LENGTH``
      - RW
      - 0
-     - [13:0] truncate length of a default truncate
+     - [13:0] truncate length of a default truncate, read when the timeout is issued
    * - 0x008
      - ``DIR_INDEX``
      - RW
@@ -607,19 +632,22 @@ and changes nothing. Reserved bits read as zero and ignore writes.
      - RO
      - --
      - directory word of that tag: [1:0] slice, [9:2] flow, [17:10] epoch, [29:18] stamp, [31:30] default
-       action. The stamp is written at open and at each scanner visit that finds the context ruled or
-       expired. While ``TIMEOUT`` is 0, a visit also sets the stamp of an unruled context 2,048 ticks
-       old or more to 2,048 ticks behind the time base
+       action, undefined while the tag is idle. The epoch is counted per slice, 0 at the first open after
+       a core reset or a BIST run and one more at each open on that slice, modulo 256. The stamp is
+       written at open and at each scanner visit that finds the context ruled or expired. While
+       ``TIMEOUT`` is 0, a visit also sets the stamp of an unruled context 2,048 ticks old or more to
+       2,048 ticks behind the time base
    * - 0x00A
      - ``DIR_STATE``
      - RO
      - 0
-     - [0] valid, [1] ruled
+     - [0] valid, [1] ruled, undefined while not valid
    * - 0x010 + 8s + e
      - ``SLICE_EVENT``
      - RW
      - 0
-     - 32-bit wrapping count of slice ``s`` event ``e``: 0 packet_in, 1 packet_forward,
+     - 32-bit wrapping count of slice ``s`` event ``e``: 0 packet_in (not for a packet answered
+       mismatch, which counts packet_mismatch only), 1 packet_forward,
        2 packet_truncate, 3 packet_drop, 4 packet_mismatch, 5 packet_oversize, 6 verdict_stale,
        7 verdict_empty
    * - 0x030 + e
@@ -628,7 +656,8 @@ and changes nothing. Reserved bits read as zero and ignore writes.
      - 0
      - 32-bit wrapping count of top event ``e``: 0 verdict_accepted (every transfer on the port),
        1 verdict_idle, 2 verdict_reserved,
-       3 timeout, 4 lookup_new, 5 lookup_hit, 6 lookup_mismatch, 7 close
+       3 timeout (each timeout dispatched to a slice, not one that the directory drops),
+       4 lookup_new, 5 lookup_hit, 6 lookup_mismatch, 7 close
    * - 0x040 + s
      - ``OCCUPANCY``
      - RO
