@@ -349,11 +349,27 @@ resumes from its reset state with the registers as they were written.
 Power
 =====
 
-The block takes VDD and VSS only. The grid is fed from bumps at 50 um pitch, alternating VDD and VSS over
-the whole block, each taken as a 20 um opening on the M9 straps beneath it, since the requirements give no
-bump size. On the 379 x 568 um die that is a 7 x 11 array of 77 sites, 38 or 39 a rail. The abstract shows
-VDD on 12 and VSS on 11 M9 straps. The chip's bump array must match that pitch and pattern, or the static
-IR figures no longer hold.
+The block takes VDD and VSS only. The grid is fed from bumps at 50 um pitch over the whole block, with the
+rails alternating by column. Each bump is taken as a 20 um opening on the three M9 straps of its rail
+beneath it, since the requirements give no bump size. On the 379 x 568 um die that is 7 columns of 11
+bumps, in rows at y = 25 to 525 um from the block's lower-left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - columns at x (um)
+     - sites
+   * - VDD
+     - 25, 125, 225, 325
+     - 44
+   * - VSS
+     - 75, 175, 275
+     - 33
+
+The static IR figures below rest on this bump map. The abstract shows VDD on 12 and VSS on 11 M9 straps,
+of which the two VSS straps along the east edge carry no bump. The chip's bump array must match this pitch and
+pattern, or the static IR figures no longer hold.
 
 The IR limit is 3% a rail at 1.25 times the power-virus power, which is 2.4% at the virus's own power. It
 is shared as 1.4% for the top and 1.0% inside each slice. Sign-off computes the static drop at SS (0.63 V)

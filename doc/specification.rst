@@ -1082,9 +1082,12 @@ Power
 =====
 
 The top grid is M7 straps down to the slices' M6 pins, and a mesh on M8 and M9, which carry nothing else.
-It is fed from bumps at 50 um pitch, alternating VDD and VSS over the whole die. We take each bump as a
-20 um opening on the M9 straps beneath it, since the requirements give no size. On the 379 x 568 um die
-that is a 7 x 11 array of 77 sites, 38 or 39 a rail.
+It is fed from bumps at 50 um pitch over the whole die, with the rails alternating by column. We take each
+bump as a 20 um opening on the M9 straps beneath it, since the requirements give no size, and lay three
+M9 straps of the column's rail under each bump column. On the 379 x 568 um die that is 7 columns of 11
+bumps, 77 sites, in rows at y = 25 to 525 um. VDD takes the four columns at x = 25, 125, 225 and 325 um
+(44 sites) and VSS the three between them (33 sites). This is the bump map that every top IR figure rests
+on, and ``make bumps`` writes it for sign-off.
 
 The static drop is linear in the current, so the limit of 3% at 1.25 times the power-virus power is
 3% / 1.25 = 2.4% at the virus's own power, which is what sign-off computes. The drops of the two levels
