@@ -163,11 +163,13 @@ Resets
 domain on both edges, so it can be asserted and released at any time. Hold each low for at least 4 cycles
 of its own clock, with both clocks running. The two can be applied together or alone.
 
-At power-up, start both clocks, hold both resets low, then release them. The top enters and leaves core
-reset 3 cycles after each edge of ``rst_core_n``, and the slices 2 cycles after the top. While the logic
-behind them is in reset, ``in_tready``, ``vd_ready`` and ``out_tvalid`` are low, and the first beat or
-verdict can be taken in the first cycle in which its port shows ready. What a reset does to a register
-access is given under register access.
+At power-up, start both clocks, hold both resets low, then release them. Counted in rising edges of
+``clk_core`` after each edge of ``rst_core_n``, the top enters and leaves core reset at the third edge and
+the slices at the fifth. While the logic behind them is in reset, ``in_tready``, ``vd_ready`` and
+``out_tvalid`` are low, and a ready can rise up to two cycles after its logic leaves reset. The edges of
+each port are given in *lilypad-phb interfaces*, section Resets. The first beat or verdict can be taken in
+the first cycle in which its port shows ready. What a reset does to a register access is given under
+register access.
 
 A core reset loses every packet held and closes every context. The parser and the inspection engines must
 treat it as the end of all open contexts.
@@ -212,7 +214,8 @@ context). A typical start is:
 2. Write ``PRESCALE``. It must be at least 12 for the timeout to hold with every tag open and every
    directory bank busy. The reset value, 255, gives 320 ns a tick.
 3. Write ``DEFAULT_ACTION`` and ``DEFAULT_LENGTH``. A context takes its default action when it opens, so
-   a change applies to contexts opened afterwards.
+   a new action applies to contexts opened after the write. ``DEFAULT_LENGTH`` is read when a timeout is
+   issued, so a new length applies to timeouts issued after the write.
 4. Write ``TIMEOUT`` to start the timeouts. A context older than the new timeout is expired at its next
    visit.
 

@@ -642,7 +642,8 @@ register, set while the count after this cycle's read is at most four, so the re
 always finds a place. A stream with ``out_tready`` high has three beats counted (flight register, pin
 register and the beat just taken), so it reads a beat every cycle. When ``out_tready`` falls, every beat
 already counted lands in the pin register or the FIFO. ``cfg_egress_enable`` low holds ``read_ready``
-low, and beats already read drain.
+low from the second edge after it falls, through the slice's input register, and the beats counted by
+then, never more than five, drain.
 
 BIST collars
 ------------
