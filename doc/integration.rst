@@ -179,8 +179,8 @@ Both resets must be applied after scan shift, before any traffic. A BIST run nee
 Rates and back-pressure
 =======================
 
-- Each slice takes in and gives out one beat a cycle for packets of 64 bytes and more. Shorter packets are
-  accepted at a lower rate, 32-byte packets at 68 Gb/s and 16-byte packets at 34 Gb/s a slice.
+- Each slice takes in and gives out one beat a cycle for packets of 48 bytes and more. Shorter packets
+  are limited by the link memory, 32-byte packets to 68 Gb/s and 16-byte packets to 34 Gb/s a slice.
 - Without contention, the first beat of a forwarded packet is accepted at the egress port 9 cycles after
   its verdict is accepted.
 - The verdict port takes nearly one verdict a cycle. Contexts of one packet on all four slices need one
@@ -424,7 +424,7 @@ Known limits
 - ``vd_ready`` falls for all four slices while one slice's egress is held, and the timeout scanner stops
   with it (see Rates and back-pressure). A timeout can then come up to one stamp period late
   (*lilypad-phb design specification*, section Stamp and prescaler).
-- Packets shorter than 64 bytes, contexts of one packet on all four slices, and tags that all fall in one
+- Packets of 32 bytes or less, contexts of one packet on all four slices, and tags that all fall in one
   directory bank run below line rate (see Rates and back-pressure).
 - The insertion from the block's clock pin has not been measured at TT.
 - The top built from RTL 5406a24 misses setup by 5.1 ps at SS at ``vd_valid`` in the flat timing of run

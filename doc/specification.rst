@@ -886,7 +886,7 @@ model, so that load can run a few percent below line rate, and lookups that wait
 banks slow the ingress in the same way. Contexts of two packets or more need half the verdicts or
 fewer and are not limited by the port.
 
-Shorter packets are accepted at a lower rate. A packet of one cell costs up to three link accesses (its
+Shorter packets are limited by the link port. A packet of one cell costs up to three link accesses (its
 own word, the old tail's rewrite and one walker read) however short it is, so the link port takes at most
 one such packet every three cycles. That is tighter than the joins and the lookups, one every two cycles
 each. Packets of 48 bytes then still run at one beat a cycle, 32-byte packets at two beats in three cycles
