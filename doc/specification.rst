@@ -642,7 +642,8 @@ register, set while the count after this cycle's read is at most four, so the re
 always finds a place. A stream with ``out_tready`` high has three beats counted (flight register, pin
 register and the beat just taken), so it reads a beat every cycle. When ``out_tready`` falls, every beat
 already counted lands in the pin register or the FIFO. ``cfg_egress_enable`` low holds ``read_ready``
-low, and beats already read drain.
+low from the second edge after it falls, through the slice's input register, and the beats counted by
+then, never more than five, drain.
 
 BIST collars
 ------------
@@ -885,7 +886,7 @@ model, so that load can run a few percent below line rate, and lookups that wait
 banks slow the ingress in the same way. Contexts of two packets or more need half the verdicts or
 fewer and are not limited by the port.
 
-Shorter packets are accepted at a lower rate. A packet of one cell costs up to three link accesses (its
+Shorter packets are limited by the link port. A packet of one cell costs up to three link accesses (its
 own word, the old tail's rewrite and one walker read) however short it is, so the link port takes at most
 one such packet every three cycles. That is tighter than the joins and the lookups, one every two cycles
 each. Packets of 48 bytes then still run at one beat a cycle, 32-byte packets at two beats in three cycles
@@ -1082,9 +1083,12 @@ Power
 =====
 
 The top grid is M7 straps down to the slices' M6 pins, and a mesh on M8 and M9, which carry nothing else.
-It is fed from bumps at 50 um pitch, alternating VDD and VSS over the whole die. We take each bump as a
-20 um opening on the M9 straps beneath it, since the requirements give no size. On the 379 x 568 um die
-that is a 7 x 11 array of 77 sites, 38 or 39 a rail.
+It is fed from bumps at 50 um pitch over the whole die, with the rails alternating by column. We take each
+bump as a 20 um opening on the M9 straps beneath it, since the requirements give no size, and lay three
+M9 straps of the column's rail under each bump column. On the 379 x 568 um die that is 7 columns of 11
+bumps, 77 sites, in rows at y = 25 to 525 um. VDD takes the four columns at x = 25, 125, 225 and 325 um
+(44 sites) and VSS the three between them (33 sites). This is the bump map that every top IR figure rests
+on, and ``make bumps`` writes it for sign-off.
 
 The static drop is linear in the current, so the limit of 3% at 1.25 times the power-virus power is
 3% / 1.25 = 2.4% at the virus's own power, which is what sign-off computes. The drops of the two levels
