@@ -232,7 +232,7 @@ Clocks, resets and test (north and south edges)
    * - ``mbist_mode``
      - in
      - 1
-     - static; high runs memory BIST at speed
+     - a rising edge, sampled on ``clk_core``, starts a memory BIST run at speed
    * - ``mbist_done``
      - out
      - 1

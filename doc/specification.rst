@@ -854,7 +854,9 @@ The controller runs March C- at speed over all 48 SRAMs at once.
 That is 10 operations a row, 10 x 256 = 2,560 accesses, about 3.2 us at 800 MHz. The data backgrounds are
 all zeros and all ones, as the collars compare. The same row address goes to every collar. The 128-row
 flow-table macros skip rows with bit 7 high, so they are idle for half of each element. A run starts on
-a rising ``mbist_mode`` or a write of ``BIST_CONTROL.start``. From its start to ``mbist_done`` the
+a rising ``mbist_mode`` or a write of ``BIST_CONTROL.start``. The pin is taken into one flop on ``clk_core``
+and its edge is found between that flop and the next, so a run starts at the edge after the one that
+first samples the pin high, and one pin edge starts exactly one run. From its start to ``mbist_done`` the
 functional logic of both levels is held in reset with its ports idle, and ``bist_mode`` is raised before
 the first access and lowered after the last, so no collar's select changes in a cycle that accesses an
 SRAM. The directory's collars use ``bist_mode`` itself as their select, since the top's functional
@@ -1070,14 +1072,13 @@ slice's timing views, never a pre-route one. The SRAMs are balanced with the flo
 come from the tester at 100 MHz in phase, and a chain that changes domain does so through a lockup latch.
 
 The insertion and skew are measured on the routed top by our own clock-tree check (``make clock-tree``) at
-SS and FF, without the OCV derates. The insertion of a ``clk_core`` sink, a register's clock pin or an
-SRAM's clock input, is the rising arrival at the pin less the time of the edge that launched it. The check
-takes the mean insertion over the sinks inside each slice and reports the skew across slices as the
-distance between the highest and the lowest of the four slice means, so the spread inside a slice is left
-out. It was 6.3 ps at SS in run ``2026-12-23-top-repeaters``. The hand-off also reports the spread of
-insertion over every sink of the hierarchy, last 348.7 to 570.5 ps at SS (run ``2026-12-23-top-repeaters``),
-and the spread inside a slice, 112 ps at the typical corner (run ``2026-12-23-slice-eco``). Both are to be
-refreshed by the next sign-off run. The figures go into runs/.
+SS, TT and FF, with the constraints' OCV derates (5% late on cells and nets), as every other target at SS
+is. The insertion of a ``clk_core`` sink, a register's clock pin or an SRAM's clock input, is the rising
+arrival at the pin less the time of the edge that launched it. The check takes the mean insertion over
+the sinks inside each slice and reports the skew across slices as the distance between the highest and
+the lowest of the four slice means, so the spread inside a slice is left out. The slices' trees use SLVT
+buffers, like the top's trunk, because with LVT buffers the latest sink reached about 604 ps with the
+derate. The figures are given in the integration notes and go into runs/.
 
 Power
 =====
@@ -1320,10 +1321,10 @@ Modes
      - 10 ns, in phase
      - scan chains, clock gates held open by their test enable
    * - ``mbist``
-     - ``mbist_mode`` = 1, ``scan_en`` = 0, ``test_mode`` = 0
+     - ``scan_en`` = 0, ``test_mode`` = 0
      - 1.25 ns
      - 10 ns, asynchronous
-     - collars on their BIST side at speed
+     - collars on their BIST side at speed, and ``mbist_mode`` into its flop at its 625 ps budget
 
 There are eight balanced scan chains a slice and four at the top, 36 in all. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind a wrapper, with the test enable on ``scan_en``. No chain ends on the first
@@ -1331,6 +1332,11 @@ stage of a synchronizer.
 
 A BIST run started from the register in ``func`` is timed by the ``mbist`` mode, because ``bist_mode``
 changes only while no SRAM is accessed.
+
+``scan_en`` is held constant in every mode, so its change between shift and capture is not timed at
+speed. The tester changes it with both clocks at the 100 MHz shift rate, and the flow gives the path from
+the pin to every scan enable and clock-gate test enable a 10 ns bound (``set_max_delay``), which is the
+timing that change relies on. Capture is therefore at the shift rate too. ``test_mode`` drives no logic.
 
 Protocol models
 ===============

@@ -26,6 +26,7 @@ module phb_top_mbist (
   // register, macro read, compare), and the top holds that result one cycle later.
   localparam logic [7:0] DRAIN_CYCLES = 8'd15;
 
+  logic       mode_pin;         // the pin, registered once
   logic       mode_seen;
   logic       start;
   logic [2:0] element;
@@ -38,7 +39,9 @@ module phb_top_mbist (
   logic       op_pattern;
   logic       read_pattern;
 
-  assign start = ~running & ((mbist_mode & ~mode_seen) | start_request);
+  // The pin is taken into one flop and its edge found on registered copies, so one edge
+  // reaches every flop that start loads in the same cycle.
+  assign start = ~running & ((mode_pin & ~mode_seen) | start_request);
 
   // MARCH C- ELEMENTS
   // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0, 5: up r0
@@ -50,6 +53,7 @@ module phb_top_mbist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      mode_pin   <= 1'b0;
       mode_seen  <= 1'b0;
       running    <= 1'b0;
       done       <= 1'b0;
@@ -61,7 +65,8 @@ module phb_top_mbist (
       bist_valid <= 1'b0;
       bist_clear <= 1'b1;
     end else begin
-      mode_seen  <= mbist_mode;
+      mode_pin   <= mbist_mode;
+      mode_seen  <= mode_pin;
       bist_clear <= start;
       bist_valid <= 1'b0;
 

@@ -17,10 +17,10 @@ if { ![info exists ::env(FLOW_MODE_PINS_FREE)] } {
   # The directory collars and the slices select the functional side outside memory BIST.
   set_case_analysis 0 [get_ports mbist_mode]
 } else {
-  # Sign-off holds the mode pins constant in every mode. In the flow they get the shift period, so
-  # their nets are buffered but not timed at speed: from a 625 ps budget, scan_en reached its 5,462
-  # scan enables 1.5 ns late. A false path would leave those enables unconstrained.
-  set_max_delay 10000 -from [get_ports {scan_en test_mode mbist_mode}]
+  # In the flow scan_en and test_mode get the shift period, so their nets are buffered but not
+  # timed at speed: from a 625 ps budget, scan_en reached its 5,462 scan enables 1.5 ns late. A
+  # false path would leave those enables unconstrained. mbist_mode keeps its budget.
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 
 # PORT DRIVERS AND LOADS

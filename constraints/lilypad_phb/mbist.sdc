@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 35 [get_clocks {clk_core clk_reg}]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_reg}]
 
 # MODE
-# Memory BIST runs at speed through the BIST side of every collar.
-set_case_analysis 1 [get_ports mbist_mode]
+# Memory BIST runs at speed through the BIST side of every collar. mbist_mode is left free:
+# it reaches one flop, and a tester's rising edge must meet its budget below.
 # Scan shift is off while BIST runs.
 set_case_analysis 0 [get_ports scan_en]
 # Clock gates follow their functional enables outside scan test.
