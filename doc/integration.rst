@@ -53,7 +53,7 @@ egress scheduler are balanced to that figure, so their registers and ours see th
 The skew across the four slices is at most 100 ps. We take it as the distance between the highest and the
 lowest slice mean of ``clk_core`` insertion, each mean over the registers and SRAMs inside one slice, so the
 spread inside a slice is left out. Insertion is the rising arrival at a sink's clock pin less the time of
-the edge at the block's pin, without OCV derates.
+the edge at the block's pin, with the 5% late OCV derate on cells and nets that the constraints set.
 
 .. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-23-clean-rebuild``)
    :header-rows: 1
@@ -79,7 +79,10 @@ the edge at the block's pin, without OCV derates.
      - 6.3
      - 88.6 to 91.1
 
-These figures are estimates, because the SRAMs' clock pin loads come from their typical views. The spread
+This run measured without the OCV derate, on slices whose trees had LVT buffers. With the derate its
+latest sink at SS is about 604 ps, over the cap, which is why the slices' trees now use SLVT buffers. The
+figures are estimates,
+because the SRAMs' clock pin loads come from their typical views. The spread
 over every sink of the block is the width of the first range (223.0 ps at SS). The spread inside a slice
 is the widest of the four, over each slice's registers and SRAMs. The top's own registers see the edge
 at 434.0 ps at SS on average, and the slices' at 512.2 to 519.7 ps.
@@ -426,7 +429,6 @@ Known limits
   (*lilypad-phb design specification*, section Stamp and prescaler).
 - Packets of 32 bytes or less, contexts of one packet on all four slices, and tags that all fall in one
   directory bank run below line rate (see Rates and back-pressure).
-- The insertion from the block's clock pin has not been measured at TT.
 - The top built from RTL 5406a24 misses setup by 5.1 ps at SS at ``vd_valid`` in the flat timing of run
   ``2026-12-23-clean-rebuild``. RTL ae8757b removes the cause, and the figures here move to the top built
   from it when its flat run passes.

@@ -48,10 +48,10 @@ CHECKS_STA_LIBS_tt = $(call CHECKS_STA_PLATFORM_LIBS,TC) $(CHECKS_STA_SRAM_LIBS)
 CHECKS_STA_LIBS_ff = $(call CHECKS_STA_PLATFORM_LIBS,BC) $(CHECKS_STA_SRAM_LIBS)
 
 .PHONY: flat-timing clock-tree vt-share outline checks-sta \
-        flat-timing-bad-input clock-tree-bad-input vt-share-bad-input outline-bad-input checks-sta-bad-input
+        flat-timing-bad-input clock-tree-bad-input clock-tree-derate-bad-input vt-share-bad-input outline-bad-input checks-sta-bad-input
 
 checks-sta: flat-timing clock-tree vt-share outline
-checks-sta-bad-input: flat-timing-bad-input clock-tree-bad-input vt-share-bad-input outline-bad-input
+checks-sta-bad-input: flat-timing-bad-input clock-tree-bad-input clock-tree-derate-bad-input vt-share-bad-input outline-bad-input
 
 # VIEWS
 ifeq ($(CHECKS_STA_STAGE),6_final)
@@ -164,6 +164,18 @@ clock-tree-bad-input:
 	  echo "the clock tree check failed the skew at every corner, as it must"; \
 	else \
 	  echo "the clock tree check did not fail the skew at every corner"; exit 1; \
+	fi
+
+clock-tree-derate-bad-input:
+	@mkdir -p $(CHECKS_STA_BAD)
+	@-$(MAKE) --no-print-directory -f $(CHECKS_STA_MK) clock-tree CHECKS_STA_RUN=$(CHECKS_STA_BAD)/clock_late_derate \
+	  CHECKS_STA_CASE=$(CHECKS_STA_ROOT)/tests/cases/clock_late_derate.tcl > $(CHECKS_STA_BAD)/clock_tree_derate.log 2>&1
+	@grep -E '^(FAIL|CLOCK TREE)' $(CHECKS_STA_BAD)/clock_tree_derate.log || true
+	@if grep -q '^CLOCK TREE CHECK FAILED' $(CHECKS_STA_BAD)/clock_tree_derate.log && \
+	    [ $$(grep -c '^FAIL clock/insertion/' $(CHECKS_STA_BAD)/clock_tree_derate.log) -eq 3 ]; then \
+	  echo "the clock tree check failed the insertion at every corner under a late derate, as it must"; \
+	else \
+	  echo "the clock tree check did not fail the insertion at every corner under a late derate"; exit 1; \
 	fi
 
 vt-share-bad-input:

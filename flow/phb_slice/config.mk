@@ -81,7 +81,10 @@ export PLACE_DENSITY                 = 0.62
 # joined to the register tree after it is built, and timing repair waits for
 # the SDC to be read again on the built tree.
 export CLOCK_WIRE_LAYER       = M5
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# SLVT clock buffers, about 16% faster than LVT at SS. With LVT the latest
+# sink inside a slice was 575.5 ps from the top's pin at SS, 604 ps with the
+# 5% late derate, over the 595 ps cap.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(SHARED_FLOW)/pre_cts.tcl
 export SRAM_CLOCK_LEVELS_UP   = 3
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -58,7 +58,7 @@ foreach table $argv {
   }
   close $file
 
-  puts "clock insertion at $corner from [file tail $table], OCV derates off"
+  puts "clock insertion at $corner from [file tail $table], with the OCV derates"
   verdict [expr {$unparsed == 0 && $corner ne ""}] clock/table/$corner "$unparsed lines not understood"
   verdict [expr {$tree eq "built"}] clock/tree/$corner \
     [expr {$tree eq "built" ? "clock tree in the data" : "no clock tree in the data: figures are those of unbuffered clock nets"}]

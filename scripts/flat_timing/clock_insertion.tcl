@@ -1,6 +1,6 @@
-# The tree's own delay is measured without the OCV derates. Before the tree
-# the clocks are propagated here only to fill the table.
-unset_timing_derate
+# Insertion is measured with the constraints' OCV derates, as every other
+# target is. Before the tree the clocks are propagated here only to fill the
+# table.
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
