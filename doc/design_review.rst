@@ -271,3 +271,31 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        (verdict latency)
      - bench run passes (verdict latency 9 cycles); flat run of 2026-12-23-clean-rebuild (RTL 5406a24)
        passes every interface but ``vd_*`` at SS; flat run of the top rebuilt from ae8757b planned
+   * - R26
+     - The stream walker asks for a job's first link read in the job's second cycle, and its word arrives
+       in the fourth. Four joined 48-byte packets (one cell of three beats each) leave slice 0 in 13
+       cycles for 12 beats, 94.6 Gb/s, where the Throughput section gives one beat a cycle.
+     - serious
+     - The first link read is asked for in the job's first cycle on the early select alone. A read for a
+       job that is not taken, or that needs no link word, is marked unused and its word ignored (RTL
+       00997d0).
+     - a bench run that releases a backlog of contexts of four 48-byte packets and requires one beat a
+       cycle, at eight and four banks
+     - fails on ae8757b; see the run's record for the result on 00997d0
+   * - R27
+     - A tester run starts from the raw ``mbist_mode`` pin into about ten flops at one edge, and sign-off
+       holds the pin constant in every mode. An edge that reaches ``running`` before a clock edge and the
+       drain flops after it skips March C- and reports the last run's result.
+     - serious
+     - The pin goes into one flop and the edge is found on registered copies (RTL bec56ae). The ``mbist``
+       mode leaves the pin free, so its path is timed at the 625 ps budget.
+     - a bench run with one whole run for each rising edge of ``mbist_mode``, also after a run;
+       ``make flat-timing`` (BIST interface margin in ``mbist``)
+     - planned on the rebuilt top
+   * - R28
+     - The clock-tree check measured insertion without the OCV derates. The latest sink of run
+       2026-12-23-clean-rebuild read 575.5 ps at SS, about 604 ps with the 5% late derate, over 595 ps.
+     - serious
+     - The check keeps the constraints' derates, and the slices' trees use SLVT buffers.
+     - ``make clock-tree`` and ``make clock-tree-derate-bad-input``
+     - planned on the rebuilt top

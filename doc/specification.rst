@@ -1350,8 +1350,8 @@ Their notes follow.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ae8757b, the last change to ``rtl/`` and ``macros/``. The two freezes before
-it were each reopened for one reason from a report.
+The RTL is frozen at commit bec56ae, the last change to ``rtl/`` and ``macros/``. The freezes before it
+were each reopened for a reason from a report.
 
 - At 0c9dcbf, the flat timing report of run
   ``2026-12-23-top-repeaters`` missed setup by 26.1 ps at SS in func and mbist, from ``vd_data[10]`` to the
@@ -1366,6 +1366,11 @@ it were each reopened for one reason from a report.
   the load enable of the 26-bit skid word after the channel wire. In ae8757b the skid word and its arrival
   bits are loaded in every cycle, because they are read only while ``skid_valid`` is set, so ``vd_valid``
   reaches three flops through one gate.
+- At ae8757b, two faults found by reading the design. The stream walker asked for a job's first link read
+  in the job's second cycle, so a head cell of three beats or fewer ended before the next cell's link word
+  arrived, and a context of four 48-byte packets left in 13 cycles for 12 beats. In 00997d0 the first read
+  is asked for in the job's first cycle. The BIST controller started a run from the raw ``mbist_mode`` pin
+  into about ten flops, a path that no mode timed at speed. In bec56ae the pin goes into one flop first.
 
 The uncontended verdict latency stays at 9 cycles in the bench. ``NUM_BANKS`` stays at eight;
 the bench passes at four banks too, and the slice's count at four banks is given under cell counts. The outline of run
