@@ -124,7 +124,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 # ECO. The eco variant is finished from there.
 ECO_WORK  = $(SLICE_WORK)/results/asap7/phb_slice/eco_work
 ECO_LISTS = ECO_GATE_LIST=$(ECO_WORK)/eco_gates.txt ECO_HOLD_LIST=$(ECO_WORK)/eco_hold.txt \
-            ECO_SWAP_LIST=$(ECO_WORK)/eco_swaps.txt ECO_SIZE_LIST=$(ECO_WORK)/eco_sizes.txt
+            ECO_SWAP_LIST=$(ECO_WORK)/eco_swaps.txt ECO_SIZE_LIST=$(ECO_WORK)/eco_sizes.txt \
+            ECO_SPLIT_LIST=$(ECO_WORK)/eco_splits.txt
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK) $(FINAL)

@@ -131,6 +131,7 @@ export ECO_HOLD_SETUP_RESERVE = 20
 # it passed a 41-load net at 303 ps whose wires the ECO's full reroute
 # changed: sign-off read 323.7 ps at SS.
 export ECO_SLEW_TARGET       = 290
+export ECO_SPLIT_BUFFER      = BUFx6f_ASAP7_75t_SL
 export ECO_CLOCK_GATE_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_GATE_STAGES = 2
 # Port paths keep 12 ps of hold at either corner on the routed parasitics,

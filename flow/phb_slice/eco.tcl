@@ -17,7 +17,9 @@ set names [read_list $::env(ECO_GATE_LIST)]
 set holds [read_list $::env(ECO_HOLD_LIST)]
 set swaps [read_list $::env(ECO_SWAP_LIST)]
 set sizes [read_list $::env(ECO_SIZE_LIST)]
-if { [llength $names] == 0 && [llength $holds] == 0 && [llength $swaps] == 0 && [llength $sizes] == 0 } {
+set splits [read_list $::env(ECO_SPLIT_LIST)]
+if { [llength $names] == 0 && [llength $holds] == 0 && [llength $swaps] == 0 && [llength $sizes] == 0
+     && [llength $splits] == 0 } {
   puts "Every clock gate enable meets setup, every port path hold and every net its slew limit; the routed database is kept."
   exit
 }
@@ -37,7 +39,7 @@ foreach line $swaps {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 puts "[llength $swaps] Vt swaps"
-if { [llength $names] == 0 && [llength $holds] == 0 && [llength $sizes] == 0 } {
+if { [llength $names] == 0 && [llength $holds] == 0 && [llength $sizes] == 0 && [llength $splits] == 0 } {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -77,6 +79,49 @@ foreach line $sizes {
   lappend resized $name
 }
 puts "[llength $resized] drivers given a stronger drive"
+
+# NET SPLITS
+# The half of a listed net's loads furthest from its driver moves behind a
+# new buffer at their centre.
+set count 0
+foreach name $splits {
+  set net [sta::find_net $name]
+  if { $net eq "NULL" || $net eq "" } {
+    error "Cannot find net $name to split."
+  }
+  set driver ""
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if { [get_property $pin direction] eq "output" } {
+      set driver $pin
+    } else {
+      lappend loads $pin
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 2 } {
+    error "Net $name has no driver or fewer than two loads to split."
+  }
+  set origin [[sta::sta_to_db_pin $driver] getBBox]
+  set ranked {}
+  foreach pin $loads {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set distance [expr { abs([$box xCenter] - [$origin xCenter]) + abs([$box yCenter] - [$origin yCenter]) }]
+    lappend ranked [list $distance $pin [$box xCenter] [$box yCenter]]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { [llength $ranked] / 2 - 1 }]]
+  set x 0.0
+  set y 0.0
+  foreach entry $far {
+    set x [expr { $x + [lindex $entry 2] / double([llength $far]) }]
+    set y [expr { $y + [lindex $entry 3] / double([llength $far]) }]
+  }
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) \
+    -load_pins [lmap entry $far { lindex $entry 1 }] -buffer_name eco_split_$count -net_name eco_split_net_$count]]
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  puts "$name: [llength $far] of [llength $loads] loads behind [$buffer getName]"
+  incr count
+}
 
 # LEGALIZE AND ROUTE
 # Only the new buffers and the resized drivers move.

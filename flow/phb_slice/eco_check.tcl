@@ -121,6 +121,28 @@ puts "[llength [slew_violators]] pins over $::env(ECO_SLEW_TARGET) ps after the 
 set_max_transition 320 [current_design]
 puts "[llength [slew_violators]] pins over their slew limit after the swaps"
 
+# NET SPLITS
+# A long net whose slew is mostly its wire stays over the limit at the
+# strongest drive: a 56-load net over 70 um read 325 ps with BUFx12. Every
+# net still over the target is listed, and the ECO puts its farther loads
+# behind a buffer of their own.
+set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+set splits {}
+foreach name [slew_violators] {
+  set net [get_nets -of_objects [sta::find_pin $name]]
+  if { [llength [get_pins -of_objects $net -filter "direction == output"]] } {
+    lappend splits [get_full_name $net]
+  }
+}
+set splits [lsort -unique $splits]
+set_max_transition 320 [current_design]
+set file [open $::env(ECO_SPLIT_LIST) w]
+foreach name $splits {
+  puts $file $name
+}
+close $file
+puts "[llength $splits] nets listed for a split"
+
 set launches {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
   lappend launches [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
