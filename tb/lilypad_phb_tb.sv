@@ -193,6 +193,9 @@ module lilypad_phb_tb;
   logic [9:0]   rx_pending_user[4];
   longint       out_last_cycle;
   int           released_count;
+  bit           beat_log_on;
+  longint       beat_log_cycle[4][$];
+  int           beat_log_tag[4][$];
 
   // VERDICT DRIVER
   typedef struct {
@@ -241,6 +244,15 @@ module lilypad_phb_tb;
   bit     bist_quiet;
   bit     bist_faulty;                   // a model fault is set, or the result of a run with one is shown
 
+  // BIST PIN EDGES
+  logic   mode_before;
+  logic   done_before;
+  longint mode_rise_cycle;
+  longint done_rise_cycle;
+  longint done_fall_cycle;
+  int     done_rises;
+  int     done_falls;
+
   // MAIN CYCLE
   always @(posedge clk_core) begin
     logic [127:0] data;
@@ -269,6 +281,18 @@ module lilypad_phb_tb;
       fail("mbist_fail high while mbist_done is low");
     if (checks_on && !bist_faulty && mbist_fail === 1'b1)
       fail("mbist_fail high on the fault-free model");
+    if (mbist_mode === 1'b1 && mode_before !== 1'b1)
+      mode_rise_cycle = cycle;
+    if (mbist_done === 1'b1 && done_before !== 1'b1) begin
+      done_rises++;
+      done_rise_cycle = cycle;
+    end
+    if (mbist_done === 1'b0 && done_before === 1'b1) begin
+      done_falls++;
+      done_fall_cycle = cycle;
+    end
+    mode_before = mbist_mode;
+    done_before = mbist_done;
 
     // INGRESS
     for (int s = 0; s < 4; s++) begin
@@ -350,6 +374,10 @@ module lilypad_phb_tb;
 
       if (checks_on && out_tvalid[s] === 1'b1 && out_tready[s] === 1'b1) begin
         out_last_cycle = cycle;
+        if (beat_log_on) begin
+          beat_log_cycle[s].push_back(cycle);
+          beat_log_tag[s].push_back(int'(user));
+        end
         if (window_open)
           window_out_bytes[s] += $countones(keep);
         if (rx_packet[s] == null && !rx_skip[s]) begin
@@ -1173,6 +1201,94 @@ module lilypad_phb_tb;
     report_latency();
     drain();
     check_occupancy_zero("virus");
+    check_counters();
+  endtask
+
+  // Every slice stores contexts of four 48-byte packets (one cell of three beats each) before any
+  // verdict comes. The forward verdicts then follow back to back, one context of each slice in turn.
+  // Tags 20 + 4c + s keep the contexts of slice s in directory bank s, so they reach the slice in port
+  // order and long before its walker needs them. From its first egress beat to its last, each slice must
+  // carry a beat in every cycle, whole contexts in verdict order.
+  localparam int BACKLOG_CONTEXTS = 6;
+  localparam int BACKLOG_PACKETS  = 4;
+  localparam int BACKLOG_BYTES    = 48;
+
+  task automatic test_backlog48();
+    int     tags[4][BACKLOG_CONTEXTS];
+    int     context_beats;
+    int     beats;
+    int     idle;
+    int     missing;
+    string  plural;
+    int     gaps;
+    int     position;
+    longint span;
+    longint worst_span;
+    int     worst_beats;
+
+    context_beats = BACKLOG_PACKETS * BACKLOG_BYTES / BEAT_BYTES;
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < BACKLOG_CONTEXTS; c++)
+        tags[s][c] = 20 + 4 * c + s;
+
+    // BACKLOG
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < BACKLOG_CONTEXTS; c++)
+        for (int p = 0; p < BACKLOG_PACKETS; p++)
+          void'(queue_packet(s, tags[s][c], BACKLOG_BYTES));
+    wait_ingress_idle();
+    step(64);
+
+    // RELEASE
+    beat_log_on = 1'b1;
+    for (int c = 0; c < BACKLOG_CONTEXTS; c++)
+      for (int s = 0; s < 4; s++)
+        queue_verdict(tags[s][c], ACTION_FORWARD);
+    drain(4000);
+    beat_log_on = 1'b0;
+
+    // EGRESS RUNS
+    worst_span = 0;
+    worst_beats = 0;
+    for (int s = 0; s < 4; s++) begin
+      beats = beat_log_cycle[s].size();
+      if (beats != context_beats * BACKLOG_CONTEXTS) begin
+        fail($sformatf("slice %0d: %0d egress beats, expected %0d", s, beats, context_beats * BACKLOG_CONTEXTS));
+        continue;
+      end
+      idle = 0;
+      gaps = 0;
+      for (int i = 0; i < beats; i++) begin
+        position = i % context_beats;
+        if (beat_log_tag[s][i] != tags[s][i / context_beats]) begin
+          fail($sformatf("slice %0d: egress beat %0d carries tag %0d, expected beat %0d of %0d of tag %0d", s, i,
+                         beat_log_tag[s][i], position + 1, context_beats, tags[s][i / context_beats]));
+          break;
+        end
+        if (i > 0 && beat_log_cycle[s][i] != beat_log_cycle[s][i - 1] + 1) begin
+          missing = int'(beat_log_cycle[s][i] - beat_log_cycle[s][i - 1] - 1);
+          plural = (missing == 1) ? "" : "s";
+          idle += missing;
+          gaps++;
+          if (gaps <= 2)
+            fail($sformatf("slice %0d: egress idle for %0d cycle%s before beat %0d of %0d of context %0d (tag %0d)",
+                           s, missing, plural, position + 1, context_beats, i / context_beats, tags[s][i / context_beats]));
+        end
+      end
+      span = beat_log_cycle[s][beats - 1] - beat_log_cycle[s][0] + 1;
+      $display("NOTE slice %0d: %0d beats of %0d contexts of four 48-byte packets in %0d cycles", s, beats,
+               BACKLOG_CONTEXTS, span);
+      if (idle != 0)
+        fail($sformatf("slice %0d: %0d beats took %0d cycles, %0d of them idle in %0d gaps", s, beats, span, idle, gaps));
+      if (span - beats >= worst_span - worst_beats) begin
+        worst_span = span;
+        worst_beats = beats;
+      end
+    end
+    $display("FIGURE backlog48_beats %0d", worst_beats);
+    $display("FIGURE backlog48_cycles %0d", worst_span);
+
+    check_occupancy_zero("backlog48");
     check_counters();
   endtask
 
@@ -2481,6 +2597,152 @@ module lilypad_phb_tb;
     setup_defaults();
     mixed_traffic(cycle + 3000, 1'b0);
     finish_phase("bist");
+  endtask
+
+  // BIST FROM THE PIN, EDGE BY EDGE
+  // A run started by an edge ends after its 2,560 accesses and a drain, about 2,580 cycles after the
+  // start. The cycle in which a run starts after the edge is left open, so mbist_done must rise 2,560
+  // to 2,600 cycles after the edge and stay low for at least the accesses.
+  localparam int MARCH_ACCESSES = 2560;
+  localparam int BIST_END_LATEST = 2600;
+  localparam int BIST_IDLE_WATCH = 200;
+
+  function automatic logic [10:0] bist_slice_bits(int types);
+    int cells;
+    if (!$value$plusargs("slice_cells=%d", cells))
+      cells = 256;
+    return {((types & phb_sram_fault::FLOW_TABLE) != 0) ? 2'b11 : 2'b00,
+            (types & phb_sram_fault::SMALL_RAM) != 0,
+            ((types & phb_sram_fault::DATA_BANK) != 0) ? 8'((1 << (cells / 32)) - 1) : 8'h00};
+  endfunction
+
+  task automatic bist_result(input string what, input bit failing, input int types);
+    reg_expect(REG_BIST_STATUS, failing ? 32'h6 : 32'h2, what);
+    for (int s = 0; s < 4; s++)
+      reg_expect(REG_BIST_FAIL + s, 32'(bist_slice_bits(types)), $sformatf("%s, slice %0d", what, s));
+    reg_expect(REG_BIST_FAIL_TOP, ((types & phb_sram_fault::SMALL_RAM) != 0) ? 32'hF : 32'h0, what);
+  endtask
+
+  task automatic mbist_edge(output longint rise);
+    mbist_mode = 1'b1;
+    step(1);
+    rise = mode_rise_cycle;
+    if (rise != cycle)
+      fail("rising edge of mbist_mode not seen by the bench");
+  endtask
+
+  task automatic wait_done_fall(input string what, input longint rise, input int falls);
+    while (done_falls == falls && cycle - rise < BIST_END_LATEST - MARCH_ACCESSES)
+      step(1);
+    if (done_falls != falls + 1) begin
+      fail($sformatf("%s: mbist_done did not fall within %0d cycles of the edge", what, BIST_END_LATEST - MARCH_ACCESSES));
+      return;
+    end
+    $display("NOTE %s: mbist_done fell in cycle %0d after the rising edge of mbist_mode", what, done_fall_cycle - rise);
+
+    // The slices' held reset is two register stages behind the controller, so their ports are judged
+    // from the third cycle after the fall.
+    step(2);
+    bist_quiet = 1'b1;
+  endtask
+
+  task automatic wait_done_rise(input string what, input longint rise, input int rises, input bit failing,
+                                input bit fell);
+    while (done_rises == rises && cycle - rise < 2 * BIST_END_LATEST)
+      step(1);
+    bist_quiet = 1'b0;
+    if (done_rises != rises + 1) begin
+      fail($sformatf("%s: mbist_done not seen %0d cycles after the edge", what, cycle - rise));
+      return;
+    end
+    $display("NOTE %s: mbist_done rose %0d cycles after the rising edge of mbist_mode%s", what,
+             done_rise_cycle - rise, fell ? $sformatf(", %0d after it fell", done_rise_cycle - done_fall_cycle) : "");
+    if (done_rise_cycle - rise < MARCH_ACCESSES || done_rise_cycle - rise > BIST_END_LATEST)
+      fail($sformatf("%s: mbist_done rose %0d cycles after the edge, expected %0d to %0d", what, done_rise_cycle - rise,
+                     MARCH_ACCESSES, BIST_END_LATEST));
+    if (fell && done_rise_cycle - done_fall_cycle < MARCH_ACCESSES)
+      fail($sformatf("%s: mbist_done low for %0d cycles, shorter than the %0d accesses", what,
+                     done_rise_cycle - done_fall_cycle, MARCH_ACCESSES));
+    if (mbist_fail !== failing)
+      fail($sformatf("%s: mbist_fail %b with mbist_done, expected %b", what, mbist_fail, failing));
+  endtask
+
+  // No run may follow unless an edge asks for it
+  task automatic watch_done_held(input string what);
+    int falls;
+    falls = done_falls;
+    step(BIST_IDLE_WATCH);
+    if (done_falls != falls || mbist_done !== 1'b1)
+      fail($sformatf("%s: mbist_done fell %0d cycles after the run with no new rising edge of mbist_mode", what,
+                     done_fall_cycle - done_rise_cycle));
+  endtask
+
+  task automatic test_bist_edges();
+    longint rise;
+    logic [31:0] value;
+
+    // RUN A: HELD HIGH
+    // Stuck-at-1 cells in every macro, and mbist_mode stays high past the end of the run. The level
+    // alone must not start another.
+    phb_sram_fault::kind = phb_sram_fault::STUCK_1;
+    phb_sram_fault::types = phb_sram_fault::EVERY_TYPE;
+    phb_sram_fault::row = 101;
+    phb_sram_fault::column = 29;
+    bist_faulty = 1'b1;
+    exempt = 1'b1;
+    mbist_edge(rise);
+    step(10);
+    bist_quiet = 1'b1;
+    wait_done_rise("run A, mbist_mode held high", rise, done_rises, 1'b1, 1'b0);
+    phb_sram_fault::kind = phb_sram_fault::NONE;
+    watch_done_held("run A, mbist_mode held high");
+    bist_result("run A", 1'b1, phb_sram_fault::EVERY_TYPE);
+
+    // RUN B: NEW EDGE
+    // Fault-free, so the start must clear the fail bits of run A. mbist_mode falls in the middle of the
+    // run and stays low to its end.
+    mbist_mode = 1'b0;
+    step(10);
+    mbist_edge(rise);
+    wait_done_fall("run B", rise, done_falls);
+    if (mbist_fail !== 1'b0)
+      fail("run B: mbist_fail still high after the start");
+    reg_read(REG_BIST_STATUS, value);
+    if (value !== 32'h1)
+      fail($sformatf("run B: BIST_STATUS %h while the run goes on, expected 1", value));
+    for (int s = 0; s < 4; s++)
+      reg_expect(REG_BIST_FAIL + s, 32'h0, $sformatf("run B in progress, slice %0d", s));
+    reg_expect(REG_BIST_FAIL_TOP, 32'h0, "run B in progress");
+    while (cycle - rise < 1000)
+      step(1);
+    mbist_mode = 1'b0;
+    wait_done_rise("run B, mbist_mode lowered during the run", rise, done_rises, 1'b0, 1'b1);
+    bist_faulty = 1'b0;
+
+    // RUN C: EDGE RIGHT AFTER A RUN
+    // mbist_mode rises in the first cycle that shows mbist_done high. Two more edges during the run
+    // must neither restart it nor queue another.
+    mbist_edge(rise);
+    if (rise != done_rise_cycle + 1)
+      fail($sformatf("run C: the edge came %0d cycles after mbist_done rose, expected 1", rise - done_rise_cycle));
+    wait_done_fall("run C", rise, done_falls);
+    mbist_mode = 1'b0;
+    step(3);
+    mbist_mode = 1'b1;
+    while (cycle - rise < 1000)
+      step(1);
+    mbist_mode = 1'b0;
+    step(10);
+    mbist_mode = 1'b1;
+    wait_done_rise("run C, two more edges during the run", rise, done_rises, 1'b0, 1'b1);
+    watch_done_held("run C, two more edges during the run");
+    bist_result("run C", 1'b0, 0);
+    mbist_mode = 1'b0;
+    exempt = 1'b0;
+
+    // Traffic with no reset after the runs
+    mixed_traffic(cycle + 1500, 1'b0);
+    finish_phase("bist_edges");
   endtask
 
   // A forward arms a packet in reception, then the stream walker starts a long forward of another
@@ -3826,6 +4088,12 @@ module lilypad_phb_tb;
     vd_ready_low_cycles = 0;
     out_last_cycle = 0;
     released_count = 0;
+    beat_log_on = 1'b0;
+    mode_rise_cycle = -1;
+    done_rise_cycle = -1;
+    done_fall_cycle = -1;
+    done_rises = 0;
+    done_falls = 0;
     in_beats_total = 0;
     tag_cursor = 0;
     for (int t = 0; t < NUM_TAGS; t++)
@@ -3859,12 +4127,14 @@ module lilypad_phb_tb;
     case (test_name)
       "workload":     test_workload();
       "virus":        test_virus();
+      "backlog48":    test_backlog48();
       "actions":      test_actions();
       "timeout":      test_timeout();
       "errors":       test_errors();
       "reset_core":   test_reset_core();
       "reset_reg":    test_reset_reg();
       "bist":         test_bist();
+      "bist_edges":   test_bist_edges();
       "backpressure": test_backpressure();
       "contexts":     test_contexts();
       "cover_order":  test_cover_order();
