@@ -53,7 +53,7 @@ egress scheduler are balanced to that figure, so their registers and ours see th
 The skew across the four slices is at most 100 ps. We take it as the distance between the highest and the
 lowest slice mean of ``clk_core`` insertion, each mean over the registers and SRAMs inside one slice, so the
 spread inside a slice is left out. Insertion is the rising arrival at a sink's clock pin less the time of
-the edge at the block's pin, without OCV derates.
+the edge at the block's pin, with the 5% late OCV derate on cells and nets that the constraints set.
 
 .. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-23-clean-rebuild``)
    :header-rows: 1
@@ -79,7 +79,10 @@ the edge at the block's pin, without OCV derates.
      - 6.3
      - 88.6 to 91.1
 
-These figures are estimates, because the SRAMs' clock pin loads come from their typical views. The spread
+This run measured without the OCV derate, on slices whose trees had LVT buffers. With the derate its
+latest sink at SS is about 604 ps, over the cap, which is why the slices' trees now use SLVT buffers. The
+figures are estimates,
+because the SRAMs' clock pin loads come from their typical views. The spread
 over every sink of the block is the width of the first range (223.0 ps at SS). The spread inside a slice
 is the widest of the four, over each slice's registers and SRAMs. The top's own registers see the edge
 at 434.0 ps at SS on average, and the slices' at 512.2 to 519.7 ps.
@@ -163,11 +166,13 @@ Resets
 domain on both edges, so it can be asserted and released at any time. Hold each low for at least 4 cycles
 of its own clock, with both clocks running. The two can be applied together or alone.
 
-At power-up, start both clocks, hold both resets low, then release them. The top enters and leaves core
-reset 3 cycles after each edge of ``rst_core_n``, and the slices 2 cycles after the top. While the logic
-behind them is in reset, ``in_tready``, ``vd_ready`` and ``out_tvalid`` are low, and the first beat or
-verdict can be taken in the first cycle in which its port shows ready. What a reset does to a register
-access is given under register access.
+At power-up, start both clocks, hold both resets low, then release them. Counted in rising edges of
+``clk_core`` after each edge of ``rst_core_n``, the top enters and leaves core reset at the third edge and
+the slices at the fifth. While the logic behind them is in reset, ``in_tready``, ``vd_ready`` and
+``out_tvalid`` are low, and a ready can rise up to two cycles after its logic leaves reset. The edges of
+each port are given in *lilypad-phb interfaces*, section Resets. The first beat or verdict can be taken in
+the first cycle in which its port shows ready. What a reset does to a register access is given under
+register access.
 
 A core reset loses every packet held and closes every context. The parser and the inspection engines must
 treat it as the end of all open contexts.
@@ -177,8 +182,8 @@ Both resets must be applied after scan shift, before any traffic. A BIST run nee
 Rates and back-pressure
 =======================
 
-- Each slice takes in and gives out one beat a cycle for packets of 64 bytes and more. Shorter packets are
-  accepted at a lower rate, 32-byte packets at 68 Gb/s and 16-byte packets at 34 Gb/s a slice.
+- Each slice takes in and gives out one beat a cycle for packets of 48 bytes and more. Shorter packets
+  are limited by the link memory, 32-byte packets to 68 Gb/s and 16-byte packets to 34 Gb/s a slice.
 - Without contention, the first beat of a forwarded packet is accepted at the egress port 9 cycles after
   its verdict is accepted.
 - The verdict port takes nearly one verdict a cycle. Contexts of one packet on all four slices need one
@@ -212,7 +217,8 @@ context). A typical start is:
 2. Write ``PRESCALE``. It must be at least 12 for the timeout to hold with every tag open and every
    directory bank busy. The reset value, 255, gives 320 ns a tick.
 3. Write ``DEFAULT_ACTION`` and ``DEFAULT_LENGTH``. A context takes its default action when it opens, so
-   a change applies to contexts opened afterwards.
+   a new action applies to contexts opened after the write. ``DEFAULT_LENGTH`` is read when a timeout is
+   issued, so a new length applies to timeouts issued after the write.
 4. Write ``TIMEOUT`` to start the timeouts. A context older than the new timeout is expired at its next
    visit.
 
@@ -349,11 +355,27 @@ resumes from its reset state with the registers as they were written.
 Power
 =====
 
-The block takes VDD and VSS only. The grid is fed from bumps at 50 um pitch, alternating VDD and VSS over
-the whole block, each taken as a 20 um opening on the M9 straps beneath it, since the requirements give no
-bump size. On the 379 x 568 um die that is a 7 x 11 array of 77 sites, 38 or 39 a rail. The abstract shows
-VDD on 12 and VSS on 11 M9 straps. The chip's bump array must match that pitch and pattern, or the static
-IR figures no longer hold.
+The block takes VDD and VSS only. The grid is fed from bumps at 50 um pitch over the whole block, with the
+rails alternating by column. Each bump is taken as a 20 um opening on the three M9 straps of its rail
+beneath it, since the requirements give no bump size. On the 379 x 568 um die that is 7 columns of 11
+bumps, in rows at y = 25 to 525 um from the block's lower-left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - columns at x (um)
+     - sites
+   * - VDD
+     - 25, 125, 225, 325
+     - 44
+   * - VSS
+     - 75, 175, 275
+     - 33
+
+The static IR figures below rest on this bump map. The abstract shows VDD on 12 and VSS on 11 M9 straps,
+of which the two VSS straps along the east edge carry no bump. The chip's bump array must match this pitch and
+pattern, or the static IR figures no longer hold.
 
 The IR limit is 3% a rail at 1.25 times the power-virus power, which is 2.4% at the virus's own power. It
 is shared as 1.4% for the top and 1.0% inside each slice. Sign-off computes the static drop at SS (0.63 V)
@@ -405,9 +427,8 @@ Known limits
 - ``vd_ready`` falls for all four slices while one slice's egress is held, and the timeout scanner stops
   with it (see Rates and back-pressure). A timeout can then come up to one stamp period late
   (*lilypad-phb design specification*, section Stamp and prescaler).
-- Packets shorter than 64 bytes, contexts of one packet on all four slices, and tags that all fall in one
+- Packets of 32 bytes or less, contexts of one packet on all four slices, and tags that all fall in one
   directory bank run below line rate (see Rates and back-pressure).
-- The insertion from the block's clock pin has not been measured at TT.
 - The top built from RTL 5406a24 misses setup by 5.1 ps at SS at ``vd_valid`` in the flat timing of run
   ``2026-12-23-clean-rebuild``. RTL ae8757b removes the cause, and the figures here move to the top built
   from it when its flat run passes.

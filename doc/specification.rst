@@ -642,7 +642,8 @@ register, set while the count after this cycle's read is at most four, so the re
 always finds a place. A stream with ``out_tready`` high has three beats counted (flight register, pin
 register and the beat just taken), so it reads a beat every cycle. When ``out_tready`` falls, every beat
 already counted lands in the pin register or the FIFO. ``cfg_egress_enable`` low holds ``read_ready``
-low, and beats already read drain.
+low from the second edge after it falls, through the slice's input register, and the beats counted by
+then, never more than five, drain.
 
 BIST collars
 ------------
@@ -853,7 +854,9 @@ The controller runs March C- at speed over all 48 SRAMs at once.
 That is 10 operations a row, 10 x 256 = 2,560 accesses, about 3.2 us at 800 MHz. The data backgrounds are
 all zeros and all ones, as the collars compare. The same row address goes to every collar. The 128-row
 flow-table macros skip rows with bit 7 high, so they are idle for half of each element. A run starts on
-a rising ``mbist_mode`` or a write of ``BIST_CONTROL.start``. From its start to ``mbist_done`` the
+a rising ``mbist_mode`` or a write of ``BIST_CONTROL.start``. The pin is taken into one flop on ``clk_core``
+and its edge is found between that flop and the next, so a run starts at the edge after the one that
+first samples the pin high, and one pin edge starts exactly one run. From its start to ``mbist_done`` the
 functional logic of both levels is held in reset with its ports idle, and ``bist_mode`` is raised before
 the first access and lowered after the last, so no collar's select changes in a cycle that accesses an
 SRAM. The directory's collars use ``bist_mode`` itself as their select, since the top's functional
@@ -885,7 +888,7 @@ model, so that load can run a few percent below line rate, and lookups that wait
 banks slow the ingress in the same way. Contexts of two packets or more need half the verdicts or
 fewer and are not limited by the port.
 
-Shorter packets are accepted at a lower rate. A packet of one cell costs up to three link accesses (its
+Shorter packets are limited by the link port. A packet of one cell costs up to three link accesses (its
 own word, the old tail's rewrite and one walker read) however short it is, so the link port takes at most
 one such packet every three cycles. That is tighter than the joins and the lookups, one every two cycles
 each. Packets of 48 bytes then still run at one beat a cycle, 32-byte packets at two beats in three cycles
@@ -1069,22 +1072,24 @@ slice's timing views, never a pre-route one. The SRAMs are balanced with the flo
 come from the tester at 100 MHz in phase, and a chain that changes domain does so through a lockup latch.
 
 The insertion and skew are measured on the routed top by our own clock-tree check (``make clock-tree``) at
-SS and FF, without the OCV derates. The insertion of a ``clk_core`` sink, a register's clock pin or an
-SRAM's clock input, is the rising arrival at the pin less the time of the edge that launched it. The check
-takes the mean insertion over the sinks inside each slice and reports the skew across slices as the
-distance between the highest and the lowest of the four slice means, so the spread inside a slice is left
-out. It was 6.3 ps at SS in run ``2026-12-23-top-repeaters``. The hand-off also reports the spread of
-insertion over every sink of the hierarchy, last 348.7 to 570.5 ps at SS (run ``2026-12-23-top-repeaters``),
-and the spread inside a slice, 112 ps at the typical corner (run ``2026-12-23-slice-eco``). Both are to be
-refreshed by the next sign-off run. The figures go into runs/.
+SS, TT and FF, with the constraints' OCV derates (5% late on cells and nets), as every other target at SS
+is. The insertion of a ``clk_core`` sink, a register's clock pin or an SRAM's clock input, is the rising
+arrival at the pin less the time of the edge that launched it. The check takes the mean insertion over
+the sinks inside each slice and reports the skew across slices as the distance between the highest and
+the lowest of the four slice means, so the spread inside a slice is left out. The slices' trees use SLVT
+buffers, like the top's trunk, because with LVT buffers the latest sink reached about 604 ps with the
+derate. The figures are given in the integration notes and go into runs/.
 
 Power
 =====
 
 The top grid is M7 straps down to the slices' M6 pins, and a mesh on M8 and M9, which carry nothing else.
-It is fed from bumps at 50 um pitch, alternating VDD and VSS over the whole die. We take each bump as a
-20 um opening on the M9 straps beneath it, since the requirements give no size. On the 379 x 568 um die
-that is a 7 x 11 array of 77 sites, 38 or 39 a rail.
+It is fed from bumps at 50 um pitch over the whole die, with the rails alternating by column. We take each
+bump as a 20 um opening on the M9 straps beneath it, since the requirements give no size, and lay three
+M9 straps of the column's rail under each bump column. On the 379 x 568 um die that is 7 columns of 11
+bumps, 77 sites, in rows at y = 25 to 525 um. VDD takes the four columns at x = 25, 125, 225 and 325 um
+(44 sites) and VSS the three between them (33 sites). This is the bump map that every top IR figure rests
+on, and ``make bumps`` writes it for sign-off.
 
 The static drop is linear in the current, so the limit of 3% at 1.25 times the power-virus power is
 3% / 1.25 = 2.4% at the virus's own power, which is what sign-off computes. The drops of the two levels
@@ -1316,10 +1321,10 @@ Modes
      - 10 ns, in phase
      - scan chains, clock gates held open by their test enable
    * - ``mbist``
-     - ``mbist_mode`` = 1, ``scan_en`` = 0, ``test_mode`` = 0
+     - ``scan_en`` = 0, ``test_mode`` = 0
      - 1.25 ns
      - 10 ns, asynchronous
-     - collars on their BIST side at speed
+     - collars on their BIST side at speed, and ``mbist_mode`` into its flop at its 625 ps budget
 
 There are eight balanced scan chains a slice and four at the top, 36 in all. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind a wrapper, with the test enable on ``scan_en``. No chain ends on the first
@@ -1327,6 +1332,11 @@ stage of a synchronizer.
 
 A BIST run started from the register in ``func`` is timed by the ``mbist`` mode, because ``bist_mode``
 changes only while no SRAM is accessed.
+
+``scan_en`` is held constant in every mode, so its change between shift and capture is not timed at
+speed. The tester changes it with both clocks at the 100 MHz shift rate, and the flow gives the path from
+the pin to every scan enable and clock-gate test enable a 10 ns bound (``set_max_delay``), which is the
+timing that change relies on. Capture is therefore at the shift rate too. ``test_mode`` drives no logic.
 
 Protocol models
 ===============
@@ -1340,8 +1350,8 @@ Their notes follow.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ae8757b, the last change to ``rtl/`` and ``macros/``. The two freezes before
-it were each reopened for one reason from a report.
+The RTL is frozen at commit bec56ae, the last change to ``rtl/`` and ``macros/``. The freezes before it
+were each reopened for a reason from a report.
 
 - At 0c9dcbf, the flat timing report of run
   ``2026-12-23-top-repeaters`` missed setup by 26.1 ps at SS in func and mbist, from ``vd_data[10]`` to the
@@ -1356,6 +1366,11 @@ it were each reopened for one reason from a report.
   the load enable of the 26-bit skid word after the channel wire. In ae8757b the skid word and its arrival
   bits are loaded in every cycle, because they are read only while ``skid_valid`` is set, so ``vd_valid``
   reaches three flops through one gate.
+- At ae8757b, two faults found by reading the design. The stream walker asked for a job's first link read
+  in the job's second cycle, so a head cell of three beats or fewer ended before the next cell's link word
+  arrived, and a context of four 48-byte packets left in 13 cycles for 12 beats. In 00997d0 the first read
+  is asked for in the job's first cycle. The BIST controller started a run from the raw ``mbist_mode`` pin
+  into about ten flops, a path that no mode timed at speed. In bec56ae the pin goes into one flop first.
 
 The uncontended verdict latency stays at 9 cycles in the bench. ``NUM_BANKS`` stays at eight;
 the bench passes at four banks too, and the slice's count at four banks is given under cell counts. The outline of run
