@@ -279,9 +279,10 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
      - The first link read is asked for in the job's first cycle on the early select alone. A read for a
        job that is not taken, or that needs no link word, is marked unused and its word ignored (RTL
        00997d0).
-     - a bench run that releases a backlog of contexts of four 48-byte packets and requires one beat a
-       cycle, at eight and four banks
-     - fails on ae8757b; see the run's record for the result on 00997d0
+     - ``+test=backlog48`` (six contexts of four 48-byte packets on every slice, released back to back,
+       one beat a cycle required), at eight and four banks
+     - fails on ae8757b (72 beats in 78 cycles), passes on bec56ae (72 in 72) (runs/
+       2026-12-24-bench-backlog48)
    * - R27
      - A tester run starts from the raw ``mbist_mode`` pin into about ten flops at one edge, and sign-off
        holds the pin constant in every mode. An edge that reaches ``running`` before a clock edge and the
@@ -289,9 +290,9 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
      - serious
      - The pin goes into one flop and the edge is found on registered copies (RTL bec56ae). The ``mbist``
        mode leaves the pin free, so its path is timed at the 625 ps budget.
-     - a bench run with one whole run for each rising edge of ``mbist_mode``, also after a run;
-       ``make flat-timing`` (BIST interface margin in ``mbist``)
-     - planned on the rebuilt top
+     - ``+test=bist_edges`` (one whole run for each rising edge of ``mbist_mode``, also an edge right
+       after a run and edges during one); ``make flat-timing`` (BIST interface margin in ``mbist``)
+     - bench run passes; flat timing planned on the rebuilt top
    * - R28
      - The clock-tree check measured insertion without the OCV derates. The latest sink of run
        2026-12-23-clean-rebuild read 575.5 ps at SS, about 604 ps with the 5% late derate, over 595 ps.
