@@ -12,9 +12,9 @@
     "files": ["tb/phb_ref_model.sv", "tb/lilypad_phb_tb.sv"],
     "inc": ["tb"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=virus", "+test=backlog48", "+test=actions", "+test=timeout", "+test=errors",
-                 "+test=reset_core", "+test=reset_reg", "+test=bist", "+test=bist_edges", "+test=backpressure",
-                 "+test=contexts", "+test=random +seed=1", "+test=cover_order"]
+    "plusargs": ["+test=workload", "+test=virus", "+test=actions", "+test=timeout", "+test=errors", "+test=reset_core",
+                 "+test=reset_reg", "+test=bist", "+test=backpressure", "+test=contexts", "+test=random +seed=1",
+                 "+test=cover_order"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/phb_ref_model.sv",

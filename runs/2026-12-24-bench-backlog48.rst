@@ -39,7 +39,11 @@ changed for either. ``bist_edges`` does not fix the cycle in which a run starts 
 Results
 -------
 
-``make sim`` and ``make sim-banks4`` on the merge 27c5c9b (RTL bec56ae) pass all 14 runs each:
+``make sim`` and ``make sim-banks4`` on the merge 27c5c9b (RTL bec56ae) pass all 14 runs each. Sign-off's
+bench takes at most 12 runs (``fail bench/runs: 14 runs (at most 12)``), so the two tests were then
+moved into the runs beside them: ``+test=workload`` runs ``backlog48`` after the workload, and
+``+test=bist`` runs ``bist_edges`` after its own checks. Both still pass with the same figures, and each
+test can still be run alone by its name. The lines below are from the runs alone:
 
 .. code-block:: text
 

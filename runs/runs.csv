@@ -97,4 +97,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-24-models,both,model,,,,,,,,e89e075,make model passes: directory 1605037 states 105 s; liveness 15792 states 2 s; slice_pipeline 237817 states 60 s; make model-bad-input: copies without R2 R8 R3 fixes stop on their assertions
 2026-12-23-clean-rebuild,phb_slice,signoff,24.7,,0.5,,0,32509.2,36739,69f8eea,SIGNOFF PASS 28 checks (--record) again with the bench and RTL of ae8757b; same figures
 2026-12-23-clean-rebuild,lilypad_phb,grt,20.8,,10.0,0,,,,ae8757b,top rebuilt from RTL ae8757b in a clean clone: before repair -37.3 ps; 23 tree buffers and 2100 hold buffers at the tree, 645 at global route; flat func SS session on the tree database +37.7 ps at vd_valid
-2026-12-24-bench-backlog48,lilypad_phb,rtl bench,,,,,,,,27c5c9b,backlog48 and bist_edges added; on RTL ae8757b backlog48 fails (72 beats in 78 cycles) at 8 and 4 banks; on bec56ae make sim and sim-banks4 14 of 14; mbist_done 2578 cycles after the edge
+2026-12-24-bench-backlog48,lilypad_phb,rtl bench,,,,,,,,27c5c9b,backlog48 and bist_edges added; on RTL ae8757b backlog48 fails (72 beats in 78 cycles) at 8 and 4 banks; on bec56ae make sim and sim-banks4 14 of 14, then 12 of 12 with both tests carried by the workload and bist runs (sign-off takes at most 12 runs); mbist_done 2578 cycles after the edge

@@ -4125,7 +4125,11 @@ module lilypad_phb_tb;
     setup_defaults();
 
     case (test_name)
-      "workload":     test_workload();
+      // Sign-off's bench takes at most 12 runs, so two runs carry a second test each.
+      "workload":     begin
+        test_workload();
+        test_backlog48();
+      end
       "virus":        test_virus();
       "backlog48":    test_backlog48();
       "actions":      test_actions();
@@ -4133,7 +4137,10 @@ module lilypad_phb_tb;
       "errors":       test_errors();
       "reset_core":   test_reset_core();
       "reset_reg":    test_reset_reg();
-      "bist":         test_bist();
+      "bist":         begin
+        test_bist();
+        test_bist_edges();
+      end
       "bist_edges":   test_bist_edges();
       "backpressure": test_backpressure();
       "contexts":     test_contexts();

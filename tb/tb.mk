@@ -18,8 +18,8 @@ ICG_MODEL = $(shell grep -l "^module ICGx1_ASAP7_75t_R" $(FLOW_HOME)/platforms/a
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(TB_JOBS) \
                    --top-module lilypad_phb_tb +define+PHB_RTL_PROBES
 
-TB_RUNS := test=workload test=virus test=backlog48 test=actions test=timeout test=errors test=reset_core \
-           test=reset_reg test=bist test=bist_edges test=backpressure test=contexts test=random,seed=1 test=cover_order
+TB_RUNS := test=workload test=virus test=actions test=timeout test=errors test=reset_core test=reset_reg \
+           test=bist test=backpressure test=contexts test=random,seed=1 test=cover_order
 
 .PHONY: sim sim-banks4 sim-build
 
