@@ -143,9 +143,11 @@ export TOP_BALANCE_MAX_BUFFERS = 30
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # ROUTING
-# Trunk and tree nets between buffers keep to M6 and M7, and leaves take the
-# signal layers.
-export CLOCK_ROUTING_LAYERS         = M6-M7
+# Tree nets between buffers keep to M4 to M7, and leaves take the signal
+# layers. Held to M6 and M7, the nets of about 40 counter clock gates placed
+# within 10 um of each other overflowed both layers by 142 after global
+# routing, while M4 and M5 carried 6% and 4%.
+export CLOCK_ROUTING_LAYERS         = M4-M7
 # Layer assignment weighs wire resistance, so the long lanes across the spine
 # leave M2 and M3 where the upper layers have room.
 export ENABLE_RESISTANCE_AWARE      = 1

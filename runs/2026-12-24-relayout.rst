@@ -1,0 +1,58 @@
+2026-12-24 relayout
+===================
+
+Both levels are laid out again from RTL freeze bec56ae, from an empty build/ on a new machine, at 8
+threads (the top's routing at 14). The run carries three repairs (design review R26 to R28): the stream
+walker asks for a job's first link read in the job's first cycle (00997d0), the BIST controller takes
+``mbist_mode`` into one flop before it finds the edge (bec56ae), and the clock-tree check measures
+insertion with the OCV derates, against which the slices' trees now use SLVT buffers.
+
+Slice
+-----
+
+Synthesis gave 29,399 cells (29,205 at ae8757b). On the clock tree database, with placement parasitics
+and the derates at SS, the slice's sinks read 145 to 209 ps from its clock pin, mean 188 ps. The routed
+slice's view gives 189.0 to 277.9 ps.
+
+=======================  ==========================================================
+stage                    result
+=======================  ==========================================================
+global route             +3.0 ps setup, +8.0 ps hold, 292 hold buffers
+detailed route           0 violations after 8 passes, 42.8 min at 8 threads
+ECO check                11 Vt swaps, 8 drive steps, 23 pins still over 320 ps
+ECO                      3 nets split, router 0 violations in 47.8 min
+final (flow's report)    setup +25.6 ps, hold +0.04 ps, no slew violation
+=======================  ==========================================================
+
+The ECO check's swaps and drive steps left 23 pins at 320.5 to 325.0 ps, on a 56-load and a 64-load net
+about 70 um long driven by BUFx12, whose slew is mostly wire, and on a flop's output::
+
+    place6876 (BUFx12_ASAP7_75t_SL) over its slew limit, no faster Vt or size
+    u_banks.hold_data[36]$_DFF_P_ (SDFHx1_ASAP7_75t_SL) over its slew limit, no faster Vt or size
+    23 pins over their slew limit after the swaps
+
+The ECO now splits every net that stays over the 290 ps target: the half of its loads furthest from the
+driver goes behind a new BUFx6f_SL at their centre (ceaa0af). This run split three nets (2 of 4, 28 of 56
+and 32 of 64 loads). The first ECO attempt without the split was stopped during its routing.
+
+Top
+---
+
+Synthesis and placement read the placed slice's abstract. Placement read -63.5 ps with ideal clocks
+(37,126 cells, 65.2% of the core, SLVT 5.4%).
+
+The clock tree balanced the top's registers to the slices with 2 delay buffers on the register tree (the
+slices were the later side before). At SS with placement parasitics the slice pins read 220.8 to 221.3
+ps, so the latest sink is about 221 + 278 = 499 ps from the pin, against 575.5 ps without the derate in
+run ``2026-12-23-clean-rebuild``::
+
+    Slice insertion from its view: 189.0 to 277.9 ps.
+    Clock insertion at SS after repair: slice pins 220.8 to 221.3 ps, top registers 441.2 to 493.5 ps (mean 467.2), SRAMs 409.3 to 420.8 ps.
+
+The first global route failed with congestion, 144 in all, 53 on M6 and 89 on M7 (GRT-0116). About 40
+clock gates of the event counters lie within 10 um of each other, 196 clock nets touch that area, and the
+nets between clock buffers were held to M6 and M7 while M4 and M5 carried 6% and 4%. Those nets now take
+M4 to M7.
+The second global route ended with no overflow (M4 6.35%, M5 3.72%, M6 2.07%, M7 1.48%). Before its
+repair it read -44.8 ps; after resizing and Vt swaps, and 322 hold buffers, +21.0 ps setup and +10.0 ps
+hold.
