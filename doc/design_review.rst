@@ -299,4 +299,5 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
      - serious
      - The check keeps the constraints' derates, and the slices' trees use SLVT buffers.
      - ``make clock-tree`` and ``make clock-tree-derate-bad-input``
-     - planned on the rebuilt top
+     - planned on the rebuilt top; its clock tree reads about 499 ps for the latest sink at SS on
+       placement parasitics (runs/ 2026-12-24-relayout)

@@ -429,9 +429,10 @@ Known limits
   (*lilypad-phb design specification*, section Stamp and prescaler).
 - Packets of 32 bytes or less, contexts of one packet on all four slices, and tags that all fall in one
   directory bank run below line rate (see Rates and back-pressure).
-- The top built from RTL 5406a24 misses setup by 5.1 ps at SS at ``vd_valid`` in the flat timing of run
-  ``2026-12-23-clean-rebuild``. RTL ae8757b removes the cause, and the figures here move to the top built
-  from it when its flat run passes.
+- The figures here are of run ``2026-12-23-clean-rebuild``, whose top (RTL 5406a24) misses setup by 5.1
+  ps at SS at ``vd_valid`` in flat timing and whose clock insertion is over the cap with the derate. The
+  block is being laid out again from RTL bec56ae (run ``2026-12-24-relayout``), and the figures move to
+  that layout when its top is signed off.
 
 Hand-off views
 ==============

@@ -1055,8 +1055,8 @@ I/O edge, and to the top's own sinks. The trunk is 568 / 2 = 284 um long and eac
 The insertion budget is 265 ps from the pin to a slice's clock pin and 330 ps inside a slice, 595 ps in
 all, which is the cap on the insertion delay from the block's clock pin to any flop or macro. The
 platform's clock wire estimate of 51 ohm/um would cost about 330 ps on the 490 um path alone, over the
-265 ps share. The trunk and branches are therefore routed on M6 and M7 with large buffers, and the flow's
-clock wire estimate at the top is set to those layers. Inside the slice the estimate is set to the layer
+265 ps share. The trunk and branches therefore have large buffers and are routed on the upper layers,
+M4 to M7 for the nets between clock buffers, and the flow's clock wire estimate at the top is set to M7. Inside the slice the estimate is set to the layer
 that carries the tree's long branches, in place of the platform's default.
 
 The top's own sinks are balanced to the slices' sinks, and the insertion of the four slices must spread no

@@ -56,3 +56,56 @@ M4 to M7.
 The second global route ended with no overflow (M4 6.35%, M5 3.72%, M6 2.07%, M7 1.48%). Before its
 repair it read -44.8 ps; after resizing and Vt swaps, and 322 hold buffers, +21.0 ps setup and +10.0 ps
 hold.
+Detailed routing of the top reached 0 violations in 68.4 minutes at 14 threads, beside the slice's
+sign-off and the landing checks. Its ECO started after it and had not finished when this record was
+written.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/phb_slice.toml --record`` on the slice of this run::
+
+    SIGNOFF FAIL phb_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail slew/func/TT: 101.42 ps (at most 60), u_control.u_drop_runs.g_entry[3].entry[24]$_DFF_P_/CLK; 9 of 5068 pins over
+
+The miss is one leaf of the drop-run queue's gated clock, whose eleven registers lie 19 to 42 um from
+their buffer and read 53 to 101 ps at TT. The tree's leaf check (``flow/phb_slice/post_cts.tcl``) judged
+that leaf at or under 45 ps by the placement estimate at SS, on the M5 wire that the clock estimate
+assumes, while leaves are routed on the signal layers. It added a halfway buffer on one other leaf only.
+The slice's previous layout, with LVT clock buffers, passed at TT. The leaf check needs an estimate on the
+leaves' own layers, or the ECO a step for clock leaves, and the slice a new layout from its tree. The
+row stands in ``signoff/pending``.
+
+========================  ===============================  ===============================
+figure                    2026-12-23-clean-rebuild         this run
+========================  ===============================  ===============================
+setup, worst              +24.7 ps (SS)                    +23.8 ps (SS)
+hold, worst               +0.5 ps (SS)                     +3.4 ps (FF)
+slew at SS                pass                             pass (electrical 19 of 19)
+clock slew at TT          41.3 ps                          101.4 ps (fails, limit 60)
+power, virus window       103.29 mW                        104.18 mW
+IR drop, worst rail       0.568%                           0.710%
+placed cells              36,739                           36,427
+utilization               55.4%                            54.7%
+========================  ===============================  ===============================
+
+Power and IR are estimates (given macro powers); timing that touches the SRAMs is an estimate (typical
+views). Bench 15 of 15 items, with ``backlog48`` at 72 beats in 72 cycles, coverage 99.77% of lines and
+99.75% of branches, mutants 29 of 30 and 20 of 20, DRC, LVS, equivalence, gate-level simulation, IR and
+crossings pass.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of 3e43812 passed 12 of 12. The top's function group passed with coverage
+99.32% and 98.72% and mutants 27 of 30 and 19 of 20. Survivors 6, 9 and 95 are the known equivalent ones
+that ``make mutant-proofs`` proves. Survivor 4 is new: ``active <= walk_end`` in place of ``~walk_end``
+at a job's start in the stream walker, which clears the walker's hold on its flow for the whole walk. No
+bench run sees it yet, and it needs a case that depends on that hold.
+
+Not run
+-------
+
+The top's ECO, final stage and views, its sign-off, ``make flat-timing``, ``make clock-tree`` and the
+other own checks on the new layout. ``make clock-tree-derate-bad-input`` needs the routed top and has not
+been seen to fail yet.

@@ -98,3 +98,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-23-clean-rebuild,phb_slice,signoff,24.7,,0.5,,0,32509.2,36739,69f8eea,SIGNOFF PASS 28 checks (--record) again with the bench and RTL of ae8757b; same figures
 2026-12-23-clean-rebuild,lilypad_phb,grt,20.8,,10.0,0,,,,ae8757b,top rebuilt from RTL ae8757b in a clean clone: before repair -37.3 ps; 23 tree buffers and 2100 hold buffers at the tree, 645 at global route; flat func SS session on the tree database +37.7 ps at vd_valid
 2026-12-24-bench-backlog48,lilypad_phb,rtl bench,,,,,,,,27c5c9b,backlog48 and bist_edges added; on RTL ae8757b backlog48 fails (72 beats in 78 cycles) at 8 and 4 banks; on bec56ae make sim and sim-banks4 14 of 14, then 12 of 12 with both tests carried by the workload and bist runs (sign-off takes at most 12 runs); mbist_done 2578 cycles after the edge
+2026-12-24-relayout,phb_slice,cts,,,,,,,,198b9a6,SLVT clock buffers; sinks 145 to 209 ps from the slice pin at SS with the derate on placement parasitics (mean 188)
+2026-12-24-relayout,phb_slice,grt,3.0,,8.0,0,,,,198b9a6,292 hold buffers at global route
+2026-12-24-relayout,phb_slice,route,,,,0,0,,,198b9a6,router 0 violations after 8 passes in 42.8 min at 8 threads
+2026-12-24-relayout,phb_slice,eco,25.6,,0.04,0,0,30079.5,36427,ceaa0af,11 Vt swaps 8 drive steps 3 nets split; router 0 in 47.8 min; flow's final report
+2026-12-24-relayout,phb_slice,signoff,23.8,,3.4,,0,32900.9,36427,94ceec5,27 checks pass; clocks fails: TT clock slew 101.42 ps on one drop-run leaf (limit 60); 104.18 mW; IR 0.710% (estimates)
+2026-12-24-relayout,lilypad_phb,place,-63.5,-552.3,8.6,,,138637.2,37126,bec56ae,ideal clocks; SLVT 5.4%
+2026-12-24-relayout,lilypad_phb,grt,,,,144,,,,bec56ae,failed GRT-0116: 53 on M6 and 89 on M7 where about 40 counter clock gates meet with tree nets held to M6 and M7
+2026-12-24-relayout,lilypad_phb,grt,21.0,,10.0,0,,,,3e43812,tree nets on M4 to M7; before repair -44.8 ps; 322 hold buffers; slice pins 220.8 ps at SS on placement parasitics
+2026-12-24-relayout,lilypad_phb,route,,,,0,0,,,3e43812,router 0 violations in 68.4 min at 14 threads; ECO not finished

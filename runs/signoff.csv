@@ -18,21 +18,23 @@ lilypad_phb,setup_slack_ns,0.013575
 lilypad_phb,synth_cells,34502
 lilypad_phb,timed_endpoints,38165
 lilypad_phb,wire_length_um,598875
+phb_slice,bench_backlog48_beats,72
+phb_slice,bench_backlog48_cycles,72
 phb_slice,bench_egress_gbps,102.4
 phb_slice,bench_ingress_gbps,102.4
 phb_slice,bench_one_bank_gbps,200.7
 phb_slice,bench_verdict_latency_cycles,9
 phb_slice,bench_window_end_ns,1998
 phb_slice,bench_window_start_ns,1396
-phb_slice,cell_area_um2,4883.76
-phb_slice,core_area_um2,30970
-phb_slice,die_area_um2,32509.2
+phb_slice,cell_area_um2,4852.47
+phb_slice,core_area_um2,31352.4
+phb_slice,die_area_um2,32900.9
 phb_slice,excepted_endpoints,0
 phb_slice,exceptions,8
-phb_slice,hold_slack_ns,0.000497
+phb_slice,hold_slack_ns,0.003446
 phb_slice,period_ns,1.25
-phb_slice,power_mw,103.287
-phb_slice,setup_slack_ns,0.024686
-phb_slice,synth_cells,29205
-phb_slice,timed_endpoints,35114
-phb_slice,wire_length_um,434141
+phb_slice,power_mw,104.18
+phb_slice,setup_slack_ns,0.023795
+phb_slice,synth_cells,29388
+phb_slice,timed_endpoints,35180
+phb_slice,wire_length_um,440224

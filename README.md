@@ -24,27 +24,33 @@ placement density after global routing in `doc/images/lilypad_phb_grt.png` is fr
 
 ## Status
 
-Both levels were rebuilt from an empty build/ in run `2026-12-23-clean-rebuild`. The slice passes its
-whole sign-off (SIGNOFF PASS, 28 checks, `--record`) with the same layout and slacks as recorded before.
-The top, built from RTL 5406a24, passes 28 of its 29 sign-off checks with `--record`. The one that failed,
-levels, found the slice's sign-off older than RTL ae8757b, which was committed during the run and which
-the slice's bench builds. Every own check passes on it but flat timing, which misses setup by 5.1 ps at SS
-in func and mbist, from `vd_valid` to the skid register of the verdict port (`signoff/pending`). RTL
-ae8757b removes the cause (see the specification's RTL freeze section), and the top is being built again
-from it. On its clock tree database, with placement parasitics, a flat session at SS reads +37.7 ps at
-`vd_valid`. Until that build is signed off, the top's rows below are those of the 5406a24 build.
+The block is being laid out again from RTL freeze bec56ae in run `2026-12-24-relayout`, for three repairs
+(design review R26 to R28). The stream walker now asks for a job's first link read in the job's first
+cycle, so contexts of 48-byte packets leave at one beat a cycle (72 beats in 72 cycles in the bench, 78
+before). The BIST controller takes `mbist_mode` into one flop before it finds the edge, and the `mbist`
+mode times that pin at its budget. The clock-tree check now measures insertion with the OCV derates, by
+which run `2026-12-23-clean-rebuild` read about 604 ps at SS, over the 595 ps cap, and the slices' trees
+now use SLVT buffers.
+
+In the new run the slice is routed and through its ECO, and its sign-off with `--record` is given in the
+run's record. It misses the clock slew limit at TT on one leaf (101.4 ps against 60, `signoff/pending`).
+The top is through global routing with no overflow (+21.0 ps setup, +10.0 ps hold after repair) and was
+in detailed routing when the records were written. Its ECO, sign-off, flat timing and clock-tree check are
+still to run, so the block is not signed off. Until they are, the top's rows below are of run
+`2026-12-23-clean-rebuild` (top RTL 5406a24, slices with LVT clock trees), which misses flat timing at the
+verdict port by 5.1 ps and the derated clock insertion cap (`signoff/pending`).
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the layout built at 00d8fae and again with the bench and RTL of ae8757b | 2026-12-23-clean-rebuild | 00d8fae, 69f8eea |
-| slice setup, every mode, SS/TT/FF | slack not negative | +24.7 ps worst (SS) | 2026-12-23-clean-rebuild | 00d8fae |
-| slice hold, every mode, SS/TT/FF | slack not negative | +0.5 ps worst (SS); one port hold buffer from the ECO | 2026-12-23-clean-rebuild | 00d8fae |
-| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass at SS, TT and FF; the views give every pin its limit for the top | 2026-12-23-clean-rebuild | 00d8fae |
-| slice routing, LVS, equivalence, crossings | clean | router 0 violations in 52.9 minutes at 8 threads, and again after the ECO; LVS, equivalence, crossings and structure pass | 2026-12-23-clean-rebuild | 00d8fae |
-| slice DRC | the kit's deck clean | pass | 2026-12-23-clean-rebuild | 00d8fae |
-| slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 103.29 mW over the virus's window; 0.568% worst rail (estimates: given macro powers) | 2026-12-23-clean-rebuild | 00d8fae |
-| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 307 ps mean at SS, spread 112.7 ps inside the slice; slew 41.3 ps | 2026-12-23-clean-rebuild | 00d8fae |
-| slice utilization and outline | 54%, near square; at most 33,300 um2 | 55.4% at GDS, 181.33 x 179.28 um, 32,509 um2 | 2026-12-23-clean-rebuild | 00d8fae |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, clocks fails on the clock slew at TT (below; `signoff/pending`) | 2026-12-24-relayout | 94ceec5 |
+| slice setup, every mode, SS/TT/FF | slack not negative | +23.8 ps worst (SS) | 2026-12-24-relayout | 94ceec5 |
+| slice hold, every mode, SS/TT/FF | slack not negative | +3.4 ps worst (FF) | 2026-12-24-relayout | 94ceec5 |
+| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass at SS, TT and FF after the ECO split 3 long nets; the views give every pin its limit for the top | 2026-12-24-relayout | 94ceec5 |
+| slice routing, LVS, equivalence, crossings | clean | router 0 violations in 42.8 minutes at 8 threads, and again after the ECO (47.8 minutes); LVS, equivalence, crossings and structure pass | 2026-12-24-relayout | 94ceec5 |
+| slice DRC | the kit's deck clean | pass | 2026-12-24-relayout | 94ceec5 |
+| slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 104.18 mW over the virus's window; 0.710% worst rail (estimates: given macro powers) | 2026-12-24-relayout | 94ceec5 |
+| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 189.0 to 277.9 ps at SS in the slice's view (SLVT tree); clock slew 101.4 ps at TT on one leaf, 9 of 5,068 pins over (open) | 2026-12-24-relayout | 94ceec5 |
+| slice utilization and outline | 54%, near square; at most 33,300 um2 | 54.7% at GDS, 32,901 um2 die | 2026-12-24-relayout | 94ceec5 |
 | SLVT share, slice | at most 28% | 10.4% (`make vt-share`) | 2026-12-23-clean-rebuild | dbda944 |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 chains of 633 and 632 flops, all shift on the final netlist (`make scan-shift`) | 2026-12-23-clean-rebuild | dbda944 |
 | clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 352.5 to 575.5 ps at SS, 282.5 to 445.7 ps at TT, 244.6 to 374.1 ps at FF; slice means 7.5, 6.7 and 6.3 ps apart (estimates: typical SRAM views) | 2026-12-23-clean-rebuild | dbda944 |
@@ -59,14 +65,15 @@ from it. On its clock tree database, with placement parasitics, a flat session a
 | SLVT share, top | at most 28% | 5.7% | 2026-12-23-clean-rebuild | dbda944 |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 29,205 synthesized a slice and 35,284 at the top at RTL ae8757b (34,502 at 5406a24), 152,104 in all (`make synth-breakdown`, `doc/reports/top_synth_breakdown.txt`, and the top's synthesis in the rebuild); 36,739 placed in a slice at GDS | 2026-12-23-clean-rebuild | 298619d, 00d8fae |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
-| bench | every run passes | 12 of 12, with the collar select probes, and the credit overrun case in `+test=backpressure` | 2026-12-23-clean-rebuild | ae8757b |
+| bench | every run passes | 12 of 12 at eight and at four banks, with the collar select probes; `+test=workload` ends with the 48-byte backlog and `+test=bist` with one BIST run for each rising edge of `mbist_mode` | 2026-12-24-bench-backlog48 | 94ceec5 |
+| 48-byte packets released from a backlog | one beat a cycle | 72 beats in 72 cycles on every slice, at eight and at four banks (78 cycles at ae8757b) | 2026-12-24-bench-backlog48 | 94ceec5 |
 | ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench-r21 | b538f24 |
 | ingress and egress, power virus | at least 102.0 Gb/s a slice | 102.40 and 102.40 Gb/s on every slice, at eight and at four banks | 2026-12-23-clean-rebuild | fcded80 |
 | bank write, bank read and link memory, power virus | every slice, every cycle of the window | all three in each of the 481 cycles (601 ns) at eight banks and the 225 cycles at four; the window is bounded by a slice's cells (specification, Power) | 2026-12-23-clean-rebuild | fcded80 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-23-clean-rebuild | ae8757b |
-| coverage | 90% of lines and of branches | 99.31% and 98.71% (top, function group); 99.77% and 99.74% (slice, function group) | 2026-12-23-clean-rebuild | ae8757b, 3ed9247 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure` | 2026-12-23-clean-rebuild | ae8757b |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 12 passed, 0 failed on a clean clone of f058392 (about 40 minutes, beside a routing run) | 2026-12-23-clean-rebuild | f058392 |
+| coverage | 90% of lines and of branches | 99.32% and 98.72% (top, function group); 99.77% and 99.75% (slice, sign-off) | 2026-12-24-relayout | 3e43812, 94ceec5 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure`. Top 4 (the stream walker's hold on its flow cleared at a job's start), new with RTL 00997d0, survives: no bench run depends on that hold yet (open) | 2026-12-24-relayout | 3e43812 |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 12 passed, 0 failed on a clean clone of 3e43812 (about 50 minutes, beside a routing run and a sign-off run) | 2026-12-24-relayout | 3e43812 |
 
 Interface margins from `make flat-timing` on the top of run `2026-12-23-clean-rebuild` (RTL 5406a24), the
 smallest over func, shift and mbist at SS and FF, counted from the port budgets against the mean clock
