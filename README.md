@@ -128,7 +128,9 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 | `make signoff` | both levels to GDS and their hand-off views, `signoff run` at each level, and the project's own checks, the timing reports and the hand-off check last |
 
 Each own check has a target named `*-bad-input` that passes only when the check fails on its broken case
-in `tests/cases/`.
+in `tests/cases/`. The clock-tree check has a second, `clock-tree-derate-bad-input`, which raises the late
+derate on an unchanged netlist and must fail the insertion at every corner. It needs the routed top and
+has not yet run.
 
 Each flow stage keeps its database in `build/flow/LEVEL/` and is redone when the content of its inputs
 changes. `build/` is never committed.
