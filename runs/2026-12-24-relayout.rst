@@ -68,13 +68,16 @@ Slice sign-off
     SIGNOFF FAIL phb_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
     fail slew/func/TT: 101.42 ps (at most 60), u_control.u_drop_runs.g_entry[3].entry[24]$_DFF_P_/CLK; 9 of 5068 pins over
 
-The miss is one leaf of the drop-run queue's gated clock, whose eleven registers lie 19 to 42 um from
-their buffer and read 53 to 101 ps at TT. The tree's leaf check (``flow/phb_slice/post_cts.tcl``) judged
-that leaf at or under 45 ps by the placement estimate at SS, on the M5 wire that the clock estimate
-assumes, while leaves are routed on the signal layers. It added a halfway buffer on one other leaf only.
-The slice's previous layout, with LVT clock buffers, passed at TT. The leaf check needs an estimate on the
-leaves' own layers, or the ECO a step for clock leaves, and the slice a new layout from its tree. The
-row stands in ``signoff/pending``.
+The miss is one leaf of the drop-run queue's gated clock, a BUFx8_SL whose twelve registers lie 19 to 42
+um from it and read 53 to 101 ps at TT. The routed database before the ECO, extracted in a session of
+its own at TT, reads the same (100.6 ps at ``entry[24]``), so the leaf came so from the tree and its
+routing, not from the ECO. The tree's leaf check (``flow/phb_slice/post_cts.tcl``) judged every leaf at or
+under 45 ps by the placement estimate at SS. With the clock wire estimated on M2 in place of M5, no leaf
+of this tree read over 60 ps either, so the estimate reads the routed leaf at about half. The slice's
+previous layout, with LVT clock buffers, passed at TT (41.3 ps). The mend belongs where routed parasitics
+are known: the ECO check can list clock leaves over a target and give their far registers a buffer, as it
+does for data nets, or the tree can cap a leaf's reach well under 40 um. Either needs a new slice layout.
+The row stands in ``signoff/pending``.
 
 ========================  ===============================  ===============================
 figure                    2026-12-23-clean-rebuild         this run
