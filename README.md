@@ -34,9 +34,9 @@ now use SLVT buffers.
 
 In the new run the slice is routed and through its ECO, and its sign-off with `--record` is given in the
 run's record. It misses the clock slew limit at TT on one leaf (101.4 ps against 60, `signoff/pending`).
-The top is through global routing with no overflow (+21.0 ps setup, +10.0 ps hold after repair) and was
-in detailed routing when the records were written. Its ECO, sign-off, flat timing and clock-tree check are
-still to run, so the block is not signed off. Until they are, the top's rows below are of run
+The top is through global routing with no overflow (+21.0 ps setup, +10.0 ps hold after repair) and
+detailed routing with 0 violations. Its ECO, sign-off, flat timing and clock-tree check are still to run,
+so the block is not signed off. Until they are, the top's rows below are of run
 `2026-12-23-clean-rebuild` (top RTL 5406a24, slices with LVT clock trees), which misses flat timing at the
 verdict port by 5.1 ps and the derated clock insertion cap (`signoff/pending`).
 
