@@ -34,7 +34,7 @@ PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(SHARED)/check_sdc.tcl $(SDC)/shif
 REPORT_INPUTS    = $(SHARED)/report_stage.tcl $(SDC)/func.sdc
 CTS_INPUTS       = $(SHARED)/pre_cts.tcl $(SLICE)/post_cts.tcl $(SHARED)/post_cts.tcl $(SHARED)/flow_sdc.tcl
 ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(SLICE)/grt_port_hold.tcl $(SLICE)/port_hold.tcl $(SDC)/func.sdc
-ECO_INPUTS       = $(SHARED)/eco_extract.tcl $(SHARED)/eco_steps.tcl $(SLICE)/eco_check.tcl $(SLICE)/eco.tcl $(SLICE)/port_hold.tcl $(SHARED)/flow_sdc.tcl
+ECO_INPUTS       = $(SHARED)/eco_extract.tcl $(SHARED)/eco_steps.tcl $(SLICE)/eco_check.tcl $(SLICE)/eco_clock_check.tcl $(SLICE)/eco.tcl $(SLICE)/port_hold.tcl $(SHARED)/flow_sdc.tcl
 FINAL_INPUTS     =
 VIEW_INPUTS      = $(SLICE)/views.tcl $(SHARED)/view_limits.tcl $(SHARED)/block_lef.tcl $(SDC)/func.sdc
 
@@ -125,12 +125,13 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 ECO_WORK  = $(SLICE_WORK)/results/asap7/phb_slice/eco_work
 ECO_LISTS = ECO_GATE_LIST=$(ECO_WORK)/eco_gates.txt ECO_HOLD_LIST=$(ECO_WORK)/eco_hold.txt \
             ECO_SWAP_LIST=$(ECO_WORK)/eco_swaps.txt ECO_SIZE_LIST=$(ECO_WORK)/eco_sizes.txt \
-            ECO_SPLIT_LIST=$(ECO_WORK)/eco_splits.txt
+            ECO_SPLIT_LIST=$(ECO_WORK)/eco_splits.txt ECO_CLOCK_LIST=$(ECO_WORK)/eco_clock_pins.txt
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK) $(FINAL)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_WORK)/
 	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) RUN_SCRIPT=$(SLICE)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check run
+	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) CORNERS=typical RUN_SCRIPT=$(SLICE)/eco_clock_check.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_check run
 	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cd $(ECO_WORK) && mv $$(ls | grep -vx 5_route.odb) $(FINAL)/
 	mv $(ECO_WORK)/5_route.odb $(FINAL)/5_route.odb

@@ -134,6 +134,12 @@ export ECO_SLEW_TARGET       = 290
 export ECO_SPLIT_BUFFER      = BUFx6f_ASAP7_75t_SL
 export ECO_CLOCK_GATE_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_GATE_STAGES = 2
+# Register clock pins over 45 ps at the typical corner, 15 ps under the
+# limit, go behind clock buffers of their own, in groups that span at most
+# 15 um (eco_clock_check.tcl, eco.tcl).
+export ECO_CLOCK_SLEW        = 45
+export ECO_CLOCK_GROUP       = 15
+export ECO_CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_SL
 # Port paths keep 12 ps of hold at either corner on the routed parasitics,
 # because inside the top the slice's hold read 4 to 6 ps worse than alone.
 export ECO_HOLD_MARGIN        = 12
