@@ -63,7 +63,7 @@ CTS_INPUTS       = $(ROUTED_COPIES) $(SHARED)/pre_cts.tcl $(SHARED)/post_cts.tcl
 ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(TOP)/pre_global_route.tcl $(TOP)/post_global_route.tcl
 DETAIL_INPUTS    = $(TOP)/pre_detail_route.tcl
 ECO_INPUTS       = $(SHARED)/eco_extract.tcl $(SHARED)/eco_steps.tcl $(TOP)/eco_check.tcl $(TOP)/eco.tcl $(SHARED)/flow_sdc.tcl \
-                   $(TOP)/eco_repeat_check.tcl $(TOP)/eco_repeat.tcl $(ROUTED_TYPICAL)
+                   $(TOP)/eco_repeat_check.tcl $(TOP)/eco_repeat.tcl $(SHARED)/eco_clock_leaves.tcl $(ROUTED_TYPICAL)
 FINAL_INPUTS     = $(TOP)/layer_rc.tcl
 
 .PHONY: abstract abstract_routed synth floorplan global_place place cts grt route eco eco-round final handoff check-grid-bad-input FORCE

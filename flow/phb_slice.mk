@@ -34,7 +34,7 @@ PLACE_INPUTS     = $(SHARED)/scan_stitch.tcl $(SHARED)/check_sdc.tcl $(SDC)/shif
 REPORT_INPUTS    = $(SHARED)/report_stage.tcl $(SDC)/func.sdc
 CTS_INPUTS       = $(SHARED)/pre_cts.tcl $(SLICE)/post_cts.tcl $(SHARED)/post_cts.tcl $(SHARED)/flow_sdc.tcl
 ROUTE_INPUTS     = $(SHARED)/pre_global_route.tcl $(SLICE)/grt_port_hold.tcl $(SLICE)/port_hold.tcl $(SDC)/func.sdc
-ECO_INPUTS       = $(SHARED)/eco_extract.tcl $(SHARED)/eco_steps.tcl $(SLICE)/eco_check.tcl $(SLICE)/eco_clock_check.tcl $(SLICE)/eco.tcl $(SLICE)/port_hold.tcl $(SHARED)/flow_sdc.tcl
+ECO_INPUTS       = $(SHARED)/eco_extract.tcl $(SHARED)/eco_steps.tcl $(SLICE)/eco_check.tcl $(SLICE)/eco_clock_check.tcl $(SHARED)/eco_clock_leaves.tcl $(SLICE)/eco.tcl $(SLICE)/port_hold.tcl $(SHARED)/flow_sdc.tcl
 FINAL_INPUTS     =
 VIEW_INPUTS      = $(SLICE)/views.tcl $(SHARED)/view_limits.tcl $(SHARED)/block_lef.tcl $(SDC)/func.sdc
 

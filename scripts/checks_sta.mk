@@ -154,29 +154,25 @@ flat-timing-bad-input:
 	  echo "flat timing did not fail hold in every session and at an interface in each"; exit 1; \
 	fi
 
-clock-tree-bad-input:
+# A clock-tree run on a broken case must fail one item at every corner.
+define clock_tree_case
 	@mkdir -p $(CHECKS_STA_BAD)
-	@-$(MAKE) --no-print-directory -f $(CHECKS_STA_MK) clock-tree CHECKS_STA_RUN=$(CHECKS_STA_BAD)/clock_slice_late \
-	  CHECKS_STA_CASE=$(CHECKS_STA_ROOT)/tests/cases/clock_slice_late.tcl > $(CHECKS_STA_BAD)/clock_tree.log 2>&1
-	@grep -E '^(FAIL|CLOCK TREE)' $(CHECKS_STA_BAD)/clock_tree.log || true
-	@if grep -q '^CLOCK TREE CHECK FAILED' $(CHECKS_STA_BAD)/clock_tree.log && \
-	    [ $$(grep -c '^FAIL clock/skew/' $(CHECKS_STA_BAD)/clock_tree.log) -eq 3 ]; then \
-	  echo "the clock tree check failed the skew at every corner, as it must"; \
+	@-$(MAKE) --no-print-directory -f $(CHECKS_STA_MK) clock-tree CHECKS_STA_RUN=$(CHECKS_STA_BAD)/$(1) \
+	  CHECKS_STA_CASE=$(CHECKS_STA_ROOT)/tests/cases/$(1).tcl > $(CHECKS_STA_BAD)/$(1).log 2>&1
+	@grep -E '^(FAIL|CLOCK TREE)' $(CHECKS_STA_BAD)/$(1).log || true
+	@if grep -q '^CLOCK TREE CHECK FAILED' $(CHECKS_STA_BAD)/$(1).log && \
+	    [ $$(grep -c '^FAIL clock/$(2)/' $(CHECKS_STA_BAD)/$(1).log) -eq 3 ]; then \
+	  echo "the clock tree check failed $(3) at every corner, as it must"; \
 	else \
-	  echo "the clock tree check did not fail the skew at every corner"; exit 1; \
+	  echo "the clock tree check did not fail $(3) at every corner"; exit 1; \
 	fi
+endef
+
+clock-tree-bad-input:
+	$(call clock_tree_case,clock_slice_late,skew,the skew)
 
 clock-tree-derate-bad-input:
-	@mkdir -p $(CHECKS_STA_BAD)
-	@-$(MAKE) --no-print-directory -f $(CHECKS_STA_MK) clock-tree CHECKS_STA_RUN=$(CHECKS_STA_BAD)/clock_late_derate \
-	  CHECKS_STA_CASE=$(CHECKS_STA_ROOT)/tests/cases/clock_late_derate.tcl > $(CHECKS_STA_BAD)/clock_tree_derate.log 2>&1
-	@grep -E '^(FAIL|CLOCK TREE)' $(CHECKS_STA_BAD)/clock_tree_derate.log || true
-	@if grep -q '^CLOCK TREE CHECK FAILED' $(CHECKS_STA_BAD)/clock_tree_derate.log && \
-	    [ $$(grep -c '^FAIL clock/insertion/' $(CHECKS_STA_BAD)/clock_tree_derate.log) -eq 3 ]; then \
-	  echo "the clock tree check failed the insertion at every corner under a late derate, as it must"; \
-	else \
-	  echo "the clock tree check did not fail the insertion at every corner under a late derate"; exit 1; \
-	fi
+	$(call clock_tree_case,clock_late_derate,insertion,the insertion under a late derate)
 
 vt-share-bad-input:
 	@mkdir -p $(CHECKS_STA_BAD)

@@ -191,6 +191,8 @@ export ECO_SLEW_TARGET  = 312
 # corner against 55 ps, 5 ps under the limit.
 export ECO_REPEAT_SLEW    = 300
 export ECO_CLOCK_SLEW     = 55
+export ECO_CLOCK_GROUP    = 15
+export ECO_CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_REPAIR_SLEW    = 260
 export ECO_REPEAT_LENGTH  = 100
 export ECO_WIRE_RES_SCALE = 2

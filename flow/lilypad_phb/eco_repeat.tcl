@@ -1,7 +1,8 @@
 # REPEATERS AND CLOCK PINS ON THE ROUTED TOP
 # Mends what eco_repeat_check.tcl listed, one list a corner:
 # - a clock pin over its slew limit on a net between clock buffers moves to
-#   the nearest leaf buffer of its tree;
+#   the nearest leaf buffer of its tree, and one on a leaf net goes behind a
+#   clock buffer of its own (eco_clock_leaves.tcl);
 # - each listed net gets repeaters from repair_design, with every other net
 #   held, wires at most ECO_REPEAT_LENGTH long and the wire resistance of
 #   the estimate scaled by ECO_WIRE_RES_SCALE.
@@ -21,15 +22,14 @@ foreach path $::env(ECO_REPEAT_LISTS) {
     }
     switch [lindex $line 0] {
       net { dict set net_names [lindex $line 1] 1 }
-      clock { dict set clock_pins [lindex $line 1] 1 }
+      clock { dict set clock_pins [lindex $line 1] [lindex $line 2] }
       default { error "Unparsed line in $path: $line" }
     }
   }
 }
 set net_names [dict keys $net_names]
-set clock_pins [dict keys $clock_pins]
-puts "[llength $net_names] nets and [llength $clock_pins] clock pins listed"
-if { [llength $net_names] == 0 && [llength $clock_pins] == 0 } {
+puts "[llength $net_names] nets and [dict size $clock_pins] clock pins listed"
+if { [llength $net_names] == 0 && [dict size $clock_pins] == 0 } {
   puts "Nothing listed; the routed database is kept."
   exit
 }
@@ -57,7 +57,8 @@ proc inst_centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
-foreach name $clock_pins {
+set leaf_pins {}
+dict for { name slew } $clock_pins {
   set pin [sta::find_pin $name]
   if { $pin eq "NULL" } {
     error "No pin $name."
@@ -65,7 +66,8 @@ foreach name $clock_pins {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   if { ![regexp {^clknet_[0-9]+_[0-9]+_[0-9]+_(.*)$} [$net getName] -> root] } {
-    error "$name over its clock slew limit is on [$net getName], not a net between clock buffers."
+    lappend leaf_pins [list $name $slew]
+    continue
   }
   lassign [inst_centre [$iterm getInst]] x y
   set best ""
@@ -91,6 +93,9 @@ foreach name $clock_pins {
   puts "$name moves from [$net getName] to [$leaf_net getName] of [$best getName],\
     [format %.1f [expr { $best_distance / 1000.0 }]] um away"
 }
+
+source $::env(SHARED_FLOW_DIR)/eco_clock_leaves.tcl
+eco_clock_leaf_buffers $leaf_pins $::env(ECO_CLOCK_LEAF_BUFFER) $::env(ECO_CLOCK_GROUP)
 
 # REPEATERS
 # Every net that is not listed is held, so repair_design edits only the

@@ -127,75 +127,16 @@ foreach name $splits {
 }
 
 # CLOCK LEAVES
-# The listed register clock pins of a leaf net (eco_clock_check.tcl) are
-# grouped, worst first: each group takes the listed pins within
-# ECO_CLOCK_GROUP um of its worst one. A group moves behind a clock buffer of
-# its own, at the group's centre, or halfway along the wire for a lone
-# register. A buffer adds about its own delay to its registers' clock and the
-# shorter leaf takes some away.
-set leaves [dict create]
+# Register clock pins over the target at TT (eco_clock_check.tcl).
+source $::env(SHARED_FLOW_DIR)/eco_clock_leaves.tcl
+set entries {}
 foreach line $clock_pins {
   if { [llength $line] != 5 } {
     error "Unparsed clock pin line: $line"
   }
-  lassign $line pin net x y slew
-  dict lappend leaves $net [list $pin $x $y $slew]
+  lappend entries [list [lindex $line 0] [lindex $line 4]]
 }
-set count 0
-dict for { net_name entries } $leaves {
-  set net [sta::find_net $net_name]
-  if { $net eq "NULL" || $net eq "" } {
-    error "Cannot find clock net $net_name."
-  }
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if { $driver eq "" } {
-    error "Clock net $net_name has no driver."
-  }
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set driver_x [ord::dbu_to_microns $driver_x]
-  set driver_y [ord::dbu_to_microns $driver_y]
-  set left [lsort -real -decreasing -index 3 $entries]
-  while { [llength $left] > 0 } {
-    lassign [lindex $left 0] - worst_x worst_y
-    set group {}
-    set rest {}
-    foreach entry $left {
-      lassign $entry - x y
-      if { abs($x - $worst_x) + abs($y - $worst_y) <= $::env(ECO_CLOCK_GROUP) } {
-        lappend group $entry
-      } else {
-        lappend rest $entry
-      }
-    }
-    set left $rest
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $group {
-      set sum_x [expr { $sum_x + [lindex $entry 1] }]
-      set sum_y [expr { $sum_y + [lindex $entry 2] }]
-    }
-    set x [expr { $sum_x / [llength $group] }]
-    set y [expr { $sum_y / [llength $group] }]
-    if { [llength $group] == 1 } {
-      set x [expr { ($x + $driver_x) / 2.0 }]
-      set y [expr { ($y + $driver_y) / 2.0 }]
-    }
-    set pins {}
-    foreach entry $group {
-      set pin [sta::find_pin [lindex $entry 0]]
-      if { $pin eq "NULL" || $pin eq "" } {
-        error "Cannot find clock pin [lindex $entry 0]."
-      }
-      lappend pins $pin
-    }
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_CLOCK_LEAF_BUFFER) -load_pins $pins \
-      -location [list $x $y] -buffer_name eco_clock_leaf_$count -net_name eco_clock_leaf_net_$count]]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    puts "$net_name: [llength $group] clock pins behind [$buffer getName] at [format %.1f $x] [format %.1f $y]"
-    incr count
-  }
-}
-puts "$count clock buffers on [dict size $leaves] leaf nets"
+eco_clock_leaf_buffers $entries $::env(ECO_CLOCK_LEAF_BUFFER) $::env(ECO_CLOCK_GROUP)
 
 # LEGALIZE AND ROUTE
 # Only the new buffers and the resized drivers move.
