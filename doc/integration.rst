@@ -300,7 +300,8 @@ ways:
 - On the tester, start both clocks with ``clk_core`` at speed, hold ``scan_en`` and ``test_mode`` low,
   apply and release both resets, then raise ``mbist_mode``. Wait for ``mbist_done``, then read
   ``mbist_fail``. ``mbist_mode`` may fall at any time after the start, and the run still goes to its end.
-  A new run starts at the next rising edge of ``mbist_mode`` after the run has ended.
+  A new run starts at the next rising edge of ``mbist_mode`` after the run has ended. Keep ``mbist_mode``
+  low while ``rst_core_n`` is released, since a high level then counts as a rising edge and starts a run.
 - In the system, write 1 to ``BIST_CONTROL.start`` and poll ``BIST_STATUS`` until ``done`` is set. Then read
   ``fail``, and ``BIST_FAIL_SLICE`` and ``BIST_FAIL_TOP`` for the failing macros. A start while a run is in
   progress is ignored.
@@ -350,7 +351,10 @@ until the next start or a core reset.
 While BIST runs, the functional logic of both levels is held in reset with its ports idle, so every packet
 held at the start is lost and every context is closed. The register port stays live, the register file and
 the counters keep their values, and ``DIR_ENTRY`` and ``DIR_STATE`` read 0. When the run ends, the block
-resumes from its reset state with the registers as they were written.
+resumes from its reset state with the registers as they were written. The ports close and open again on
+the edges given in *lilypad-phb interfaces*, section BIST entry and exit. A run cuts the packets in flight
+as a core reset does, so the parser must send a cut packet again from its first beat, and the egress
+scheduler must drop a packet that stops without ``out_tlast``.
 
 Power
 =====

@@ -95,7 +95,8 @@ Egress (east edge)
      - context tag of the packet, on every beat
 
 ``out_tvalid`` is low while the core is in reset or BIST runs. Once high it stays high with its data
-unchanged until the beat is taken. Packets of one flow leave in chain order, which is arrival order.
+unchanged until the beat is taken, unless a core reset or the start of a BIST run withdraws the beat
+(section Resets). Packets of one flow leave in chain order, which is arrival order.
 Packets of different flows on one slice may interleave only at packet boundaries.
 
 Verdict port (north edge)
@@ -280,6 +281,78 @@ the core or not at all, and is never acknowledged. A reset of ``clk_core`` alone
 access pending: ``reg_ack`` stays low until the core is out of reset, and the access then completes once,
 against the reset register values. A requester may start an access in the first ``clk_reg`` cycle after
 either reset ends.
+
+BIST entry and exit
+-------------------
+
+A memory BIST run holds the functional logic of both levels in reset, so the ports close and open again
+much as they do for a core reset. Entry is counted in rising edges of ``clk_core`` from the first edge
+after ``mbist_mode`` rises, which is the edge at which its input register first samples it high, and exit
+from the first edge after ``mbist_done`` rises. The run starts at edge 2, where ``BIST_STATUS.running`` is
+set and ``mbist_done`` and ``mbist_fail`` fall if an earlier run left them high. The top's logic enters the
+held reset at edge 3 and the slices' at edge 5, the same edges as for ``rst_core_n``. At exit the top
+leaves it at edge 1 and the slices at edge 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - low from the edge after ``mbist_mode`` rises
+     - first high at the edge after ``mbist_done`` rises
+   * - ``vd_ready``
+     - 3
+     - 2
+   * - ``in_tready``
+     - 5
+     - 5
+   * - ``out_tvalid``
+     - 5
+     - once a beat is released
+
+``mbist_done`` rises at edge 2,578 of the entry count, so ``vd_ready`` is high again from edge 2,580 and
+``in_tready`` from edge 2,583. The run has this length whatever ``mbist_mode`` does after its rising edge
+and whatever faults it finds. If ``mbist_mode`` is high when the core leaves reset, that level counts as a
+rising edge. A run then starts at the fourth edge after ``rst_core_n`` rises, and ``vd_ready`` is high at
+that edge alone.
+
+A run started by a write of ``BIST_CONTROL.start`` enters in the same way, counted so that
+``BIST_STATUS.running`` is set at edge 2. Every port is low before ``reg_ack`` of the write rises, and the
+exit edges above apply.
+
+Traffic in flight when a run starts is handled as follows:
+
+- Ingress. Beats accepted up to edge 4 are lost, as is every packet held. The next beat accepted after the
+  run starts a packet, so a packet cut by the run must be sent again from its first beat. If the sender
+  goes on with the rest of it instead, the rest is stored as a packet of its own under the tag of its
+  first beat after the run.
+- Egress. Beats taken up to edge 4 are correct beats of released packets. A packet whose last beat has
+  not been taken by edge 4 is cut without ``out_tlast``, and a beat that is shown at edge 4 and not taken
+  is withdrawn at edge 5. After the run the port carries only packets released after it, each from its
+  first beat.
+- Verdicts. Every verdict still in the block is lost, the last of them accepted at edge 2, and every
+  context is closed. A verdict for a context opened before the run finds its tag idle and is counted as
+  ``verdict_idle``. The epoch of each slice restarts at 0 with its first open after the run, and the time
+  base restarts at 0.
+
+The register port stays live during the run, with its usual access time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - during a run
+   * - ``BIST_STATUS``
+     - ``running`` from edge 2 until ``mbist_done`` rises
+   * - ``BIST_CONTROL``
+     - a write of ``start`` is acknowledged without an error and ignored
+   * - ``DIR_ENTRY``, ``DIR_STATE``
+     - read 0 without an error, also for a read that is waiting for its directory bank when the run starts
+   * - ``OCCUPANCY``
+     - reads 0
+   * - ``SLICE_EVENT``, ``TOP_EVENT``
+     - keep their values and take writes
+   * - every other register
+     - reads and takes writes as usual, and the held logic uses the written values once the run ends
 
 Slice ports (``phb_slice``)
 ===========================
