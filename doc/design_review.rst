@@ -7,7 +7,8 @@ Each fault below was shown with a concrete case worked through the design, and i
 the design specification.
 R19 and R20 were found later, when the ingress pipeline and the verdict FIFO were worked through in
 detail. R21 to R24 come from a second reading of the plan, which also brought R20's case down to a short
-wait and gave R11 a second case. R25 comes from the flat timing report of a routed build.
+wait and gave R11 a second case. R25 comes from the flat timing report of a routed build, and R29 from
+the clock slew of a routed slice.
 A cover names the testbench run (``+test=NAME``), the Murphi model run by ``make model``, the flow
 run recorded in runs/ or the sign-off check that shows the fault fixed. The status gives run for a cover
 that has run, a testbench run once it has passed and a flow run once its record is in runs/, and planned
@@ -301,3 +302,15 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
      - ``make clock-tree`` and ``make clock-tree-derate-bad-input``
      - planned on the rebuilt top; its clock tree reads about 499 ps for the latest sink at SS on
        placement parasitics (runs/ 2026-12-24-relayout)
+   * - R29
+     - The global router keeps only the nets between clock buffers on the clock layers and routes a leaf
+       net like a signal. On the routed slice of run 2026-12-24-relayout, 85% of the leaf wire lay on M2
+       and M3, and a drop-run leaf with registers 19 to 42 um from its buffer read 101.4 ps of clock slew
+       at TT, against 60 ps. The tree's own leaf check had estimated it under 45 ps with the clock wire
+       figures of M5.
+     - serious
+     - The slice's ECO lists each register clock pin over 45 ps at TT on its own extraction and puts the
+       listed pins of a leaf behind clock buffers, in groups that span at most 15 um. The top's ECO does
+       the same for a clock pin on a leaf net over 55 ps.
+     - sign-off's clocks check at TT on the slice and the top
+     - planned (runs/ 2026-12-25-clock-leaves)

@@ -89,8 +89,11 @@ $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
 $(STAMPS)/eco.key: $(STAMPS)/route.key FORCE
 	@$(call stage_key,route,ECO,$(ECO_INPUTS),)
 
-$(STAMPS)/final.key: $(STAMPS)/eco.key FORCE
-	@$(call stage_key,eco,FINISH,$(FINAL_INPUTS),)
+$(STAMPS)/eco_round2.key: $(STAMPS)/eco.key FORCE
+	@$(call stage_key,eco,,$(ECO_INPUTS),round 2)
+
+$(STAMPS)/final.key: $(STAMPS)/eco_round2.key FORCE
+	@$(call stage_key,eco_round2,FINISH,$(FINAL_INPUTS),)
 
 $(STAMPS)/views.key: $(STAMPS)/final.key FORCE
 	@$(call stage_key,final,,$(VIEW_INPUTS),)
@@ -119,22 +122,35 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 
 # ECO
 # The last timing misses are mended on the routed database in a work variant,
-# whose results are moved into $(FINAL) at the end, the database last, so a
-# run stopped midway leaves no database that make would take for a finished
-# ECO. The eco variant is finished from there.
-ECO_WORK  = $(SLICE_WORK)/results/asap7/phb_slice/eco_work
-ECO_LISTS = ECO_GATE_LIST=$(ECO_WORK)/eco_gates.txt ECO_HOLD_LIST=$(ECO_WORK)/eco_hold.txt \
-            ECO_SWAP_LIST=$(ECO_WORK)/eco_swaps.txt ECO_SIZE_LIST=$(ECO_WORK)/eco_sizes.txt \
-            ECO_SPLIT_LIST=$(ECO_WORK)/eco_splits.txt ECO_CLOCK_LIST=$(ECO_WORK)/eco_clock_pins.txt
-$(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
+# whose results are moved out at the end, the database last, so a run stopped
+# midway leaves no database that make would take for a finished round. The
+# second round runs the same checks on the first one's result: its clock
+# buffers delay their registers, so paths into them can lose hold. The eco
+# variant holds the second round's result and is finished from there.
+ECO_WORK   = $(SLICE_WORK)/results/asap7/phb_slice/eco_work
+ECO_ROUND1 = $(SLICE_WORK)/results/asap7/phb_slice/eco_round1
+ECO_LISTS  = ECO_GATE_LIST=$(ECO_WORK)/eco_gates.txt ECO_HOLD_LIST=$(ECO_WORK)/eco_hold.txt \
+             ECO_SWAP_LIST=$(ECO_WORK)/eco_swaps.txt ECO_SIZE_LIST=$(ECO_WORK)/eco_sizes.txt \
+             ECO_SPLIT_LIST=$(ECO_WORK)/eco_splits.txt ECO_CLOCK_LIST=$(ECO_WORK)/eco_clock_pins.txt
+
+# eco_round: from the database in folder $(1) into folder $(2), round $(3)
+define eco_round
 	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_WORK) $(FINAL)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_WORK)/
-	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) RUN_SCRIPT=$(SLICE)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check run
-	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) CORNERS=typical RUN_SCRIPT=$(SLICE)/eco_clock_check.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_check run
-	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cd $(ECO_WORK) && mv $$(ls | grep -vx 5_route.odb) $(FINAL)/
-	mv $(ECO_WORK)/5_route.odb $(FINAL)/5_route.odb
+	mkdir -p $(ECO_WORK) $(2)
+	cp $(1)/5_route.odb $(1)/5_route.sdc $(ECO_WORK)/
+	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) RUN_SCRIPT=$(SLICE)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$(3) run
+	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) CORNERS=typical RUN_SCRIPT=$(SLICE)/eco_clock_check.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_clock_check_$(3) run
+	$(ORFS) FLOW_VARIANT=eco_work $(ECO_LISTS) RUN_SCRIPT=$(SLICE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(3) run
+	cd $(ECO_WORK) && mv $$(ls | grep -vx 5_route.odb) $(2)/
+	mv $(ECO_WORK)/5_route.odb $(2)/5_route.odb
+endef
+
+$(ECO_ROUND1)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
+	$(call eco_round,$(RESULTS),$(ECO_ROUND1),1)
+
+$(FINAL)/5_route.odb: $(STAMPS)/eco_round2.key $(ECO_ROUND1)/5_route.odb
+	$(call eco_round,$(ECO_ROUND1),$(FINAL),2)
 
 $(FINAL)/6_final.odb: $(STAMPS)/final.key $(FINAL)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
