@@ -235,6 +235,8 @@ module lilypad_phb_tb;
   longint window_unready[4];
   longint window_in_bytes[4];
   longint window_out_bytes[4];
+  longint window_in_beats[4];
+  longint window_out_beats[4];
 
   // PORT CHECK WINDOWS
   longint quiet_from;                    // vd_ready low in [quiet_from, quiet_to]
@@ -308,8 +310,10 @@ module lilypad_phb_tb;
             model.packet_start(packet, cycle);
           bytes = (tx_beat[s] == packet.beats() - 1) ? keep_bytes(last_keep(packet), 1'b1) : BEAT_BYTES;
           in_beats_total++;
-          if (window_open)
+          if (window_open) begin
             window_in_bytes[s] += bytes;
+            window_in_beats[s]++;
+          end
           if (tx_beat[s] == packet.beats() - 1) begin
             model.packet_end(packet, cycle);
             tx_packet[s] = null;
@@ -378,8 +382,10 @@ module lilypad_phb_tb;
           beat_log_cycle[s].push_back(cycle);
           beat_log_tag[s].push_back(int'(user));
         end
-        if (window_open)
+        if (window_open) begin
           window_out_bytes[s] += $countones(keep);
+          window_out_beats[s]++;
+        end
         if (rx_packet[s] == null && !rx_skip[s]) begin
           packet = model.identify(s, int'(user), data, keep);
           if (packet == null) begin
@@ -972,6 +978,8 @@ module lilypad_phb_tb;
       window_unready[s] = 0;
       window_in_bytes[s] = 0;
       window_out_bytes[s] = 0;
+      window_in_beats[s] = 0;
+      window_out_beats[s] = 0;
     end
     window_start = cycle;
     window_open = 1'b1;
@@ -1292,6 +1300,119 @@ module lilypad_phb_tb;
     check_counters();
   endtask
 
+  // Every slice stores contexts of four 48-byte packets and then takes in more of them at line rate while
+  // the stored ones are released, so ingress and egress are busy in the same cycles and every packet
+  // costs the link port its own word, a tail rewrite and a walker read. Each new context gets its forward
+  // 48 cycles after its last packet starts, and the stored contexts keep egress fed until those arrive.
+  // Tags 4k + s keep slice s in directory bank s. Over the window each slice must take in and give out
+  // at least 102 Gb/s, which is one beat a cycle less a few idle cycles.
+  localparam int DUPLEX_STORED  = 12;     // contexts a slice before the first verdict
+  localparam int DUPLEX_WARM    = 400;    // cycles from the first verdict to the window
+  localparam int DUPLEX_WINDOW  = 1200;
+  localparam real DUPLEX_GBPS   = 102.0;
+
+  task automatic duplex48_slice(input int slice);
+    int tag;
+    packet_record packet;
+    while (!traffic_stop) begin
+      take_tag_wait(slice, NUM_TAGS - 4 + slice, 4, tag);
+      if (tag < 0)
+        break;
+      for (int p = 0; p < BACKLOG_PACKETS; p++) begin
+        while (tx_queue[slice].size() >= 2)
+          step(1);
+        packet = queue_packet(slice, tag, BACKLOG_BYTES);
+      end
+      plan_verdict(packet, 48, tag, ACTION_FORWARD);
+      give_tag_after(packet, tag);
+    end
+  endtask
+
+  task automatic test_duplex48();
+    int     tags[4][DUPLEX_STORED];
+    real    ns;
+    real    in_rate;
+    real    out_rate;
+    real    in_worst;
+    real    out_worst;
+    longint in_fewest;
+    longint out_fewest;
+
+    // STORED CONTEXTS
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < DUPLEX_STORED; c++) begin
+        take_tag_wait(s, NUM_TAGS - 4 + s, 4, tags[s][c]);
+        for (int p = 0; p < BACKLOG_PACKETS; p++)
+          void'(queue_packet(s, tags[s][c], BACKLOG_BYTES));
+      end
+    wait_ingress_idle();
+    step(64);
+
+    // RELEASE WITH NEW TRAFFIC
+    for (int c = 0; c < DUPLEX_STORED; c++)
+      for (int s = 0; s < 4; s++) begin
+        queue_verdict(tags[s][c], ACTION_FORWARD);
+        give_tag(tags[s][c]);
+      end
+    for (int s = 0; s < 4; s++) begin
+      automatic int slice = s;
+      running[0]++;
+      fork
+        begin
+          duplex48_slice(slice);
+          running[0]--;
+        end
+      join_none
+    end
+    step(DUPLEX_WARM);
+
+    // WINDOW
+    open_window();
+    step(DUPLEX_WINDOW);
+    window_open = 1'b0;
+    ns = real'(cycle - window_start) * core_period_ns;
+    in_worst = 1.0e9;
+    out_worst = 1.0e9;
+    in_fewest = DUPLEX_WINDOW;
+    out_fewest = DUPLEX_WINDOW;
+    for (int s = 0; s < 4; s++) begin
+      in_rate = real'(window_in_bytes[s]) * 8.0 / ns;
+      out_rate = real'(window_out_bytes[s]) * 8.0 / ns;
+      $display("NOTE slice %0d duplex48 window of %0d cycles: %0d beats in (%0.2f Gb/s), %0d beats out (%0.2f Gb/s)", s,
+               cycle - window_start, window_in_beats[s], in_rate, window_out_beats[s], out_rate);
+      if (window_starved[s] != 0)
+        fail($sformatf("bench: slice %0d: the sender ran out of data for %0d cycles of the duplex48 window", s,
+                       window_starved[s]));
+      if (in_rate < DUPLEX_GBPS || out_rate < DUPLEX_GBPS) begin
+        $display("MISS duplex48 slice %0d: %0d beats in and %0d out in %0d cycles (%0.2f and %0.2f Gb/s, at least %0.1f each way)",
+                 s, window_in_beats[s], window_out_beats[s], cycle - window_start, in_rate, out_rate, DUPLEX_GBPS);
+        fail($sformatf("slice %0d: 48-byte packets in and out at %0.2f and %0.2f Gb/s, under %0.1f", s, in_rate, out_rate,
+                       DUPLEX_GBPS));
+      end
+      if (in_rate < in_worst) begin
+        in_worst = in_rate;
+        in_fewest = window_in_beats[s];
+      end
+      if (out_rate < out_worst) begin
+        out_worst = out_rate;
+        out_fewest = window_out_beats[s];
+      end
+    end
+    $display("FIGURE duplex48_cycles %0d", cycle - window_start);
+    $display("FIGURE duplex48_in_beats %0d", in_fewest);
+    $display("FIGURE duplex48_out_beats %0d", out_fewest);
+    $display("FIGURE duplex48_in_gbps %0.2f", in_worst);
+    $display("FIGURE duplex48_out_gbps %0.2f", out_worst);
+
+    // DRAIN
+    traffic_stop = 1'b1;
+    wait_group(0);
+    traffic_stop = 1'b0;
+    drain(8000);
+    check_occupancy_zero("duplex48");
+    check_counters();
+  endtask
+
   // Reads OCCUPANCY back to back through an idle drop walk of 120 cells, which a four-bank slice also
   // holds. Every read asked for later than the walk's length plus 30 cycles after the verdict must find
   // the walk over, and at one cell a cycle the cells freed between two reads are at least the shortest
@@ -1427,6 +1548,80 @@ module lilypad_phb_tb;
     set_ready(0, READY_ALWAYS);
     wait_egress_quiet(200, 20000);
     give_tag(tag);
+  endtask
+
+  // A forward of tag T takes a chain of three packets. It waits for the stream walker behind two walks
+  // held by egress, so the next packet of T starts after it and is in reception at its decision, and the
+  // context stays open. Egress is held again once T's walk is on the port, and a drop of that packet must
+  // then wait until the walk is done.
+  task automatic walk_hold_case(input int slice);
+    int tag;
+    int others[2];
+    packet_record ahead[2];
+    packet_record chain[3];
+    packet_record later;
+    int drop_counter;
+    longint drops_before;
+    longint drops_held;
+    longint drops_after;
+
+    drop_counter = REG_SLICE_EVENT + 8 * slice + EVENT_PACKET_DROP;
+    set_ready(slice, READY_HOLD);
+    take_tag_wait(0, NUM_TAGS - 1, 1, tag);
+    for (int i = 0; i < 2; i++) begin
+      take_tag_wait(0, NUM_TAGS - 1, 1, others[i]);
+      ahead[i] = queue_packet(slice, others[i], 1024);
+    end
+    for (int i = 0; i < 3; i++)
+      chain[i] = queue_packet(slice, tag, 1500);
+    wait_finished(chain[2]);
+    step(40);
+
+    // T's forward behind two walks
+    queue_verdict(others[0], ACTION_FORWARD);
+    queue_verdict(others[1], ACTION_FORWARD);
+    queue_verdict(tag, ACTION_FORWARD);
+    wait_verdicts_sent();
+    later = queue_packet(slice, tag, 1024);
+    wait_started(later);
+    step(4);
+    tx_valid_percent[slice] = 0;
+    step(40);
+    if (later.finished || ahead[0].fate != FATE_WAITING)
+      fail($sformatf("bench: slice %0d: packet %0d finished or walk of tag %0d ended before egress was let go", slice,
+                     later.id, others[0]));
+
+    // T's walk on the port, then held
+    set_ready(slice, READY_ALWAYS);
+    while (!(rx_packet[slice] != null && rx_packet[slice].tag == tag) && cycle - later.first_cycle < 4000)
+      step(1);
+    set_ready(slice, READY_HOLD);
+    if (rx_packet[slice] != chain[0])
+      fail($sformatf("bench: slice %0d: the walk of tag %0d never reached egress", slice, tag));
+    tx_valid_percent[slice] = 100;
+    wait_finished(later);
+    step(60);
+
+    read_counter(drop_counter, drops_before);
+    queue_verdict(tag, ACTION_DROP);
+    wait_verdicts_sent();
+    step(300);
+    read_counter(drop_counter, drops_held);
+    if (chain[2].fate != FATE_WAITING)
+      fail($sformatf("bench: slice %0d: the walk of tag %0d ended while egress was held", slice, tag));
+    if (drops_held != drops_before)
+      fail($sformatf("slice %0d: packet %0d of tag %0d dropped while the stream walker still released packets of its context",
+                     slice, later.id, tag));
+
+    set_ready(slice, READY_ALWAYS);
+    wait_egress_quiet(200, 20000);
+    read_counter(drop_counter, drops_after);
+    if (drops_after != drops_before + 1)
+      fail($sformatf("slice %0d: packet_drop rose by %0d after the walk of tag %0d, expected 1", slice,
+                     drops_after - drops_before, tag));
+    give_tag(tag);
+    for (int i = 0; i < 2; i++)
+      give_tag(others[i]);
   endtask
 
   // A drop of tag A walks 72 cells while A's next packet is in reception, so the drop walker holds A's
@@ -1590,6 +1785,8 @@ module lilypad_phb_tb;
 
     stale_verdict_case();
     held_walk_case();
+    for (int s = 0; s < 4; s++)
+      walk_hold_case(s);
     drop_hold_case();
     oversize_armed_case();
     for (int s = 0; s < 4; s++)
@@ -1736,6 +1933,12 @@ module lilypad_phb_tb;
     reg_read(REG_SLICE_EVENT + 8 * 1 + EVENT_VERDICT_EMPTY, value);
     if (value != 1)
       fail($sformatf("slice 1 verdict_empty reads %0d after a drop behind an armed forward, expected 1", value));
+  endtask
+
+  task automatic test_walk_hold();
+    for (int s = 0; s < 4; s++)
+      walk_hold_case(s);
+    finish_phase("walk_hold");
   endtask
 
   task automatic test_timeout();
@@ -4125,14 +4328,17 @@ module lilypad_phb_tb;
     setup_defaults();
 
     case (test_name)
-      // Sign-off's bench takes at most 12 runs, so two runs carry a second test each.
+      // Sign-off's bench takes at most 12 runs, so some runs carry further tests.
       "workload":     begin
         test_workload();
         test_backlog48();
+        test_duplex48();
       end
       "virus":        test_virus();
       "backlog48":    test_backlog48();
+      "duplex48":     test_duplex48();
       "actions":      test_actions();
+      "walk_hold":    test_walk_hold();
       "timeout":      test_timeout();
       "errors":       test_errors();
       "reset_core":   test_reset_core();
