@@ -20,21 +20,26 @@ lilypad_phb,timed_endpoints,38165
 lilypad_phb,wire_length_um,598875
 phb_slice,bench_backlog48_beats,72
 phb_slice,bench_backlog48_cycles,72
+phb_slice,bench_duplex48_cycles,1200
+phb_slice,bench_duplex48_in_beats,1200
+phb_slice,bench_duplex48_in_gbps,102.4
+phb_slice,bench_duplex48_out_beats,1200
+phb_slice,bench_duplex48_out_gbps,102.4
 phb_slice,bench_egress_gbps,102.4
 phb_slice,bench_ingress_gbps,102.4
 phb_slice,bench_one_bank_gbps,200.7
 phb_slice,bench_verdict_latency_cycles,9
 phb_slice,bench_window_end_ns,1998
 phb_slice,bench_window_start_ns,1396
-phb_slice,cell_area_um2,4852.47
+phb_slice,cell_area_um2,4852.98
 phb_slice,core_area_um2,31352.4
 phb_slice,die_area_um2,32900.9
 phb_slice,excepted_endpoints,0
 phb_slice,exceptions,8
-phb_slice,hold_slack_ns,0.003446
+phb_slice,hold_slack_ns,0.001467
 phb_slice,period_ns,1.25
-phb_slice,power_mw,104.18
-phb_slice,setup_slack_ns,0.023795
+phb_slice,power_mw,104.176
+phb_slice,setup_slack_ns,0.026024
 phb_slice,synth_cells,29388
 phb_slice,timed_endpoints,35180
-phb_slice,wire_length_um,440224
+phb_slice,wire_length_um,440186
