@@ -1,0 +1,71 @@
+2026-12-25 clock leaves
+=======================
+
+This run mends the slice's clock slew at TT that run ``2026-12-24-relayout`` missed, on that run's
+routed slice, and lays the top out again from its clock tree on the mended slice. RTL is unchanged
+(freeze bec56ae). The flow runs at 8 threads and the top's detailed routing at 14, as before.
+
+Cause
+-----
+
+The global router holds only the nets between clock buffers to ``CLOCK_ROUTING_LAYERS`` (M4 to M6 in
+the slice) and routes a leaf net like a signal. On the routed slice of run ``2026-12-24-relayout`` the
+leaf nets carried 8.5 mm of their 9.8 mm of wire on M2 and M3, against 0.2 mm of the 4.5 mm between
+buffers. The failing leaf, ``clknet_1_0__leaf_u_control.u_drop_runs.g_entry[3].gated_clk``, ran 107 um
+(66 um of M3) from its BUFx8_SL to twelve registers 19 to 42 um away, with 3.9 kohm of wire in the
+extraction, and read 53 to 101 ps at TT. The tree's own leaf check estimates leaves with the clock wire
+figures of M5, so it had passed them under 45 ps at SS.
+
+Fix
+---
+
+The ECO now checks the clock pins where they are judged (``flow/phb_slice/eco_clock_check.tcl``): a
+session of its own at the typical corner, on its own extraction of the routed slice, lists every register
+clock pin over 45 ps. ``flow/scripts/eco_clock_leaves.tcl`` groups the listed pins of a leaf, worst
+first, each group taking the listed pins within 15 um of its worst one, and puts each group behind a
+BUFx4_SL at its centre, or halfway along the wire for a lone register. The top's ECO uses the same step
+for a clock pin over 55 ps on a leaf net, where it stopped before.
+
+The first slice sign-off after that fix passed the clock slew (36.3 ps) but failed hold by 7.1 ps at FF
+in every mode, on one scan path::
+
+    fail hold/func/FF: -0.007143 ns (at least 0), u_control.u_drop_runs.g_entry[1].entry[3]$_DFF_P_/QN to u_control.u_drop_runs.g_entry[3].entry[9]$_DFF_P_/SI
+
+The new buffer delays ``g_entry[3].entry[9]`` by 22.5 ps, and its scan input comes straight from a flop of
+the next drop-run entry that stayed on its leaf. The ECO's checks ran before its edits, so they never saw
+that path. The slice's ECO now runs twice, the second round with the same checks on the first round's
+result. This time the second round listed five Vt swaps and nothing to route, so the wiring stands. The
+slice's views came out byte for byte the same as the first round's, so the top, already at its clock
+tree on them, went on.
+
+Slice
+-----
+
+==========================  =============================================================
+step                        result
+==========================  =============================================================
+ECO round 1 check           11 Vt swaps, 8 drive steps, 3 nets to split, 18 clock pins over 45 ps (worst 100.6 ps)
+ECO round 1                 5 clock buffers on 3 leaves, router 0 violations in 40.2 min
+ECO round 2 check           0 clock pins over 45 ps (worst 36.3 ps); 5 Vt swaps (4 for slew, 1 for hold)
+ECO round 2                 swaps only, no routing; worst hold +1.5 ps, setup +26.0 ps in the ECO's own timing
+==========================  =============================================================
+
+``signoff run signoff/phb_slice.toml --record``::
+
+    SIGNOFF PASS phb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================  ===============================  ===============================
+figure                    2026-12-24-relayout              this run
+========================  ===============================  ===============================
+setup, worst              +23.8 ps (SS)                    +26.0 ps (SS)
+hold, worst               +3.4 ps (FF)                     +1.5 ps (FF)
+clock slew at TT          101.4 ps (fails, limit 60)       36.3 ps
+power, virus window       104.18 mW                        104.18 mW
+IR drop, worst rail       0.710%                           0.711%
+placed cells              36,427                           36,432
+utilization               54.7%                            54.7%
+========================  ===============================  ===============================
+
+Power and IR are estimates (given macro powers), and timing that touches the SRAMs is an estimate
+(typical views). The bench carried the two new cases of run ``2026-12-25-bench-walker-hold``: 15 of 15
+items, coverage 99.77% of lines and 99.75% of branches, mutants 29 of 30 and 20 of 20.

@@ -12,10 +12,10 @@ Gb/s each way.
 ![Routed slice](doc/images/phb_slice_route.png)
 
 The routed slice: eight data banks in mirrored pairs along the north edge, the link and flow-table
-macros above the I/O edge on the south (run `2026-12-23-slice-eco`, the same layout as run
-`2026-12-23-clean-rebuild`). Its static IR maps at the power-virus load, `doc/images/phb_slice_ir_vdd.png`
+macros above the I/O edge on the south (the flow's final routing picture of run `2026-12-25-clock-leaves`).
+Its static IR maps at the power-virus load, `doc/images/phb_slice_ir_vdd.png`
 and `phb_slice_ir_vss.png`, were written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the sign-off of
-run `2026-12-23-clean-rebuild` (estimates: given macro powers). The finished top of that run, with the four
+the same run: 0.711% worst on VDD and 0.633% on VSS (estimates: given macro powers). The finished top of that run, with the four
 slices, the four directory banks between them and the scan wires crossing the slices on M7, is in
 `doc/images/lilypad_phb_route.png`, and its IR maps, `doc/images/lilypad_phb_ir_vdd.png` and
 `lilypad_phb_ir_vss.png`, come from its sign-off by `make ir-maps` (estimates: given macro powers). Its
@@ -42,15 +42,15 @@ verdict port by 5.1 ps and the derated clock insertion cap (`signoff/pending`).
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, clocks fails on the clock slew at TT (below; `signoff/pending`) | 2026-12-24-relayout | 94ceec5 |
-| slice setup, every mode, SS/TT/FF | slack not negative | +23.8 ps worst (SS) | 2026-12-24-relayout | 94ceec5 |
-| slice hold, every mode, SS/TT/FF | slack not negative | +3.4 ps worst (FF) | 2026-12-24-relayout | 94ceec5 |
-| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass at SS, TT and FF after the ECO split 3 long nets; the views give every pin its limit for the top | 2026-12-24-relayout | 94ceec5 |
-| slice routing, LVS, equivalence, crossings | clean | router 0 violations in 42.8 minutes at 8 threads, and again after the ECO (47.8 minutes); LVS, equivalence, crossings and structure pass | 2026-12-24-relayout | 94ceec5 |
-| slice DRC | the kit's deck clean | pass | 2026-12-24-relayout | 94ceec5 |
-| slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 104.18 mW over the virus's window; 0.710% worst rail (estimates: given macro powers) | 2026-12-24-relayout | 94ceec5 |
-| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 189.0 to 277.9 ps at SS in the slice's view (SLVT tree); clock slew 101.4 ps at TT on one leaf, 9 of 5,068 pins over (open) | 2026-12-24-relayout | 94ceec5 |
-| slice utilization and outline | 54%, near square; at most 33,300 um2 | 54.7% at GDS, 32,901 um2 die | 2026-12-24-relayout | 94ceec5 |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 2026-12-25-clock-leaves | 8c28089 |
+| slice setup, every mode, SS/TT/FF | slack not negative | +26.0 ps worst (SS) | 2026-12-25-clock-leaves | 8c28089 |
+| slice hold, every mode, SS/TT/FF | slack not negative | +1.5 ps worst (FF, a scan path into a register behind an ECO clock buffer) | 2026-12-25-clock-leaves | 8c28089 |
+| slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass at SS, TT and FF after the ECO split 3 long nets; the views give every pin its limit for the top | 2026-12-25-clock-leaves | 8c28089 |
+| slice routing, LVS, equivalence, crossings | clean | router 0 violations in 42.8 minutes at 8 threads (run 2026-12-24-relayout), and again after the ECO's first round (40.2 minutes); its second round only swapped Vt; LVS, equivalence, crossings and structure pass | 2026-12-25-clock-leaves | 8c28089 |
+| slice DRC | the kit's deck clean | pass | 2026-12-25-clock-leaves | 8c28089 |
+| slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 104.18 mW over the virus's window; 0.711% worst rail (estimates: given macro powers) | 2026-12-25-clock-leaves | 8c28089 |
+| slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 189.8 to 278.4 ps at SS in the slice's view (SLVT tree); clock slew 36.3 ps at TT after the ECO put 18 clock pins of 3 drop-run leaves behind 5 buffers | 2026-12-25-clock-leaves | 8c28089 |
+| slice utilization and outline | 54%, near square; at most 33,300 um2 | 54.7% at GDS, 32,901 um2 die | 2026-12-25-clock-leaves | 8c28089 |
 | SLVT share, slice | at most 28% | 10.4% (`make vt-share`) | 2026-12-23-clean-rebuild | dbda944 |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 chains of 633 and 632 flops, all shift on the final netlist (`make scan-shift`) | 2026-12-23-clean-rebuild | dbda944 |
 | clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 352.5 to 575.5 ps at SS, 282.5 to 445.7 ps at TT, 244.6 to 374.1 ps at FF; slice means 7.5, 6.7 and 6.3 ps apart (estimates: typical SRAM views) | 2026-12-23-clean-rebuild | dbda944 |
