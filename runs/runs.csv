@@ -107,3 +107,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-24-relayout,lilypad_phb,grt,,,,144,,,,bec56ae,failed GRT-0116: 53 on M6 and 89 on M7 where about 40 counter clock gates meet with tree nets held to M6 and M7
 2026-12-24-relayout,lilypad_phb,grt,21.0,,10.0,0,,,,3e43812,tree nets on M4 to M7; before repair -44.8 ps; 322 hold buffers; slice pins 220.8 ps at SS on placement parasitics
 2026-12-24-relayout,lilypad_phb,route,,,,0,0,,,3e43812,router 0 violations in 68.4 min at 14 threads; ECO not finished
+2026-12-25-clock-leaves,phb_slice,eco,,,,0,0,,,208fa55,round 1 on the route of 2026-12-24-relayout: 11 Vt swaps 8 drive steps 3 nets split; 18 clock pins over 45 ps at TT behind 5 clock buffers; router 0 in 40.2 min
+2026-12-25-clock-leaves,phb_slice,eco,25.2,,,0,0,,,4dcf1ef,round 2: 5 Vt swaps (4 slew and 1 hold) and no routing; slice views unchanged; flow's final report
+2026-12-25-clock-leaves,phb_slice,signoff,26.0,,1.5,,0,32900.9,36432,8c28089,SIGNOFF PASS 28 checks; TT clock slew 36.3 ps; 104.18 mW; IR 0.711% (estimates); first attempt after round 1 alone failed hold by 7.1 ps at FF on one scan path

@@ -20,7 +20,8 @@ set ignored [listed $::env(PROOF_IGNORE)]
 
 foreach {copy rtl} [list gold $::env(PROOF_GOLD_RTL) gate $::env(PROOF_MUTANT_RTL)] {
   set sources [lsearch -all -inline -not [lsort [glob $rtl/phb_*.sv]] */phb_pkg.sv]
-  yosys read_slang --top proof_view $rtl/phb_pkg.sv {*}[lsort [glob $rtl/wrappers/*.sv]] {*}$sources \
+  # Read as synthesis reads it (--compat=vcs allows a use ahead of its declaration).
+  yosys read_slang --compat=vcs --top proof_view $rtl/phb_pkg.sv {*}[lsort [glob $rtl/wrappers/*.sv]] {*}$sources \
     $::env(PROOF_MODELS) $::env(PROOF_VIEW)
   yosys hierarchy -top proof_view
   yosys proc
