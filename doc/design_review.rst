@@ -280,9 +280,11 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        job that is not taken, or that needs no link word, is marked unused and its word ignored (RTL
        00997d0).
      - ``+test=backlog48`` (six contexts of four 48-byte packets on every slice, released back to back,
-       one beat a cycle required), at eight and four banks
-     - fails on ae8757b (72 beats in 78 cycles), passes on bec56ae (72 in 72) (runs/
-       2026-12-24-bench-backlog48)
+       one beat a cycle required), ``+test=duplex48`` (48-byte packets in and out of every slice at once,
+       102 Gb/s each way required), at eight and four banks
+     - ``backlog48`` fails on ae8757b (72 beats in 78 cycles) and passes on bec56ae (72 in 72) (runs/
+       2026-12-24-bench-backlog48). ``duplex48`` fails on ae8757b (960 beats out in 1,200 cycles) and
+       passes on bec56ae (1,200 in and out) (runs/ 2026-12-25-bench-walker-hold)
    * - R27
      - A tester run starts from the raw ``mbist_mode`` pin into about ten flops at one edge, and sign-off
        holds the pin constant in every mode. An edge that reaches ``running`` before a clock edge and the

@@ -107,3 +107,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-24-relayout,lilypad_phb,grt,,,,144,,,,bec56ae,failed GRT-0116: 53 on M6 and 89 on M7 where about 40 counter clock gates meet with tree nets held to M6 and M7
 2026-12-24-relayout,lilypad_phb,grt,21.0,,10.0,0,,,,3e43812,tree nets on M4 to M7; before repair -44.8 ps; 322 hold buffers; slice pins 220.8 ps at SS on placement parasitics
 2026-12-24-relayout,lilypad_phb,route,,,,0,0,,,3e43812,router 0 violations in 68.4 min at 14 threads; ECO not finished
+2026-12-25-bench-walker-hold,lilypad_phb,rtl bench,,,,,,,,1106d95,walk_hold in actions on every slice and duplex48 in workload; make sim and sim-banks4 12 of 12; duplex48 1200 beats in and 1200 out in 1200 cycles (960 out on ae8757b); walk_hold fails on a copy with top mutant 4 in slice 2; top function group: mutants 28 of 30 and 19 of 20 with 4 caught by actions; coverage 99.32% and 98.72%

@@ -65,14 +65,15 @@ verdict port by 5.1 ps and the derated clock insertion cap (`signoff/pending`).
 | SLVT share, top | at most 28% | 5.7% | 2026-12-23-clean-rebuild | dbda944 |
 | cells | 24,000 a slice and 15,000 at the top, estimated | 29,205 synthesized a slice and 35,284 at the top at RTL ae8757b (34,502 at 5406a24), 152,104 in all (`make synth-breakdown`, `doc/reports/top_synth_breakdown.txt`, and the top's synthesis in the rebuild); 36,739 placed in a slice at GDS | 2026-12-23-clean-rebuild | 298619d, 00d8fae |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
-| bench | every run passes | 12 of 12 at eight and at four banks, with the collar select probes; `+test=workload` ends with the 48-byte backlog and `+test=bist` with one BIST run for each rising edge of `mbist_mode` | 2026-12-24-bench-backlog48 | 94ceec5 |
+| bench | every run passes | 12 of 12 at eight and at four banks, with the collar select probes; `+test=workload` ends with the 48-byte backlog and 48-byte packets in and out at once, `+test=actions` holds a drop behind the stream walk of its context on every slice, and `+test=bist` ends with one BIST run for each rising edge of `mbist_mode` | 2026-12-25-bench-walker-hold | 1106d95 |
 | 48-byte packets released from a backlog | one beat a cycle | 72 beats in 72 cycles on every slice, at eight and at four banks (78 cycles at ae8757b) | 2026-12-24-bench-backlog48 | 94ceec5 |
+| 48-byte packets in and out at once | one beat a cycle, at least 102 Gb/s each way | 1,200 beats in and 1,200 out in a window of 1,200 cycles on every slice (102.40 Gb/s each way), at eight and at four banks (960 out at ae8757b) | 2026-12-25-bench-walker-hold | 1106d95 |
 | ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench-r21 | b538f24 |
 | ingress and egress, power virus | at least 102.0 Gb/s a slice | 102.40 and 102.40 Gb/s on every slice, at eight and at four banks | 2026-12-23-clean-rebuild | fcded80 |
 | bank write, bank read and link memory, power virus | every slice, every cycle of the window | all three in each of the 481 cycles (601 ns) at eight banks and the 225 cycles at four; the window is bounded by a slice's cells (specification, Power) | 2026-12-23-clean-rebuild | fcded80 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-23-clean-rebuild | ae8757b |
-| coverage | 90% of lines and of branches | 99.32% and 98.72% (top, function group); 99.77% and 99.75% (slice, sign-off) | 2026-12-24-relayout | 3e43812, 94ceec5 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure`. Top 4 (the stream walker's hold on its flow cleared at a job's start), new with RTL 00997d0, survives: no bench run depends on that hold yet (open) | 2026-12-24-relayout | 3e43812 |
+| coverage | 90% of lines and of branches | 99.32% and 98.72% (top, function group); 99.77% and 99.75% (slice, sign-off) | 2026-12-25-bench-walker-hold, 2026-12-24-relayout | 1106d95, 94ceec5 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure`. Top 4 (the stream walker's hold on its flow cleared at a job's start in slice 2), new with RTL 00997d0, is caught by `walk_hold` in `+test=actions`, which runs on every slice | 2026-12-25-bench-walker-hold, 2026-12-24-relayout | 1106d95, 3e43812 |
 | landing checks (`.ci/run`) | pass, about 20 minutes | 12 passed, 0 failed on a clean clone of 3e43812 (about 50 minutes, beside a routing run and a sign-off run) | 2026-12-24-relayout | 3e43812 |
 
 Interface margins from `make flat-timing` on the top of run `2026-12-23-clean-rebuild` (RTL 5406a24), the
