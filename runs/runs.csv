@@ -110,3 +110,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-25-clock-leaves,phb_slice,eco,,,,0,0,,,208fa55,round 1 on the route of 2026-12-24-relayout: 11 Vt swaps 8 drive steps 3 nets split; 18 clock pins over 45 ps at TT behind 5 clock buffers; router 0 in 40.2 min
 2026-12-25-clock-leaves,phb_slice,eco,25.2,,,0,0,,,4dcf1ef,round 2: 5 Vt swaps (4 slew and 1 hold) and no routing; slice views unchanged; flow's final report
 2026-12-25-clock-leaves,phb_slice,signoff,26.0,,1.5,,0,32900.9,36432,8c28089,SIGNOFF PASS 28 checks; TT clock slew 36.3 ps; 104.18 mW; IR 0.711% (estimates); first attempt after round 1 alone failed hold by 7.1 ps at FF on one scan path
+2026-12-25-bench-walker-hold,lilypad_phb,rtl bench,,,,,,,,1106d95,walk_hold in actions on every slice and duplex48 in workload; make sim and sim-banks4 12 of 12; duplex48 1200 beats in and 1200 out in 1200 cycles (960 out on ae8757b); walk_hold fails on a copy with top mutant 4 in slice 2; top function group: mutants 28 of 30 and 19 of 20 with 4 caught by actions; coverage 99.32% and 98.72%
