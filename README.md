@@ -72,9 +72,9 @@ verdict port by 5.1 ps and the derated clock insertion cap (`signoff/pending`).
 | ingress and egress, power virus | at least 102.0 Gb/s a slice | 102.40 and 102.40 Gb/s on every slice, at eight and at four banks | 2026-12-23-clean-rebuild | fcded80 |
 | bank write, bank read and link memory, power virus | every slice, every cycle of the window | all three in each of the 481 cycles (601 ns) at eight banks and the 225 cycles at four; the window is bounded by a slice's cells (specification, Power) | 2026-12-23-clean-rebuild | fcded80 |
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-23-clean-rebuild | ae8757b |
-| coverage | 90% of lines and of branches | 99.32% and 98.72% (top, function group); 99.77% and 99.75% (slice, sign-off) | 2026-12-25-bench-walker-hold, 2026-12-24-relayout | 1106d95, 94ceec5 |
+| coverage | 90% of lines and of branches | 99.32% and 98.72% (top, function group); 99.77% and 99.75% (slice, sign-off) | 2026-12-25-bench-walker-hold, 2026-12-25-clock-leaves | 1106d95, 8c28089 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure`. Top 4 (the stream walker's hold on its flow cleared at a job's start in slice 2), new with RTL 00997d0, is caught by `walk_hold` in `+test=actions`, which runs on every slice | 2026-12-25-bench-walker-hold, 2026-12-24-relayout | 1106d95, 3e43812 |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 12 passed, 0 failed on a clean clone of 3e43812 (about 50 minutes, beside a routing run and a sign-off run) | 2026-12-24-relayout | 3e43812 |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 12 passed, 0 failed on a clean clone of 359cb68 in 47 minutes, beside the top's ECO; the top's function group there had mutants 28 of 30 and 19 of 20 | 2026-12-25-clock-leaves | 359cb68 |
 
 Interface margins from `make flat-timing` on the top of run `2026-12-23-clean-rebuild` (RTL 5406a24), the
 smallest over func, shift and mbist at SS and FF, counted from the port budgets against the mean clock
