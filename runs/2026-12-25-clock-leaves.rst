@@ -69,3 +69,29 @@ utilization               54.7%                            54.7%
 Power and IR are estimates (given macro powers), and timing that touches the SRAMs is an estimate
 (typical views). The bench carried the two new cases of run ``2026-12-25-bench-walker-hold``: 15 of 15
 items, coverage 99.77% of lines and 99.75% of branches, mutants 29 of 30 and 20 of 20.
+
+Top
+---
+
+The top went on from its clock tree on the routed slice's views (slice insertion 189.8 to 278.4 ps in
+the slow view)::
+
+    Clock insertion at SS after repair: slice pins 220.8 to 221.2 ps, top registers 441.2 to 493.5 ps (mean 467.2), SRAMs 409.3 to 420.8 ps.
+
+==========================  =============================================================
+stage                       result
+==========================  =============================================================
+clock tree                  +20.1 ps setup, +10.0 ps hold after repair, 1,794 hold buffers
+global route                no overflow; -44.8 ps before repair, +21.0 / +10.0 ps after, 328 hold buffers
+detailed route              0 violations in 68.1 min at 14 threads, beside the slice's ECO and sign-off
+ECO round 1                 30 nets over 300 ps, 37 repeaters, 29 nets routed again to 0 violations; 3 Vt swaps; +15.5 ps setup, +7.2 ps hold in the ECO's own timing
+ECO round 2                 6 nets over 300 ps (389 ps worst, at SS), 8 repeaters; the router stopped (DRT-1231)
+==========================  =============================================================
+
+No clock pin of the top read over 55 ps at TT in either round. The second round's router stopped after
+45 minutes on a pin whose net the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_verdict.gen_queue\[0\].gen_entry\[2\].entry\[8\]$_DFF_P_/D does not have access point
+
+The repeater round now catches that stop, takes the wires off the pin's net and runs the router again on
+the guides it has, at most twice. The ECO stage is running again from its first round with that change.

@@ -32,13 +32,19 @@ mode times that pin at its budget. The clock-tree check now measures insertion w
 which run `2026-12-23-clean-rebuild` read about 604 ps at SS, over the 595 ps cap, and the slices' trees
 now use SLVT buffers.
 
-In the new run the slice is routed and through its ECO, and its sign-off with `--record` is given in the
-run's record. It misses the clock slew limit at TT on one leaf (101.4 ps against 60, `signoff/pending`).
-The top is through global routing with no overflow (+21.0 ps setup, +10.0 ps hold after repair) and
-detailed routing with 0 violations. Its ECO, sign-off, flat timing and clock-tree check are still to run,
-so the block is not signed off. Until they are, the top's rows below are of run
-`2026-12-23-clean-rebuild` (top RTL 5406a24, slices with LVT clock trees), which misses flat timing at the
-verdict port by 5.1 ps and the derated clock insertion cap (`signoff/pending`).
+The slice of that run missed the clock pin slew at TT on one drop-run leaf (101.4 ps against 60): the
+router keeps only the nets between clock buffers on the clock layers and routes a leaf like a signal, on
+M2 and M3 (design review R29). Run `2026-12-25-clock-leaves` mends it on the routed slice. The slice's
+ECO lists every register clock pin over 45 ps at TT on its own extraction and puts the listed pins of a
+leaf behind clock buffers, then runs its checks a second time on the result. The slice is signed off
+(SIGNOFF PASS, 28 checks), with 36.3 ps of clock slew at TT. Its views came out byte for byte the same, so
+the top went on from its clock tree in the same run: global routing with no overflow (+21.0 ps setup,
++10.0 ps hold after repair) and detailed routing with 0 violations in 68.1 minutes. The top's ECO stopped
+in its second round on a pin without an access point (DRT-1231) and is running again with a retry for
+that case. The top's sign-off, flat timing and clock-tree check on the new layout are still to run, so the
+block is not signed off. Until they are, the top's rows below are of run `2026-12-23-clean-rebuild` (top
+RTL 5406a24, slices with LVT clock trees), which misses flat timing at the verdict port by 5.1 ps and the
+derated clock insertion cap (`signoff/pending`).
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
@@ -92,10 +98,20 @@ arrival at every register of the block (estimates: typical SRAM views):
 
 Open items beyond `signoff/pending`:
 
-- The top is being rebuilt from RTL ae8757b. Its flat timing and sign-off are still to run, and the rows
-  above move to that run when they do.
+- The top of run `2026-12-25-clock-leaves` is in its ECO. Its sign-off, `make flat-timing`, `make
+  clock-tree`, `make clock-tree-derate-bad-input` and the other own checks on it are still to run, and the
+  top's rows above move to that run when they do.
+- The slice's worst hold is +1.5 ps at FF, on the scan path into a register that the ECO put behind a
+  clock buffer. Flat timing read hold inside a block 4 to 6 ps worse than the block alone in earlier runs,
+  so that path may miss in the flat run.
+- The slice's tree checks its leaves on placement estimates with the clock wire figures of M5, while the
+  router puts leaf nets on M2 and M3. The ECO mends the leaves after routing, but the tree's own check
+  still passes leaves that the routed layout reads at twice its estimate.
 - The proofs of top 9 and slice 18 assume that a BIST run starts inside a held reset, which the RTL does
   not give in the first cycles of a BIST run started in traffic.
+- A core reset released while `mbist_mode` is high starts a BIST run four edges later (lilypad-phb
+  interfaces, BIST entry and exit). The integration notes ask the tester to hold `mbist_mode` low
+  across the release.
 - The top's ECO lists no setup swaps, because the resizer's Vt swaps crash on the routed top. Its two
   routing passes go over the whole die and take most of its 2 h.
 - Resistance-aware layer assignment left the long lanes mostly on M2 and M3, where usage is 16% and 13%
