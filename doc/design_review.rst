@@ -315,4 +315,4 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        listed pins of a leaf behind clock buffers, in groups that span at most 15 um. The top's ECO does
        the same for a clock pin on a leaf net over 55 ps.
      - sign-off's clocks check at TT on the slice and the top
-     - planned (runs/ 2026-12-25-clock-leaves)
+     - slice run: 36.3 ps at TT, SIGNOFF PASS (runs/ 2026-12-25-clock-leaves); top planned
