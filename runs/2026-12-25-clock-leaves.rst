@@ -85,7 +85,7 @@ clock tree                  +20.1 ps setup, +10.0 ps hold after repair, 1,794 ho
 global route                no overflow; -44.8 ps before repair, +21.0 / +10.0 ps after, 328 hold buffers
 detailed route              0 violations in 68.1 min at 14 threads, beside the slice's ECO and sign-off
 ECO round 1                 30 nets over 300 ps, 37 repeaters, 29 nets routed again to 0 violations; 3 Vt swaps; +15.5 ps setup, +7.2 ps hold in the ECO's own timing
-ECO round 2                 6 nets over 300 ps (389 ps worst, at SS), 8 repeaters; the router stopped (DRT-1231)
+ECO round 2                 6 nets over 300 ps (389 ps worst, at SS), 8 repeaters; the router stopped (DRT-1231); with the retry 181 violations
 ==========================  =============================================================
 
 No clock pin of the top read over 55 ps at TT in either round. The second round's router stopped after
@@ -94,4 +94,21 @@ No clock pin of the top read over 55 ps at TT in either round. The second round'
     [ERROR DRT-1231] Pin u_verdict.gen_queue\[0\].gen_entry\[2\].entry\[8\]$_DFF_P_/D does not have access point
 
 The repeater round now catches that stop, takes the wires off the pin's net and runs the router again on
-the guides it has, at most twice. The ECO stage is running again from its first round with that change.
+the guides it has, at most twice. The ECO ran again from its first round with that change. Round 1 came
+out as before (37 repeaters, 0 violations, 3 Vt swaps). Round 2 stopped at the same pin after 32
+minutes, and the retry routed the die again but did not converge: 181 violations stood from the 3rd to
+the 64th pass, 179 of them metal spacing on M1 and M2, with one short and one cut spacing, all in the
+verdict queue at about (161 to 170, 350 to 367) um. Most pair a tree net of the queue entries' gated
+clocks (``clknet_0_u_verdict.gen_queue[1].gen_entry[1].entry_clk`` and others) with a supply rail::
+
+    [INFO DRT-0199]   Number of violations = 181.
+    violation type: Metal Spacing   srcs: net:VDD net:clknet_0_u_verdict.gen_queue\[1\].gen_entry\[1\].entry_clk
+
+The flow went on to its final stage, so the routed top is not clean and is not signed off. Taking the
+wires off one net was not enough there. A next attempt should take the wires off every net with a pin in
+a window around the stopped pin, or avoid the stop, whose pin lies about 97 um from the nearest new repeater,
+before the router starts. The first round alone takes 45 minutes and the second 75 with the retry.
+
+On that layout the clock-tree and flat-timing checks and a trial sign-off run without ``--record`` were
+started, to read the derated clock insertion and the interface margins; their results were not in when
+this record was written.

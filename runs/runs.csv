@@ -111,3 +111,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-25-clock-leaves,phb_slice,eco,25.2,,,0,0,,,4dcf1ef,round 2: 5 Vt swaps (4 slew and 1 hold) and no routing; slice views unchanged; flow's final report
 2026-12-25-clock-leaves,phb_slice,signoff,26.0,,1.5,,0,32900.9,36432,8c28089,SIGNOFF PASS 28 checks; TT clock slew 36.3 ps; 104.18 mW; IR 0.711% (estimates); first attempt after round 1 alone failed hold by 7.1 ps at FF on one scan path
 2026-12-25-bench-walker-hold,lilypad_phb,rtl bench,,,,,,,,1106d95,walk_hold in actions on every slice and duplex48 in workload; make sim and sim-banks4 12 of 12; duplex48 1200 beats in and 1200 out in 1200 cycles (960 out on ae8757b); walk_hold fails on a copy with top mutant 4 in slice 2; top function group: mutants 28 of 30 and 19 of 20 with 4 caught by actions; coverage 99.32% and 98.72%
+2026-12-25-clock-leaves,lilypad_phb,grt,21.0,,10.0,0,,,,af66f75,from the clock tree on the mended slice's views (unchanged bytes); 1794 hold buffers at the tree and 328 at global route; top registers 441.2 to 493.5 ps at SS
+2026-12-25-clock-leaves,lilypad_phb,route,,,,0,0,,,af66f75,router 0 violations in 68.1 min at 14 threads
+2026-12-25-clock-leaves,lilypad_phb,eco,15.5,,7.2,0,0,,,c15235a,round 1: 30 nets over 300 ps; 37 repeaters; 29 nets routed again to 0; 3 Vt swaps; ECO's own timing
+2026-12-25-clock-leaves,lilypad_phb,eco,,,,0,181,,,c15235a,round 2: 8 repeaters; router stopped on DRT-1231 at a verdict queue flop; the retry without that net's wires left 181 violations (179 metal spacing on M1 and M2)

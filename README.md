@@ -40,9 +40,10 @@ leaf behind clock buffers, then runs its checks a second time on the result. The
 (SIGNOFF PASS, 28 checks), with 36.3 ps of clock slew at TT. Its views came out byte for byte the same, so
 the top went on from its clock tree in the same run: global routing with no overflow (+21.0 ps setup,
 +10.0 ps hold after repair) and detailed routing with 0 violations in 68.1 minutes. The top's ECO stopped
-in its second round on a pin without an access point (DRT-1231) and is running again with a retry for
-that case. The top's sign-off, flat timing and clock-tree check on the new layout are still to run, so the
-block is not signed off. Until they are, the top's rows below are of run `2026-12-23-clean-rebuild` (top
+in its second round on a pin without an access point (DRT-1231), on a net it had not touched. Run again
+with a retry that takes the wires off that net, its second round left 181 router violations (metal spacing
+on M1 and M2 in the verdict queue), so the routed top is not clean and the block is not signed off. The
+top's sign-off, flat timing and clock-tree check on a clean new layout are still to run. Until they are, the top's rows below are of run `2026-12-23-clean-rebuild` (top
 RTL 5406a24, slices with LVT clock trees), which misses flat timing at the verdict port by 5.1 ps and the
 derated clock insertion cap (`signoff/pending`).
 
@@ -98,9 +99,10 @@ arrival at every register of the block (estimates: typical SRAM views):
 
 Open items beyond `signoff/pending`:
 
-- The top of run `2026-12-25-clock-leaves` is in its ECO. Its sign-off, `make flat-timing`, `make
-  clock-tree`, `make clock-tree-derate-bad-input` and the other own checks on it are still to run, and the
-  top's rows above move to that run when they do.
+- The top of run `2026-12-25-clock-leaves` ended its ECO with 181 router violations around one verdict
+  queue flop whose pin had no access point (run record). Its ECO needs a wider clearing around such a pin,
+  then its sign-off, `make flat-timing`, `make clock-tree`, `make clock-tree-derate-bad-input` and the
+  other own checks, and the top's rows above move to that run when they pass.
 - The slice's worst hold is +1.5 ps at FF, on the scan path into a register that the ECO put behind a
   clock buffer. Flat timing read hold inside a block 4 to 6 ps worse than the block alone in earlier runs,
   so that path may miss in the flat run.
