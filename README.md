@@ -60,11 +60,11 @@ derated clock insertion cap (`signoff/pending`).
 | slice utilization and outline | 54%, near square; at most 33,300 um2 | 54.7% at GDS, 32,901 um2 die | 2026-12-25-clock-leaves | 8c28089 |
 | SLVT share, slice | at most 28% | 10.4% (`make vt-share`) | 2026-12-23-clean-rebuild | dbda944 |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 chains of 633 and 632 flops, all shift on the final netlist (`make scan-shift`) | 2026-12-23-clean-rebuild | dbda944 |
-| clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM; skew across slices at most 100 ps | 352.5 to 575.5 ps at SS, 282.5 to 445.7 ps at TT, 244.6 to 374.1 ps at FF; slice means 7.5, 6.7 and 6.3 ps apart (estimates: typical SRAM views) | 2026-12-23-clean-rebuild | dbda944 |
+| clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM, with the OCV derates; skew across slices at most 100 ps | 414.1 to 525.1 ps at SS, 316.6 to 433.1 ps at TT, 262.3 to 388.3 ps at FF with the derates; slice means 15.1, 13.8 and 13.0 ps apart; passes, on a top whose ECO left 181 router violations (estimates: typical SRAM views; open until a clean layout) | 2026-12-25-clock-leaves | c15235a |
 | top routing and GDS | clean | router 0 violations in 57.7 minutes at 14 threads; the ECO's two rounds (25 and 6 repeaters) routed again to 0 violations (51 and 55 minutes); DRC, LVS, routing, equivalence and gate-level simulation pass in sign-off | 2026-12-23-clean-rebuild | dbda944 |
 | top sign-off (`signoff run --record`, every check) | SIGNOFF PASS | 28 of 29 checks pass; levels fails, since RTL ae8757b changed the slice's bench during the run (open) | 2026-12-23-clean-rebuild | 72a4918 |
 | top timing, every mode, SS/TT/FF | slack not negative | setup +13.6 ps, hold +7.2 ps worst; slew, capacitance and fanout pass; clock pin slew passes at TT | 2026-12-23-clean-rebuild | 72a4918 |
-| flat timing of the hierarchy (`make flat-timing`) | slack not negative in every mode at SS and FF | setup -5.1 ps at SS in func and mbist (vd_valid to u_verdict.skid_tag[4], 7 endpoints; fixed in RTL ae8757b, not yet built); hold +1.9 ps at FF; shift passes; margins by interface below (open) | 2026-12-23-clean-rebuild | b2cc74f |
+| flat timing of the hierarchy (`make flat-timing`) | slack not negative in every mode at SS and FF | passes in func, shift and mbist at SS, TT and FF: setup +14.7 ps (SS), hold +1.5 ps (FF); margins by interface below; on a top whose ECO left 181 router violations (estimates: typical SRAM views; open until a clean layout) | 2026-12-25-clock-leaves | c15235a |
 | top static IR drop, virus load | at most 1.4% a rail at the top | sign-off passes; `make ir-maps` from its results 1.109% VDD at directory bank 1 and 0.843% VSS; `make ir-top` 1.046% VDD and 0.800% VSS; power 450.92 mW over the virus window (estimates: given macro powers) | 2026-12-23-clean-rebuild | 72a4918 |
 | scan shift, whole hierarchy (`make scan-shift`) | every chain shifts on the final netlists | 36 chains pass: 4 top chains of 1,351 flops with 2 lockup latches in each of chains 2 and 3, 32 slice chains of 632 and 633 | 2026-12-23-clean-rebuild | dbda944 |
 | four-state run after reset (`make four-state`) | no control output unknown | pass | 2026-12-23-clean-rebuild | dbda944 |
@@ -83,29 +83,31 @@ derated clock insertion cap (`signoff/pending`).
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure`. Top 4 (the stream walker's hold on its flow cleared at a job's start in slice 2), new with RTL 00997d0, is caught by `walk_hold` in `+test=actions`, which runs on every slice | 2026-12-25-bench-walker-hold, 2026-12-24-relayout | 1106d95, 3e43812 |
 | landing checks (`.ci/run`) | pass, about 20 minutes | 12 passed, 0 failed on a clean clone of 359cb68 in 47 minutes, beside the top's ECO; the top's function group there had mutants 28 of 30 and 19 of 20 | 2026-12-25-clock-leaves | 359cb68 |
 
-Interface margins from `make flat-timing` on the top of run `2026-12-23-clean-rebuild` (RTL 5406a24), the
-smallest over func, shift and mbist at SS and FF, counted from the port budgets against the mean clock
-arrival at every register of the block (estimates: typical SRAM views):
+Interface margins from `make flat-timing` on the top of run `2026-12-25-clock-leaves` (RTL bec56ae),
+whose ECO left 181 router violations in the verdict queue, the smallest over func, shift and mbist at SS and FF, counted
+from the port budgets against the mean clock arrival at every register of the block (estimates: typical
+SRAM views):
 
 | interface | smallest setup margin | smallest hold margin |
 |---|---|---|
-| ingress (`in_*`) | +73.1 ps, `in_tlast[3]`, SS | +50.9 ps, `in_tkeep[3]`, FF |
-| egress (`out_*`) | +69.9 ps, `out_tready[2]`, SS | +60.6 ps, `out_tdata[507]`, FF in shift |
-| verdict (`vd_*`) | -5.1 ps, `vd_valid`, SS in func and mbist | +112.0 ps, `vd_data[10]`, FF |
-| register (`reg_*`, `rst_reg_n`) | +419.5 ps, `rst_reg_n`, SS | +59.9 ps, `reg_addr[8]`, FF |
-| scan (`scan_*`, `test_mode`) | +129.8 ps, `scan_in[3]`, SS | +54.4 ps, `scan_in[10]`, FF |
-| BIST (`mbist_*`) | +215.1 ps, `mbist_done`, SS | +135.4 ps, `mbist_fail`, FF in shift |
-| reset (`rst_core_n`) | +414.4 ps, SS | +102.0 ps, FF in shift |
+| ingress (`in_*`) | +42.2 ps, `in_tlast[3]`, SS | +33.5 ps, `in_tdata[82]`, FF |
+| egress (`out_*`) | +77.8 ps, `out_tready[2]`, SS | +44.7 ps, `out_tready[1]`, FF |
+| verdict (`vd_*`) | +84.2 ps, `vd_ready`, SS | +72.5 ps, `vd_data[22]`, FF |
+| register (`reg_*`, `rst_reg_n`) | +472.1 ps, `rst_reg_n`, SS | +44.7 ps, `rst_reg_n`, FF in shift |
+| scan (`scan_*`, `test_mode`) | +151.6 ps, `scan_out[2]`, SS | +43.3 ps, `scan_in[9]`, FF |
+| BIST (`mbist_*`) | +144.8 ps, `mbist_fail`, SS | +148.6 ps, `mbist_mode`, FF in mbist |
+| reset (`rst_core_n`) | +379.3 ps, SS | +112.3 ps, FF in shift |
 
 Open items beyond `signoff/pending`:
 
 - The top of run `2026-12-25-clock-leaves` ended its ECO with 181 router violations around one verdict
   queue flop whose pin had no access point (run record). Its ECO needs a wider clearing around such a pin,
-  then its sign-off, `make flat-timing`, `make clock-tree`, `make clock-tree-derate-bad-input` and the
-  other own checks, and the top's rows above move to that run when they pass.
+  then its sign-off and the own checks again. On the present layout `make flat-timing` and `make
+  clock-tree` pass, and `make clock-tree-derate-bad-input` fails as it must (850.2 ps at SS). The
+  other top rows above are still of run `2026-12-23-clean-rebuild`.
 - The slice's worst hold is +1.5 ps at FF, on the scan path into a register that the ECO put behind a
-  clock buffer. Flat timing read hold inside a block 4 to 6 ps worse than the block alone in earlier runs,
-  so that path may miss in the flat run.
+  clock buffer, and flat timing reads the same +1.5 ps. The slice keeps no margin there for a later
+  change.
 - The slice's tree checks its leaves on placement estimates with the clock wire figures of M5, while the
   router puts leaf nets on M2 and M3. The ECO mends the leaves after routing, but the tree's own check
   still passes leaves that the routed layout reads at twice its estimate.
