@@ -271,7 +271,8 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        interface (``in_*``, ``out_*``, ``vd_*``, ``reg_*``, scan, BIST, reset); ``+test=workload``
        (verdict latency)
      - bench run passes (verdict latency 9 cycles); flat run of 2026-12-23-clean-rebuild (RTL 5406a24)
-       passes every interface but ``vd_*`` at SS; flat run of the top rebuilt from ae8757b planned
+       passes every interface but ``vd_*`` at SS; the flat run of runs/ 2026-12-25-clock-leaves (RTL
+       bec56ae, routing not yet clean) passes, ``vd_*`` +84.2 ps setup at SS
    * - R26
      - The stream walker asks for a job's first link read in the job's second cycle, and its word arrives
        in the fourth. Four joined 48-byte packets (one cell of three beats each) leave slice 0 in 13
@@ -295,15 +296,16 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        mode leaves the pin free, so its path is timed at the 625 ps budget.
      - ``+test=bist_edges`` (one whole run for each rising edge of ``mbist_mode``, also an edge right
        after a run and edges during one); ``make flat-timing`` (BIST interface margin in ``mbist``)
-     - bench run passes; flat timing planned on the rebuilt top
+     - bench run passes; flat timing run on the top of runs/ 2026-12-25-clock-leaves (routing not yet
+       clean): BIST interface +144.8 ps setup, ``mbist_mode`` +148.6 ps hold at FF
    * - R28
      - The clock-tree check measured insertion without the OCV derates. The latest sink of run
        2026-12-23-clean-rebuild read 575.5 ps at SS, about 604 ps with the 5% late derate, over 595 ps.
      - serious
      - The check keeps the constraints' derates, and the slices' trees use SLVT buffers.
      - ``make clock-tree`` and ``make clock-tree-derate-bad-input``
-     - planned on the rebuilt top; its clock tree reads about 499 ps for the latest sink at SS on
-       placement parasitics (runs/ 2026-12-24-relayout)
+     - run on the top of runs/ 2026-12-25-clock-leaves, whose routing is not yet clean: 525.1 ps at SS
+       with the derates; the derate bad input fails as it must
    * - R29
      - The global router keeps only the nets between clock buffers on the clock layers and routes a leaf
        net like a signal. On the routed slice of run 2026-12-24-relayout, 85% of the leaf wire lay on M2

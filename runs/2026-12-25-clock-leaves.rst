@@ -109,6 +109,16 @@ wires off one net was not enough there. A next attempt should take the wires off
 a window around the stopped pin, or avoid the stop, whose pin lies about 97 um from the nearest new repeater,
 before the router starts. The first round alone takes 45 minutes and the second 75 with the retry.
 
-On that layout the clock-tree and flat-timing checks and a trial sign-off run without ``--record`` were
-started, to read the derated clock insertion and the interface margins; their results were not in when
-this record was written.
+On that layout the own timing checks were run, to read the derated clock insertion and the interface
+margins, which the router's leftover spacing faults hardly move:
+
+- ``make clock-tree`` passes with the OCV derates: 414.1 to 525.1 ps at SS, 316.6 to 433.1 ps at TT and
+  262.3 to 388.3 ps at FF from the pin, against 595 ps, and slice means 15.1, 13.8 and 13.0 ps apart.
+- ``make clock-tree-derate-bad-input`` fails as it must, on all three corners (850.2 ps at SS).
+- ``make flat-timing`` passes in func, shift and mbist at SS, TT and FF: setup +14.7 ps at SS, hold
+  +1.5 ps at FF (the slice's own scan path above). The verdict port, which missed by 5.1 ps in run
+  ``2026-12-23-clean-rebuild``, reads +84.2 ps at ``vd_ready``, and ``mbist_mode`` keeps +148.6 ps of
+  hold at FF and at least +144.8 ps of setup in the mbist mode.
+
+These figures rest on the SRAMs' typical views, so they are estimates. A trial sign-off run without
+``--record`` was started on the same layout, and its result was not in when this record was written.
