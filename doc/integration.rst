@@ -11,9 +11,10 @@ south edge beside the centre. The four slices are inside it and need nothing of 
 chip. Ports and registers are given in *lilypad-phb interfaces*, and the design behind them in
 *lilypad-phb design specification*.
 
-The figures below come from run ``2026-12-23-clean-rebuild``, in which both levels were rebuilt and
-signed off, the top from RTL 5406a24. Its flat timing missed setup at ``vd_valid`` (see Port timing
-budgets), the top is being built again from RTL ae8757b, and the release run replaces the top's figures.
+The clock insertion and port margins below come from run ``2026-12-25-clock-leaves`` (RTL bec56ae), whose slice is
+signed off and whose top is routed but not yet clean. The other figures come from run
+``2026-12-23-clean-rebuild``, in which both levels were rebuilt from RTL 5406a24. The release run
+replaces them.
 
 Pin map
 =======
@@ -55,7 +56,7 @@ lowest slice mean of ``clk_core`` insertion, each mean over the registers and SR
 spread inside a slice is left out. Insertion is the rising arrival at a sink's clock pin less the time of
 the edge at the block's pin, with the 5% late OCV derate on cells and nets that the constraints set.
 
-.. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-23-clean-rebuild``)
+.. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-25-clock-leaves``)
    :header-rows: 1
 
    * - corner
@@ -64,20 +65,20 @@ the edge at the block's pin, with the 5% late OCV derate on cells and nets that 
      - skew across slices (ps)
      - ``clk_reg`` (ps)
    * - SS
-     - 352.5 to 575.5
-     - 215.5
-     - 7.5
-     - 151.2 to 153.4
+     - 414.1 to 525.1
+     - 81.8
+     - 15.1
+     - 154.8 to 159.5
    * - TT
-     - 282.5 to 445.7
-     - 156.5
-     - 6.7
-     - 110.4 to 112.8
+     - 316.6 to 433.1
+     - 80.4
+     - 13.8
+     - 112.5 to 116.7
    * - FF
-     - 244.6 to 374.1
-     - 123.2
-     - 6.3
-     - 88.6 to 91.1
+     - 262.3 to 388.3
+     - 85.1
+     - 13.0
+     - 89.8 to 93.7
 
 This run measured without the OCV derate, on slices whose trees had LVT buffers. With the derate its
 latest sink at SS is about 604 ps, over the cap, which is why the slices' trees now use SLVT buffers. The
@@ -109,43 +110,43 @@ arrival of ``clk_reg`` at the register bridge. It applies to both directions of 
      - ``clk_core``
      - 500
      - 0
-     - +73.1
-     - +50.9
+     - +42.2
+     - +33.5
    * - egress
      - ``out_*``
      - ``clk_core``
      - 560
      - 0
-     - +69.9
-     - +60.6
+     - +77.8
+     - +44.7
    * - verdict
      - ``vd_valid``, ``vd_ready``, ``vd_data``
      - ``clk_core``
      - 680
      - 0
-     - -5.1 (RTL 5406a24)
-     - +112.0
+     - +84.2
+     - +72.5
    * - register
      - ``reg_*``
      - ``clk_reg``
      - 5,000
      - 0
-     - +419.5
-     - +59.9
+     - +472.1
+     - +44.7
    * - test
      - ``scan_*``, ``test_mode``
      - ``clk_core``
      - 625 in ``func`` and ``mbist``, 5,000 in ``shift``
      - 0
-     - +129.8
-     - +54.4
+     - +151.6
+     - +43.3
    * - BIST
      - ``mbist_*``
      - ``clk_core``
      - 625 in ``func`` and ``mbist``, 5,000 in ``shift``
      - 0
-     - +215.1
-     - +135.4
+     - +144.8
+     - +148.6
 
 Each budget is timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 10 fF on every output.
 The reset pins are asynchronous and have no budget. The verdict engines sit across the die, which is why
@@ -153,11 +154,12 @@ their budget is the largest.
 
 A margin is the worst slack of the paths from the interface's inputs and to its outputs in every mode at
 SS and FF, as ``make flat-timing`` reports it with both levels timed flat, on the top of run
-``2026-12-23-clean-rebuild`` (RTL 5406a24; estimates, since the SRAMs' timing views are typical only). A
-port that a mode holds constant is not judged in that mode. The verdict port missed setup there from
-``vd_valid`` to the skid register, whose 26-bit load enable it gated after the wire down the channel. RTL
-ae8757b loads the skid word in every cycle, so ``vd_valid`` reaches three flops, and the margins move to
-the top built from it.
+``2026-12-25-clock-leaves`` (RTL bec56ae; estimates, since the SRAMs' timing views are typical only). That top's
+ECO left 181 router spacing faults in the verdict queue, so the margins are read again on the clean
+layout. A port that a mode holds constant is not judged in that mode. In run ``2026-12-23-clean-rebuild``
+the verdict port missed setup by 5.1 ps from ``vd_valid`` to the skid register, whose load enable it gated
+after the wire down the channel. RTL ae8757b loads the skid word in every cycle, so ``vd_valid`` reaches
+three flops.
 
 Resets
 ======
@@ -433,10 +435,9 @@ Known limits
   (*lilypad-phb design specification*, section Stamp and prescaler).
 - Packets of 32 bytes or less, contexts of one packet on all four slices, and tags that all fall in one
   directory bank run below line rate (see Rates and back-pressure).
-- The figures here are of run ``2026-12-23-clean-rebuild``, whose top (RTL 5406a24) misses setup by 5.1
-  ps at SS at ``vd_valid`` in flat timing and whose clock insertion is over the cap with the derate. The
-  block is being laid out again from RTL bec56ae (run ``2026-12-24-relayout``), and the figures move to
-  that layout when its top is signed off.
+- The clock and port figures here are of run ``2026-12-25-clock-leaves`` (RTL bec56ae), whose slice is signed off
+  and whose top's routing still has 181 spacing faults after its ECO. The other figures are of run
+  ``2026-12-23-clean-rebuild``. All move to the release run once its top is signed off.
 
 Hand-off views
 ==============
