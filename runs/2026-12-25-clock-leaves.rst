@@ -121,4 +121,12 @@ margins, which the router's leftover spacing faults hardly move:
   hold at FF and at least +144.8 ps of setup in the mbist mode.
 
 These figures rest on the SRAMs' typical views, so they are estimates. A trial sign-off run without
-``--record`` was started on the same layout, and its result was not in when this record was written.
+``--record`` (``signoff run signoff/lilypad_phb.toml --out build/signoff/lilypad_phb.trial``) on the same
+layout passed 29 checks, DRC and routing among them, and failed only ``record``, whose figures it was not
+asked to write::
+
+    SIGNOFF FAIL lilypad_phb (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off's DRC reads a sample of the die's windows, and the router's own report still lists the 181
+spacing faults, so this layout is not taken as clean and was not recorded. The top is to be signed off,
+with ``--record``, on an ECO that routes clean.

@@ -42,7 +42,8 @@ the top went on from its clock tree in the same run: global routing with no over
 +10.0 ps hold after repair) and detailed routing with 0 violations in 68.1 minutes. The top's ECO stopped
 in its second round on a pin without an access point (DRT-1231), on a net it had not touched. Run again
 with a retry that takes the wires off that net, its second round left 181 router violations (metal spacing
-on M1 and M2 in the verdict queue), so the routed top is not clean and the block is not signed off. The
+on M1 and M2 in the verdict queue), so the routed top is not clean and the block is not signed off. A trial sign-off on it without
+`--record` passed 29 checks and failed only `record`, but its DRC reads a sample of windows. The
 top's sign-off, flat timing and clock-tree check on a clean new layout are still to run. Until they are, the top's rows below are of run `2026-12-23-clean-rebuild` (top
 RTL 5406a24, slices with LVT clock trees), which misses flat timing at the verdict port by 5.1 ps and the
 derated clock insertion cap (`signoff/pending`).
