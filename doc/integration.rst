@@ -80,13 +80,10 @@ the edge at the block's pin, with the 5% late OCV derate on cells and nets that 
      - 13.0
      - 89.8 to 93.7
 
-This run measured without the OCV derate, on slices whose trees had LVT buffers. With the derate its
-latest sink at SS is about 604 ps, over the cap, which is why the slices' trees now use SLVT buffers. The
-figures are estimates,
-because the SRAMs' clock pin loads come from their typical views. The spread
-over every sink of the block is the width of the first range (223.0 ps at SS). The spread inside a slice
+The figures are estimates, because the SRAMs' clock pin loads come from their typical views. The spread
+over every sink of the block is the width of the first range (111.0 ps at SS). The spread inside a slice
 is the widest of the four, over each slice's registers and SRAMs. The top's own registers see the edge
-at 434.0 ps at SS on average, and the slices' at 512.2 to 519.7 ps.
+at 468.0 ps at SS on average, and the slices' at 458.8 to 473.9 ps.
 
 Port timing budgets
 ===================
