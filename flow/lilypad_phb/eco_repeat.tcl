@@ -238,42 +238,8 @@ foreach net [lsort -unique $dirty] {
 }
 puts "$count nets to route again"
 
-# The router can stop on a pin without an access point (DRT-1231), on a net
-# that the ECO did not touch: round 2 of run 2026-12-25-clock-leaves stopped
-# so at a verdict queue flop after 45 minutes. That net loses its wires too
-# and the router runs again on the guides it has, at most twice.
-utl::teeStringBegin
-set failed [catch { eco_route $::env(REPORTS_DIR)/5_route_eco_drc.rpt } message]
-set output [utl::teeStringEnd]
-for { set retry 1 } { $failed } { incr retry } {
-  if { $retry > 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name] } {
-    error $message
-  }
-  set inst [$block findInst [file dirname $pin_name]]
-  if { $inst eq "NULL" } {
-    error "No instance for pin $pin_name."
-  }
-  set net [[$inst findITerm [file tail $pin_name]] getNet]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "Detailed routing again without the wires of [$net getName], for $pin_name"
-  set route_args {}
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 {*}$route_args } message]
-  set output [utl::teeStringEnd]
-}
-filler_placement $::env(FILL_CELLS)
-
-# Supply pins of the cells marked not to be touched.
-eco_connect_supplies
-check_antennas
-if { ![design_is_routed] } {
-  error "Design has unrouted nets."
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Detailed routing starts from a database of its own (eco_detail_route.tcl).
+global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guided.odb
+source [file join [file dirname [info script]] eco_detail_route.tcl]
+eco_route_round ""
