@@ -14,6 +14,7 @@ help:
 	@echo "sign-off:     make check-function | signoff"
 	@echo "reports:      make synth-breakdown | synth-breakdown-slice [NUM_BANKS=4] | synth-breakdown-bad-input"
 	@echo "pin map:      make pin-map | pin-map-bad-input"
+	@echo "top ECO:      make eco-route-bad-input"
 	@echo "timing:       make timing-reports | timing-reports-record RUN=<name> | timing-reports-bad-input"
 
 # SIMULATION AND MODELS
@@ -40,6 +41,14 @@ bumps: $(TOP_FLOORPLAN)
 check-function:
 	signoff run signoff/phb_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/phb_slice.function
 	signoff run signoff/lilypad_phb.toml --only lock,design,bench,mutants,coverage --out build/signoff/lilypad_phb.function
+
+# TOP ECO ROUTING ON ITS CASES
+# The step that decides whether an ECO round of the top routed clean, with the
+# router stubbed: passes only when each case ends as it must.
+.PHONY: eco-route-bad-input
+eco-route-bad-input:
+	@mkdir -p build
+	tclsh tests/cases/eco_route_unclean.tcl flow/lilypad_phb/eco_detail_route.tcl tests/cases/eco_route_two_violations.rpt
 
 # OWN CHECKS
 -include scripts/checks_scan.mk
