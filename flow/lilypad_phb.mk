@@ -175,9 +175,6 @@ $(RESULTS)/5_route.odb: $(STAMPS)/detail.key $(RESULTS)/5_1_grt.odb
 # stopped midway leaves no database that make would take for a finished ECO.
 ECO_CORNERS = slow fast typical
 ECO_ROUNDS  = 1 2
-# Net ordering seeds of the router's further attempts at a round that did not
-# route clean (eco_detail_route.tcl).
-ECO_ROUTE_SEEDS = 1 2
 ECO_WORK    = $(TOP_WORK)/results/asap7/lilypad_phb/eco_work
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
 	rm -rf $(ECO_WORK)
@@ -196,13 +193,13 @@ eco-round:
 	    ECO_REPEAT_LIST=$(ECO_WORK)/eco_repeat_$$corner.txt RUN_SCRIPT=$(TOP)/eco_repeat_check.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_repeat_check_$(ROUND)_$$corner run || exit 1; \
 	done
-	rm -f $(ECO_WORK)/eco_reroute.txt $(ECO_WORK)/5_4_eco_guided.odb
+	rm -f $(ECO_WORK)/eco_reroute.txt $(ECO_WORK)/eco_reroute_pins.txt $(ECO_WORK)/5_4_eco_guided.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco_work ECO_REPEAT_LISTS='$(foreach corner,$(ECO_CORNERS),$(ECO_WORK)/eco_repeat_$(corner).txt)' \
 	  ECO_SPLIT=$(if $(filter 1,$(ROUND)),0,1) RUN_SCRIPT=$(TOP)/eco_repeat.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat_$(ROUND) run
-	for seed in $(ECO_ROUTE_SEEDS); do \
+	for attempt in 1 2; do \
 	  [ -e $(ECO_WORK)/eco_reroute.txt ] || break; \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco_work ECO_ROUTE_SEED=$$seed RUN_SCRIPT=$(TOP)/eco_reroute.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_reroute_$(ROUND)_$$seed run || exit 1; \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco_work RUN_SCRIPT=$(TOP)/eco_reroute.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_reroute_$(ROUND)_$$attempt run || exit 1; \
 	done
 	@if [ -e $(ECO_WORK)/eco_reroute.txt ]; then \
 	  echo "ECO round $(ROUND) is not routed clean: $$(cat $(ECO_WORK)/eco_reroute.txt)"; exit 1; fi

@@ -1,34 +1,41 @@
 # DETAILED ROUTING OF AN ECO ROUND ON THE TOP
 # The detailed router works on the whole routed top: it starts from the wires
 # that stand and routes the nets without wires on their new guides. It can
-# stop on a pin whose access points all lie outside the routing window at
-# hand (DRT-1231), on a net that the round did not touch, or end with
-# violations. Round 2 of run 2026-12-25-clock-leaves stopped so at a verdict
-# queue flop after 45 minutes, and routing on from the state that the stop
-# left ended with 181 spacing violations in the same place.
+# stop on a pin whose standing wire lies in the routing window at hand while
+# all its access points lie outside it (DRT-1231), on a net that the round
+# did not touch. Round 2 of run 2026-12-25-clock-leaves stopped so at a
+# verdict queue flop in its third pass, after 566 faults in the first and 185
+# in the second. Routing on in the same session from the state that the stop
+# left ended with 181 spacing violations, and routing the round's database
+# again with the router's net ordering seed set, or on the access points that
+# the database holds, either stopped at the same pin after the same counts or
+# could not start (the router needs its own pin access first).
 #
 # So a round routes from a database written after global routing
-# (5_4_eco_guided.odb). When detailed routing stops or ends with violations,
-# the round writes its reason to eco_reroute.txt and no routed database; make
-# then routes the same database again (eco_reroute.tcl) with the router's net
-# ordering seed (-or_seed) set, which changes the order in which each routing
-# window routes its nets and so the path that the search takes, at most twice.
-# Placement, guides and settings stay as they were.
+# (5_4_eco_guided.odb). When detailed routing stops on a pin, the round adds
+# the pin to eco_reroute_pins.txt, writes its reason to eco_reroute.txt and no
+# routed database; make then routes the same database again
+# (eco_reroute.tcl) with the wires taken off the nets of every pin listed, so
+# that the first pass routes those nets afresh to their access points, at most
+# twice. A round that ends with violations fails.
 
-# Routes the block; returns "" when the router ends clean, or the reason.
-proc eco_detail_route { seed } {
+# Routes the block; returns {} when the router ends clean, or a list of the
+# reason and the pin that it stopped on ("" when it did not stop on a pin).
+proc eco_detail_route { } {
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  if { $seed ne "" } {
-    lappend route_args -or_seed $seed
-  }
   set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
   file delete -force $report
-  puts "Detailed routing[expr { $seed eq "" ? "" : " with net ordering seed $seed" }]"
-  if { [catch { detailed_route -output_drc $report -verbose 1 {*}$route_args } message] } {
-    return "detailed routing stopped: $message"
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $report -verbose 1 {*}$route_args } message]
+  set output [utl::teeStringEnd]
+  if { $failed } {
+    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin] } {
+      return [list "detailed routing stopped on $pin, which has no access point in its window (DRT-1231)" $pin]
+    }
+    return [list "detailed routing stopped: $message" ""]
   }
   if { ![file exists $report] } {
     error "Detailed routing wrote no violation report $report."
@@ -37,9 +44,9 @@ proc eco_detail_route { seed } {
   set violations [regexp -all -line {^violation type:} [read $file]]
   close $file
   if { $violations > 0 } {
-    return "detailed routing ended with $violations violations"
+    return [list "detailed routing ended with $violations violations" ""]
   }
-  return ""
+  return {}
 }
 
 # Finishes a cleanly routed round and writes its database.
@@ -57,13 +64,19 @@ proc eco_route_finish { } {
 }
 
 # Routes and finishes, or records the failure for make's next attempt.
-proc eco_route_round { seed } {
-  set reason [eco_detail_route $seed]
-  if { $reason eq "" } {
+proc eco_route_round { } {
+  set result [eco_detail_route]
+  if { $result eq {} } {
     eco_route_finish
     return
   }
+  lassign $result reason pin
   puts "The round is not routed clean: $reason"
+  if { $pin ne "" } {
+    set file [open $::env(RESULTS_DIR)/eco_reroute_pins.txt a]
+    puts $file $pin
+    close $file
+  }
   set file [open $::env(RESULTS_DIR)/eco_reroute.txt w]
   puts $file $reason
   close $file

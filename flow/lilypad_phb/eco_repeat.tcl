@@ -242,4 +242,4 @@ puts "$count nets to route again"
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guided.odb
 source [file join [file dirname [info script]] eco_detail_route.tcl]
-eco_route_round ""
+eco_route_round

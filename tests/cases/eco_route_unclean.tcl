@@ -1,10 +1,12 @@
 # ECO ROUTING THAT DOES NOT END CLEAN
 # Runs the top ECO's routing step (eco_detail_route, whose file is the first
-# argument) with the router stubbed, on four cases, and passes only when each
+# argument) with the router stubbed, on five cases, and passes only when each
 # ends as it must:
-#   a report with two violations      -> "ended with 2 violations"
+#   a report with two violations      -> "ended with 2 violations", no pin
 #   an empty report                    -> clean
-#   a router stop (DRT-1231)           -> "stopped"
+#   a stop on a pin (DRT-1231)         -> "stopped on" the pin, and the round
+#                                         lists the pin for the next attempt
+#   a stop for another reason          -> "stopped", no pin
 #   no report at all                   -> an error
 # Usage: tclsh eco_route_unclean.tcl <eco_detail_route.tcl> <two-violation report>
 lassign $argv route_file case_report
@@ -12,6 +14,7 @@ set work [file normalize [file join [pwd] build eco_route_unclean]]
 file delete -force $work
 file mkdir $work
 set ::env(REPORTS_DIR) $work
+set ::env(RESULTS_DIR) $work
 foreach name {dbProcessNode VIA_IN_PIN_MIN_LAYER VIA_IN_PIN_MAX_LAYER} {
   unset -nocomplain ::env($name)
 }
@@ -21,6 +24,11 @@ proc append_env_var { list_name var_name prefix has_arg } {
     error "$var_name is set in the case"
   }
 }
+# The logger's capture of the router's output.
+namespace eval utl {
+  proc teeStringBegin { } { set ::captured "" }
+  proc teeStringEnd { } { return $::captured }
+}
 source $route_file
 
 # The stub router acts out the case named in ::router.
@@ -29,16 +37,24 @@ proc detailed_route { args } {
   switch $::router {
     violations { file copy -force $::case_report $report }
     clean { close [open $report w] }
-    stop { error "\[ERROR DRT-1231\] Pin u_case/D does not have access point" }
+    stop_pin {
+      append ::captured "\[ERROR DRT-1231\] Pin u_case\\\[0\\\]/D does not have access point\n"
+      error DRT-1231
+    }
+    stop_other {
+      append ::captured "\[ERROR DRT-0155\] Guide in net n1 uses layer M8\n"
+      error DRT-0155
+    }
     silent { }
   }
 }
 
 set failed 0
-proc expect { name pattern } {
-  set ::router $name
-  set status [catch { eco_detail_route "" } result]
-  set outcome [expr { $status ? "error: $result" : "returned: $result" }]
+proc outcome { script } {
+  set status [catch { uplevel #0 $script } result]
+  return [expr { $status ? "error: $result" : "returned: $result" }]
+}
+proc expect { name outcome pattern } {
   if { [regexp -- $pattern $outcome] } {
     puts "ok   $name: $outcome"
   } else {
@@ -46,10 +62,28 @@ proc expect { name pattern } {
     incr ::failed
   }
 }
-expect violations {^returned: detailed routing ended with 2 violations$}
-expect clean {^returned: $}
-expect stop {^returned: detailed routing stopped: .*DRT-1231}
-expect silent {^error: Detailed routing wrote no violation report}
+foreach { case pattern } {
+  violations {^returned: \{detailed routing ended with 2 violations\} \{\}$}
+  clean {^returned: $}
+  stop_pin {^returned: \{detailed routing stopped on u_case\\\[0\\\]/D, which has no access point in its window \(DRT-1231\)\} \{u_case\\\[0\\\]/D\}$}
+  stop_other {^returned: \{detailed routing stopped: DRT-0155\} \{\}$}
+  silent {^error: Detailed routing wrote no violation report}
+} {
+  set ::router $case
+  expect $case [outcome eco_detail_route] $pattern
+}
+
+# A round that stops on a pin lists it and gives its reason for the next
+# attempt.
+set ::router stop_pin
+eco_route_round
+set pins [string trim [read [set file [open $work/eco_reroute_pins.txt]]]]
+close $file
+set reason [string trim [read [set file [open $work/eco_reroute.txt]]]]
+close $file
+expect round_pins "returned: $pins" {^returned: u_case\\\[0\\\]/D$}
+expect round_reason "returned: $reason" {\(DRT-1231\)$}
+
 if { $failed } {
   puts "ECO ROUTE CASES FAILED"
   exit 1
