@@ -193,7 +193,7 @@ eco-round:
 	    ECO_REPEAT_LIST=$(ECO_WORK)/eco_repeat_$$corner.txt RUN_SCRIPT=$(TOP)/eco_repeat_check.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_repeat_check_$(ROUND)_$$corner run || exit 1; \
 	done
-	rm -f $(ECO_WORK)/eco_reroute.txt $(ECO_WORK)/eco_reroute_pins.txt $(ECO_WORK)/5_4_eco_guided.odb
+	rm -f $(ECO_WORK)/eco_reroute.txt $(ECO_WORK)/eco_reroute_pins.txt $(ECO_WORK)/eco_reroute_scopes.txt $(ECO_WORK)/5_4_eco_guided.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco_work ECO_REPEAT_LISTS='$(foreach corner,$(ECO_CORNERS),$(ECO_WORK)/eco_repeat_$(corner).txt)' \
 	  ECO_SPLIT=$(if $(filter 1,$(ROUND)),0,1) RUN_SCRIPT=$(TOP)/eco_repeat.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat_$(ROUND) run
 	for attempt in 1 2; do \

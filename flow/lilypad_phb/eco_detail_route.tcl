@@ -12,12 +12,16 @@
 # could not start (the router needs its own pin access first).
 #
 # So a round routes from a database written after global routing
-# (5_4_eco_guided.odb). When detailed routing stops on a pin, the round adds
-# the pin to eco_reroute_pins.txt, writes its reason to eco_reroute.txt and no
-# routed database; make then routes the same database again
-# (eco_reroute.tcl) with the wires taken off the nets of every pin listed, so
-# that the first pass routes those nets afresh to their access points, at most
-# twice. A round that ends with violations fails.
+# (5_4_eco_guided.odb). When detailed routing does not end clean, the round
+# writes its reason to eco_reroute.txt, adds the pin that it stopped on, if
+# any, to eco_reroute_pins.txt, and writes no routed database. make then
+# routes the same database again (eco_reroute.tcl), at most twice, on the
+# guides that global routing left in it. After a stop on a pin, the first
+# attempt takes the wires off the nets of the listed pins, so that the first
+# pass routes those nets afresh to their access points. Otherwise, and when
+# that attempt does not end clean either, the wires come off every net and
+# the whole block is routed from its guides. A round that still does not end
+# clean fails.
 
 # Routes the block; returns {} when the router ends clean, or a list of the
 # reason and the pin that it stopped on ("" when it did not stop on a pin).
@@ -80,4 +84,18 @@ proc eco_route_round { } {
   set file [open $::env(RESULTS_DIR)/eco_reroute.txt w]
   puts $file $reason
   close $file
+}
+
+# The wires that an attempt to route the round again takes off: "pins" for the
+# nets of the listed pins, after a first stop on a pin; "all" for every net,
+# after any other end or a "pins" attempt. scopes_done lists the scopes of the
+# attempts made so far; after an "all" attempt there is none left.
+proc eco_reroute_scope { reason scopes_done } {
+  if { [lsearch -exact $scopes_done all] >= 0 } {
+    error "Routing every net afresh did not end clean: $reason"
+  }
+  if { [llength $scopes_done] == 0 && [regexp {\(DRT-1231\)$} $reason] } {
+    return pins
+  }
+  return all
 }

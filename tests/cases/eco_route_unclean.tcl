@@ -8,6 +8,13 @@
 #                                         lists the pin for the next attempt
 #   a stop for another reason          -> "stopped", no pin
 #   no report at all                   -> an error
+# and then the scope of the wires that each attempt to route the round again
+# takes off (eco_reroute_scope):
+#   a first stop on a pin              -> pins
+#   a stop on a pin after a pins try   -> all
+#   violations, no attempt yet         -> all
+#   a stop on another ground           -> all
+#   any end after an all attempt       -> an error
 # Usage: tclsh eco_route_unclean.tcl <eco_detail_route.tcl> <two-violation report>
 lassign $argv route_file case_report
 set work [file normalize [file join [pwd] build eco_route_unclean]]
@@ -83,6 +90,19 @@ set reason [string trim [read [set file [open $work/eco_reroute.txt]]]]
 close $file
 expect round_pins "returned: $pins" {^returned: u_case\\\[0\\\]/D$}
 expect round_reason "returned: $reason" {\(DRT-1231\)$}
+
+# The scope of each attempt to route the round again.
+set pin_stop {detailed routing stopped on u_case\[0\]/D, which has no access point in its window (DRT-1231)}
+foreach { case reason scopes pattern } [list \
+  scope_first_stop  $pin_stop {} {^returned: pins$} \
+  scope_second_stop $pin_stop {pins} {^returned: all$} \
+  scope_violations  {detailed routing ended with 2 violations} {} {^returned: all$} \
+  scope_other_stop  {detailed routing stopped: DRT-0155} {} {^returned: all$} \
+  scope_after_all   $pin_stop {pins all} {^error: Routing every net afresh did not end clean} \
+  scope_all_first   {detailed routing ended with 181 violations} {all} {^error: Routing every net afresh did not end clean} \
+] {
+  expect $case [outcome [list eco_reroute_scope $reason $scopes]] $pattern
+}
 
 if { $failed } {
   puts "ECO ROUTE CASES FAILED"

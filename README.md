@@ -140,7 +140,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final` | the slice flow by stage; `slice-eco` mends the last timing misses on the routed database |
 | `make slice-views`, `slice-handoff` | the slice's LEF and one Liberty view a corner, each written in a session of its own; the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/phb_slice/` |
 | `make top-synth`, ... `top-route`, `top-eco`, `top-final`, `top-handoff` | the top flow by stage, and its hand-off set; `top-eco` mends the last slew, clock pin and timing misses on the routed database by repeaters, clock pin moves and Vt swaps |
-| `make eco-route-bad-input` | the step that decides whether a round of the top's ECO routed clean, with the router stubbed, on five cases (two violations, none, a stop on a pin without an access point, another stop, no report); a round that stops on such a pin is routed again from its database after global routing with that pin's net routed afresh, at most twice, and one that ends with violations fails |
+| `make eco-route-bad-input` | the step that decides whether a round of the top's ECO routed clean, with the router stubbed, on five cases (two violations, none, a stop on a pin without an access point, another stop, no report), and the choice of wires that each new attempt takes off, on six cases; a round that does not route clean is routed again from its database after global routing, first with the nets of the pins it stopped on routed afresh, then with every net routed from its guides, and fails if that does not end clean either |
 | `make -f flow/lilypad_phb.mk check-grid-bad-input` | the top floorplan's supply cut check on a slice pin cut laid under a strap, which it must stop on |
 | `make scan-shift`, `scan-shift-slice`, `four-state`, `scan-port-proof` | the project's own gate-level checks: a shift through every chain, a four-state run after reset, and the proof that nothing samples `scan_in` outside shift |
 | `make flat-timing`, `clock-tree`, `vt-share`, `outline`, `ir-maps`, `ir-top` | the project's own checks on the final databases: flat timing of the hierarchy in every mode at SS and FF, clock insertion and skew across slices, the SLVT share, the outline targets, the IR maps from the sign-off run, and the top's IR drop with each slice drawing its current along its supply straps |
