@@ -99,3 +99,16 @@ proc eco_reroute_scope { reason scopes_done } {
   }
   return all
 }
+
+# Takes the wires off the given nets, so that detailed routing routes them
+# afresh on their guides; returns how many had wires.
+proc eco_destroy_wires { nets } {
+  set count 0
+  foreach net [lsort -unique $nets] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}

@@ -229,17 +229,10 @@ foreach inst $added {
 # ROUTE
 # The touched nets lose their wires and are routed again on new guides; the
 # rest of the layout stands.
-set count 0
-foreach net [lsort -unique $dirty] {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-}
-puts "$count nets to route again"
+source [file join [file dirname [info script]] eco_detail_route.tcl]
+puts "[eco_destroy_wires $dirty] nets to route again"
 
 # Detailed routing starts from a database of its own (eco_detail_route.tcl).
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guided.odb
-source [file join [file dirname [info script]] eco_detail_route.tcl]
 eco_route_round

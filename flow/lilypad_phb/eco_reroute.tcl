@@ -54,12 +54,5 @@ if { $scope eq "pins" } {
     }
   }
 }
-set count 0
-foreach net [lsort -unique $nets] {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-}
-puts "$count nets lose their wires and are routed from their guides"
+puts "[eco_destroy_wires $nets] nets lose their wires and are routed from their guides"
 eco_route_round
