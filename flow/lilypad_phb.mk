@@ -173,16 +173,32 @@ $(RESULTS)/5_route.odb: $(STAMPS)/detail.key $(RESULTS)/5_1_grt.odb
 # with one buffer (eco_repeat.tcl). The rounds work in a variant of their own,
 # whose results are moved into $(FINAL) at the end, the database last, so a run
 # stopped midway leaves no database that make would take for a finished ECO.
+# A run stopped midway goes on from the round it was in: the work folder keeps
+# the ECO's key, each round's starting database and sign-off constraints, and
+# a mark for each round done. A work folder with another key starts afresh.
 ECO_CORNERS = slow fast typical
 ECO_ROUNDS  = 1 2
 ECO_WORK    = $(TOP_WORK)/results/asap7/lilypad_phb/eco_work
 $(FINAL)/5_route.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_WORK) $(FINAL)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_WORK)/
+	@if ! cmp -s $(STAMPS)/eco.key $(ECO_WORK)/eco.key; then \
+	  echo "ECO: starts from the routed database"; \
+	  rm -rf $(ECO_WORK); mkdir -p $(ECO_WORK); \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_WORK)/ && cp $(STAMPS)/eco.key $(ECO_WORK)/eco.key || exit 1; \
+	fi
+	mkdir -p $(FINAL)
 	for round in $(ECO_ROUNDS); do \
+	  if [ -e $(ECO_WORK)/round_$$round.done ]; then echo "ECO round $$round: done in this work folder"; continue; fi; \
+	  if [ -e $(ECO_WORK)/round_$$round.start.odb ]; then \
+	    echo "ECO round $$round: goes on from its starting database"; \
+	    cp $(ECO_WORK)/round_$$round.start.odb $(ECO_WORK)/5_route.odb && cp $(ECO_WORK)/round_$$round.start.sdc $(ECO_WORK)/5_route.sdc || exit 1; \
+	  else \
+	    cp $(ECO_WORK)/5_route.odb $(ECO_WORK)/round_$$round.start.odb.new && cp $(ECO_WORK)/5_route.sdc $(ECO_WORK)/round_$$round.start.sdc && \
+	      mv $(ECO_WORK)/round_$$round.start.odb.new $(ECO_WORK)/round_$$round.start.odb || exit 1; \
+	  fi; \
 	  $(MAKE) -f $(PROJECT_DIR)/flow/lilypad_phb.mk eco-round ROUND=$$round || exit 1; \
+	  touch $(ECO_WORK)/round_$$round.done; \
 	done
+	cd $(ECO_WORK) && rm -f eco.key round_*.done round_*.start.odb round_*.start.sdc
 	cd $(ECO_WORK) && mv $$(ls | grep -vx 5_route.odb) $(FINAL)/
 	mv $(ECO_WORK)/5_route.odb $(FINAL)/5_route.odb
 
