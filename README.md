@@ -50,7 +50,7 @@ derated clock insertion cap (`signoff/pending`).
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
-| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 2026-12-25-clock-leaves | 8c28089 |
+| slice sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS, 28 checks; again on the slice rebuilt from an empty build/, with its recorded figures unchanged | 2026-12-25-clock-leaves, 2026-12-25-rebuild | 8c28089, dab185a |
 | slice setup, every mode, SS/TT/FF | slack not negative | +26.0 ps worst (SS) | 2026-12-25-clock-leaves | 8c28089 |
 | slice hold, every mode, SS/TT/FF | slack not negative | +1.5 ps worst (FF, a scan path into a register behind an ECO clock buffer) | 2026-12-25-clock-leaves | 8c28089 |
 | slice slew, capacitance, fanout | Liberty's and the SDC's limits | pass at SS, TT and FF after the ECO split 3 long nets; the views give every pin its limit for the top | 2026-12-25-clock-leaves | 8c28089 |
@@ -59,8 +59,8 @@ derated clock insertion cap (`signoff/pending`).
 | slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 104.18 mW over the virus's window; 0.711% worst rail (estimates: given macro powers) | 2026-12-25-clock-leaves | 8c28089 |
 | slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 189.8 to 278.4 ps at SS in the slice's view (SLVT tree); clock slew 36.3 ps at TT after the ECO put 18 clock pins of 3 drop-run leaves behind 5 buffers | 2026-12-25-clock-leaves | 8c28089 |
 | slice utilization and outline | 54%, near square; at most 33,300 um2 | 54.7% at GDS, 32,901 um2 die | 2026-12-25-clock-leaves | 8c28089 |
-| SLVT share, slice | at most 28% | 10.4% (`make vt-share`) | 2026-12-23-clean-rebuild | dbda944 |
-| scan chains, slice | 8, balanced, shifted on the netlist | 8 chains of 633 and 632 flops, all shift on the final netlist (`make scan-shift`) | 2026-12-23-clean-rebuild | dbda944 |
+| SLVT share, slice | at most 28% | 11.0% (`make vt-share`, which then failed on the top's database, not yet written in that run) | 2026-12-25-rebuild | dab185a |
+| scan chains, slice | 8, balanced, shifted on the netlist | 8 chains of 634 and 633 flops, all shift on the final netlist (`make scan-shift-slice`) | 2026-12-25-rebuild | dab185a |
 | clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM, with the OCV derates; skew across slices at most 100 ps | 414.1 to 525.1 ps at SS, 316.6 to 433.1 ps at TT, 262.3 to 388.3 ps at FF with the derates; slice means 15.1, 13.8 and 13.0 ps apart; passes, on a top whose ECO left 181 router violations (estimates: typical SRAM views; open until a clean layout) | 2026-12-25-clock-leaves | c15235a |
 | top routing and GDS | clean | router 0 violations in 57.7 minutes at 14 threads; the ECO's two rounds (25 and 6 repeaters) routed again to 0 violations (51 and 55 minutes); DRC, LVS, routing, equivalence and gate-level simulation pass in sign-off | 2026-12-23-clean-rebuild | dbda944 |
 | top sign-off (`signoff run --record`, every check) | SIGNOFF PASS | 28 of 29 checks pass; levels fails, since RTL ae8757b changed the slice's bench during the run (open) | 2026-12-23-clean-rebuild | 72a4918 |
@@ -82,7 +82,7 @@ derated clock insertion cap (`signoff/pending`).
 | verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-23-clean-rebuild | ae8757b |
 | coverage | 90% of lines and of branches | 99.32% and 98.72% (top, function group); 99.77% and 99.75% (slice, sign-off) | 2026-12-25-bench-walker-hold, 2026-12-25-clock-leaves | 1106d95, 8c28089 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure`. Top 4 (the stream walker's hold on its flow cleared at a job's start in slice 2), new with RTL 00997d0, is caught by `walk_hold` in `+test=actions`, which runs on every slice | 2026-12-25-bench-walker-hold, 2026-12-24-relayout | 1106d95, 3e43812 |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 12 passed, 0 failed on a clean clone of 359cb68 in 47 minutes, beside the top's ECO; the top's function group there had mutants 28 of 30 and 19 of 20 | 2026-12-25-clock-leaves | 359cb68 |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 13 passed, 0 failed on a clean clone of e959e1f in 59 minutes, beside the slice's flow and the top's placement; the top's function group there had mutants 28 of 30 and 19 of 20 | 2026-12-25-rebuild | e959e1f |
 
 Interface margins from `make flat-timing` on the top of run `2026-12-25-clock-leaves` (RTL bec56ae),
 whose ECO left 181 router violations in the verdict queue, the smallest over func, shift and mbist at SS and FF, counted
@@ -152,8 +152,8 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 Each own check has a target named `*-bad-input` that passes only when the check fails on its broken case
 in `tests/cases/`. The clock-tree check has a second, `clock-tree-derate-bad-input`, which raises the late
-derate on an unchanged netlist and must fail the insertion at every corner. It needs the routed top and
-has not yet run.
+derate on an unchanged netlist and must fail the insertion at every corner. It needs the routed top; on
+the top of run `2026-12-25-clock-leaves` it failed as it must (850.2 ps at SS).
 
 Each flow stage keeps its database in `build/flow/LEVEL/` and is redone when the content of its inputs
 changes. `build/` is never committed.
