@@ -115,3 +115,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-25-clock-leaves,lilypad_phb,route,,,,0,0,,,af66f75,router 0 violations in 68.1 min at 14 threads
 2026-12-25-clock-leaves,lilypad_phb,eco,15.5,,7.2,0,0,,,c15235a,round 1: 30 nets over 300 ps; 37 repeaters; 29 nets routed again to 0; 3 Vt swaps; ECO's own timing
 2026-12-25-clock-leaves,lilypad_phb,eco,,,,0,181,,,c15235a,round 2: 8 repeaters; router stopped on DRT-1231 at a verdict queue flop; the retry without that net's wires left 181 violations (179 metal spacing on M1 and M2)
+2026-12-25-rebuild,phb_slice,route,,,,0,0,,,e959e1f,from an empty build/ on a new machine; router 0 violations in 51.5 min at 8 threads beside the top's placement and the landing checks
+2026-12-25-rebuild,phb_slice,eco,26.0,,1.5,0,0,,,e959e1f,as in 2026-12-25-clock-leaves: round 1 18 clock pins over 45 ps at TT (worst 100.6) and router 0 in 51.6 min; round 2 5 Vt swaps; ECO's own timing
+2026-12-25-rebuild,phb_slice,signoff,26.0,,1.5,,0,32900.9,36432,dab185a,SIGNOFF PASS 28 checks with --record; runs/signoff.csv unchanged; IR maps byte for byte as committed (estimates)
+2026-12-25-rebuild,lilypad_phb,place,-63.5,-552.3,8.6,,,138637.2,37126,e959e1f,on the placed slice's abstract; as in 2026-12-24-relayout
+2026-12-25-rebuild,lilypad_phb,grt,21.0,,10.0,0,,,,e959e1f,-44.8 ps before repair; as in 2026-12-25-clock-leaves
+2026-12-25-rebuild,lilypad_phb,route,,,,0,0,,,e959e1f,router 0 violations in 82.9 min at 14 threads beside the slice's sign-off
