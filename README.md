@@ -37,16 +37,24 @@ router keeps only the nets between clock buffers on the clock layers and routes 
 M2 and M3 (design review R29). Run `2026-12-25-clock-leaves` mends it on the routed slice. The slice's
 ECO lists every register clock pin over 45 ps at TT on its own extraction and puts the listed pins of a
 leaf behind clock buffers, then runs its checks a second time on the result. The slice is signed off
-(SIGNOFF PASS, 28 checks), with 36.3 ps of clock slew at TT. Its views came out byte for byte the same, so
-the top went on from its clock tree in the same run: global routing with no overflow (+21.0 ps setup,
-+10.0 ps hold after repair) and detailed routing with 0 violations in 68.1 minutes. The top's ECO stopped
-in its second round on a pin without an access point (DRT-1231), on a net it had not touched. Run again
-with a retry that takes the wires off that net, its second round left 181 router violations (metal spacing
-on M1 and M2 in the verdict queue), so the routed top is not clean and the block is not signed off. A trial sign-off on it without
-`--record` passed 29 checks and failed only `record`, but its DRC reads a sample of windows. The
-top's sign-off, flat timing and clock-tree check on a clean new layout are still to run. Until they are, the top's rows below are of run `2026-12-23-clean-rebuild` (top
-RTL 5406a24, slices with LVT clock trees), which misses flat timing at the verdict port by 5.1 ps and the
-derated clock insertion cap (`signoff/pending`).
+(SIGNOFF PASS, 28 checks), with 36.3 ps of clock slew at TT. In that run the top's ECO stopped in its
+second round on a pin without an access point (DRT-1231), on a net it had not touched, and routing on
+from there left 181 router violations, so that top is not clean and was not signed off.
+
+A round of the top's ECO that does not route clean is now routed again from its database after global
+routing: first with the wires taken off the nets of the pins it stopped on, then with every net routed
+from its guides, and it fails if that does not end clean either. Every-net routing was tried on the
+routed slice, where it reached 0 violations. A stopped ECO goes on from the round it was in.
+
+Run `2026-12-25-rebuild` builds both levels again from an empty build/ on a new machine. The slice came
+out with the same figures and is signed off again with `--record` (SIGNOFF PASS, 28 checks, its recorded
+figures unchanged). The top reproduced its placement and global routing, and its detailed routing reached
+0 violations in 82.9 minutes; its ECO was in its first round when this status was written. The top's
+sign-off, flat timing and clock-tree check on a clean new layout are still to run. Until they are, the
+top's rows below are of run `2026-12-23-clean-rebuild` (top RTL 5406a24, slices with LVT clock trees),
+which misses flat timing at the verdict port by 5.1 ps and the derated clock insertion cap
+(`signoff/pending`), or of the top of run `2026-12-25-clock-leaves`, whose routing is not clean, where
+the row says so.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
@@ -102,10 +110,11 @@ SRAM views):
 Open items beyond `signoff/pending`:
 
 - The top of run `2026-12-25-clock-leaves` ended its ECO with 181 router violations around one verdict
-  queue flop whose pin had no access point (run record). Its ECO needs a wider clearing around such a pin,
-  then its sign-off and the own checks again. On the present layout `make flat-timing` and `make
-  clock-tree` pass, and `make clock-tree-derate-bad-input` fails as it must (850.2 ps at SS). The
-  other top rows above are still of run `2026-12-23-clean-rebuild`.
+  queue flop whose pin had no access point (run record). On that layout `make flat-timing` and `make
+  clock-tree` pass, and `make clock-tree-derate-bad-input` fails as it must (850.2 ps at SS). The top
+  of run `2026-12-25-rebuild` is routed clean before its ECO; its ECO, with the new routing attempts,
+  its sign-off and the own checks are still to run on it. The other top rows above are still of run
+  `2026-12-23-clean-rebuild`.
 - The slice's worst hold is +1.5 ps at FF, on the scan path into a register that the ECO put behind a
   clock buffer, and flat timing reads the same +1.5 ps. The slice keeps no margin there for a later
   change.
