@@ -68,6 +68,13 @@ core, SLVT 5.4%), as in run ``2026-12-24-relayout``. Global routing ended with n
 its repair and +21.0 ps setup, +10.0 ps hold after, as in run ``2026-12-25-clock-leaves``. Detailed routing
 reached 0 violations in 82.9 minutes at 14 threads (68.1 in that run), beside the slice's sign-off.
 
+The ECO started from that database in its new recipe. Round 1 came out as in run
+``2026-12-25-clock-leaves``: 30 nets over 300 ps at SS (21 at FF, 25 at TT) and no clock pin over 55
+ps, 37 repeaters, 29 nets routed again from 991 faults to 0 in 42.0 minutes, 3 Vt swaps, and +15.5 ps
+setup and +7.2 ps hold in the ECO's own timing. Its mark and round 2's starting database were written.
+Round 2 listed 6 nets over 300 ps at SS, split one net by a BUFx16f and added 8 repeaters, as before, and
+started its detailed routing.
+
 Landing checks
 --------------
 

@@ -121,3 +121,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-25-rebuild,lilypad_phb,place,-63.5,-552.3,8.6,,,138637.2,37126,e959e1f,on the placed slice's abstract; as in 2026-12-24-relayout
 2026-12-25-rebuild,lilypad_phb,grt,21.0,,10.0,0,,,,e959e1f,-44.8 ps before repair; as in 2026-12-25-clock-leaves
 2026-12-25-rebuild,lilypad_phb,route,,,,0,0,,,e959e1f,router 0 violations in 82.9 min at 14 threads beside the slice's sign-off
+2026-12-25-rebuild,lilypad_phb,eco,15.5,,7.2,0,0,,,5635906,round 1 as in 2026-12-25-clock-leaves: 30 nets over 300 ps; 37 repeaters; 29 nets routed again from 991 to 0 in 42.0 min; 3 Vt swaps; ECO's own timing
