@@ -72,8 +72,22 @@ The ECO started from that database in its new recipe. Round 1 came out as in run
 ``2026-12-25-clock-leaves``: 30 nets over 300 ps at SS (21 at FF, 25 at TT) and no clock pin over 55
 ps, 37 repeaters, 29 nets routed again from 991 faults to 0 in 42.0 minutes, 3 Vt swaps, and +15.5 ps
 setup and +7.2 ps hold in the ECO's own timing. Its mark and round 2's starting database were written.
-Round 2 listed 6 nets over 300 ps at SS, split one net by a BUFx16f and added 8 repeaters, as before, and
-started its detailed routing.
+Round 2 listed 6 nets over 300 ps at SS, split one net by a BUFx16f and added 8 repeaters, as before.
+Its detailed routing went from 566 faults to 185 and stopped in its third pass, about 35 minutes in, on
+the same pin as in run ``2026-12-25-clock-leaves``::
+
+    [ERROR DRT-1231] Pin u_verdict.gen_queue\[0\].gen_entry\[2\].entry\[8\]$_DFF_P_/D does not have access point
+    The round is not routed clean: detailed routing stopped on u_verdict.gen_queue\[0\].gen_entry\[2\].entry\[8\]$_DFF_P_/D, which has no access point in its window (DRT-1231)
+
+The round caught the stop, and the first new attempt started at once on the database after global
+routing, with the wires off that pin's net::
+
+    net13146 of u_verdict.gen_queue\[0\].gen_entry\[2\].entry\[8\]$_DFF_P_/D is routed afresh
+    1 nets lose their wires and are routed from their guides
+
+The session ended with that attempt in its first pass, so its outcome, the rest of round 2, the top's
+finish, views, sign-off and own checks are still to run. On the next run of ``make top-handoff`` with
+this checkout and build/, the ECO goes on from round 2's starting database.
 
 Landing checks
 --------------

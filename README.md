@@ -49,7 +49,9 @@ routed slice, where it reached 0 violations. A stopped ECO goes on from the roun
 Run `2026-12-25-rebuild` builds both levels again from an empty build/ on a new machine. The slice came
 out with the same figures and is signed off again with `--record` (SIGNOFF PASS, 28 checks, its recorded
 figures unchanged). The top reproduced its placement and global routing, and its detailed routing reached
-0 violations in 82.9 minutes; its ECO was in its first round when this status was written. The top's
+0 violations in 82.9 minutes. Its ECO's first round came out as before; its second round stopped on
+the same pin as before, and the first new attempt, with that pin's net routed afresh, had started but not
+ended when the run stopped (run record). The top's
 sign-off, flat timing and clock-tree check on a clean new layout are still to run. Until they are, the
 top's rows below are of run `2026-12-23-clean-rebuild` (top RTL 5406a24, slices with LVT clock trees),
 which misses flat timing at the verdict port by 5.1 ps and the derated clock insertion cap
@@ -112,8 +114,8 @@ Open items beyond `signoff/pending`:
 - The top of run `2026-12-25-clock-leaves` ended its ECO with 181 router violations around one verdict
   queue flop whose pin had no access point (run record). On that layout `make flat-timing` and `make
   clock-tree` pass, and `make clock-tree-derate-bad-input` fails as it must (850.2 ps at SS). The top
-  of run `2026-12-25-rebuild` is routed clean before its ECO; its ECO, with the new routing attempts,
-  its sign-off and the own checks are still to run on it. The other top rows above are still of run
+  of run `2026-12-25-rebuild` is routed clean before its ECO, and its ECO's first round is done; the
+  second round's new routing attempts, the finish, its sign-off and the own checks are still to run. The other top rows above are still of run
   `2026-12-23-clean-rebuild`.
 - The slice's worst hold is +1.5 ps at FF, on the scan path into a register that the ECO put behind a
   clock buffer, and flat timing reads the same +1.5 ps. The slice keeps no margin there for a later
