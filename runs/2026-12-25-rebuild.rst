@@ -85,7 +85,7 @@ routing, with the wires off that pin's net::
     net13146 of u_verdict.gen_queue\[0\].gen_entry\[2\].entry\[8\]$_DFF_P_/D is routed afresh
     1 nets lose their wires and are routed from their guides
 
-The session ended with that attempt in its first pass, so its outcome, the rest of round 2, the top's
+The run was stopped with that attempt in its first pass, so its outcome, the rest of round 2, the top's
 finish, views, sign-off and own checks are still to run. On the next run of ``make top-handoff`` with
 this checkout and build/, the ECO goes on from round 2's starting database.
 
