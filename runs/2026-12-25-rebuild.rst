@@ -85,12 +85,79 @@ routing, with the wires off that pin's net::
     net13146 of u_verdict.gen_queue\[0\].gen_entry\[2\].entry\[8\]$_DFF_P_/D is routed afresh
     1 nets lose their wires and are routed from their guides
 
-The run was stopped with that attempt in its first pass, so its outcome, the rest of round 2, the top's
-finish, views, sign-off and own checks are still to run. On the next run of ``make top-handoff`` with
-this checkout and build/, the ECO goes on from round 2's starting database.
+The first session was stopped with that attempt in its first pass. The next session ran ``make
+top-handoff`` again on the same checkout and build/, and the ECO went on from round 2's starting
+database, as designed: round 1 was skipped by its mark, and round 2 listed the same nets, added the same
+repeaters and stopped on the same pin in its third pass, after 566 and 185 faults. The first new
+attempt, with net13146's wires off, then routed the whole round to 0 violations in four passes (581, 185,
+188, 0) in 39.6 minutes at 14 threads, so the every-net attempt was not needed. Round 2's checks on the
+result read +14.7 ps setup and +7.2 ps hold in the ECO's own timing, no driver over its slew target or
+limit, and listed no Vt swap. The work folder's marks and starting databases were removed and its results
+moved into the ECO's folder, and the finish, the three timing views (one corner a session) and the hand-off
+set followed. The top has 40,628 cells besides fill, decap and tap cells.
+
+The routed top is drawn in ``doc/images/lilypad_phb_route.png`` by ``scripts/layout_picture.tcl`` from
+its final database.
+
+Own checks on the finished top, at commit bd0077b:
+
+- ``make flat-timing`` passes in func, shift and mbist at SS, TT and FF: setup +14.7 ps (SS, func and
+  mbist), hold +1.5 ps (FF, inside a slice, as the slice alone reads). The interface margins are the
+  same as on the top of run ``2026-12-25-clock-leaves``, to the tenth of a picosecond: ``in_*`` +42.2 /
+  +33.5 ps, ``out_*`` +77.8 / +44.7, ``vd_*`` +84.2 / +72.5, ``reg_*`` +472.1 / +44.7, scan +151.6 /
+  +43.3, ``mbist_*`` +144.8 / +148.6, ``rst_core_n`` +379.3 / +112.3 (setup at SS / hold at FF; estimates:
+  typical SRAM views).
+- ``make clock-tree`` passes with the OCV derates: ``clk_core`` insertion 414.1 to 525.1 ps at SS, 316.6 to
+  433.1 at TT, 262.3 to 388.3 at FF, against 595; slice means 15.1, 13.8 and 13.0 ps apart; ``clk_reg``
+  at most 159.5, 116.7 and 93.7 ps. ``make clock-tree-derate-bad-input`` fails the insertion at every
+  corner, as it must (850.2, 701.1 and 628.7 ps).
+- ``make vt-share``: slice 11.0% SLVT, top 5.4% (2,193 of 40,628 cells), against 28%.
+- ``make outline``: 378.98 x 568.35 um (1.500:1), channels 11.964 um, spine 204.93 um, no signal net
+  above M7; slice 181.33 x 181.44 um at 54.7%.
+- ``make scan-shift``: 36 chains shift on the final netlists, the top's four of 1,352, 1,351, 1,351 and
+  1,351 flops with 2 lockup latches in each of chains 1 to 3, the slices' 32 of 634 and 633.
+- ``make four-state`` and ``make scan-port-proof`` pass (17 cut points at the top and 47 in the slice
+  reached from ``scan_in``, none depending on it).
+- ``make pin-map`` wrote the pin map from the hand-off LEF: 1,451 signal pins; the east and west pin
+  runs start at 185.724 um and end at 382.620 um.
+- ``make timing-reports`` wrote the 27 reports, none with negative slack, and ``make
+  timing-reports-record RUN=2026-12-25-rebuild`` copied them into ``runs/2026-12-25-rebuild/timing/``:
+  slice +26.0 ps setup (SS), +1.5 ps hold (FF); top on the slices' views +14.7 ps and +7.2 ps; flat
+  +14.7 ps and +1.5 ps.
+- ``make handoff-check`` failed when it was run before ``make timing-reports``, since the hand-off set
+  lacked the 27 timing reports; after them it passed at both levels (1,451 pin names at the top compared
+  between the LEF, the three Liberty views and the netlist, 0 differences).
+- ``make mutant-proofs`` proves the four equivalent survivors again (k-induction over 8 cycles).
+
+Top sign-off
+------------
+
+``signoff run signoff/lilypad_phb.toml --record``, started at commit bd0077b, beside the own checks::
+
+    SIGNOFF PASS lilypad_phb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote 26 figures to ``runs/signoff.csv``: setup +14.7 ps (SS), hold +7.2 ps (FF), power 454.45 mW over
+the virus window, 596,152 um of wire, 34,249 cells in sign-off's own synthesis, and the bench's figures,
+the 48-byte backlog (72 beats in 72 cycles) and duplex (1,200 beats in and out in 1,200 cycles, 102.4
+Gb/s each way) among them. Clock pin slew is 40.6 ps at TT at most (0 of 5,411 pins over 60 ps).
+Coverage 99.32% of lines and 98.72% of branches; mutants 28 of 30 and 19 of 20 (survivors 6, 9 and 95,
+which ``make mutant-proofs`` proves equivalent). DRC ran on 434 of the die's 2,166 windows with 0
+violations. The run took about 50 minutes.
+
+``make ir-maps`` read 1.110% on VDD, at directory bank 1, and 0.840% on VSS, at directory bank 3, from
+its results (1.387% and 1.051% at 1.25 times the power), and wrote the maps
+``doc/images/lilypad_phb_ir_vdd.png`` and ``lilypad_phb_ir_vss.png``; the slice's maps came out byte for
+byte as committed. ``make ir-top``, with each slice's current drawn along its supply straps, read 1.046%
+and 0.799%. The top draws 37.74 mW of its own and 104.18 mW in each slice (estimates: given macro powers).
+
+With this run the layout is signed off at both levels, and the rows for flat timing and the clock-tree
+check leave ``signoff/pending``, which is now empty.
 
 Landing checks
 --------------
 
 ``.ci/run`` on a clean clone of e959e1f passed 13 of 13 in 59 minutes, beside the slice's flow and the
 top's placement.
+
+``.ci/run`` on a clean clone of bd0077b passed 13 of 13 in 47 minutes, beside the top's sign-off and own
+checks.

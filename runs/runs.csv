@@ -122,3 +122,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 2026-12-25-rebuild,lilypad_phb,grt,21.0,,10.0,0,,,,e959e1f,-44.8 ps before repair; as in 2026-12-25-clock-leaves
 2026-12-25-rebuild,lilypad_phb,route,,,,0,0,,,e959e1f,router 0 violations in 82.9 min at 14 threads beside the slice's sign-off
 2026-12-25-rebuild,lilypad_phb,eco,15.5,,7.2,0,0,,,5635906,round 1 as in 2026-12-25-clock-leaves: 30 nets over 300 ps; 37 repeaters; 29 nets routed again from 991 to 0 in 42.0 min; 3 Vt swaps; ECO's own timing
+2026-12-25-rebuild,lilypad_phb,eco,14.7,,7.2,0,0,,,bd0077b,round 2 resumed from its starting database: 8 repeaters and 1 split net; router stopped on DRT-1231 after 566 and 185; the attempt with that net's wires off routed 581 185 188 0 in 39.6 min at 14 threads; 0 Vt swaps; ECO's own timing
+2026-12-25-rebuild,lilypad_phb,flat,14.7,,1.5,,,,,bd0077b,make flat-timing passes func/shift/mbist at SS/TT/FF; make clock-tree 525.1 ps at SS with the derates; interface margins as in 2026-12-25-clock-leaves (estimates)
+2026-12-25-rebuild,lilypad_phb,signoff,14.7,,7.2,,0,215396,40628,bd0077b,SIGNOFF PASS 29 checks with --record; 454.45 mW; IR 1.110/0.840% (ir-maps) and 1.046/0.799% (ir-top) (estimates); clock slew 40.6 ps at TT; SLVT 5.4%
