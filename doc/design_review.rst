@@ -271,8 +271,8 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        interface (``in_*``, ``out_*``, ``vd_*``, ``reg_*``, scan, BIST, reset); ``+test=workload``
        (verdict latency)
      - bench run passes (verdict latency 9 cycles); flat run of 2026-12-23-clean-rebuild (RTL 5406a24)
-       passes every interface but ``vd_*`` at SS; the flat run of runs/ 2026-12-25-clock-leaves (RTL
-       bec56ae, routing not yet clean) passes, ``vd_*`` +84.2 ps setup at SS
+       passes every interface but ``vd_*`` at SS; the flat run on the signed-off top of runs/
+       2026-12-25-rebuild (RTL bec56ae) passes, ``vd_*`` +84.2 ps setup at SS
    * - R26
      - The stream walker asks for a job's first link read in the job's second cycle, and its word arrives
        in the fourth. Four joined 48-byte packets (one cell of three beats each) leave slice 0 in 13
@@ -296,16 +296,16 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        mode leaves the pin free, so its path is timed at the 625 ps budget.
      - ``+test=bist_edges`` (one whole run for each rising edge of ``mbist_mode``, also an edge right
        after a run and edges during one); ``make flat-timing`` (BIST interface margin in ``mbist``)
-     - bench run passes; flat timing run on the top of runs/ 2026-12-25-clock-leaves (routing not yet
-       clean): BIST interface +144.8 ps setup, ``mbist_mode`` +148.6 ps hold at FF
+     - bench run passes; flat timing run on the signed-off top of runs/ 2026-12-25-rebuild: BIST
+       interface +144.8 ps setup, ``mbist_mode`` +148.6 ps hold at FF
    * - R28
      - The clock-tree check measured insertion without the OCV derates. The latest sink of run
        2026-12-23-clean-rebuild read 575.5 ps at SS, about 604 ps with the 5% late derate, over 595 ps.
      - serious
      - The check keeps the constraints' derates, and the slices' trees use SLVT buffers.
      - ``make clock-tree`` and ``make clock-tree-derate-bad-input``
-     - run on the top of runs/ 2026-12-25-clock-leaves, whose routing is not yet clean: 525.1 ps at SS
-       with the derates; the derate bad input fails as it must
+     - run on the signed-off top of runs/ 2026-12-25-rebuild: 525.1 ps at SS with the derates; the
+       derate bad input fails as it must (850.2 ps at SS)
    * - R29
      - The global router keeps only the nets between clock buffers on the clock layers and routes a leaf
        net like a signal. On the routed slice of run 2026-12-24-relayout, 85% of the leaf wire lay on M2
@@ -317,4 +317,5 @@ for the others. Bench results are those of runs/ 2026-12-21-bench-r21, on commit
        listed pins of a leaf behind clock buffers, in groups that span at most 15 um. The top's ECO does
        the same for a clock pin on a leaf net over 55 ps.
      - sign-off's clocks check at TT on the slice and the top
-     - slice run: 36.3 ps at TT, SIGNOFF PASS (runs/ 2026-12-25-clock-leaves); top planned
+     - slice run: 36.3 ps at TT, SIGNOFF PASS (runs/ 2026-12-25-clock-leaves, again in 2026-12-25-rebuild);
+       top: 40.6 ps at TT, SIGNOFF PASS (runs/ 2026-12-25-rebuild)

@@ -11,10 +11,8 @@ south edge beside the centre. The four slices are inside it and need nothing of 
 chip. Ports and registers are given in *lilypad-phb interfaces*, and the design behind them in
 *lilypad-phb design specification*.
 
-The clock insertion and port margins below come from run ``2026-12-25-clock-leaves`` (RTL bec56ae), whose slice is
-signed off and whose top is routed but not yet clean. The other figures come from run
-``2026-12-23-clean-rebuild``, in which both levels were rebuilt from RTL 5406a24. The release run
-replaces them.
+The figures below come from run ``2026-12-25-rebuild``, in which both levels were built from RTL freeze
+bec56ae and signed off, unless a figure names another run.
 
 Pin map
 =======
@@ -22,8 +20,8 @@ Pin map
 The tables below give the signal pins by edge. Each row is a run of neighbouring pins of one port on one
 layer, with its bits written from the first pin to the last. Positions are pin centres in um from the
 block's lower-left corner, along x on the north and south edges and along y on the east and west edges.
-``make pin-map`` wrote them from an abstract of the routed top of run ``2026-12-23-clean-rebuild``. The
-ECO scripts place no pin, and ``make pin-map`` writes the tables again from the hand-off LEF.
+``make pin-map`` wrote them from the hand-off LEF of run ``2026-12-25-rebuild``. The ECO scripts place no
+pin.
 
 .. include:: pin_map.rst
 
@@ -56,7 +54,7 @@ lowest slice mean of ``clk_core`` insertion, each mean over the registers and SR
 spread inside a slice is left out. Insertion is the rising arrival at a sink's clock pin less the time of
 the edge at the block's pin, with the 5% late OCV derate on cells and nets that the constraints set.
 
-.. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-25-clock-leaves``)
+.. list-table:: Insertion from the clock pin (``make clock-tree``, run ``2026-12-25-rebuild``)
    :header-rows: 1
 
    * - corner
@@ -150,13 +148,9 @@ The reset pins are asynchronous and have no budget. The verdict engines sit acro
 their budget is the largest.
 
 A margin is the worst slack of the paths from the interface's inputs and to its outputs in every mode at
-SS and FF, as ``make flat-timing`` reports it with both levels timed flat, on the top of run
-``2026-12-25-clock-leaves`` (RTL bec56ae; estimates, since the SRAMs' timing views are typical only). That top's
-ECO left 181 router spacing faults in the verdict queue, so the margins are read again on the clean
-layout. A port that a mode holds constant is not judged in that mode. In run ``2026-12-23-clean-rebuild``
-the verdict port missed setup by 5.1 ps from ``vd_valid`` to the skid register, whose load enable it gated
-after the wire down the channel. RTL ae8757b loads the skid word in every cycle, so ``vd_valid`` reaches
-three flops.
+SS and FF, as ``make flat-timing`` reports it with both levels timed flat, on the signed-off top of run
+``2026-12-25-rebuild`` (estimates, since the SRAMs' timing views are typical only). A port that a mode
+holds constant is not judged in that mode.
 
 Resets
 ======
@@ -228,10 +222,10 @@ Scan
 ====
 
 The block has 36 scan chains, four at the top and eight in each slice. All of them shifted on the final
-netlists in run ``2026-12-23-clean-rebuild`` (``make scan-shift``). The SRAMs are not in the chains, and
+netlists in run ``2026-12-25-rebuild`` (``make scan-shift``). The SRAMs are not in the chains, and
 memory BIST covers them.
 
-.. list-table:: Scan chains (run ``2026-12-23-clean-rebuild``)
+.. list-table:: Scan chains (run ``2026-12-25-rebuild``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -242,35 +236,35 @@ memory BIST covers them.
    * - 0 to 3
      - top
      - south edge, centre
-     - ``clk_core``, and ``clk_reg`` in bits 2 and 3
-     - 1,351
+     - ``clk_core``, and ``clk_reg`` in bits 1 to 3
+     - 1,352 on bit 0, 1,351 on the others
    * - 4 to 11
      - ``u_slice0``
      - north edge
      - ``clk_core``
-     - 633 on bit 4, 632 on the others
+     - 634 on bits 4 to 7, 633 on bits 8 to 11
    * - 12 to 19
      - ``u_slice1``
      - north edge
      - ``clk_core``
-     - 633 on bit 12, 632 on the others
+     - 634 on bits 12 to 15, 633 on bits 16 to 19
    * - 20 to 27
      - ``u_slice2``
      - south edge
      - ``clk_core``
-     - 633 on bit 20, 632 on the others
+     - 634 on bits 20 to 23, 633 on bits 24 to 27
    * - 28 to 35
      - ``u_slice3``
      - south edge
      - ``clk_core``
-     - 633 on bit 28, 632 on the others
+     - 634 on bits 28 to 31, 633 on bits 32 to 35
 
 A top chain that holds ``clk_reg`` flops passes to them from its ``clk_core`` flops through a lockup latch
 (``DLLx1_ASAP7_75t_L``). The latch is clocked by the clock of the flop before it and is open while that
 clock is low, so the next flop takes the data half a cycle later whatever the skew between the two trees.
 ``scan_in`` and ``scan_out`` are timed on ``clk_core``, so such a chain starts on ``clk_core`` flops and
-ends on the ``clk_core`` flop nearest the ``scan_out`` pins, behind a second latch. Top chains 2 and 3
-hold ``clk_reg`` flops, which makes 4 lockup latches in all. The slices' chains are on ``clk_core`` alone
+ends on the ``clk_core`` flop nearest the ``scan_out`` pins, behind a second latch. Top chains 1 to 3
+hold ``clk_reg`` flops, which makes 6 lockup latches in all. The slices' chains are on ``clk_core`` alone
 and have none. The stitch places the chains after placement, so their lengths and latches can change with
 a new build, and the chain list is written with each build (``scan_chains.txt`` in the flow's results).
 
@@ -280,7 +274,7 @@ To shift:
   from the tester at 100 MHz, in phase. Every port has a budget of 5,000 ps in shift.
 - A ``scan_out`` bit repeats its ``scan_in`` bit after as many shift cycles as its chain holds flops. Every
   flop inverts, and a chain of odd length ends in an inverter, so the data comes out as it went in. A
-  lockup latch adds no cycle. The longest chain takes 1,351 cycles, 13.5 us.
+  lockup latch adds no cycle. The longest chain takes 1,352 cycles, 13.5 us.
 - The clock gates (``ICGx1_ASAP7_75t_R``) take their test enable from ``scan_en``, so every gated clock
   runs in shift. ``test_mode`` drives no logic at either level. At the top it is buffered to the slices'
   pins, where it ends. It selects the constraints the block was signed off with (high in ``shift``, low in
@@ -394,28 +388,27 @@ on the testbench's power-virus run.
      - limit a rail
      - run
    * - slice, each of four
-     - 103.29 mW
-     - 0.559%
-     - 0.568%
+     - 104.18 mW
+     - 0.711%
+     - 0.633%
      - 1.0%
-     - ``2026-12-23-clean-rebuild``
+     - ``2026-12-25-rebuild``
    * - top, from the bumps to the slice pins
-     - 450.92 mW for the whole block
-     - 1.109%
-     - 0.843%
+     - 454.45 mW for the whole block
+     - 1.110%
+     - 0.840%
      - 1.4%
-     - ``2026-12-23-clean-rebuild``
+     - ``2026-12-25-rebuild``
 
-Added, the worst drops of the two levels come to 1.67% on VDD and 1.41% on VSS at the virus power, or
-2.08% and 1.76% at 1.25 times it.
+Added, the worst drops of the two levels come to 1.82% on VDD and 1.47% on VSS at the virus power, or
+2.28% and 1.84% at 1.25 times it.
 
 - Every figure in the table is an estimate, because it rests on the given macro powers, 6 mW for each
   256x128 data bank and 3 mW for each smaller macro at the virus load.
-- Both levels' figures are taken over the virus window (601 ns). The top's power is 37.77 mW of its own
-  and 103.29 mW in each slice. Its drops are those that ``make ir-maps`` read from its sign-off results,
-  on the top built from RTL 5406a24.
+- Both levels' figures are taken over the virus window (601 ns). The top's power is 37.74 mW of its own
+  and 104.18 mW in each slice. Its drops are those that ``make ir-maps`` read from its sign-off results.
 - On the same top, ``make ir-top``, which draws each slice's current along its supply straps, read 1.046%
-  on VDD and 0.800% on VSS.
+  on VDD and 0.799% on VSS.
 - The activity comes from a simulation without cell delays, so glitch power is left out (a note of
   sign-off's power check).
 
@@ -432,9 +425,6 @@ Known limits
   (*lilypad-phb design specification*, section Stamp and prescaler).
 - Packets of 32 bytes or less, contexts of one packet on all four slices, and tags that all fall in one
   directory bank run below line rate (see Rates and back-pressure).
-- The clock and port figures here are of run ``2026-12-25-clock-leaves`` (RTL bec56ae), whose slice is signed off
-  and whose top's routing still has 181 spacing faults after its ECO. The other figures are of run
-  ``2026-12-23-clean-rebuild``. All move to the release run once its top is signed off.
 
 Hand-off views
 ==============

@@ -1,4 +1,4 @@
-.. Written by scripts/pin_map/pin_map.py from build/pin_map/lilypad_phb.lef.
+.. Written by scripts/pin_map/pin_map.py from build/handoff/lilypad_phb/lilypad_phb.lef.
 
 .. list-table:: ``lilypad_phb``, 378.984 x 568.35 um, signal pins by edge
    :header-rows: 1
@@ -15,8 +15,8 @@
      - M7
    * - east
      - 628
-     - 183.564
-     - 384.780
+     - 185.724
+     - 382.620
      - M4
    * - south
      - 45
@@ -25,8 +25,8 @@
      - M7
    * - west
      - 628
-     - 183.564
-     - 384.780
+     - 185.724
+     - 382.620
      - M4
 
 .. list-table:: North edge (x from the west edge)
@@ -148,123 +148,123 @@
      - layer
    * - ``out_tvalid[3]``
      - 1
-     - 183.564
-     - 183.564
+     - 185.724
+     - 185.724
      - M4
    * - ``out_tuser[39:30]``
      - 10
-     - 183.852
-     - 186.444
+     - 186.012
+     - 188.604
      - M4
    * - ``out_tready[3]``
      - 1
-     - 186.732
-     - 186.732
+     - 188.892
+     - 188.892
      - M4
    * - ``out_tlast[3]``
      - 1
-     - 187.020
-     - 187.020
+     - 189.180
+     - 189.180
      - M4
    * - ``out_tkeep[63:48]``
      - 16
-     - 187.308
-     - 191.628
+     - 189.468
+     - 193.788
      - M4
    * - ``out_tdata[511:384]``
      - 128
-     - 191.916
-     - 228.492
+     - 194.076
+     - 230.652
      - M4
    * - ``out_tvalid[2]``
      - 1
-     - 230.748
-     - 230.748
+     - 232.908
+     - 232.908
      - M4
    * - ``out_tuser[29:20]``
      - 10
-     - 231.036
-     - 233.628
+     - 233.196
+     - 235.788
      - M4
    * - ``out_tready[2]``
      - 1
-     - 233.916
-     - 233.916
+     - 236.076
+     - 236.076
      - M4
    * - ``out_tlast[2]``
      - 1
-     - 234.204
-     - 234.204
+     - 236.364
+     - 236.364
      - M4
    * - ``out_tkeep[47:32]``
      - 16
-     - 234.492
-     - 238.812
+     - 236.652
+     - 240.972
      - M4
    * - ``out_tdata[383:256]``
      - 128
-     - 239.100
-     - 275.676
+     - 241.260
+     - 277.836
      - M4
    * - ``out_tdata[0:127]``
      - 128
-     - 292.668
-     - 329.244
+     - 290.508
+     - 327.084
      - M4
    * - ``out_tkeep[0:15]``
      - 16
-     - 329.532
-     - 333.852
+     - 327.372
+     - 331.692
      - M4
    * - ``out_tlast[0]``
      - 1
-     - 334.140
-     - 334.140
+     - 331.980
+     - 331.980
      - M4
    * - ``out_tready[0]``
      - 1
-     - 334.428
-     - 334.428
+     - 332.268
+     - 332.268
      - M4
    * - ``out_tuser[0:9]``
      - 10
-     - 334.716
-     - 337.308
+     - 332.556
+     - 335.148
      - M4
    * - ``out_tvalid[0]``
      - 1
-     - 337.596
-     - 337.596
+     - 335.436
+     - 335.436
      - M4
    * - ``out_tdata[128:255]``
      - 128
-     - 339.852
-     - 376.428
+     - 337.692
+     - 374.268
      - M4
    * - ``out_tkeep[16:31]``
      - 16
-     - 376.716
-     - 381.036
+     - 374.556
+     - 378.876
      - M4
    * - ``out_tlast[1]``
      - 1
-     - 381.324
-     - 381.324
+     - 379.164
+     - 379.164
      - M4
    * - ``out_tready[1]``
      - 1
-     - 381.612
-     - 381.612
+     - 379.452
+     - 379.452
      - M4
    * - ``out_tuser[10:19]``
      - 10
-     - 381.900
-     - 384.492
+     - 379.740
+     - 382.332
      - M4
    * - ``out_tvalid[1]``
      - 1
-     - 384.780
-     - 384.780
+     - 382.620
+     - 382.620
      - M4
 
 .. list-table:: South edge (x from the west edge)
@@ -341,123 +341,123 @@
      - layer
    * - ``in_tdata[256:383]``
      - 128
-     - 183.564
-     - 220.140
+     - 185.724
+     - 222.300
      - M4
    * - ``in_tkeep[32:47]``
      - 16
-     - 220.428
-     - 224.748
+     - 222.588
+     - 226.908
      - M4
    * - ``in_tlast[2]``
      - 1
-     - 225.036
-     - 225.036
+     - 227.196
+     - 227.196
      - M4
    * - ``in_tready[2]``
      - 1
-     - 225.324
-     - 225.324
+     - 227.484
+     - 227.484
      - M4
    * - ``in_tuser[20:29]``
      - 10
-     - 225.612
-     - 228.204
+     - 227.772
+     - 230.364
      - M4
    * - ``in_tvalid[2]``
      - 1
-     - 228.492
-     - 228.492
+     - 230.652
+     - 230.652
      - M4
    * - ``in_tdata[384:511]``
      - 128
-     - 230.748
-     - 267.324
+     - 232.908
+     - 269.484
      - M4
    * - ``in_tkeep[48:63]``
      - 16
-     - 267.612
-     - 271.932
+     - 269.772
+     - 274.092
      - M4
    * - ``in_tlast[3]``
      - 1
-     - 272.220
-     - 272.220
+     - 274.380
+     - 274.380
      - M4
    * - ``in_tready[3]``
      - 1
-     - 272.508
-     - 272.508
+     - 274.668
+     - 274.668
      - M4
    * - ``in_tuser[30:39]``
      - 10
-     - 272.796
-     - 275.388
+     - 274.956
+     - 277.548
      - M4
    * - ``in_tvalid[3]``
      - 1
-     - 275.676
-     - 275.676
+     - 277.836
+     - 277.836
      - M4
    * - ``in_tvalid[1]``
      - 1
-     - 292.668
-     - 292.668
+     - 290.508
+     - 290.508
      - M4
    * - ``in_tuser[19:10]``
      - 10
-     - 292.956
-     - 295.548
+     - 290.796
+     - 293.388
      - M4
    * - ``in_tready[1]``
      - 1
-     - 295.836
-     - 295.836
+     - 293.676
+     - 293.676
      - M4
    * - ``in_tlast[1]``
      - 1
-     - 296.124
-     - 296.124
+     - 293.964
+     - 293.964
      - M4
    * - ``in_tkeep[31:16]``
      - 16
-     - 296.412
-     - 300.732
+     - 294.252
+     - 298.572
      - M4
    * - ``in_tdata[255:128]``
      - 128
-     - 301.020
-     - 337.596
+     - 298.860
+     - 335.436
      - M4
    * - ``in_tvalid[0]``
      - 1
-     - 339.852
-     - 339.852
+     - 337.692
+     - 337.692
      - M4
    * - ``in_tuser[9:0]``
      - 10
-     - 340.140
-     - 342.732
+     - 337.980
+     - 340.572
      - M4
    * - ``in_tready[0]``
      - 1
-     - 343.020
-     - 343.020
+     - 340.860
+     - 340.860
      - M4
    * - ``in_tlast[0]``
      - 1
-     - 343.308
-     - 343.308
+     - 341.148
+     - 341.148
      - M4
    * - ``in_tkeep[15:0]``
      - 16
-     - 343.596
-     - 347.916
+     - 341.436
+     - 345.756
      - M4
    * - ``in_tdata[127:0]``
      - 128
-     - 348.204
-     - 384.780
+     - 346.044
+     - 382.620
      - M4
 
 .. list-table:: Supply pins

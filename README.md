@@ -12,51 +12,32 @@ Gb/s each way.
 ![Routed slice](doc/images/phb_slice_route.png)
 
 The routed slice: eight data banks in mirrored pairs along the north edge, the link and flow-table
-macros above the I/O edge on the south (the flow's final routing picture of run `2026-12-25-clock-leaves`).
-Its static IR maps at the power-virus load, `doc/images/phb_slice_ir_vdd.png`
-and `phb_slice_ir_vss.png`, were written by `make ir-maps IR_MAPS_LEVELS=phb_slice` from the sign-off of
-the same run: 0.711% worst on VDD and 0.633% on VSS (estimates: given macro powers). The finished top of that run, with the four
-slices, the four directory banks between them and the scan wires crossing the slices on M7, is in
-`doc/images/lilypad_phb_route.png`, and its IR maps, `doc/images/lilypad_phb_ir_vdd.png` and
-`lilypad_phb_ir_vss.png`, come from its sign-off by `make ir-maps` (estimates: given macro powers). Its
+macros above the I/O edge on the south (the flow's final routing picture of run `2026-12-25-clock-leaves`,
+which run `2026-12-25-rebuild` repeated with the same figures). Its static IR maps at the power-virus load,
+`doc/images/phb_slice_ir_vdd.png` and `phb_slice_ir_vss.png`, were written by `make ir-maps` from the
+slice's sign-off: 0.711% worst on VDD and 0.633% on VSS (estimates: given macro powers). The finished top
+of run `2026-12-25-rebuild`, with the four slices, the four directory banks between them and the scan
+wires crossing the slices on M7, is in `doc/images/lilypad_phb_route.png` (drawn by
+`scripts/layout_picture.tcl` from its final database), and its IR maps, `doc/images/lilypad_phb_ir_vdd.png`
+and `lilypad_phb_ir_vss.png`, come from its sign-off by `make ir-maps` (estimates: given macro powers). Its
 placement density after global routing in `doc/images/lilypad_phb_grt.png` is from an earlier run
 (`2026-12-21-top-strip`).
 
 ## Status
 
-The block is being laid out again from RTL freeze bec56ae in run `2026-12-24-relayout`, for three repairs
-(design review R26 to R28). The stream walker now asks for a job's first link read in the job's first
-cycle, so contexts of 48-byte packets leave at one beat a cycle (72 beats in 72 cycles in the bench, 78
-before). The BIST controller takes `mbist_mode` into one flop before it finds the edge, and the `mbist`
-mode times that pin at its budget. The clock-tree check now measures insertion with the OCV derates, by
-which run `2026-12-23-clean-rebuild` read about 604 ps at SS, over the 595 ps cap, and the slices' trees
-now use SLVT buffers.
+Both levels are laid out from RTL freeze bec56ae and signed off in run `2026-12-25-rebuild`: SIGNOFF PASS
+at the slice (28 checks) and at the top (29 checks), each with `--record`, and every own check passes on
+the finished layout. `signoff/pending` is empty.
 
-The slice of that run missed the clock pin slew at TT on one drop-run leaf (101.4 ps against 60): the
-router keeps only the nets between clock buffers on the clock layers and routes a leaf like a signal, on
-M2 and M3 (design review R29). Run `2026-12-25-clock-leaves` mends it on the routed slice. The slice's
-ECO lists every register clock pin over 45 ps at TT on its own extraction and puts the listed pins of a
-leaf behind clock buffers, then runs its checks a second time on the result. The slice is signed off
-(SIGNOFF PASS, 28 checks), with 36.3 ps of clock slew at TT. In that run the top's ECO stopped in its
-second round on a pin without an access point (DRT-1231), on a net it had not touched, and routing on
-from there left 181 router violations, so that top is not clean and was not signed off.
-
-A round of the top's ECO that does not route clean is now routed again from its database after global
-routing: first with the wires taken off the nets of the pins it stopped on, then with every net routed
-from its guides, and it fails if that does not end clean either. Every-net routing was tried on the
-routed slice, where it reached 0 violations. A stopped ECO goes on from the round it was in.
-
-Run `2026-12-25-rebuild` builds both levels again from an empty build/ on a new machine. The slice came
-out with the same figures and is signed off again with `--record` (SIGNOFF PASS, 28 checks, its recorded
-figures unchanged). The top reproduced its placement and global routing, and its detailed routing reached
-0 violations in 82.9 minutes. Its ECO's first round came out as before; its second round stopped on
-the same pin as before, and the first new attempt, with that pin's net routed afresh, had started but not
-ended when the run stopped (run record). The top's
-sign-off, flat timing and clock-tree check on a clean new layout are still to run. Until they are, the
-top's rows below are of run `2026-12-23-clean-rebuild` (top RTL 5406a24, slices with LVT clock trees),
-which misses flat timing at the verdict port by 5.1 ps and the derated clock insertion cap
-(`signoff/pending`), or of the top of run `2026-12-25-clock-leaves`, whose routing is not clean, where
-the row says so.
+The layout carries three repairs (design review R26 to R28). The stream walker asks for a job's first
+link read in the job's first cycle, so contexts of 48-byte packets leave at one beat a cycle (72 beats in
+72 cycles in the bench). The BIST controller takes `mbist_mode` into one flop before it finds the edge,
+and the `mbist` mode times that pin at its budget. The clock-tree check measures insertion with the OCV
+derates, and with SLVT buffers in the slices' trees the latest sink reads 525.1 ps at SS against 595.
+The slice's ECO puts leaf runs that the router took onto M2 and M3 behind clock buffers (R29), for 36.3 ps
+of clock slew at TT. The top's ECO routes a round again from its database after global routing when the
+round does not end clean: in this run its second round stopped on a pin without an access point
+(DRT-1231), and the attempt that routed that pin's net afresh ended with 0 violations.
 
 | target | requirement | measured | run (`runs/`) | commit |
 |---|---|---|---|---|
@@ -69,19 +50,19 @@ the row says so.
 | slice power and static IR drop, virus load | at most 1.0% a rail inside a slice | 104.18 mW over the virus's window; 0.711% worst rail (estimates: given macro powers) | 2026-12-25-clock-leaves | 8c28089 |
 | slice clock insertion and slew | at most 330 ps inside a slice (595 ps from the top's pin); clock slew at most 60 ps | 189.8 to 278.4 ps at SS in the slice's view (SLVT tree); clock slew 36.3 ps at TT after the ECO put 18 clock pins of 3 drop-run leaves behind 5 buffers | 2026-12-25-clock-leaves | 8c28089 |
 | slice utilization and outline | 54%, near square; at most 33,300 um2 | 54.7% at GDS, 32,901 um2 die | 2026-12-25-clock-leaves | 8c28089 |
-| SLVT share, slice | at most 28% | 11.0% (`make vt-share`, which then failed on the top's database, not yet written in that run) | 2026-12-25-rebuild | dab185a |
+| SLVT share, slice | at most 28% | 11.0% (`make vt-share`) | 2026-12-25-rebuild | bd0077b |
 | scan chains, slice | 8, balanced, shifted on the netlist | 8 chains of 634 and 633 flops, all shift on the final netlist (`make scan-shift-slice`) | 2026-12-25-rebuild | dab185a |
-| clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM, with the OCV derates; skew across slices at most 100 ps | 414.1 to 525.1 ps at SS, 316.6 to 433.1 ps at TT, 262.3 to 388.3 ps at FF with the derates; slice means 15.1, 13.8 and 13.0 ps apart; passes, on a top whose ECO left 181 router violations (estimates: typical SRAM views; open until a clean layout) | 2026-12-25-clock-leaves | c15235a |
-| top routing and GDS | clean | router 0 violations in 57.7 minutes at 14 threads; the ECO's two rounds (25 and 6 repeaters) routed again to 0 violations (51 and 55 minutes); DRC, LVS, routing, equivalence and gate-level simulation pass in sign-off | 2026-12-23-clean-rebuild | dbda944 |
-| top sign-off (`signoff run --record`, every check) | SIGNOFF PASS | 28 of 29 checks pass; levels fails, since RTL ae8757b changed the slice's bench during the run (open) | 2026-12-23-clean-rebuild | 72a4918 |
-| top timing, every mode, SS/TT/FF | slack not negative | setup +13.6 ps, hold +7.2 ps worst; slew, capacitance and fanout pass; clock pin slew passes at TT | 2026-12-23-clean-rebuild | 72a4918 |
-| flat timing of the hierarchy (`make flat-timing`) | slack not negative in every mode at SS and FF | passes in func, shift and mbist at SS, TT and FF: setup +14.7 ps (SS), hold +1.5 ps (FF); margins by interface below; on a top whose ECO left 181 router violations (estimates: typical SRAM views; open until a clean layout) | 2026-12-25-clock-leaves | c15235a |
-| top static IR drop, virus load | at most 1.4% a rail at the top | sign-off passes; `make ir-maps` from its results 1.109% VDD at directory bank 1 and 0.843% VSS; `make ir-top` 1.046% VDD and 0.800% VSS; power 450.92 mW over the virus window (estimates: given macro powers) | 2026-12-23-clean-rebuild | 72a4918 |
-| scan shift, whole hierarchy (`make scan-shift`) | every chain shifts on the final netlists | 36 chains pass: 4 top chains of 1,351 flops with 2 lockup latches in each of chains 2 and 3, 32 slice chains of 632 and 633 | 2026-12-23-clean-rebuild | dbda944 |
-| four-state run after reset (`make four-state`) | no control output unknown | pass | 2026-12-23-clean-rebuild | dbda944 |
-| top outline | 1.5:1, channels at most 12 um, signals on M1 to M7; at most 215,500 um2 | 378.98 x 568.35 um (1.500:1, 215,396 um2), channels 11.964 um, spine 209.25 um, no signal net above M7 | 2026-12-23-clean-rebuild | dbda944 |
-| SLVT share, top | at most 28% | 5.7% | 2026-12-23-clean-rebuild | dbda944 |
-| cells | 24,000 a slice and 15,000 at the top, estimated | 29,205 synthesized a slice and 35,284 at the top at RTL ae8757b (34,502 at 5406a24), 152,104 in all (`make synth-breakdown`, `doc/reports/top_synth_breakdown.txt`, and the top's synthesis in the rebuild); 36,739 placed in a slice at GDS | 2026-12-23-clean-rebuild | 298619d, 00d8fae |
+| clock insertion and skew across slices (`make clock-tree`) | at most 595 ps from the clk_core pin to any flop or SRAM, with the OCV derates; skew across slices at most 100 ps | 414.1 to 525.1 ps at SS, 316.6 to 433.1 ps at TT, 262.3 to 388.3 ps at FF with the derates; slice means 15.1, 13.8 and 13.0 ps apart (estimates: typical SRAM views) | 2026-12-25-rebuild | bd0077b |
+| top routing and GDS | clean | router 0 violations in 82.9 minutes at 14 threads; the ECO's first round (37 repeaters) routed again to 0 violations in 42.0 minutes; its second (8 repeaters and one net split by a buffer) stopped on a pin without an access point (DRT-1231), and the attempt that routed that pin's net afresh reached 0 violations in 39.6 minutes; DRC, LVS, routing, equivalence and gate-level simulation pass in sign-off | 2026-12-25-rebuild | bd0077b |
+| top sign-off (`signoff run --record`, every check) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 2026-12-25-rebuild | bd0077b |
+| top timing, every mode, SS/TT/FF | slack not negative | setup +14.7 ps (SS), hold +7.2 ps (FF) worst; slew, capacitance and fanout pass; clock pin slew 40.6 ps at TT, against 60 | 2026-12-25-rebuild | bd0077b |
+| flat timing of the hierarchy (`make flat-timing`) | slack not negative in every mode at SS and FF | passes in func, shift and mbist at SS, TT and FF: setup +14.7 ps (SS), hold +1.5 ps (FF); margins by interface below (estimates: typical SRAM views) | 2026-12-25-rebuild | bd0077b |
+| top static IR drop, virus load | at most 1.4% a rail at the top | sign-off passes; `make ir-maps` from its results 1.110% VDD at directory bank 1 and 0.840% VSS; `make ir-top` 1.046% VDD and 0.799% VSS; power 454.45 mW over the virus window (estimates: given macro powers) | 2026-12-25-rebuild | bd0077b |
+| scan shift, whole hierarchy (`make scan-shift`) | every chain shifts on the final netlists | 36 chains pass: 4 top chains of 1,352 and 1,351 flops with 2 lockup latches in each of chains 1 to 3, 32 slice chains of 634 and 633 | 2026-12-25-rebuild | bd0077b |
+| four-state run after reset (`make four-state`) | no control output unknown | pass | 2026-12-25-rebuild | bd0077b |
+| top outline | 1.5:1, channels at most 12 um, signals on M1 to M7; at most 215,500 um2 | 378.98 x 568.35 um (1.500:1, 215,396 um2), channels 11.964 um, spine 204.93 um, no signal net above M7 | 2026-12-25-rebuild | bd0077b |
+| SLVT share, top | at most 28% | 5.4% (2,193 of 40,628 cells) | 2026-12-25-rebuild | bd0077b |
+| cells | 24,000 a slice and 15,000 at the top, estimated | 29,399 synthesized a slice and 34,257 at the top by the flow at RTL bec56ae, 151,853 in all; 36,432 a slice and 40,628 at the top at GDS, without fill, decap and tap cells | 2026-12-25-rebuild | bd0077b |
 | SRAMs | 48 | 48 (11 in each slice, 4 at the top) | 2026-12-20-slice-first-synthesis | 98dfcaf |
 | bench | every run passes | 12 of 12 at eight and at four banks, with the collar select probes; `+test=workload` ends with the 48-byte backlog and 48-byte packets in and out at once, `+test=actions` holds a drop behind the stream walk of its context on every slice, and `+test=bist` ends with one BIST run for each rising edge of `mbist_mode` | 2026-12-25-bench-walker-hold | 1106d95 |
 | 48-byte packets released from a backlog | one beat a cycle | 72 beats in 72 cycles on every slice, at eight and at four banks (78 cycles at ae8757b) | 2026-12-24-bench-backlog48 | 94ceec5 |
@@ -89,15 +70,14 @@ the row says so.
 | ingress and egress, sustained workload | 102 Gb/s a slice | 102.29 and 102.26 Gb/s | 2026-12-21-bench-r21 | b538f24 |
 | ingress and egress, power virus | at least 102.0 Gb/s a slice | 102.40 and 102.40 Gb/s on every slice, at eight and at four banks | 2026-12-23-clean-rebuild | fcded80 |
 | bank write, bank read and link memory, power virus | every slice, every cycle of the window | all three in each of the 481 cycles (601 ns) at eight banks and the 225 cycles at four; the window is bounded by a slice's cells (specification, Power) | 2026-12-23-clean-rebuild | fcded80 |
-| verdict latency, uncontended | at most 12 cycles | 9 | 2026-12-23-clean-rebuild | ae8757b |
-| coverage | 90% of lines and of branches | 99.32% and 98.72% (top, function group); 99.77% and 99.75% (slice, sign-off) | 2026-12-25-bench-walker-hold, 2026-12-25-clock-leaves | 1106d95, 8c28089 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure`. Top 4 (the stream walker's hold on its flow cleared at a job's start in slice 2), new with RTL 00997d0, is caught by `walk_hold` in `+test=actions`, which runs on every slice | 2026-12-25-bench-walker-hold, 2026-12-24-relayout | 1106d95, 3e43812 |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 13 passed, 0 failed on a clean clone of e959e1f in 59 minutes, beside the slice's flow and the top's placement; the top's function group there had mutants 28 of 30 and 19 of 20 | 2026-12-25-rebuild | e959e1f |
+| verdict latency, uncontended | at most 12 cycles | 9 (sign-off's bench at the top) | 2026-12-25-rebuild | bd0077b |
+| coverage | 90% of lines and of branches | 99.32% and 98.72% (top, sign-off); 99.77% and 99.75% (slice, sign-off) | 2026-12-25-rebuild | bd0077b, dab185a |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure`. Top 4 (the stream walker's hold on its flow cleared at a job's start in slice 2), new with RTL 00997d0, is caught by `walk_hold` in `+test=actions`, which runs on every slice | 2026-12-25-rebuild, 2026-12-24-relayout | bd0077b, 3e43812 |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 13 passed, 0 failed on a clean clone of bd0077b in 47 minutes, beside the top's sign-off and own checks | 2026-12-25-rebuild | bd0077b |
 
-Interface margins from `make flat-timing` on the top of run `2026-12-25-clock-leaves` (RTL bec56ae),
-whose ECO left 181 router violations in the verdict queue, the smallest over func, shift and mbist at SS and FF, counted
-from the port budgets against the mean clock arrival at every register of the block (estimates: typical
-SRAM views):
+Interface margins from `make flat-timing` on the signed-off top of run `2026-12-25-rebuild` (RTL bec56ae),
+the smallest over func, shift and mbist at SS and FF, counted from the port budgets against the mean clock
+arrival at every register of the block (estimates: typical SRAM views):
 
 | interface | smallest setup margin | smallest hold margin |
 |---|---|---|
@@ -109,14 +89,12 @@ SRAM views):
 | BIST (`mbist_*`) | +144.8 ps, `mbist_fail`, SS | +148.6 ps, `mbist_mode`, FF in mbist |
 | reset (`rst_core_n`) | +379.3 ps, SS | +112.3 ps, FF in shift |
 
-Open items beyond `signoff/pending`:
+Open items (`signoff/pending` is empty):
 
-- The top of run `2026-12-25-clock-leaves` ended its ECO with 181 router violations around one verdict
-  queue flop whose pin had no access point (run record). On that layout `make flat-timing` and `make
-  clock-tree` pass, and `make clock-tree-derate-bad-input` fails as it must (850.2 ps at SS). The top
-  of run `2026-12-25-rebuild` is routed clean before its ECO, and its ECO's first round is done; the
-  second round's new routing attempts, the finish, its sign-off and the own checks are still to run. The other top rows above are still of run
-  `2026-12-23-clean-rebuild`.
+- The top's ECO router stops in the second round on a pin without an access point (DRT-1231), on the
+  same verdict queue flop in runs `2026-12-25-clock-leaves` and `2026-12-25-rebuild`, a net that the
+  round had not touched. The new attempt with that net routed afresh ends clean, but why the router finds
+  no access point there in its third pass is not known.
 - The slice's worst hold is +1.5 ps at FF, on the scan path into a register that the ECO put behind a
   clock buffer, and flat timing reads the same +1.5 ps. The slice keeps no margin there for a later
   change.
@@ -128,8 +106,9 @@ Open items beyond `signoff/pending`:
 - A core reset released while `mbist_mode` is high starts a BIST run four edges later (lilypad-phb
   interfaces, BIST entry and exit). The integration notes ask the tester to hold `mbist_mode` low
   across the release.
-- The top's ECO lists no setup swaps, because the resizer's Vt swaps crash on the routed top. Its two
-  routing passes go over the whole die and take most of its 2 h.
+- The top's ECO lists no setup swaps, because the resizer's Vt swaps crash on the routed top. Its
+  routing passes go over the whole die and take most of its time, about 2 h 20 min in run
+  `2026-12-25-rebuild` with the second round's new attempt.
 - Resistance-aware layer assignment left the long lanes mostly on M2 and M3, where usage is 16% and 13%
   against 6% or less above.
 - The kit has one RC extraction corner, so one SPEF serves SS, TT and FF in the hand-off set.
@@ -164,7 +143,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 Each own check has a target named `*-bad-input` that passes only when the check fails on its broken case
 in `tests/cases/`. The clock-tree check has a second, `clock-tree-derate-bad-input`, which raises the late
 derate on an unchanged netlist and must fail the insertion at every corner. It needs the routed top; on
-the top of run `2026-12-25-clock-leaves` it failed as it must (850.2 ps at SS).
+the top of run `2026-12-25-rebuild` it failed as it must (850.2 ps at SS).
 
 Each flow stage keeps its database in `build/flow/LEVEL/` and is redone when the content of its inputs
 changes. `build/` is never committed.
