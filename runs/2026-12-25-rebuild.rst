@@ -161,3 +161,6 @@ top's placement.
 
 ``.ci/run`` on a clean clone of bd0077b passed 13 of 13 in 47 minutes, beside the top's sign-off and own
 checks.
+
+``.ci/run`` on a clean clone of a6d0d27, whose changes after bd0077b are records, documents and the
+emptied ``signoff/pending``, passed 13 of 13 in 49 minutes, alone on the machine.

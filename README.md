@@ -73,7 +73,7 @@ round does not end clean: in this run its second round stopped on a pin without 
 | verdict latency, uncontended | at most 12 cycles | 9 (sign-off's bench at the top) | 2026-12-25-rebuild | bd0077b |
 | coverage | 90% of lines and of branches | 99.32% and 98.72% (top, sign-off); 99.77% and 99.75% (slice, sign-off) | 2026-12-25-rebuild | bd0077b, dab185a |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 29 of 30 and 20 of 20, one of them replaced by sign-off's own proof. `make mutant-proofs` rebuilds each equivalent survivor from the RTL by its patch and proves it by k-induction over 8 cycles, both copies starting from zeros with the reset in the first cycle: top 6 (slice 0's `out_tuser` without reset, compared while `out_tvalid` is high) and 95 (a verdict queue entry not loaded in reset) at their modules, top 9 (the link memory enabled in every cycle) at the slice ports with every BIST run inside a held reset, and slice 18 (flow-table half 0 read on every read) at the flow table with no functional read while the collars' select is high. The RTL does not give either assumption in the first cycles of a BIST run started in traffic, so that window is not covered. Top 103 (slice 2 left out of the room check at four credits), which is not equivalent, is killed by the credit overrun case of `+test=backpressure`. Top 4 (the stream walker's hold on its flow cleared at a job's start in slice 2), new with RTL 00997d0, is caught by `walk_hold` in `+test=actions`, which runs on every slice | 2026-12-25-rebuild, 2026-12-24-relayout | bd0077b, 3e43812 |
-| landing checks (`.ci/run`) | pass, about 20 minutes | 13 passed, 0 failed on a clean clone of bd0077b in 47 minutes, beside the top's sign-off and own checks | 2026-12-25-rebuild | bd0077b |
+| landing checks (`.ci/run`) | pass, about 20 minutes | 13 passed, 0 failed on a clean clone of a6d0d27 in 49 minutes, alone on the machine | 2026-12-25-rebuild | a6d0d27 |
 
 Interface margins from `make flat-timing` on the signed-off top of run `2026-12-25-rebuild` (RTL bec56ae),
 the smallest over func, shift and mbist at SS and FF, counted from the port budgets against the mean clock
